@@ -1,0 +1,310 @@
+===================================================
+Bergelmir-RAS edge-smoothing rasterizer: interface
+===================================================
+
+1 Ports
+=======
+
+1.1 Top
+-------
+
+The top ``ras`` has the ports below. Lane ports are packed vectors: lane k
+uses bits 32k + 31 to 32k of ``edge_data``, bits 64k + 63 to 64k of
+``pix_data`` and bit k of each one-bit stream signal.
+
+=========================  =========  ==================  ============  ========
+Port                       Direction  Width               Clock         Edge
+=========================  =========  ==================  ============  ========
+``clk``                    input      1                                 west
+``ctrl_clk``               input      1                                 west
+``rst_n``                  input      1                   async         west
+``ctrl_rst_n``             input      1                   async         west
+``test_mode``              input      1                   static        west
+``scan_en``                input      1                   ``clk``       west
+``scan_in``                input      2 LANES + 1         ``clk``       west
+``scan_out``               output     2 LANES + 1         ``clk``       west
+``edge_data``              input      32 LANES            ``clk``       north
+``edge_valid``             input      LANES               ``clk``       north
+``edge_ready``             output     LANES               ``clk``       north
+``pix_data``               output     64 LANES            ``clk``       north
+``pix_valid``              output     LANES               ``clk``       north
+``pix_ready``              input      LANES               ``clk``       north
+``s_axi_awaddr``           input      12                  ``ctrl_clk``  west
+``s_axi_awvalid``          input      1                   ``ctrl_clk``  west
+``s_axi_awready``          output     1                   ``ctrl_clk``  west
+``s_axi_wdata``            input      32                  ``ctrl_clk``  west
+``s_axi_wstrb``            input      4                   ``ctrl_clk``  west
+``s_axi_wvalid``           input      1                   ``ctrl_clk``  west
+``s_axi_wready``           output     1                   ``ctrl_clk``  west
+``s_axi_bresp``            output     2                   ``ctrl_clk``  west
+``s_axi_bvalid``           output     1                   ``ctrl_clk``  west
+``s_axi_bready``           input      1                   ``ctrl_clk``  west
+``s_axi_araddr``           input      12                  ``ctrl_clk``  west
+``s_axi_arvalid``          input      1                   ``ctrl_clk``  west
+``s_axi_arready``          output     1                   ``ctrl_clk``  west
+``s_axi_rdata``            output     32                  ``ctrl_clk``  west
+``s_axi_rresp``            output     2                   ``ctrl_clk``  west
+``s_axi_rvalid``           output     1                   ``ctrl_clk``  west
+``s_axi_rready``           input      1                   ``ctrl_clk``  west
+=========================  =========  ==================  ============  ========
+
+The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``, because the block does not
+use protection types. The scan chain on ``scan_in[2 LANES]`` is clocked by
+``ctrl_clk``, the others by ``clk``.
+
+1.2 Lane
+--------
+
+The lane ``ras_lane`` has the ports below. Every port is registered inside the
+lane.
+
+======================  =========  =====  ====================================
+Port                    Direction  Width  Edge
+======================  =========  =====  ====================================
+``edge_data``           input      32     north
+``edge_valid``          input      1      north
+``edge_ready``          output     1      north
+``pix_data``            output     64     north
+``pix_valid``           output     1      north
+``pix_ready``           input      1      north
+``par_data``            input      16     south
+``par_index``           input      3      south
+``par_we``              input      1      south
+``par_commit``          input      1      south
+``lane_enable``         input      1      south
+``stat_line_done``      output     1      south
+``stat_stall``          output     1      south
+``clk``                 input      1      south
+``rst_n``               input      1      south
+``test_mode``           input      1      south
+``scan_en``             input      1      south
+``scan_in``             input      2      south
+``scan_out``            output     2      south
+======================  =========  =====  ====================================
+
+2 Streams
+=========
+
+2.1 Handshake
+-------------
+
+Both streams use valid and ready on ``clk``. A beat is transferred in a cycle
+in which valid and ready are both high at the rising edge. The source must
+hold a beat's data and valid until it is transferred. The block never makes
+its ``pix_valid`` depend on ``pix_ready`` in the same cycle, and never makes
+``edge_ready`` depend on ``edge_valid`` in the same cycle.
+
+2.2 Edge stream
+---------------
+
+The record format and the rules for lines are given in the specification
+(section 2.1). A lane accepts one record per cycle while ``edge_ready`` is
+high. ``edge_ready`` is low while the lane is in reset, until the lane has
+received its first parameter set after a reset (section 5.3), while the lane
+is disabled at a line boundary (section 6), and while its intake FIFO is full.
+
+2.3 Pixel stream
+----------------
+
+A lane gives 512 beats for every line it accepts, in line order. ``pix_valid``
+is low while the lane is in reset and while it is disabled and drained.
+``pix_ready`` may be held low for any time, and the lane then stops taking
+records once its FIFOs are full. No beat is lost or repeated.
+
+3 Registers
+===========
+
+3.1 Map
+-------
+
+``ras_regs`` decodes address bits 11 to 2 and ignores bits 1 and 0. The
+registers are listed below. Unmapped addresses read as zero, ignore writes and
+respond OKAY. Every response is OKAY.
+
+=========  ==============  ======  ==========  ================================================
+Address    Name            Access  Reset       Fields
+=========  ==============  ======  ==========  ================================================
+0x000      ``ID``          RO      0x5241_01LL ``LL`` (bits 7:0) is ``LANES``, bits 15:8 the
+                                               version (1), bits 31:16 0x5241
+0x004      ``ENABLE``      RW      all ones    bit k enables lane k; bits above LANES - 1
+                                               read zero
+0x008      ``COMMIT``      RW      0           write 1 to bit 0 to commit the pending set;
+                                               reads bit 0 = a send is in progress, bit 1 = a
+                                               send is queued
+0x00C      ``WINDOW``      RW      0x0_0040    bits 17:0, match window, u12.6
+0x010      ``COEF0``       RW      0x4000      bits 15:0, c0, signed Q15
+0x014      ``COEF1``       RW      0x2000      c1
+0x018      ``COEF2``       RW      0x1000      c2
+0x01C      ``COEF3``       RW      0x0800      c3
+0x020      ``COEF4``       RW      0x0800      c4
+0x040+4k   ``STATUS``\ k   RW      0           bits 15:0, lines rendered by lane k, wrapping;
+                                               bit 16, stall seen (sticky, write 1 to clear);
+                                               other bits read zero and ignore writes
+=========  ==============  ======  ==========  ================================================
+
+``WINDOW`` and ``COEF0`` to ``COEF4`` form the pending set, which software
+reads back as written. Unused bits of these registers read zero. Byte lanes
+whose ``WSTRB`` bit is low are left unchanged. A write of ``STATUS``\ k clears
+the stall bit when ``WSTRB[2]`` and ``WDATA[16]`` are set, and never changes the
+line count.
+
+3.2 Transactions
+----------------
+
+A write is accepted when ``AWVALID`` and ``WVALID`` are both high:
+``AWREADY`` and ``WREADY`` rise together for one cycle, and ``BVALID`` follows
+in the next cycle and stays high until ``BREADY``. No further write is
+accepted until the response has been taken. A read is accepted when
+``ARVALID`` is high and no read response is waiting. ``RVALID`` follows in the
+next cycle and stays high until ``RREADY``.
+
+While a parameter send is in progress (section 4), every write waits:
+``AWREADY`` and ``WREADY`` stay low until the send ends. Reads continue.
+
+3.3 Requests that meet
+----------------------
+
+The outcome of requests that meet on one address or resource is listed below.
+
+==============================================  ==========================================
+Case                                            Outcome
+==============================================  ==========================================
+A read and a write accepted in the same cycle,  The read returns the value before the
+same address                                    write.
+A write to the pending set while a send is in   The write waits until the send ends, so a
+progress                                        send always carries one whole set.
+A commit while a send is in progress            The commit waits, as every write does, and
+                                                then starts a new send.
+A lane's line event and a write of its          The count is incremented and the stall bit
+``STATUS`` register in the same cycle           is cleared or set as the event says; an
+                                                event in the clearing cycle sets the bit
+                                                again.
+Two lanes' events in the same cycle             Each lane's register is updated.
+A commit against a lane's start of line         The lane uses the old set for the line that
+                                                starts before the commit reaches its
+                                                pending bank, and the new set for the next.
+                                                Every line uses exactly one set.
+A core reset against a send in progress         The send is abandoned and repeated once the
+                                                lanes leave reset (section 5.3).
+==============================================  ==========================================
+
+4 Parameter bus
+===============
+
+``ras_regs`` sends a set to every lane over the parameter bus. Every signal is
+driven by a ``ctrl_clk`` register and held for one ``ctrl_clk`` cycle, so a
+lane sees it in two consecutive ``clk`` cycles. Every action below is
+idempotent, so the second sighting changes nothing.
+
+==============  ======================================================================
+Signal          Meaning
+==============  ======================================================================
+``par_we``      write ``par_data`` to word ``par_index`` of the lane's shadow bank
+``par_index``   0 to 4: coefficient c0 to c4; 5: window bits 15:0; 6: window bits 17:16 in
+                ``par_data[1:0]``
+``par_commit``  copy the shadow bank to the pending bank and mark it pending
+``lane_enable`` one lane's enable bit, a level, not part of a send
+==============  ======================================================================
+
+A send is seven word writes (index 0 to 6) followed by one commit, one per
+``ctrl_clk`` cycle, eight cycles in all. ``ras_regs`` sends its committed set
+
+1. after software writes 1 to ``COMMIT``: the pending registers are copied to
+   the committed set, which is sent,
+2. after ``ctrl_rst_n`` is released: the reset set,
+3. after ``rst_n`` is released, as seen through its control-domain
+   synchronizer: the committed set again, because the lanes' banks were reset.
+
+A trigger that arrives during a send is queued, and one queued send follows the
+current one.
+
+At its start of line a lane makes a pending set active and clears the pending
+mark. The specification (section 6) says how the active set follows its line.
+
+5 Resets
+========
+
+5.1 Core reset alone
+--------------------
+
+A core reset empties every lane: the table's entry counts, the intake, the
+matcher, the filter, the FIFOs and the renderer return to their reset state,
+and the line in flight is lost. The lanes' parameter banks return to the reset
+set, and their pending marks are cleared. ``edge_ready`` and ``pix_valid`` are
+low from the assertion of ``rst_n`` until the lane leaves reset, and
+``edge_ready`` stays low after that until the lane receives a commit on the
+parameter bus. ``ras_regs`` keeps its registers, and sends its committed set
+once it sees the reset end, so the first line after a core reset is processed
+with the set that software last committed. A status event cut short by the
+reset may be lost.
+
+5.2 Control reset alone
+-----------------------
+
+A control reset returns every register of ``ras_regs`` to its reset value and
+ends any AXI4-Lite transaction in flight without a response. ``AWREADY``,
+``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are low from the assertion
+of ``ctrl_rst_n`` until the block leaves reset. The lanes go on with their
+lines. A send cut short leaves a lane's shadow bank partly written without a
+commit, which has no effect. When the reset ends, ``ras_regs`` sends the reset
+set, which each lane makes active at its next start of line. The lane enables
+return to all ones.
+
+5.3 Lengths and release
+-----------------------
+
+The minimum lengths below cover every synchronizer, pipeline and handshake
+that each reset must clear.
+
+==============  ====================  ==========================================
+Reset           Minimum length        Release
+==============  ====================  ==========================================
+``rst_n``       4 ``clk`` cycles      lanes leave reset on the second ``clk``
+                (40 ns)               edge after release; ``edge_ready`` rises
+                                      within 40 ``clk`` cycles of release if the
+                                      control domain is out of reset
+``ctrl_rst_n``  4 ``ctrl_clk``        ``ras_regs`` leaves reset on the second
+                cycles (80 ns)        ``ctrl_clk`` edge after release and accepts
+                                      an access in the next cycle
+==============  ====================  ==========================================
+
+An access in the first cycle after the block leaves reset is taken normally.
+Both resets may be asserted and released in any order and at any time. While
+the control domain is in reset, lanes that left a core reset wait with
+``edge_ready`` low for their first set.
+
+6 Enable and disable
+====================
+
+A lane is enabled while its bit in ``ENABLE`` is set. When the bit is cleared,
+the lane stops accepting records at its next line boundary: ``edge_ready``
+falls once the last record of the current line has been accepted (at once, if
+no record of a new line has been accepted). The line in flight is finished,
+every FIFO drains and the last beat leaves on the pixel stream. The lane then
+closes its clock gate. A disabled lane holds ``edge_ready`` and ``pix_valid``
+low and keeps its table, so the first line after it is enabled again is
+matched against the last line before it was disabled.
+
+When the bit is set again, the lane opens its clock gate and raises
+``edge_ready`` within four cycles, and takes the next record as the first of
+a line. An enable that arrives while the lane drains cancels the disable.
+Disabling a lane changes no other lane.
+
+7 Status
+========
+
+A lane signals two events to ``ras_regs``, each as a pulse of two ``clk``
+cycles:
+
+============================  =================================================
+Signal                        Event
+============================  =================================================
+``stat_line_done``            the last beat of a line was transferred on the
+                              pixel stream
+``stat_stall``                inside a line, the renderer waited for the
+                              matcher with the pixel stream ready, at most one
+                              event a line
+============================  =================================================
+
+``ras_regs`` counts each ``stat_line_done`` pulse once in the lane's
+``STATUS`` register and sets the stall bit on each ``stat_stall`` pulse.

@@ -1,0 +1,519 @@
+=======================================================
+Bergelmir-RAS edge-smoothing rasterizer: specification
+=======================================================
+
+1 Design
+========
+
+The block turns sorted edge records into 8-bit gray pixels for the data path
+of a laser mask writer. It contains ``LANES`` identical lanes and one AXI4-Lite
+register block. Each lane takes one line of edges at a time, matches its edges
+against those of the previous line, keeps each edge's last four positions in an
+active edge table, smooths every edge position with a five-tap causal filter
+and renders the line as 4,096 gray pixels, eight pixels per cycle. ``LANES`` is
+5, so the block delivers 40 pixels per core cycle (section 9 gives the reason).
+
+The block is built in two levels. ``ras_lane`` is one lane with its two SRAM
+macros, hardened once and placed ``LANES`` times. ``ras`` is the top, which
+holds the lanes, the register block ``ras_regs``, the control-domain reset
+synchronizers and the pin plan. Both levels run from the core clock ``clk`` at
+100 MHz and are signed off at ss, 1.60 V, 100 C. The register block runs from
+``ctrl_clk`` at 50 MHz, which is ``clk`` divided by two outside the block.
+
+Ports and registers are specified in the interface document
+(``doc/interface.rst``). This document gives the function, the line rate, the
+clocking and the physical plan.
+
+2 Data formats
+==============
+
+2.1 Edge record
+---------------
+
+An edge record is one 32-bit beat of a lane's edge stream. Positions are
+unsigned fixed point with 12 integer and 6 fractional bits (written u12.6), so
+x = 64 is the left border of pixel 1.
+
+The record fields are listed below.
+
+======  ==========  ==============================================================
+Bits    Name        Meaning
+======  ==========  ==============================================================
+17:0    x           edge position, u12.6, 0 to 4095 + 63/64
+18      polarity    1: the region right of the edge is inside, 0: outside
+19      eol         last record of the line
+20      no_edge     the record carries no edge; x and polarity are ignored
+31:21   reserved    ignored
+======  ==========  ==============================================================
+
+A line is the sequence of records up to and including the first record with
+``eol`` set. Its edges are the records with ``no_edge`` clear, in stream order.
+An empty line is one record with ``eol`` and ``no_edge`` set. A record with
+``no_edge`` set and ``eol`` clear is accepted and has no effect.
+
+A line must hold at most 256 edges, in non-decreasing x. Edges beyond the
+256th of a line are accepted and dropped: they are neither drawn nor stored.
+Records out of x order are outside this specification. The lane still counts
+lines correctly and never hangs on them, but its pixels are not specified.
+
+2.2 Table entry
+---------------
+
+Every edge of the previous line is held in the active edge table as one 64-bit
+entry. The four stored positions hold fewer fractional bits as they get older,
+because older taps carry smaller coefficients. This is the non-uniform delay
+line of the paper on non-uniform wordlength delay lines for FIR filters
+(section 3, Non-uniform wordlength delay lines).
+
+The entry fields are listed below.
+
+======  ==========  ============  ===========================================
+Bits    Name        Format        Meaning
+======  ==========  ============  ===========================================
+17:0    p1          u12.6         position on the previous line
+33:18   p2          u12.4         position one line earlier
+47:34   p3          u12.2         position two lines earlier
+59:48   p4          u12.0         position three lines earlier
+62:60   age         3-bit count   lines the edge has continued, saturating at 7
+63      polarity                  the edge's polarity
+======  ==========  ============  ===========================================
+
+Bits 31:0 are held in the lower SRAM and bits 63:32 in the upper SRAM.
+
+2.3 Shortening a position
+-------------------------
+
+A position is shortened from f to g fractional bits (g < f) by rounding to
+nearest, with halves rounded up, and saturating at the largest value of the
+shorter field:
+
+.. code-block:: text
+
+   R(v, f, g) = min( floor( (v + 2^(f-g-1)) / 2^(f-g) ), 2^(12+g) - 1 )
+
+where v is the integer that holds the position with f fractional bits. Plain
+truncation would move every stored position left by up to half a pixel in p4
+and draw straight edges up to 5/64 pixel too far left with typical
+coefficients.
+
+3 Edge matching
+===============
+
+3.1 Match rule
+--------------
+
+The matcher merges the edges of the current line (the new list, in stream
+order) with the entries of the previous line (the old list, in table order).
+Each cycle it takes one decision on the two list heads, a new edge n with
+position x and an old entry o with position p1:
+
+1. If both heads exist, their polarities are equal and |x - p1| <= W, the edge
+   **continues**: both heads advance.
+2. Otherwise, if both heads exist and x < p1, n is a **new** edge: the new head
+   advances.
+3. Otherwise, if both heads exist (so p1 <= x), o has **ended**: the old head
+   advances.
+4. If only the new list has a head, n is a new edge. If only the old list has a
+   head, o has ended.
+
+W is the match window, u12.6, from the active parameter set (section 6). The
+comparison is exact on the 18-bit values. Equal x without a match takes the old
+entry first (rule 3). The line's decisions end when both lists are empty.
+
+Every edge of the current line takes exactly one decision of kind continue or
+new, so the line's drawn edges are its input edges, in input order.
+
+3.2 Entries written
+-------------------
+
+The table holds two halves of 256 entries. The current line is written to one
+half, in decision order, while the previous line is read from the other. The
+halves swap at each end of line, and each half's entry count is held in
+registers, which reset to zero, so a line that follows a reset finds an empty
+old list.
+
+Each decision writes at most one entry as listed below.
+
+==========  =================================================================
+Decision    Entry written
+==========  =================================================================
+continue    polarity of n, age min(age(o) + 1, 7), p1 = x,
+            p2 = R(p1(o), 6, 4), p3 = R(p2(o), 4, 2), p4 = R(p3(o), 2, 0)
+new         polarity of n, age 0, p1 = x, p2 = R(x, 6, 4),
+            p3 = R(x, 6, 2), p4 = R(x, 6, 0)
+ended       nothing
+==========  =================================================================
+
+A line therefore writes exactly as many entries as it has edges (at most 256).
+
+4 Smoothing filter
+==================
+
+4.1 Taps and sum
+----------------
+
+Each drawn edge is filtered along its own history. The five taps, each aligned
+to 6 fractional bits as an unsigned 18-bit integer, are listed below.
+
+=====  =======================  ==============================
+Tap    Continuing edge          New edge
+=====  =======================  ==============================
+t0     x                        x
+t1     p1(o)                    x
+t2     p2(o) x 4                R(x, 6, 4) x 4
+t3     p3(o) x 16               R(x, 6, 2) x 16
+t4     p4(o) x 64               R(x, 6, 0) x 64
+=====  =======================  ==============================
+
+The coefficients c0 to c4 are signed Q15 (16 bits, value c / 32768), as in
+Fixed-Point DSP and Algorithm Implementation (section Q Format). The filter
+forms the exact sum
+
+.. code-block:: text
+
+   S = c0 t0 + c1 t1 + c2 t2 + c3 t3 + c4 t4
+
+Each product is held at full width (34 bits, 21 fractional bits), and the sum
+in 37 bits, which is three guard bits over one product and cannot overflow.
+S is rounded once, half up, to 6 fractional bits and saturated once:
+
+.. code-block:: text
+
+   y = min( max( floor( (S + 2^14) / 2^15 ), 0 ), 2^18 - 1 )
+
+y is the smoothed position, u12.6.
+
+4.2 Monotone fix-up
+-------------------
+
+Smoothing can move two close edges past each other. The smoothed positions of
+a line are made non-decreasing before rendering: the first drawn edge of a line
+keeps y, and each later one is drawn at max(y, previous drawn position). The
+fix-up restarts at every line.
+
+4.3 Accuracy of a straight edge
+-------------------------------
+
+A straight edge (the same x on every line) is drawn at x plus an error that
+comes only from the rounding of the stored positions and of the output. A
+stored position is rounded again at every line it ages, so p3 carries up to
+5/32 pixel of error and p4 up to 21/32. With coefficients that sum to exactly
+1.0 (32768) and are all non-negative, the error from the fourth line on is
+bounded by
+
+.. code-block:: text
+
+   |y - x| <= c2 (1/32) + c3 (5/32) + c4 (21/32) + 1/128   pixels
+
+with each coefficient taken as its value (c / 32768). With the reset set below
+the bound is 4/64 pixel. Over the 64 fractional positions of x the reference
+model gives errors of -2/64 to +4/64 pixel with a mean of +1/64. Truncation in
+place of rounding would give -5/64 to 0 with a mean of -2.5/64, which narrows
+every feature. An edge at 100 + 63/64, the case that exposed truncation, is
+drawn exactly.
+
+4.4 Reset set and pass-through
+------------------------------
+
+The reset set is c = (16384, 8192, 4096, 2048, 2048), which is
+(1/2, 1/4, 1/8, 1/16, 1/16) and sums to exactly 1.0.
+
+Q15 cannot hold 1.0, so no single tap passes x through unchanged. The nearest
+pass-through set, c0 = 32767 and the rest 0, gives
+y = x - floor((x + 16384) / 32768) in units of 1/64 pixel, which is x less at
+most 8/64 pixel (x = 4095 is drawn at 4094 + 56/64). A set such as
+(16384, 16384, 0, 0, 0) passes a straight edge through exactly.
+
+5 Rendering
+===========
+
+5.1 Coverage and gray
+---------------------
+
+The renderer draws each line on a grid of 1/64 pixel. At each point u
+(0 <= u < 4096 x 64) the line is inside if the last drawn edge, in order, at
+a position not greater than u has polarity 1, and outside if it has polarity 0
+or no such edge exists. So the inside state starts at 0 at every line, and each
+edge sets it to its polarity. Of several edges at one position the last one
+counts.
+
+The coverage c of pixel p is the number of inside points among
+u = 64p to 64p + 63 (0 to 64). Its gray value is
+
+.. code-block:: text
+
+   gray = floor( (255 c + 32) / 64 )
+
+which is round(255 c / 64) with halves rounded up (c = 32 gives 128).
+
+5.2 Output beats
+----------------
+
+A line is 512 beats of eight pixels. Beat g holds pixels 8g to 8g + 7, with
+pixel 8g + i in bits 8i + 7 to 8i of ``pix_data``. Beats leave in order, and
+every line gives exactly 512 beats, an empty line too. The pixel stream has no
+line marker: beat 512k is the first of the k-th line since reset.
+
+6 Parameters
+============
+
+A parameter set is the five coefficients and the window. Software writes a
+pending set in ``ras_regs`` and commits it. The register block then sends the
+committed set to every lane over the parameter bus. Each lane holds the set it
+receives in a shadow bank, copies it to a pending bank on the bus's commit, and
+makes the pending bank active at its next start of line. A lane's start of line
+is the cycle in which its matcher begins the line's first decision. The active
+set travels with its line: the window applies to every decision of the line,
+and every edge of the line is filtered with the line's coefficients, while the
+previous line's edges still in the filter keep theirs. A line is never
+processed with parts of two sets.
+
+The reset set is the coefficients of section 4.4 and a window of 1.0 pixel
+(64, in u12.6).
+
+7 Line rate
+===========
+
+7.1 Rate condition
+------------------
+
+A lane takes one decision per cycle in its matcher and emits one beat per cycle
+from its renderer, and the two are decoupled by a smoothed-edge FIFO of 64
+entries. The renderer emits a beat once it holds every drawn edge inside the
+beat and can tell that the beat has no more. It takes up to four edges in one
+beat. No finite renderer meets the line rate for every legal input, because
+256 edges may lie in one beat.
+
+A lane keeps one line every 512 cycles, with ``edge_valid`` and ``pix_ready``
+held high, when every line meets both parts of this condition:
+
+1. No beat holds more than four drawn edges.
+2. At every position x, the number of the line's decisions at positions below
+   x is at most x/8 + 64, where x is in pixels. A continue or new decision is
+   at its new edge's position, and an ended decision at its old entry's p1.
+
+The first part keeps the renderer at one beat a cycle. The second keeps the
+matcher ahead of the renderer, which may run at most 64 drawn edges behind it.
+A line of 256 old and 256 new edges spread evenly over the 4,096 pixels meets
+it with room to spare.
+
+7.2 Lines beyond the condition
+------------------------------
+
+A line that breaks the condition takes longer, and nothing is lost:
+``edge_ready`` falls while the FIFOs are full, and the renderer waits for the
+matcher. A beat with more than four edges takes one further cycle for each
+further four. A line whose decisions crowd into one part, such as 256 edges in
+the left quarter followed by 256 edges that move by more than the window, takes
+up to about 770 cycles. Storing a whole line of smoothed edges in flip-flops
+would remove the second part of the condition for about 10,000 more bits a
+lane, more than half of the lane, so it is not done. These lines are a known
+miss of the line rate.
+
+The lane's status reports a stall when the renderer, inside a line, has to wait
+for the matcher (interface document, section Status).
+
+7.3 Figure
+----------
+
+The testbench's sustained workload drives lines of 256 old and 256 new edges
+at the limit of the condition on every lane and prints ``FIGURE line_cycles N``,
+where N is the longest interval, in ``clk`` cycles, between the acceptance of
+the last beats of two consecutive lines on any lane, counted from the second
+line on. The specification's limit is 512.
+
+8 Clocking and reset
+====================
+
+8.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed below.
+
+============  =====================================================================
+Name          Definition
+============  =====================================================================
+``clk``       core clock, 10 ns in ``func``, 40 ns in ``shift``
+``ctrl_clk``  ``clk`` divided by two outside the block, in phase with it, 20 ns in
+              ``func``; in ``shift`` the tester drives it in phase with ``clk`` at
+              40 ns
+``func``      ``test_mode`` = 0, ``scan_en`` free
+``shift``     ``test_mode`` = 1, ``scan_en`` = 1, 25 MHz
+============  =====================================================================
+
+``ctrl_clk`` is a generated clock of ``clk`` on its own port, so every transfer
+between the two domains is a timed path and none has a synchronizer. A signal
+from ``ras_regs`` to a lane is held for one ``ctrl_clk`` cycle, which is two
+``clk`` cycles, and every lane action on it is idempotent. A status event from
+a lane to ``ras_regs`` is held for two ``clk`` cycles, so exactly one
+``ctrl_clk`` edge sees it.
+
+8.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ctrl_rst_n`` (the AXI4-Lite ARESETn)
+the control domain. Each is asserted asynchronously and released through a
+two-stage synchronizer in its own domain: one in each lane for ``rst_n`` and
+one at the top for ``ctrl_rst_n``. A third synchronizer at the top brings
+``rst_n`` into the control domain, where it tells ``ras_regs`` that the lanes
+were reset. In ``test_mode`` the synchronizers are bypassed.
+
+Flops whose outputs cross between the domains (the register block, a lane's
+parameter banks and status flops) take their domain's synchronized reset
+synchronously, so a reset of one domain changes them only at a clock edge and
+every change seen by the other domain is a timed path. All other flops are
+reset asynchronously, except the table RAM, which needs no reset.
+
+What each reset does alone, and its minimum length, is given in the interface
+document (section Resets).
+
+8.3 Clock gating
+----------------
+
+Clock gates (``ras_clock_gate``, around ``sky130_fd_sc_hd__sdlclkp_4``) stop
+a lane's data path when the lane is disabled and drained, and the parameter
+banks when they are not written. Their test enable is ``scan_en``. The enable
+sampling, start-of-line detection, port flops, parameter banks and status flops
+of a lane run on its ungated clock.
+
+8.4 Scan
+--------
+
+Every flop is a scan flop except the first stage of a synchronizer. Chains stay
+within one clock domain: two per lane (``scan_in[2k]`` and ``scan_in[2k+1]``
+for lane k) and one for the control domain (``scan_in[2 LANES]``). No chain
+ends on a synchronizer's first stage.
+
+9 Size
+======
+
+The lane count is set from the first synthesis so that the block comes nearest
+the customer's estimate of about 90,000 cells and ten SRAMs. With the lane at
+the figure recorded in the run table (``runs/``), five lanes give ten SRAMs and
+the nearest cell count, so ``LANES`` is 5. Three to six lanes are accepted.
+
+The size estimate by level is given below. The ceilings in the sign-off limits
+are twice these.
+
+==========  ==============  ======  ============================================
+Level       Cells           SRAMs   Contents
+==========  ==============  ======  ============================================
+ras_lane    about 17,000    2       one lane
+ras         about 4,000     0       register block, synchronizers, port buffers
+block       about 90,000    10      five lanes and the top
+==========  ==============  ======  ============================================
+
+10 Floorplan
+============
+
+10.1 Die
+--------
+
+Ten SRAMs of 683.1 x 416.5 um take 2.85 mm2 and set the die's shape. The die
+is about 3,400 x 1,580 um (2.15 to 1, 5.4 mm2 at five lanes). The lanes are
+columns of about 650 x 1,460 um, abutted west to east in lane order. A strip of
+120 um on the west holds the register block and the reset synchronizers, and a
+channel of 60 um along the south edge carries the parameter bus, clock, resets
+and scan chains to each lane's south edge. The die's width follows ``LANES``.
+
+The lane width follows from the SRAM turned on its side and the two logic
+strips beside it:
+
+.. code-block:: text
+
+   180 (west strip) + 416.5 (SRAM) + 53.5 (east strip) = 650 um
+
+and the lane height from the two SRAMs, the channel between them and the south
+margin:
+
+.. code-block:: text
+
+   20 (south margin) + 683.1 + 60 (channel) + 683.1 + 13.8 (north margin) = 1,460 um
+
+The free core area of a lane is about 0.36 mm2, which places the lane's
+standard cells (about 0.20 mm2) at about 55% utilization, the starting
+utilization.
+
+10.2 Pins
+---------
+
+The north edge carries all ten streams in the spine's order. Lane 0 is at the
+west end and the lanes run ascending. Each lane's group lies directly above its
+lane column, with its edge input beside its pixel output, in this order from
+west to east:
+
+.. code-block:: text
+
+   edge_valid[k] edge_ready[k] edge_data[32k] ... edge_data[32k+31]
+   pix_data[64k] ... pix_data[64k+63] pix_valid[k] pix_ready[k]
+
+That is 100 pins over 650 um, one every 6.5 um. The lane's own north pins are in
+the same order directly under the die's. The west edge carries AXI4-Lite, the
+clocks, the resets, ``test_mode``, ``scan_en`` and the scan ports.
+
+10.3 Inside a lane
+------------------
+
+The two SRAMs are turned R90 and stacked in a column, the upper one at the
+north. Turned so, an SRAM's read data (``dout1``) faces west and its write data
+(``din0``, ``wmask0``) faces east. The lower one is mirrored north to south, so
+both SRAMs' port-0 address and control pins face the 60 um channel between
+them, and the lower one's read address pins face the 20 um margin at the lane's
+south edge. The west strip (180 um) holds the logic, with the intake and output
+registers at the north edge and the read capture registers against the SRAMs'
+west faces. The east strip holds the write registers beside the ``din0`` pins,
+fed through the channel. Soft blockages keep cells out of the channel.
+
+10.4 Layers and power
+---------------------
+
+Signals use met1 to met4. The grid runs met4 vertical straps and met5
+horizontal straps. A macro grid lays met5 straps across each SRAM, found by
+query, and joins its ``vccd1`` and ``vssd1`` rings to the lane grid. The lane's
+supply pins are its met5 straps, which the top's met5 straps meet. The top is
+fed at both ends of every met5 strap, at the west and east edges.
+
+The static drop limit of 3% per rail is shared as 2.0% inside a lane and 1.0%
+at the top, because the drops of the two levels add. Each SRAM is taken at
+5 mW.
+
+11 Timing budgets
+=================
+
+The die's port budgets count from the mean clock arrival at the registers and
+are listed below.
+
+==================================  ===========  ==========
+Ports                               Clock        Budget
+==================================  ===========  ==========
+``edge_*``                          ``clk``      4.0 ns
+``pix_*``                           ``clk``      4.5 ns
+``s_axi_*``                         ``ctrl_clk`` 10.0 ns
+==================================  ===========  ==========
+
+A lane's ports are registered inside the lane. Its own budgets leave 1.0 ns of
+the top's share for the wire from the die pin to the lane pin and its buffer,
+which is at most 100 um straight down on the north edge:
+
+==================================================  ==========  ==========
+Lane ports                                          Direction   Budget
+==================================================  ==========  ==========
+``edge_data``, ``edge_valid``                       input       5.0 ns
+``edge_ready``                                      output      5.0 ns
+``pix_ready``                                       input       5.5 ns
+``pix_data``, ``pix_valid``                         output      5.5 ns
+``par_*``, ``lane_enable``                          input       6.0 ns
+``stat_line_done``, ``stat_stall``                  output      6.0 ns
+``scan_en``, ``scan_in``                            input       6.0 ns
+``scan_out``                                        output      6.0 ns
+==================================================  ==========  ==========
+
+The parameter bus is launched by ``ctrl_clk`` registers in the west strip and
+timed in the lane as a ``clk`` path. Its 6.0 ns cover the register's output
+and up to 3.3 mm of buffered wire along the south channel to the fifth lane.
+The status outputs are captured by ``ctrl_clk`` registers, which leaves the
+lane's output 4.0 ns before the next ``clk`` edge at the worst phase.
+
+Each flow stage gets a setup margin, set from this block's runs, so that no
+endpoint meeting it fails at sign-off. The margin table is kept in
+``runs/``.
