@@ -121,30 +121,32 @@ records once its FIFOs are full. No beat is lost or repeated.
 registers are listed below. Unmapped addresses read as zero, ignore writes and
 respond OKAY. Every response is OKAY.
 
-=========  ==============  ======  ==========  ================================================
-Address    Name            Access  Reset       Fields
-=========  ==============  ======  ==========  ================================================
-0x000      ``ID``          RO      0x5241_01LL ``LL`` (bits 7:0) is ``LANES``, bits 15:8 the
-                                               version (1), bits 31:16 0x5241
-0x004      ``ENABLE``      RW      all ones    bit k enables lane k; bits above LANES - 1
-                                               read zero
-0x008      ``COMMIT``      RW      0           write 1 to bit 0 to commit the pending set;
-                                               reads bit 0 = a send is in progress, bit 1 = a
-                                               send is queued
-0x00C      ``WINDOW``      RW      0x0_0040    bits 17:0, match window, u12.6
-0x010      ``COEF0``       RW      0x4000      bits 15:0, c0, signed Q15
-0x014      ``COEF1``       RW      0x2000      c1
-0x018      ``COEF2``       RW      0x1000      c2
-0x01C      ``COEF3``       RW      0x0800      c3
-0x020      ``COEF4``       RW      0x0800      c4
-0x040+4k   ``STATUS``\ k   RW      0           bits 15:0, lines rendered by lane k, wrapping;
-                                               bit 16, stall seen (sticky, write 1 to clear);
-                                               other bits read zero and ignore writes
-=========  ==============  ======  ==========  ================================================
+=========  ==============  ======  ============  ================================================
+Address    Name            Access  Reset         Fields
+=========  ==============  ======  ============  ================================================
+0x000      ``ID``          RO      0x5241_01LL   ``LL`` (bits 7:0) is ``LANES``, bits 15:8 the
+                                                 version (1), bits 31:16 0x5241
+0x004      ``ENABLE``      RW      all ones      bit k enables lane k; bits above LANES - 1
+                                                 read zero
+0x008      ``COMMIT``      RW      0 (note)      write 1 to bit 0 to commit the pending set;
+                                                 reads bit 0 = a send is in progress, bit 1 = a
+                                                 send is queued
+0x00C      ``WINDOW``      RW      0x0_0040      bits 17:0, match window, u12.6
+0x010      ``COEF0``       RW      0x4000        bits 15:0, c0, signed Q15
+0x014      ``COEF1``       RW      0x2000        c1
+0x018      ``COEF2``       RW      0x1000        c2
+0x01C      ``COEF3``       RW      0x0800        c3
+0x020      ``COEF4``       RW      0x0800        c4
+0x040+4k   ``STATUS`` k    RW      0             bits 15:0, lines rendered by lane k, wrapping;
+                                                 bit 16, stall seen (sticky, write 1 to clear);
+                                                 other bits read zero and ignore writes
+=========  ==============  ======  ============  ================================================
 
+``COMMIT`` reads 1 in bit 0 for the first nine ``ctrl_clk`` cycles after the
+control domain leaves reset, because the reset set is then being sent.
 ``WINDOW`` and ``COEF0`` to ``COEF4`` form the pending set, which software
 reads back as written. Unused bits of these registers read zero. Byte lanes
-whose ``WSTRB`` bit is low are left unchanged. A write of ``STATUS``\ k clears
+whose ``WSTRB`` bit is low are left unchanged. A write of ``STATUS`` k clears
 the stall bit when ``WSTRB[2]`` and ``WDATA[16]`` are set, and never changes the
 line count.
 
@@ -196,15 +198,15 @@ driven by a ``ctrl_clk`` register and held for one ``ctrl_clk`` cycle, so a
 lane sees it in two consecutive ``clk`` cycles. Every action below is
 idempotent, so the second sighting changes nothing.
 
-==============  ======================================================================
-Signal          Meaning
-==============  ======================================================================
-``par_we``      write ``par_data`` to word ``par_index`` of the lane's shadow bank
-``par_index``   0 to 4: coefficient c0 to c4; 5: window bits 15:0; 6: window bits 17:16 in
-                ``par_data[1:0]``
-``par_commit``  copy the shadow bank to the pending bank and mark it pending
-``lane_enable`` one lane's enable bit, a level, not part of a send
-==============  ======================================================================
+===============  ======================================================================
+Signal           Meaning
+===============  ======================================================================
+``par_we``       write ``par_data`` to word ``par_index`` of the lane's shadow bank
+``par_index``    0 to 4: coefficient c0 to c4; 5: window bits 15:0; 6: window bits 17:16
+                 in ``par_data[1:0]``
+``par_commit``   copy the shadow bank to the pending bank and mark it pending
+``lane_enable``  one lane's enable bit, a level, not part of a send
+===============  ======================================================================
 
 A send is seven word writes (index 0 to 6) followed by one commit, one per
 ``ctrl_clk`` cycle, eight cycles in all. ``ras_regs`` sends its committed set

@@ -1,0 +1,85 @@
+===============================================
+Bergelmir-RAS edge-smoothing rasterizer: review
+===============================================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across the levels and corners, the clock and power plans, and the
+design's own hazards. Each finding below gives the failing case, its severity,
+the fix now in the specification or the reason for none, and the test or run
+that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Turned R90, each SRAM's write pins face east into a 13.5 um gap against the next lane, 38 nets on 29 met2 and 14 met4 tracks with no room for taps or repeaters; the lower SRAM's read address pins sit on the lane's south boundary.
+     - serious
+     - The SRAM column stands between a 180 um west strip and an east strip of at least 45 um that holds the write registers, fed through a 60 um channel between the SRAMs; a 20 um margin south of the lower SRAM.
+     - Placed and globally routed lane, no overflow around the SRAMs; lane layout picture
+   * - R2
+     - After R90 the SRAMs' met4 supply bars were claimed to run parallel to met5, so a regular grid would miss them.
+     - none
+     - Not a fault. The supply pins are rings whose long bars run north to south after R90, so every met5 strap across an SRAM crosses both nets.
+     - Sign-off checks ``macros`` and ``grid`` on the lane
+   * - R3
+     - 98 configuration bits to five lanes plus enables, status, scan, clock and resets are 137 nets in a 40 um channel with about 93 usable tracks.
+     - serious
+     - A parameter bus of 16 data bits, word index, strobe and commit, and a 60 um channel: about 60 nets.
+     - Top global route, no overflow in the south channel
+   * - R4
+     - Five coefficients need three 32-bit writes, so a lane starting a line between them filters it with a mixed set (one summing to 0.75 draws an edge at x = 2000 at 1500); a lane-wide copy also changes coefficients under edges still in the filter, and the first comparison of a line uses the old window.
+     - serious
+     - A pending set and a commit register in the register block; shadow, pending and active banks in each lane; the active set travels with its line into the matcher and the filter.
+     - ``commit`` (commits at every cycle offset around a start of line; every line matches the model with exactly one set)
+   * - R5
+     - The copied enable stops the lane clock mid-line: ``pix_valid`` stays high on a frozen beat, ``edge_ready`` stays high and records are lost, and a later enable is never seen.
+     - serious
+     - Enable sampling, start of line, port and status flops on the ungated clock; on disable ``edge_ready`` falls at the next line boundary, the line finishes, the lane drains and only then gates; a disabled lane holds both low.
+     - ``enable`` (disable and re-enable mid-line under pixel back-pressure; no beat repeats, no record is lost)
+   * - R6
+     - 256 edges at a 2-pixel pitch take 576 cycles at two edges a beat; 256 edges in the left quarter followed by a line shifted beyond the window put 512 decisions left of x = 1024 and take about 768 cycles.
+     - serious
+     - The renderer takes four edges a beat; the specification states the exact rate condition; the workload runs at its limit. No fix within the size for lines dense in one part (a full line in flip-flops costs about 10,000 bits a lane); listed as a known miss of the line rate.
+     - ``workload`` (``FIGURE line_cycles`` at most 512); ``dense`` (no loss, line cycles reported)
+   * - R7
+     - Truncating older positions draws an edge at x = 100 + 63/64 with coefficients (1/2, 1/4, 1/8, 1/16, 1/16) 5/64 pixel left, while one at x = 100 does not move, so feature widths change.
+     - serious
+     - Round to nearest with saturation when a position is shortened; the case is then drawn exactly and the error is bounded in the specification.
+     - ``straight`` (every fractional x over six lines against the model and the stated bound); the model's own check of the bound
+   * - R8
+     - With toggled status a reset of one domain alone counts a line that never ended; an asynchronous control reset on the edge where a lane copies its parameters is an untimed change.
+     - serious
+     - Status as pulses held two cycles; flops whose outputs cross domains take their domain's synchronized reset synchronously.
+     - ``core_reset``, ``ctrl_reset``, ``resets`` (each reset alone in every cycle of a parameter transfer and of a status event)
+   * - R9
+     - Defined as ``clk`` divided by two, ``ctrl_clk`` is 80 ns in shift mode against the 40 ns planned.
+     - minor
+     - In ``shift`` the tester drives ``ctrl_clk`` in phase with ``clk`` at 40 ns, and the shift constraints define it so.
+     - Sign-off check ``sdc`` in mode ``shift``
+   * - R10
+     - 5 x 650 + 120 = 3,370 um exceeds a 3,350 um die before any margin; four or six lanes move the aspect ratio to 1.7 or 2.6.
+     - minor
+     - The die is about 3,400 x 1,580 um and is fixed at RTL freeze from the starting utilization; the lane count weighs the ten SRAMs with the cell count.
+     - Floorplan checks in CI (outline, utilization, pin sides)
+   * - R11
+     - Q15 cannot hold 1.0: c0 = 0x7FFF turns x = 4095 into 4094 + 56/64.
+     - minor
+     - None to the format, which the requirements fix. The reset set sums to exactly 1.0 and the specification states how close a pass-through comes.
+     - ``straight`` (reset set and pass-through set against the model)
+
+2 Later changes
+===============
+
+No change to the architecture has been made since the review.
