@@ -107,7 +107,7 @@ order) with the entries of the previous line (the old list, in table order).
 Each cycle it takes one decision on the two list heads, a new edge n with
 position x and an old entry o with position p1:
 
-1. If both heads exist, their polarities are equal and |x - p1| <= W, the edge
+1. If both heads exist, their polarities are equal and abs(x - p1) <= W, the edge
    **continues**: both heads advance.
 2. Otherwise, if both heads exist and x < p1, n is a **new** edge: the new head
    advances.
@@ -447,9 +447,12 @@ west to east:
    edge_valid[k] edge_ready[k] edge_data[32k] ... edge_data[32k+31]
    pix_data[64k] ... pix_data[64k+63] pix_valid[k] pix_ready[k]
 
-That is 100 pins over 650 um, one every 6.5 um. The lane's own north pins are in
-the same order directly under the die's. The west edge carries AXI4-Lite, the
-clocks, the resets, ``test_mode``, ``scan_en`` and the scan ports.
+The 100 pins of a group stand on met2 at a pitch of 1.38 um (three tracks),
+about 138 um in all, above the west strip of the lane, where the intake and
+output registers are placed. The lane's own north pins are in the same order
+and at the same pitch directly under the die's, so the top joins them with
+straight wires. The west edge carries AXI4-Lite, the clocks, the resets,
+``test_mode``, ``scan_en`` and the scan ports.
 
 10.3 Inside a lane
 ------------------
@@ -483,13 +486,13 @@ at the top, because the drops of the two levels add. Each SRAM is taken at
 The die's port budgets count from the mean clock arrival at the registers and
 are listed below.
 
-==================================  ===========  ==========
-Ports                               Clock        Budget
-==================================  ===========  ==========
-``edge_*``                          ``clk``      4.0 ns
-``pix_*``                           ``clk``      4.5 ns
-``s_axi_*``                         ``ctrl_clk`` 10.0 ns
-==================================  ===========  ==========
+==================================  ============  ==========
+Ports                               Clock         Budget
+==================================  ============  ==========
+``edge_*``                          ``clk``       4.0 ns
+``pix_*``                           ``clk``       4.5 ns
+``s_axi_*``                         ``ctrl_clk``  10.0 ns
+==================================  ============  ==========
 
 A lane's ports are registered inside the lane. Its own budgets leave 1.0 ns of
 the top's share for the wire from the die pin to the lane pin and its buffer,
