@@ -82,4 +82,20 @@ The findings are listed below.
 2 Later changes
 ===============
 
-No change to the architecture has been made since the review.
+One change to the architecture was made after the review, and it was
+reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - With the planned 64-entry smoothed-edge FIFO, lines at the limit of the rate condition whose first 64 decisions are all drawn, four to a beat, took 521 cycles at 68 entries and 515 at 72, because the renderer's five-entry look-ahead and the filter's five stages also hold edges.
+     - serious
+     - The FIFO holds 80 entries (about 240 more flops a lane). The rate condition is unchanged.
+     - ``workload`` (``FIGURE line_cycles``), ``dense``

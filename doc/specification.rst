@@ -278,7 +278,7 @@ The reset set is the coefficients of section 4.4 and a window of 1.0 pixel
 ------------------
 
 A lane takes one decision per cycle in its matcher and emits one beat per cycle
-from its renderer, and the two are decoupled by a smoothed-edge FIFO of 64
+from its renderer, and the two are decoupled by a smoothed-edge FIFO of 80
 entries. The renderer emits a beat once it holds every drawn edge inside the
 beat and can tell that the beat has no more. It takes up to four edges in one
 beat. No finite renderer meets the line rate for every legal input, because
@@ -293,9 +293,18 @@ held high, when every line meets both parts of this condition:
    at its new edge's position, and an ended decision at its old entry's p1.
 
 The first part keeps the renderer at one beat a cycle. The second keeps the
-matcher ahead of the renderer, which may run at most 64 drawn edges behind it.
-A line of 256 old and 256 new edges spread evenly over the 4,096 pixels meets
-it with room to spare.
+matcher ahead of the renderer by at most 64 decisions. The FIFO holds 80
+entries rather than 64, because the renderer's look-ahead of five entries and
+the filter's five stages also take room: with 64 to 72 entries, lines at the
+limit of the condition took 515 to 521 cycles. A line of 256 old and 256 new
+edges spread evenly over the 4,096 pixels meets the condition with room to
+spare.
+
+The renderer starts each line as soon as it can, so its lag behind the
+matcher only grows. A line that needs more lag than every line before it
+since reset waits once, by up to 9 cycles. This costs at most about 70 cycles
+over a whole stream, and a stream of lines of one shape keeps 512 cycles from
+its second line on.
 
 7.2 Lines beyond the condition
 ------------------------------
