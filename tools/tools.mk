@@ -1,0 +1,29 @@
+# ============================================================================
+# tools.mk
+# Tool names, versions and the synthesis command
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+SYNTH_EXE   ?= gatesyn
+PNR_EXE     ?= /usr/local/bin/laypnr
+VIEWER_EXE  ?= openroad
+
+SYNTH_SCRIPT := $(CURDIR)/tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis of one level
+# ----------------------------------------------------------------------------
+# $(call synthesize,LOG): the settings come as exported variables
+# (DESIGN_NAME, VERILOG_FILES, LIB_FILES, SDC_FILE, SYNTH_OUTPUT, ...)
+synthesize = $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# ----------------------------------------------------------------------------
+# Run a place-and-route script
+# ----------------------------------------------------------------------------
+# $(call pnr_script,SCRIPT,LOG,THREADS)
+pnr_script = $(PNR_EXE) -exit -no_init -threads $(3) $(1) > $(2) 2>&1
+
+# $(call viewer_script,SCRIPT,LOG): pictures, which the router does not draw
+viewer_script = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1
