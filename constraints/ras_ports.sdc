@@ -1,0 +1,75 @@
+# ============================================================================
+# ras_ports.sdc
+# Top port budgets, drive, load and derates
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+# Timing views are written without the drivers, since write_timing_model
+# would count the clock port's driver into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core    [at_mean_arrival clk]
+set control [at_mean_arrival ctrl_clk]
+
+# Edge streams from the spine
+set_input_delay  {*}$core -max 4.0 [get_ports {edge_data[*] edge_valid[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {edge_data[*] edge_valid[*]}]
+set_output_delay {*}$core -max 4.0 [get_ports {edge_ready[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {edge_ready[*]}]
+
+# Pixel streams to the spine
+set_input_delay  {*}$core -max 4.5 [get_ports {pix_ready[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {pix_ready[*]}]
+set_output_delay {*}$core -max 4.5 [get_ports {pix_data[*] pix_valid[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {pix_data[*] pix_valid[*]}]
+
+# AXI4-Lite register port
+set axi_inputs  [get_ports -filter "direction == input"  {s_axi_*}]
+set axi_outputs [get_ports -filter "direction == output" {s_axi_*}]
+set_input_delay  {*}$control -max 10.0 $axi_inputs
+set_input_delay  {*}$control -min 0.0  $axi_inputs
+set_output_delay {*}$control -max 10.0 $axi_outputs
+set_output_delay {*}$control -min 0.0  $axi_outputs
+
+# Scan, the lanes' 6.0 ns less 1.0 ns of top wiring. Chains 2k and 2k+1 are
+# lane k's, on clk; the last chain is the control domain's, on ctrl_clk.
+set last [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set lane_chains {}
+for {set chain 0} {$chain < $last} {incr chain} {
+    lappend lane_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core -max 5.0 [get_ports -filter "direction == input" [concat scan_en $lane_chains]]
+set_input_delay  {*}$core -min 0.0 [get_ports -filter "direction == input" [concat scan_en $lane_chains]]
+set_output_delay {*}$core -max 5.0 [get_ports -filter "direction == output" $lane_chains]
+set_output_delay {*}$core -min 0.0 [get_ports -filter "direction == output" $lane_chains]
+set_input_delay  {*}$control -max 5.0 [get_ports "scan_in\[$last\]"]
+set_input_delay  {*}$control -min 0.0 [get_ports "scan_in\[$last\]"]
+set_output_delay {*}$control -max 5.0 [get_ports "scan_out\[$last\]"]
+set_output_delay {*}$control -min 0.0 [get_ports "scan_out\[$last\]"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# rst_n and ctrl_rst_n are asynchronous. They clear the synchronizers (the
+# lanes' own among them) at once, and registers see their release only from
+# a sync_second, so the wires are bounded and have no hold check.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -1,0 +1,27 @@
+# ============================================================================
+# ras_shift.sdc
+# Top constraints, scan shift at 25 MHz
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 40.0 [get_ports clk]
+
+# In shift the tester drives ctrl_clk itself, in phase with clk
+create_clock -name ctrl_clk -period 40.0 [get_ports ctrl_clk]
+
+set_clock_uncertainty -setup 0.30 [get_clocks {clk ctrl_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk ctrl_clk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift mode: the tester holds test_mode high, which bypasses the reset
+# synchronizers and enables the clock gates
+set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds scan_en high for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ras_ports.sdc

@@ -1,0 +1,181 @@
+# ============================================================================
+# flow.mk
+# Synthesis and place-and-route targets of both levels
+# ============================================================================
+
+include tools/tools.mk
+
+LANES     ?= 5
+NUM_CORES ?= 8
+
+FLOW_DIR  := $(CURDIR)/build/flow
+KIT_DIR   := $(FLOW_DIR)/kit
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF       := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SC_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB  := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+DONT_USE     := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF     := $(KIT_DIR)/$(SRAM).lef
+PLACE_HOOKS  := $(CURDIR)/flow/scripts/place_repair.tcl
+SRAM_LIB     := $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+# The RTL of each level as its design file lists it
+rtl_files = $(addprefix $(CURDIR)/,$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+
+.PHONY: flow-place ras_lane-synth ras_lane-place ras_lane-views ras-synth ras-place
+
+flow-place: ras_lane-place ras-place
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+# Replace a file by FILE.new only where the content differs
+update = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+
+# $(call stage_key,LEVEL,STAGE,FIRST_RESULT,FILES,WORDS): a stage runs again
+# when the content of its inputs changes, not their dates. Its first result
+# is removed, and the flow's own rules redo it and every later stage.
+stage_key = mkdir -p $(FLOW_DIR)/$(1)/keys; \
+	key=$$( (cat $(4); echo "$(5)") | sha256sum | cut -d' ' -f1); \
+	if [ "$$key" != "$$(cat $(FLOW_DIR)/$(1)/keys/$(2) 2>/dev/null)" ]; then \
+		echo "$(1): inputs of $(2) changed"; rm -f $(3); \
+		echo $$key > $(FLOW_DIR)/$(1)/keys/$(2); \
+	fi
+
+# $(call orfs,LEVEL,FILES): the stock flow on one level. Its inputs are
+# given with -o, since stage_key decides on them by content.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_DIR)/$(1) \
+	RESULTS_DIR=$(FLOW_DIR)/$(1)/results LOG_DIR=$(FLOW_DIR)/$(1)/logs \
+	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+	$(foreach file,$(2),-o $(file))
+
+# $(call install_synth,LEVEL,SDC): the netlist and SDC where the flow's own
+# synthesis would leave them
+install_synth = mkdir -p $(FLOW_DIR)/$(1)/results && \
+	cp $(FLOW_DIR)/$(1)/synth/$(1).v $(FLOW_DIR)/$(1)/results/1_synth.v && \
+	cp $(FLOW_DIR)/$(1)/synth/$(1).v $(FLOW_DIR)/$(1)/results/1_2_yosys.v && \
+	cp $(2) $(FLOW_DIR)/$(1)/results/1_2_yosys.sdc
+
+# $(call outputs,LEVEL,LEFS,SLOW_LIBS,SDC): DEF, picture and summary of the
+# placed level
+outputs = \
+	if [ ! $(FLOW_DIR)/$(1)/results/3_place.def -nt $(FLOW_DIR)/$(1)/results/3_place.odb ]; then \
+		STAGE_ODB=$(FLOW_DIR)/$(1)/results/3_place.odb STAGE_DEF=$(FLOW_DIR)/$(1)/results/3_place.def \
+		$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(FLOW_DIR)/$(1)/logs/write_def.log,$(NUM_CORES)) && \
+		STAGE_ODB=$(FLOW_DIR)/$(1)/results/3_place.odb REPORT_LIBS="$(3)" LEVEL_SDC=$(4) \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(call pnr_script,$(CURDIR)/flow/scripts/report_place.tcl,$(FLOW_DIR)/$(1)/reports/place_slow.rpt,$(NUM_CORES)) && \
+		grep '^summary' $(FLOW_DIR)/$(1)/reports/place_slow.rpt && \
+		IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(2)" IMAGE_DEF=$(FLOW_DIR)/$(1)/results/3_place.def \
+		IMAGE_PNG=$(FLOW_DIR)/$(1)/$(1)_place.png \
+		$(call viewer_script,$(CURDIR)/flow/scripts/save_image.tcl,$(FLOW_DIR)/$(1)/logs/save_image.log); \
+	fi
+
+# $(call view,CORNER,LIBS,EXTRA): one timing view of the placed lane
+view = VIEW_LIBS="$(2)" VIEW_ODB=$(LANE_RESULTS)/3_place.odb LEVEL_SDC=$(LANE_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBRARY=ras_lane_$(1) \
+	VIEW_LIB=$(LANE_RESULTS)/ras_lane_$(1).lib.new $(3) \
+	$(call pnr_script,$(CURDIR)/flow/scripts/write_views.tcl,$(LANE_DIR)/logs/views_$(1).log,$(NUM_CORES))
+
+# ----------------------------------------------------------------------------
+# Run copies of the SRAM views
+# ----------------------------------------------------------------------------
+# The Liberty limits address and mask pins to a 0.04 ns slew that no cell
+# meets, and the LEF has no antenna values. The SDC sets the slew limit.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@.new
+	$(call update,$@)
+
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.new
+	$(call update,$@)
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+LANE_DIR     := $(FLOW_DIR)/ras_lane
+LANE_RESULTS := $(LANE_DIR)/results
+LANE_RTL     := $(call rtl_files,ras_lane)
+LANE_SDC     := $(CURDIR)/constraints/ras_lane_func.sdc
+LANE_SDCS    := $(LANE_SDC) $(CURDIR)/constraints/ras_lane_ports.sdc
+LANE_CONFIG  := $(CURDIR)/flow/ras_lane/config.mk
+LANE_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,lane_pins.tcl scan_swap.tcl \
+                lane_macros.tcl tapcell.tcl lane_pdn.tcl)
+LANE_VIEWS   := $(addprefix $(LANE_RESULTS)/ras_lane,.lef _slow.lib _fast.lib _typical.lib)
+
+ras_lane-synth: $(LANE_DIR)/synth/stamp
+
+$(LANE_DIR)/synth/stamp: $(LANE_RTL) $(LANE_SDCS) $(SYNTH_SCRIPT) $(SRAM_LIB) $(SRAM_LEF)
+	mkdir -p $(@D)
+	DESIGN_NAME=ras_lane VERILOG_FILES="$(LANE_RTL)" \
+	LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	ADDITIONAL_LEFS=$(SRAM_LEF) DONT_USE_CELLS="$(DONT_USE)" SDC_FILE=$(LANE_SDC) \
+	NUM_CORES=$(NUM_CORES) SYNTH_OUTPUT=$(@D)/ras_lane.v.new \
+	$(call synthesize,$(@D)/synth.log)
+	$(call update,$(@D)/ras_lane.v)
+	touch $@
+
+ras_lane-place: ras_lane-synth
+	$(call install_synth,ras_lane,$(LANE_SDC))
+	@$(call stage_key,ras_lane,synth,$(LANE_RESULTS)/1_synth.odb,$(LANE_DIR)/synth/ras_lane.v $(LANE_SDCS) $(SRAM_LIB) $(SRAM_LEF))
+	@$(call stage_key,ras_lane,floorplan,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_CONFIG) $(LANE_HOOKS))
+	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(LANE_CONFIG) $(PLACE_HOOKS))
+	$(call orfs,ras_lane,$(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
+		$(LANE_HOOKS) $(PLACE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)) place
+	@$(call outputs,ras_lane,$(SRAM_LEF),$(SLOW_LIB) $(SRAM_LIB),$(LANE_SDC))
+
+# The top reads the placed lane through its abstract and one timing view a
+# corner, each written in a session of its own.
+ras_lane-views: ras_lane-place
+	if [ ! $(LANE_DIR)/views.stamp -nt $(LANE_RESULTS)/3_place.odb ]; then \
+		$(call view,slow,$(SLOW_LIB) $(SRAM_LIB),VIEW_LEF=$(LANE_RESULTS)/ras_lane.lef.new) && \
+		$(call view,fast,$(FAST_LIB) $(SRAM_LIB)) && \
+		$(call view,typical,$(TYPICAL_LIB) $(SRAM_LIB)) && \
+		for file in $(LANE_VIEWS); do $(call update,$$file); done && \
+		touch $(LANE_DIR)/views.stamp; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP_DIR     := $(FLOW_DIR)/ras
+TOP_RESULTS := $(TOP_DIR)/results
+TOP_RTL     := $(call rtl_files,ras)
+TOP_SDC     := $(CURDIR)/constraints/ras_func.sdc
+TOP_SDCS    := $(TOP_SDC) $(CURDIR)/constraints/ras_ports.sdc
+TOP_CONFIG  := $(CURDIR)/flow/ras/config.mk
+TOP_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,top_pins.tcl scan_swap.tcl \
+               top_macros.tcl tapcell.tcl top_pdn.tcl top_pdn_ends.tcl)
+
+# Synthesis of the top takes seconds, so it runs each time; the netlist is
+# replaced only where it changed.
+ras-synth: ras_lane-views
+	mkdir -p $(TOP_DIR)/synth
+	DESIGN_NAME=ras VERILOG_FILES="$(TOP_RTL)" VERILOG_TOP_PARAMS="LANES $(LANES)" \
+	SYNTH_BLACKBOXES=ras_lane LIB_FILES="$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS=$(LANE_RESULTS)/ras_lane.lef \
+	DONT_USE_CELLS="$(DONT_USE)" SDC_FILE=$(TOP_SDC) \
+	NUM_CORES=$(NUM_CORES) SYNTH_OUTPUT=$(TOP_DIR)/synth/ras.v.new \
+	$(call synthesize,$(TOP_DIR)/synth/synth.log)
+	$(call update,$(TOP_DIR)/synth/ras.v)
+
+ras-place: ras-synth
+	$(call install_synth,ras,$(TOP_SDC))
+	@$(call stage_key,ras,synth,$(TOP_RESULTS)/1_synth.odb,$(TOP_DIR)/synth/ras.v $(TOP_SDCS) $(LANE_VIEWS))
+	@$(call stage_key,ras,floorplan,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_CONFIG) $(TOP_HOOKS),LANES=$(LANES))
+	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(TOP_CONFIG) $(PLACE_HOOKS))
+	$(call orfs,ras,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+		$(TOP_HOOKS) $(PLACE_HOOKS) $(LANE_VIEWS)) place
+	@$(call outputs,ras,$(LANE_RESULTS)/ras_lane.lef,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,$(TOP_SDC))

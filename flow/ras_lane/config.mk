@@ -1,0 +1,60 @@
+# ============================================================================
+# config.mk
+# Place-and-route settings of the lane, ras_lane
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+KIT_DIR     := $(PROJECT_DIR)/build/flow/kit
+SCRIPTS     := $(PROJECT_DIR)/flow/scripts
+SKY130_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM            = sky130hd
+export DESIGN_NAME         = ras_lane
+export DESIGN_NICKNAME     = ras_lane
+export SDC_FILE            = $(PROJECT_DIR)/constraints/ras_lane_func.sdc
+export LEVEL_SDC           = $(SDC_FILE)
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/ras_lane/results/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+export ADDITIONAL_LEFS     = $(KIT_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS     = $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Width 1413 sites, so that abutted lanes keep the top's met2 tracks; the
+# core keeps 12 sites and one row off the die edges
+export DIE_AREA            = 0 0 649.98 1463.36
+export CORE_AREA           = 5.52 2.72 644.46 1460.64
+export FOOTPRINT_TCL       = $(SCRIPTS)/lane_pins.tcl
+export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/lane_macros.tcl
+export MACRO_PLACE_HALO    = 5 5
+export TAPCELL_TCL         = $(SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(SCRIPTS)/lane_pdn.tcl
+export MIN_ROUTING_LAYER   = met1
+export MAX_ROUTING_LAYER   = met4
+export PWR_NETS_VOLTAGES   = VPWR 1.8
+export GND_NETS_VOLTAGES   = VGND 0.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_RESIZE_TCL     = $(SCRIPTS)/place_repair.tcl
+export PLACE_DENSITY       = 0.65
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN   = 0.15

@@ -1,0 +1,52 @@
+# ============================================================================
+# lane_macros.tcl
+# SRAM column of the lane
+# ============================================================================
+
+# The two SRAMs stand in one column between the west strip (logic, read
+# capture) and the east strip (write registers). Turned R90, read data dout1
+# faces west and write data din0/wmask0 east. The lower SRAM is also flipped
+# north-south, so that the port-0 address and control pins of both face the
+# channel between them, and its read address faces the routing margin at the
+# south edge. In OpenDB that flip of R90 is MYR90, which keeps dout1 west;
+# MXR90 flips east-west and would put dout1 east.
+#
+# Both top edges (704.95 and 1450.15 um) lie 1.15 um above a multiple of
+# 6.9 um, where SRAM pins were seen to route. The SRAM is 99 steps of 6.9 um
+# tall, so a channel of 62.1 um keeps the upper top on the same step.
+set column_x  182.62
+set lower_y   21.85
+set channel   62.1
+
+set block [ord::get_db_block]
+set lower ""
+set upper ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    if {[string match *u_sram_low [$inst getName]]} {
+        set lower $inst
+    } elseif {[string match *u_sram_high [$inst getName]]} {
+        set upper $inst
+    }
+}
+if {$lower eq "" || $upper eq ""} {
+    error "the lane needs both table SRAMs, u_sram_low and u_sram_high"
+}
+
+set height [ord::dbu_to_microns [[$lower getMaster] getWidth]]
+place_macro -macro_name [$lower getName] -location [list $column_x $lower_y] \
+    -orientation MYR90 -exact
+place_macro -macro_name [$upper getName] \
+    -location [list $column_x [expr {$lower_y + $height + $channel}]] \
+    -orientation R90 -exact
+
+# ----------------------------------------------------------------------------
+# Channel between the SRAMs
+# ----------------------------------------------------------------------------
+# A soft blockage keeps the placer out of the channel, which carries the
+# port-0 address and control. Filled with logic, it overflowed at its mouths.
+set box_lower [$lower getBBox]
+set box_upper [$upper getBBox]
+set blockage [odb::dbBlockage_create $block \
+    [$box_lower xMin] [$box_lower yMax] [$box_upper xMax] [$box_upper yMin]]
+$blockage setSoft

@@ -1,0 +1,25 @@
+# ============================================================================
+# write_views.tcl
+# Abstract LEF and one corner's timing view
+# ============================================================================
+
+# One corner a session: with several loaded, every view got the slow
+# clock-to-output, which hides hold misses at the top. The SDC is read with
+# timing_views set, so that no port driver enters the arcs.
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+set ::timing_views 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The top adds its own clock latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
+
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

@@ -1,0 +1,58 @@
+include = "signoff/ras_lane.limits.toml"
+design  = "designs/ras_lane.json"
+
+[files]
+synth = "build/flow/ras_lane/results/1_synth.v"
+def   = "build/flow/ras_lane/results/final.def"
+gds   = "build/flow/ras_lane/results/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ras_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ras_lane_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Lane port budgets, derived from the top's in the specification (section 11)
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name      = "edge_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "pix_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name     = "par_*"
+modes    = ["func", "shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = "lane_enable"
+modes    = ["func", "shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
