@@ -29,10 +29,10 @@ The findings are listed below.
      - The SRAM column stands between a 180 um west strip and an east strip of at least 45 um that holds the write registers, fed through a 60 um channel between the SRAMs; a 20 um margin south of the lower SRAM.
      - Placed and globally routed lane, no overflow around the SRAMs; lane layout picture
    * - R2
-     - After R90 the SRAMs' met4 supply bars were claimed to run parallel to met5, so a regular grid would miss them.
-     - none
-     - Not a fault. The supply pins are rings whose long bars run north to south after R90, so every met5 strap across an SRAM crosses both nets.
-     - Sign-off checks ``macros`` and ``grid`` on the lane
+     - After R90 the SRAMs' met4 supply bars run east to west, parallel to met5, so a regular grid of met5 straps crossing the SRAMs could miss them.
+     - serious
+     - A first reading of the LEF took the supply rings' long bars as reachable from any met5 strap across the SRAM, and the finding was dismissed. The layout showed that those bars are met3 under a met4 obstruction, so a strap that only crosses an SRAM joins neither supply. The lane's met5 strap pairs (3.4 um apart, every 27.2 um) now lie on the SRAMs' east-west met4 bars, found by query, and each SRAM joins each net along its whole bar.
+     - Sign-off checks ``macros`` and ``grid`` on the lane; the lane's own grid check after the power grid step
    * - R3
      - 98 configuration bits to five lanes plus enables, status, scan, clock and resets are 137 nets in a 40 um channel with about 93 usable tracks.
      - serious

@@ -430,14 +430,14 @@ strips beside it:
 
 .. code-block:: text
 
-   180 (west strip) + 416.5 (SRAM) + 53.5 (east strip) = 650 um
+   182.6 (west strip) + 416.5 (SRAM) + 50.9 (east strip) = 650.0 um
 
 and the lane height from the two SRAMs, the channel between them and the south
 margin:
 
 .. code-block:: text
 
-   20 (south margin) + 683.1 + 60 (channel) + 683.1 + 13.8 (north margin) = 1,460 um
+   21.9 (south margin) + 683.1 + 62.1 (channel) + 683.1 + 13.2 (north margin) = 1,463.4 um
 
 The free core area of a lane is about 0.36 mm2, which places the lane's
 standard cells (about 0.20 mm2) at about 55% utilization, the starting
@@ -480,10 +480,13 @@ fed through the channel. Soft blockages keep cells out of the channel.
 ---------------------
 
 Signals use met1 to met4. The grid runs met4 vertical straps and met5
-horizontal straps. A macro grid lays met5 straps across each SRAM, found by
-query, and joins its ``vccd1`` and ``vssd1`` rings to the lane grid. The lane's
-supply pins are its met5 straps, which the top's met5 straps meet. The top is
-fed at both ends of every met5 strap, at the west and east edges.
+horizontal straps. Turned R90, an SRAM's met4 supply bars run east to west,
+parallel to met5, and its long ring bars are met3 under a met4 obstruction.
+The lane's met5 straps therefore stand in pairs (ground and power, 3.4 um
+apart, every 27.2 um) laid on the SRAMs' met4 bars, found by query, so each
+SRAM joins each supply along its whole bar. The lane's supply pins are its met5
+straps, which the top's met5 straps meet. The top is fed at both ends of every
+met5 strap, at the west and east edges.
 
 The static drop limit of 3% per rail is shared as 2.0% inside a lane and 1.0%
 at the top, because the drops of the two levels add. Each SRAM is taken at

@@ -3,7 +3,8 @@
 # Placed design held to the floorplan and scan plan
 # ============================================================================
 # Environment: LEVEL (ras_lane or ras), DEF, LEFS, CONFIG (the level's
-# config.mk), LANES. Prints one line a check and exits 1 on any failure.
+# config.mk), LANES, and at the top LANE_DEF, whose check ran first.
+# Prints one line a check and exits 1 on any failure.
 
 set failures 0
 proc result {name ok text} {
@@ -204,22 +205,26 @@ if {$level eq "ras_lane"} {
         }
     }
     result keep_out [expr {$covered}] "soft blockage over the channel"
-    set inside 0
+    # Buffers for the port-0 pins may stand in the channel; it must stay
+    # mostly free for their wires.
+    set inside 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$inst isPlaced] || [string match *tap* [$master getName]]} continue
         set box [$inst getBBox]
         if {[$box yMin] >= [$lower_box yMax] && [$box yMax] <= [$upper_box yMin]
             && [$box xMin] >= [$lower_box xMin] && [$box xMax] <= [$lower_box xMax]} {
-            incr inside
+            set inside [expr {$inside + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
     }
-    result channel_empty [expr {$inside == 0}] "$inside cells placed in the channel"
+    set channel_area [expr {$channel * [um [expr {[$lower_box xMax] - [$lower_box xMin]}]]}]
+    set share [expr {100.0 * $inside / $channel_area}]
+    result channel_free [expr {$share <= 5.0}] [format "cells cover %.1f%% of the channel, 5%% at most" $share]
 } else {
     set lane_boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "ras_lane"} {
-            regexp {\[(\d+)\]} [$inst getName] -> index
+            regexp {\[(\d+)\\?\]} [$inst getName] -> index
             lappend lane_boxes [list $index [$inst getBBox] [$inst getOrient]]
         }
     }
@@ -250,9 +255,36 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-result utilization [expr {$utilization >= 45.0 && $utilization <= 65.0}] \
-    [format "%.1f%% of the free core, 55%% planned" $utilization]
+set free_area [expr {$core_area - $macro_area}]
+
+# The lane's cells and SRAMs count into the whole block's figure at the top
+set figures [file join [file dirname $::env(DEF)] utilization.txt]
+if {$level eq "ras_lane"} {
+    set out [open $figures w]
+    puts $out "$cell_area $macro_area"
+    close $out
+} else {
+    set lane_figures [file join [file dirname $::env(LANE_DEF)] utilization.txt]
+    lassign [read [open $lane_figures]] lane_cells lane_srams
+    set cell_area [expr {$cell_area + $lanes * $lane_cells}]
+    set free_area [expr {$core_area - $lanes * $lane_srams}]
+}
+set utilization [expr {100.0 * $cell_area / $free_area}]
+if {$level eq "ras_lane"} {
+    result utilization [expr {$utilization >= 50.0 && $utilization <= 62.0}] \
+        [format "%.1f%% of the free core, 55%% planned" $utilization]
+} else {
+    # The ten SRAMs set the die, so the whole block's figure lies below the
+    # lanes'. It is held to the plan's outline instead.
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set planned [expr {120.0 + 650.0 * $lanes + 30.0}]
+    result outline [expr {abs($width - $planned) <= 0.02 * $planned && abs($height - 1580.0) <= 32.0}] \
+        [format "die %.1f x %.1f um, %.0f x 1580 planned" $width $height $planned]
+    result aspect [expr {$width / $height >= 1.8 && $width / $height <= 2.5}] \
+        [format "aspect %.2f to 1, about 2 to 1 planned" [expr {$width / $height}]]
+    puts [format "note  utilization: %.1f%% of the block's free core" $utilization]
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

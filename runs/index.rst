@@ -1,0 +1,44 @@
+=====================================
+Bergelmir-RAS rasterizer: run records
+=====================================
+
+1 Runs
+======
+
+Every run of the layout that decided something is listed below, failed ones
+too. Timing is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 300 ps
+setup uncertainty and scan flops; before the clock tree it uses ideal clocks,
+so hold is not yet judged. Area is the placed standard-cell area, taps
+included, over the core less the macros.
+
+=====  ========  ===========  ========  ========  ========  ========  =====  ==================  ======================
+Run    Level     Stage        WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2, util)    Record
+=====  ========  ===========  ========  ========  ========  ========  =====  ==================  ======================
+R01    ras_lane  synthesis    +0.10     0         n/a       n/a       n/a    176,000 (est.)      ``r01_lane_count.rst``
+R02    ras_lane  placement    -0.752    -2.151    n/a       n/a       n/a    218,756 (60.4%)     ``r02_lane_repair.rst``
+R03    ras_lane  placement    +0.492    0         n/a       n/a       n/a    216,576 (59.8%)     ``r02_lane_repair.rst``
+R04    ras_lane  placement    +0.524    0         n/a       n/a       n/a    220,190 (60.8%)     ``r03_grid.rst``
+R05    ras       placement    +0.431    0         n/a       n/a       n/a    29,087 (4.9%)       ``r03_grid.rst``
+=====  ========  ===========  ========  ========  ========  ========  =====  ==================  ======================
+
+No run has reached the clock tree or routing yet, so the hold, overflow and
+DRC columns are empty. The top's utilization counts only the top's own cells
+over its core less the lanes; the whole block's is 43.8% (R04 and R05 with
+the floorplan check).
+
+2 Cell counts
+=============
+
+The synthesized cell counts of the first synthesis of the whole RTL (R01) and
+of the netlists placed in R04 and R05 are given below.
+
+==========  ================  ==========  =========================================
+Level       Cells             Registers   Note
+==========  ================  ==========  =========================================
+ras_lane    16,016            3,353       first synthesis of the whole lane (R01)
+ras_lane    14,833            3,601       netlist of R04, after the RTL's last
+                                          changes (80-entry FIFO and scan flops
+                                          counted as registers)
+ras         1,432             345         netlist of R05, lanes as black boxes
+block       75,597            18,350      five lanes and the top
+==========  ================  ==========  =========================================
