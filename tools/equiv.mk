@@ -1,0 +1,84 @@
+# ============================================================================
+# equiv.mk
+# Equivalence of each level's last netlist with its RTL
+# ============================================================================
+
+EQUIV_EXE     ?= eqcheck
+EQUIV_DIR     := $(CURDIR)/build/equiv
+EQUIV_TOOLS   := $(CURDIR)/tools/equiv
+EQUIV_THREADS ?= 4
+
+# 540 s a job, and the process is killed a minute after that
+EQUIV_WALL    ?= 540
+EQUIV_KILL    := $(shell echo $$(( $(EQUIV_WALL) + 60 )))
+
+# Last stage of the flow, whose database is proved as the flow left it
+EQUIV_STAGE   ?= 3_place
+
+.PHONY: equiv equiv-ras_lane equiv-ras
+
+equiv: equiv-ras_lane equiv-ras
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+SRAM_FUNCTION := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+
+equiv_ref_ras_lane      := --top ras_lane --lib $(SLOW_LIB) --lib $(SRAM_FUNCTION) $(LANE_RTL)
+equiv_liberty_ras_lane  := $(SLOW_LIB) $(SRAM_FUNCTION)
+equiv_jobs_ras_lane     := ras_lane_func ras_lane_test
+equiv_findings_ras_lane := file module wire memory x
+
+equiv_ref_ras      := --top ras -G LANES=$(LANES) --blackbox ras_lane --lib $(SLOW_LIB) $(TOP_RTL)
+equiv_liberty_ras  := $(SLOW_LIB)
+equiv_jobs_ras     := ras
+equiv_findings_ras := file module wire memory box
+
+# Scan flip-flops of the kit and their data pin, open until the chains are
+# stitched
+EQUIV_SCAN_CELLS := sky130_fd_sc_hd__s(e)?df\w+
+EQUIV_SCAN_DATA  := SCD
+
+# ----------------------------------------------------------------------------
+# Proof of one level
+# ----------------------------------------------------------------------------
+# $(call equiv_input,LEVEL): the stage's database, or EQUIV_NETLIST_LEVEL
+# where that is given
+equiv_input = $(or $(EQUIV_NETLIST_$(1)),$(FLOW_DIR)/$(1)/results/$(EQUIV_STAGE).odb)
+
+# $(call equiv_netlist,LEVEL): in/layout.v from the input
+equiv_netlist = $(if $(EQUIV_NETLIST_$(1)),cp $(EQUIV_NETLIST_$(1)) $(EQUIV_DIR)/$(1)/in/layout.v,\
+	STAGE_ODB=$(call equiv_input,$(1)) STAGE_NETLIST=$(EQUIV_DIR)/$(1)/in/layout.v \
+	$(call pnr_script,$(CURDIR)/flow/scripts/write_netlist.tcl,$(EQUIV_DIR)/$(1)/out/write_netlist.log,$(EQUIV_THREADS)))
+
+# $(call equiv_level,LEVEL)
+define equiv_level
+equiv-$(1): $$(call equiv_input,$(1))
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/out
+
+	$(SYNTH_EXE) ref $$(equiv_ref_$(1)) --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
+		-o $(EQUIV_DIR)/$(1)/in/ref.v > $(EQUIV_DIR)/$(1)/out/ref.log 2>&1
+	@awk -v kinds="$$(equiv_findings_$(1))" 'BEGIN { split(kinds, list, " "); for (k in list) known[list[k]] = 1 } \
+		!($$$$1 in known) { print FILENAME ": unexpected finding: " $$$$0; bad = 1 } END { exit bad }' \
+		$(EQUIV_DIR)/$(1)/in/ref.findings
+
+	$$(call equiv_netlist,$(1))
+	python3 $(EQUIV_TOOLS)/tie_scan_data.py --cells '$(EQUIV_SCAN_CELLS)' --pin $(EQUIV_SCAN_DATA) \
+		$(EQUIV_DIR)/$(1)/in/layout.v $(EQUIV_DIR)/$(1)/in/net.v
+
+	@cd $(EQUIV_DIR)/$(1) && for job in $$(equiv_jobs_$(1)); do \
+		sed -e "s|@LIBERTY@|$$(foreach lib,$$(equiv_liberty_$(1)),'$$(lib)',)|; s|,]|]|" \
+		    -e "s|@THREADS@|$(EQUIV_THREADS)|; s|@WALL@|$(EQUIV_WALL)|" \
+		    $(EQUIV_TOOLS)/$$$$job.yaml > $$$$job.yaml || exit 1; \
+	done
+	@cd "$$$$(readlink -f $(EQUIV_DIR)/$(1))" && status=0 && for job in $$(equiv_jobs_$(1)); do \
+		echo "$(1): $$$$job"; \
+		timeout -k 10 $(EQUIV_KILL) $(EQUIV_EXE) --config $$$$job.yaml > out/$$$$job.stdout 2>&1; \
+		code=$$$$?; tail -n 1 out/$$$$job.stdout; \
+		python3 $(EQUIV_TOOLS)/check_report.py $$$$job out/$$$$job.json >> summary.txt 2>&1 || status=1; \
+		[ $$$$code -eq 0 ] || { echo "$$$$job: exit $$$$code" >> summary.txt; status=1; }; \
+	done; cat summary.txt; exit $$$$status
+endef
+
+$(foreach level,ras_lane ras,$(eval $(call equiv_level,$(level))))
