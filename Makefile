@@ -1,0 +1,72 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of the rasterizer
+# ============================================================================
+
+include flow.mk
+include tools/equiv.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+LEVELS       := ras_lane ras
+CHECK_DIR    := $(CURDIR)/build/check
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+CELL_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
+
+.PHONY: test function layout early check-floorplan signoff cases
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The function checks run beside the layout, each on its own cores.
+test:
+	mkdir -p $(CHECK_DIR)
+	$(MAKE) --no-print-directory function > $(CHECK_DIR)/function.log 2>&1 & \
+	function_job=$$!; \
+	$(MAKE) --no-print-directory layout; layout_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	cat $(CHECK_DIR)/function.log; \
+	echo "layout: exit $$layout_status, function: exit $$function_status"; \
+	test $$layout_status -eq 0 -a $$function_status -eq 0
+
+layout: flow-place
+	$(MAKE) --no-print-directory early check-floorplan equiv-ras_lane equiv-ras
+
+# Lock, design rules, the bench and mutants at both levels
+function:
+	$(SIGNOFF) run signoff/ras_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ras.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+
+# Constraints and taps of each placed level
+early:
+	$(SIGNOFF) run signoff/ras_lane.toml --early build/flow/ras_lane/results/3_place.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ras.toml --early build/flow/ras/results/3_place.def -j $(SIGNOFF_JOBS)
+
+# Floorplan, pins, macros, layers and scan flops of each placed level
+check-floorplan:
+	LEVEL=ras_lane DEF=build/flow/ras_lane/results/3_place.def CONFIG=flow/ras_lane/config.mk \
+	LEFS="$(CELL_LEFS) $(SRAM_LEF)" LANES=$(LANES) \
+	$(call viewer_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_ras_lane.log) || \
+	{ cat $(CHECK_DIR)/floorplan_ras_lane.log; exit 1; }
+	grep -E "^(pass|FAIL|note|FLOOR)" $(CHECK_DIR)/floorplan_ras_lane.log
+	LEVEL=ras DEF=build/flow/ras/results/3_place.def CONFIG=flow/ras/config.mk \
+	LANE_DEF=build/flow/ras_lane/results/3_place.def \
+	LEFS="$(CELL_LEFS) $(SRAM_LEF) $(LANE_RESULTS)/ras_lane.lef" LANES=$(LANES) \
+	$(call viewer_script,scripts/check_floorplan.tcl,$(CHECK_DIR)/floorplan_ras.log) || \
+	{ cat $(CHECK_DIR)/floorplan_ras.log; exit 1; }
+	grep -E "^(pass|FAIL|note|FLOOR)" $(CHECK_DIR)/floorplan_ras.log
+
+# ----------------------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------------------
+# The committed cases are the model's output; this writes them again.
+cases:
+	python3 model/make_cases.py
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every check of every level, the lane first, on the last layout built.
+signoff: flow-place
+	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS)
