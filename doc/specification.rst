@@ -220,7 +220,7 @@ The reset set is c = (16384, 8192, 4096, 2048, 2048), which is
 
 Q15 cannot hold 1.0, so no single tap passes x through unchanged. The nearest
 pass-through set, c0 = 32767 and the rest 0, gives
-y = x - floor((x + 16384) / 32768) in units of 1/64 pixel, which is x less at
+y = x - ceil((x - 16384) / 32768) in units of 1/64 pixel, which is x less at
 most 8/64 pixel (x = 4095 is drawn at 4094 + 56/64). A set such as
 (16384, 16384, 0, 0, 0) passes a straight edge through exactly.
 

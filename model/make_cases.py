@@ -1,0 +1,560 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py
+# Generator of the testbench's case files
+# =============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ras_model as model
+from ras_model import Edge, Params, record, edge_records, RESET_SET, PASS_THROUGH_SET, EXACT_SET
+
+LANES   = 5
+COMMAND = "python3 model/make_cases.py"
+MAX_X   = model.POSITION_MAX
+PX      = 64
+
+# -----------------------------------------------------------------------------
+# Case builder
+# -----------------------------------------------------------------------------
+
+class Case:
+    """Sets, segments and lines of one run, with the model's expected values."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.sets = [RESET_SET]
+        self.segments = []
+        self.tables = [[[]] for _ in range(LANES)]
+        self.conditions = []
+
+    def add_set(self, params):
+        if params not in self.sets:
+            self.sets.append(params)
+        return self.sets.index(params)
+
+    def segment(self, ranks, fresh=False, aux=0):
+        segment = {"flags": model.SEGMENT_FRESH if fresh else 0, "ranks": [self.add_set(p) for p in ranks],
+                   "aux": aux, "lines": [[] for _ in range(LANES)]}
+        if fresh:
+            self.tables = [[[]] for _ in range(LANES)]
+        self.segments.append(segment)
+        return segment
+
+    def line(self, segment, lane, records, ranks=(0,)):
+        """Adds a line; every rank must give one result whatever the earlier ranks left in the table."""
+        variants, next_tables = [], []
+        flags = None
+        for rank in ranks:
+            params = self.sets[segment["ranks"][rank]]
+            results = [model.process_line(table, records, params) for table in self.tables[lane]]
+            for result in results[1:]:
+                if result.drawn != results[0].drawn:
+                    raise ValueError("%s: line depends on an earlier set (segment %d lane %d)"
+                                     % (self.name, len(self.segments) - 1, lane))
+            for result in results:
+                if result.table not in next_tables:
+                    next_tables.append(result.table)
+            if flags is None:
+                part1, part2, slack = model.rate_condition(results[0], self.tables[lane][0])
+                flags = (model.LINE_PART1 if part1 else 0) | (model.LINE_PART2 if part2 else 0)
+                self.conditions.append((part1, part2, slack))
+            variants.append({"rank": rank, "checksum": results[0].checksum, "drawn": results[0].drawn})
+        self.tables[lane] = next_tables
+        segment["lines"][lane].append({"records": list(records), "flags": flags, "variants": variants})
+        return variants
+
+    def write(self, folder):
+        path = os.path.join(folder, self.name + ".hex")
+        words = model.write_case(path, COMMAND, self.sets, self.segments, LANES)
+        return path, words
+
+# -----------------------------------------------------------------------------
+# Line shapes
+# -----------------------------------------------------------------------------
+
+def alternating(positions, first=1):
+    return [Edge(x, (first + i) & 1) for i, x in enumerate(positions)]
+
+
+def clamp(x):
+    return min(max(x, 0), MAX_X)
+
+
+class Shape:
+    """Edges that drift from line to line, so most of them continue with a history."""
+
+    def __init__(self, rng, count, low=8 * PX, high=4088 * PX, step=40):
+        self.rng = rng
+        self.step = step
+        gap = (high - low) // max(count, 1)
+        self.positions = sorted(low + i * gap + rng.randrange(0, max(gap // 2, 1)) for i in range(count))
+        self.velocity = [rng.choice((-1, 1)) * rng.randrange(4, step) for _ in range(count)]
+        self.first = rng.randrange(2)
+
+    def next(self, jump=0.0):
+        moved = []
+        for i, x in enumerate(self.positions):
+            if self.rng.random() < jump:
+                x += self.rng.choice((-1, 1)) * self.rng.randrange(3 * PX, 6 * PX)
+            else:
+                x += self.velocity[i] + self.rng.randrange(-3, 4)
+            moved.append(clamp(x))
+        self.positions = sorted(moved)
+        return alternating(self.positions, self.first)
+
+
+def limit_pattern(rng, rate=1.8):
+    """Base positions of 256 edges, four slots a beat, spread so that `rate` decisions an edge meet part 2."""
+    slots, base, i = (16, 136, 256, 376), [], 0
+    beat, slot = 0, 0
+    while i < 256:
+        position = beat * 512 + slots[slot]
+        needed = int(rate * (i + 1) + 0.999)
+        if 512 * needed <= position - 8 + 32768:
+            base.append(position)
+            i += 1
+        slot += 1
+        if slot == 4:
+            beat, slot = beat + 1, 0
+    return base
+
+
+def workload_lines(case, segment, lane, count):
+    """Lines of 256 edges near the limit of the rate condition: most edges jump beyond the window."""
+    rng = case.rng
+    base = limit_pattern(rng)
+    phase = [rng.randrange(2) for _ in base]
+    jitter = [rng.randrange(-8, 9) for _ in base]
+    for number in range(count):
+        jumps = [number > 0 and rng.random() < 0.8 for _ in base]
+        while True:
+            positions = []
+            for i, b in enumerate(base):
+                p = phase[i] ^ jumps[i]
+                j = jitter[i] if jumps[i] else min(max(jitter[i] + rng.randrange(-4, 5), -8), 8)
+                positions.append((b + 96 * p + j, p, j))
+            records = edge_records(alternating([p for p, _, _ in positions]))
+            result = model.process_line(case.tables[lane][0], records, RESET_SET)
+            part1, part2, slack = model.rate_condition(result, case.tables[lane][0])
+            if part1 and part2:
+                break
+            if not part1:
+                raise ValueError("workload line with more than four edges in a beat")
+            # turn the last jump before the first crowded position into a continue
+            positions_sorted = sorted(model.decision_positions(result, case.tables[lane][0]))
+            for count_le, q in enumerate(positions_sorted, 1):
+                if 512 * count_le > q + 32768:
+                    break
+            candidates = [i for i, b in enumerate(base) if jumps[i] and b <= q + 128]
+            jumps[candidates[-1]] = False
+        phase = [p for _, p, _ in positions]
+        jitter = [j for _, _, j in positions]
+        case.line(segment, lane, records)
+
+
+def dense_lines(rng):
+    """Lines beyond the rate condition."""
+    lines = []
+
+    def clustered(low, high, count):
+        beats = sorted(rng.sample(range(low // 512, high // 512), 24))
+        weights = [rng.choice((1, 2, 5, 8, 16, 32)) for _ in beats]
+        total = sum(weights)
+        positions = []
+        for beat, weight in zip(beats, weights):
+            n = max(1, weight * count // total)
+            positions += [beat * 512 + rng.randrange(8, 504) for _ in range(n)]
+        positions = sorted(positions)[:count]
+        while len(positions) < count:
+            positions.append(positions[-1])
+        return sorted(positions)
+
+    left = clustered(0, 1024 * PX, 256)
+    lines.append(alternating(left))
+    lines.append(alternating([clamp(x + rng.randrange(80, 200)) for x in left]))
+    beat = rng.randrange(100, 400) * 512
+    single = sorted(beat + rng.randrange(0, 512) for _ in range(256))
+    single[10:20] = [single[10]] * 10
+    lines.append(alternating(single))
+    lines.append(alternating(sorted(min(x + 3 * PX, beat + 2047) for x in single)))
+    same = rng.randrange(0, MAX_X)
+    lines.append(alternating([same] * 256))
+    lines.append([])
+    lines.append(alternating(clustered(0, 1024 * PX, 256), first=0))
+    lines.append(alternating([16 + i * 16 * PX for i in range(256)]))
+    return lines
+
+
+def random_line(rng, previous):
+    """A random legal line and its records, with no_edge records and reserved bits."""
+    choice = rng.random()
+    if choice < 0.08:
+        count = 0
+    elif choice < 0.16:
+        count = rng.randrange(1, 3)
+    elif choice < 0.5:
+        count = rng.randrange(3, 33)
+    elif choice < 0.85:
+        count = rng.randrange(33, 256)
+    else:
+        count = 256
+    mode = rng.random()
+    if previous and mode < 0.5:
+        positions = []
+        for x in previous[:count] + [rng.randrange(MAX_X) for _ in range(max(0, count - len(previous)))]:
+            delta = rng.choice((0, rng.randrange(-64, 65), rng.randrange(-400, 400)))
+            positions.append(clamp(x + delta))
+        positions = sorted(positions)
+    elif mode < 0.75:
+        positions = sorted(rng.randrange(MAX_X + 1) for _ in range(count))
+    else:
+        centre = rng.randrange(MAX_X + 1)
+        positions = sorted(clamp(centre + rng.randrange(-2000, 2000)) for _ in range(count))
+    if count > 4 and rng.random() < 0.3:
+        i = rng.randrange(count - 3)
+        positions[i + 1:i + 3] = [positions[i]] * 2
+    if rng.random() < 0.5:
+        edges = alternating(positions, rng.randrange(2))
+    else:
+        edges = [Edge(x, rng.randrange(2)) for x in positions]
+    records = []
+    for edge in edges:
+        while rng.random() < 0.04:
+            records.append(record(rng.randrange(MAX_X + 1), rng.randrange(2), no_edge=True,
+                                  reserved=rng.randrange(2048)))
+        records.append(record(edge.x, edge.polarity, reserved=rng.randrange(2048) if rng.random() < 0.3 else 0))
+    if not records or rng.random() < 0.2:
+        records.append(record(rng.randrange(MAX_X + 1), rng.randrange(2), eol=True, no_edge=True,
+                              reserved=rng.randrange(2048)))
+    else:
+        records[-1] |= model.EOL_BIT
+    return records, positions
+
+
+def random_set(rng, window=None):
+    coefs = tuple(rng.randrange(-32768, 32768) for _ in range(5))
+    return Params(coefs, rng.randrange(0, 256) if window is None else window)
+
+
+def near_set(rng, window=64):
+    """A set near the reset set, each coefficient far from its neighbours, summing close to 1.0."""
+    coefs = [rng.randrange(2000, 14000) for _ in range(4)]
+    coefs.insert(0, 32768 - sum(coefs) + rng.randrange(-200, 200))
+    coefs[0] = min(max(coefs[0], -32768), 32767)
+    return Params(tuple(coefs), window)
+
+
+def reset_and_probe(rng, grid, count):
+    """A line far from every earlier position (grid 0 or 1) and a probe line that moves it."""
+    base = [(24 + 160 * i + 80 * grid) * PX + rng.randrange(0, PX) for i in range(count)]
+    reset_line = alternating(base)
+    probe = []
+    for x in base:
+        kind = rng.randrange(4)
+        delta = (rng.randrange(-32, 33), rng.choice((-96, 96)), rng.choice((-200, 200)), 0)[kind]
+        probe.append(clamp(x + delta))
+    return reset_line, alternating(sorted(probe))
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def run_workload():
+    case = Case("workload", 101)
+    segment = case.segment([RESET_SET], fresh=True)
+    for lane in range(LANES):
+        workload_lines(case, segment, lane, 10)
+    return case
+
+
+def run_dense():
+    case = Case("dense", 202)
+    segment = case.segment([RESET_SET], fresh=True)
+    for lane in range(LANES):
+        lines = dense_lines(case.rng)
+        order = lines[:2] + case.rng.sample(lines[2:], len(lines) - 2)
+        for edges in order:
+            case.line(segment, lane, edge_records(edges))
+    return case
+
+
+def run_random():
+    case = Case("random", 303)
+    rng = case.rng
+    sets = [RESET_SET, random_set(rng, 0), Params((32767, 32767, 24000, 30000, 32767), 64),
+            Params((-32768, 12000, -20000, 6000, -9000), 100), random_set(rng, MAX_X)]
+    for index, params in enumerate(sets):
+        segment = case.segment([params], fresh=index == 0)
+        for lane in range(LANES):
+            previous = None
+            for _ in range(4):
+                records, previous = random_line(rng, previous)
+                case.line(segment, lane, records)
+    return case
+
+
+def run_commit():
+    """Trials of four lines; the commit lands near the second line's start."""
+    case = Case("commit", 404)
+    rng = case.rng
+    segment = case.segment([RESET_SET], fresh=True)
+    shapes = [Shape(rng, 40) for _ in range(LANES)]
+    for lane in range(LANES):
+        case.line(segment, lane, edge_records(shapes[lane].next()))
+    current = RESET_SET
+    for trial in range(16):
+        window_trial = trial % 2 == 1
+        if window_trial:
+            following = near_set(rng, 128 if current.window == 64 else 64)
+        else:
+            following = near_set(rng, current.window)
+        segment = case.segment([current, following], aux=trial)
+        for lane in range(LANES):
+            if window_trial:
+                grid = trial // 2 % 2
+                first, second = reset_and_probe(rng, grid, 24)
+                third, fourth = reset_and_probe(rng, 1 - grid, 24)
+                lines = [first, second, third, fourth]
+            else:
+                lines = [shapes[lane].next(0.1) for _ in range(4)]
+            for number, edges in enumerate(lines):
+                ranks = (0,) if number == 0 else (0, 1) if number < 3 else (1,)
+                case.line(segment, lane, edge_records(edges), ranks)
+            if window_trial:
+                shapes[lane] = Shape(rng, 40)
+                shapes[lane].positions = [e.x for e in lines[3]]
+                shapes[lane].first = lines[3][0].polarity if lines[3] else 1
+                shapes[lane].velocity = [rng.choice((-1, 1)) * rng.randrange(4, 40) for _ in lines[3]]
+        current = following
+    return case
+
+
+def run_enable():
+    case = Case("enable", 505)
+    rng = case.rng
+    segment = case.segment([RESET_SET], fresh=True)
+    for lane in range(LANES):
+        shape = Shape(rng, rng.randrange(16, 128))
+        for _ in range(14):
+            case.line(segment, lane, edge_records(shape.next(0.05)))
+    return case
+
+
+def straight_edges(lane):
+    edges = [Edge(100 * PX + 63, 1), Edge(106 * PX + 63, 0)]
+    for fraction in range(64):
+        x = (200 + 56 * fraction + 5 * lane) * PX + fraction
+        edges += [Edge(x, 1), Edge(x + 12 * PX, 0)]
+    return edges
+
+
+def run_straight():
+    """Checks: aux 1 the reset set's bound, 2 the pass-through bound, 3 exact."""
+    case = Case("straight", 606)
+    for aux, (params, count) in enumerate(((RESET_SET, 6), (PASS_THROUGH_SET, 3), (EXACT_SET, 3)), 1):
+        segment = case.segment([params], fresh=aux == 1, aux=aux)
+        for lane in range(LANES):
+            for _ in range(count):
+                case.line(segment, lane, edge_records(straight_edges(lane)))
+    return case
+
+
+def run_core_reset():
+    """aux 0: normal; 1: reset at a random point; 2: reset in a send; 3: reset at a line end."""
+    case = Case("core_reset", 707)
+    rng = case.rng
+    committed = near_set(rng)
+    other = Params(tuple(c * 3 // 4 for c in committed.coefs), 64)
+    segment = case.segment([RESET_SET], fresh=True)
+    shapes = [Shape(rng, rng.randrange(20, 100)) for _ in range(LANES)]
+    for lane in range(LANES):
+        case.line(segment, lane, edge_records(shapes[lane].next()))
+    for trial in range(6):
+        segment = case.segment([committed], fresh=trial > 0, aux=0 if trial == 5 else 1)
+        for lane in range(LANES):
+            if trial > 0:
+                shapes[lane] = Shape(rng, rng.randrange(20, 100))
+            for _ in range(4 if trial < 5 else 2):
+                case.line(segment, lane, edge_records(shapes[lane].next(0.05)))
+    for trial in range(20):
+        params = other if trial % 2 == 0 else committed
+        segment = case.segment([params], fresh=True, aux=2)
+        for lane in range(LANES):
+            case.line(segment, lane, edge_records(Shape(rng, 30).next()))
+    # Each of these resets at its own first line end, so the first follows
+    # the last send trial without a reset.
+    for trial in range(9):
+        segment = case.segment([committed], fresh=trial > 0, aux=3)
+        for lane in range(LANES):
+            shape = Shape(rng, 30)
+            for _ in range(2):
+                case.line(segment, lane, edge_records(shape.next()))
+    segment = case.segment([committed], fresh=True, aux=0)
+    for lane in range(LANES):
+        shape = Shape(rng, 60)
+        for _ in range(2):
+            case.line(segment, lane, edge_records(shape.next()))
+    return case
+
+
+def run_ctrl_reset():
+    """aux 1: reset in mid-traffic; 2: reset in a send; 3: reset at a line end; 0: normal."""
+    case = Case("ctrl_reset", 808)
+    rng = case.rng
+    segment = case.segment([RESET_SET], fresh=True)
+    shapes = [Shape(rng, rng.randrange(20, 100)) for _ in range(LANES)]
+    for lane in range(LANES):
+        case.line(segment, lane, edge_records(shapes[lane].next()))
+    for trial in range(3):
+        chosen = near_set(rng)
+        segment = case.segment([chosen, RESET_SET], aux=1)
+        for lane in range(LANES):
+            for number in range(6):
+                ranks = (0,) if number == 0 else (0, 1) if number < 5 else (1,)
+                case.line(segment, lane, edge_records(shapes[lane].next(0.05)), ranks)
+    for trial in range(20):
+        chosen = near_set(rng)
+        segment = case.segment([RESET_SET, chosen, RESET_SET], aux=2)
+        for lane in range(LANES):
+            case.line(segment, lane, edge_records(shapes[lane].next(0.05)), (0, 1, 2))
+            case.line(segment, lane, edge_records(shapes[lane].next(0.05)), (2,))
+    for trial in range(9):
+        segment = case.segment([RESET_SET], aux=3)
+        for lane in range(LANES):
+            for _ in range(2):
+                case.line(segment, lane, edge_records(shapes[lane].next(0.05)))
+    return case
+
+
+def run_resets():
+    """Per order: random traffic with a random set, cut by both resets, then normal traffic."""
+    case = Case("resets", 909)
+    rng = case.rng
+    for order in range(6):
+        chosen = random_set(rng, rng.randrange(0, 300))
+        segment = case.segment([chosen], fresh=order == 0, aux=1)
+        for lane in range(LANES):
+            previous = None
+            for _ in range(3):
+                records, previous = random_line(rng, previous)
+                case.line(segment, lane, records)
+        segment = case.segment([RESET_SET], fresh=True, aux=0)
+        for lane in range(LANES):
+            shape = Shape(rng, rng.randrange(20, 200))
+            for _ in range(2):
+                case.line(segment, lane, edge_records(shape.next()))
+    return case
+
+
+def run_regs():
+    """Segment 1 has a dense line on lane 2; segments 2 and 3 follow the two commits."""
+    case = Case("regs", 1010)
+    rng = case.rng
+    shapes = [Shape(rng, 64) for _ in range(LANES)]
+    segment = case.segment([RESET_SET], fresh=True)
+    for lane in range(LANES):
+        for _ in range(2):
+            case.line(segment, lane, edge_records(shapes[lane].next()))
+    segment = case.segment([RESET_SET], aux=1)
+    left = sorted(rng.randrange(0, 1000 * PX) for _ in range(256))
+    for lane in range(LANES):
+        if lane == 2:
+            case.line(segment, lane, edge_records(alternating(left)))
+            case.line(segment, lane, edge_records(alternating([x + 150 for x in left])))
+            shapes[lane] = Shape(rng, 64)
+        else:
+            case.line(segment, lane, edge_records(shapes[lane].next()))
+            case.line(segment, lane, edge_records(shapes[lane].next()))
+    first = near_set(rng)
+    second = Params((first.coefs[0] - 3000,) + first.coefs[1:], first.window)
+    for aux, params in ((2, first), (3, second)):
+        segment = case.segment([params], aux=aux)
+        for lane in range(LANES):
+            case.line(segment, lane, edge_records(shapes[lane].next()))
+    return case
+
+
+def run_limits():
+    case = Case("limits", 1111)
+    rng = case.rng
+    zero_window = Params(RESET_SET.coefs, 0)
+    full_window = Params((12000, 9000, 6000, 3000, 2768), MAX_X)
+    segment = case.segment([RESET_SET], fresh=True)
+    for lane in range(LANES):
+        # more than 256 edges: the excess would fill the right part if drawn
+        base = sorted(rng.randrange(0, 3000 * PX) for _ in range(256))
+        excess = [3100 * PX + 7 * i for i in range(44 + lane)]
+        over = alternating(base + excess)
+        case.line(segment, lane, edge_records(over))
+        case.line(segment, lane, edge_records(alternating([clamp(x + rng.randrange(-30, 30)) for x in base])))
+
+        # no_edge records with and without eol, empty lines
+        words = []
+        for edge in alternating(sorted(rng.randrange(0, MAX_X) for _ in range(20))):
+            words.append(record(rng.randrange(MAX_X), 1, no_edge=True))
+            words.append(record(edge.x, edge.polarity, reserved=0x7FF))
+        words.append(record(5, 1, eol=True, no_edge=True))
+        case.line(segment, lane, words)
+        case.line(segment, lane, [record(eol=True, no_edge=True)])
+        case.line(segment, lane, [record(123, 1, eol=True, no_edge=True, reserved=0x555)])
+        case.line(segment, lane, [record(no_edge=True)] * 5 + [record(eol=True, no_edge=True)])
+
+        # both ends of the position range
+        ends = [Edge(0, 1), Edge(0, 0), Edge(0, 1), Edge(40 * PX, 0), Edge(4000 * PX, 1),
+                Edge(MAX_X - 1, 0), Edge(MAX_X, 1), Edge(MAX_X, 0), Edge(MAX_X, 1)]
+        case.line(segment, lane, edge_records(ends))
+        case.line(segment, lane, edge_records(ends))
+        case.line(segment, lane, edge_records([Edge(0, 1)] + [Edge(MAX_X, 0)]))
+
+        # ties and polarity mismatches: equal x without a match takes the old entry first
+        tie = sorted(rng.sample(range(10 * PX, 4000 * PX, 3 * PX), 40))
+        case.line(segment, lane, edge_records(alternating(tie, 1)))
+        case.line(segment, lane, edge_records(alternating(tie, 0)))
+        case.line(segment, lane, edge_records(alternating([x + 10 for x in tie], 0)))
+
+    for params in (zero_window, full_window):
+        segment = case.segment([params])
+        for lane in range(LANES):
+            points = sorted(rng.sample(range(10 * PX, 4000 * PX, 5 * PX), 60))
+            case.line(segment, lane, edge_records(alternating(points)))
+            case.line(segment, lane, edge_records(alternating([x + (i % 3 == 0) for i, x in enumerate(points)])))
+            case.line(segment, lane, edge_records(alternating([x + rng.randrange(-900, 900) for x in points])))
+            case.line(segment, lane, edge_records([Edge(x, rng.randrange(2)) for x in points]))
+    return case
+
+
+RUNS = {
+    "workload": run_workload, "dense": run_dense, "random": run_random, "commit": run_commit,
+    "enable": run_enable, "straight": run_straight, "core_reset": run_core_reset,
+    "ctrl_reset": run_ctrl_reset, "resets": run_resets, "regs": run_regs, "limits": run_limits,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the case files of the testbench")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    total = 0
+    for name in arguments.runs:
+        case = RUNS[name]()
+        path, words = case.write(arguments.out)
+        if words > 1 << 17:
+            raise ValueError("%s: %d words, more than the testbench holds" % (name, words))
+        met = sum(1 for part1, part2, _ in case.conditions if part1 and part2)
+        lines = len(case.conditions)
+        total += os.path.getsize(path)
+        print("%-11s %6d words, %3d lines, %3d meet the rate condition" % (name, words, lines, met))
+    print("%d bytes in all" % total)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1649 @@
+// ============================================================================
+// ras_tb.sv
+// Self-checking top-level testbench of the rasterizer
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ras_tb;
+
+  import ras_tb_pkg::*;
+
+  localparam int LANES          = 5;
+  localparam int READY_AFTER_RESET   = 40;
+  localparam int READY_AFTER_ENABLE  = 6;
+  localparam int DISABLE_SEEN_CYCLES = 8;
+  localparam int REPORT_LIMIT   = 40;
+
+  // ==========================================================================
+  // Clocks, resets and cycle count
+  // ==========================================================================
+
+  real    period_ns  = 10.0;
+  logic   clk        = 1'b0;
+  logic   ctrl_clk   = 1'b0;
+  logic   rst_n      = 1'b0;
+  logic   ctrl_rst_n = 1'b0;
+  longint cycle      = 0;
+
+  // The testbench samples 1 ps before each rising edge and sets the next
+  // values of its outputs there, which the edge itself then drives, so no
+  // result depends on the order of processes at the edge. Both
+  // clocks change in one time step, so neither domain sees the other's new
+  // values at a shared edge.
+  localparam realtime SKEW = 0.001;
+
+  event clk_pre;
+  event ctrl_pre;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0 - SKEW);
+      -> clk_pre;
+      if (!ctrl_clk)
+        -> ctrl_pre;
+      #(SKEW);
+      clk      = 1'b1;
+      ctrl_clk = ~ctrl_clk;
+      #(period_ns / 2.0);
+      clk      = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic                 test_mode = 1'b0;
+  logic                 scan_en   = 1'b0;
+  logic [2*LANES:0]     scan_in   = '0;
+  wire  [2*LANES:0]     scan_out;
+
+  logic [32*LANES-1:0]  edge_data  = '0;
+  logic [LANES-1:0]     edge_valid = '0;
+  wire  [LANES-1:0]     edge_ready;
+  wire  [64*LANES-1:0]  pix_data;
+  wire  [LANES-1:0]     pix_valid;
+  logic [LANES-1:0]     pix_ready  = '0;
+
+  logic [11:0]          s_axi_awaddr  = '0;
+  logic                 s_axi_awvalid = 1'b0;
+  wire                  s_axi_awready;
+  logic [31:0]          s_axi_wdata   = '0;
+  logic [3:0]           s_axi_wstrb   = '0;
+  logic                 s_axi_wvalid  = 1'b0;
+  wire                  s_axi_wready;
+  wire  [1:0]           s_axi_bresp;
+  wire                  s_axi_bvalid;
+  logic                 s_axi_bready  = 1'b0;
+  logic [11:0]          s_axi_araddr  = '0;
+  logic                 s_axi_arvalid = 1'b0;
+  wire                  s_axi_arready;
+  wire  [31:0]          s_axi_rdata;
+  wire  [1:0]           s_axi_rresp;
+  wire                  s_axi_rvalid;
+  logic                 s_axi_rready  = 1'b0;
+
+  ras dut (
+    .clk           (clk),
+    .ctrl_clk      (ctrl_clk),
+    .rst_n         (rst_n),
+    .ctrl_rst_n    (ctrl_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .edge_data     (edge_data),
+    .edge_valid    (edge_valid),
+    .edge_ready    (edge_ready),
+    .pix_data      (pix_data),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  logic [32*LANES-1:0]  edge_data_next  = '0;
+  logic [LANES-1:0]     edge_valid_next = '0;
+  logic [LANES-1:0]     pix_ready_next  = '0;
+  logic [11:0]          s_axi_awaddr_next  = '0;
+  logic                 s_axi_awvalid_next = 1'b0;
+  logic [31:0]          s_axi_wdata_next   = '0;
+  logic [3:0]           s_axi_wstrb_next   = '0;
+  logic                 s_axi_wvalid_next  = 1'b0;
+  logic                 s_axi_bready_next  = 1'b0;
+  logic [11:0]          s_axi_araddr_next  = '0;
+  logic                 s_axi_arvalid_next = 1'b0;
+  logic                 s_axi_rready_next  = 1'b0;
+
+  always @(posedge clk) begin
+    edge_data  <= edge_data_next;
+    edge_valid <= edge_valid_next;
+    pix_ready  <= pix_ready_next;
+  end
+
+  always @(posedge ctrl_clk) begin
+    s_axi_awaddr  <= s_axi_awaddr_next;
+    s_axi_awvalid <= s_axi_awvalid_next;
+    s_axi_wdata   <= s_axi_wdata_next;
+    s_axi_wstrb   <= s_axi_wstrb_next;
+    s_axi_wvalid  <= s_axi_wvalid_next;
+    s_axi_bready  <= s_axi_bready_next;
+    s_axi_araddr  <= s_axi_araddr_next;
+    s_axi_arvalid <= s_axi_arvalid_next;
+    s_axi_rready  <= s_axi_rready_next;
+  end
+
+  // ==========================================================================
+  // Errors
+  // ==========================================================================
+
+  string test_name = "";
+  int    errors    = 0;
+  int    reported  = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (reported < REPORT_LIMIT) begin
+      reported++;
+      $error("%s: %s", test_name, text);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Case file
+  // ==========================================================================
+
+  logic [31:0] words [CASE_WORDS];
+  int          set_count;
+  int          segment_count;
+
+  function automatic int set_start(input int set);
+    return 5 + 6 * set;
+  endfunction
+
+  function automatic int segment_start(input int segment);
+    return int'(words[5 + 6 * set_count + segment]);
+  endfunction
+
+  function automatic int segment_flags(input int segment);
+    return int'(words[segment_start(segment)]);
+  endfunction
+
+  function automatic int segment_ranks(input int segment);
+    return int'(words[segment_start(segment) + 1]);
+  endfunction
+
+  function automatic int segment_set(input int segment, input int rank);
+    return int'(words[segment_start(segment) + 2 + rank]);
+  endfunction
+
+  function automatic int segment_aux(input int segment);
+    return int'(words[segment_start(segment) + 2 + segment_ranks(segment)]);
+  endfunction
+
+  function automatic int lane_lines_start(input int segment, input int lane);
+    return int'(words[segment_start(segment) + 3 + segment_ranks(segment) + lane]);
+  endfunction
+
+  function automatic int line_records(input int at);
+    return int'(words[at]);
+  endfunction
+
+  function automatic int line_variants(input int at);
+    return int'(words[at + 1][15:8]);
+  endfunction
+
+  function automatic int line_edges(input int at);
+    return int'(words[at + 2]);
+  endfunction
+
+  function automatic int next_line(input int at);
+    return at + 3 + line_records(at) + line_variants(at) * (3 + line_edges(at));
+  endfunction
+
+  function automatic logic [31:0] line_record(input int at, input int index);
+    return words[at + 3 + index];
+  endfunction
+
+  // ==========================================================================
+  // Lane state
+  // ==========================================================================
+
+  // Sources
+  bit     src_on      [LANES];
+  int     src_at      [LANES];
+  int     src_line    [LANES];
+  int     src_rec     [LANES];
+  int     src_lines   [LANES];
+  int     src_limit   [LANES];
+  longint src_start_at[LANES];
+  int     valid_gap   [LANES];
+  longint first_accept[LANES][MAX_LINES];
+
+  // Sinks
+  bit     snk_on      [LANES];
+  int     snk_at      [LANES];
+  int     snk_line    [LANES];
+  int     snk_beat    [LANES];
+  int     snk_lines   [LANES];
+  int     snk_rank    [LANES];
+  int     ready_gap   [LANES];
+  bit     ready_low   [LANES];
+  longint line_end    [LANES][MAX_LINES];
+  int     line_rank   [LANES][MAX_LINES];
+  int     lines_done  [LANES];
+  longint last_line_end[LANES];
+  int     segment_now = 0;
+  bit     tables_empty = 1'b1;
+  longint reset_cycle  = 0;
+
+  logic [63:0] expected  [LANES][VARIANTS][BEATS];
+  int          exp_rank  [LANES][VARIANTS];
+  bit          exp_alive [LANES][VARIANTS];
+  int          exp_count [LANES];
+  logic [63:0] got       [LANES][BEATS];
+  int          bad_beats [LANES];
+  int          pixel_points [PIXELS];
+
+  // Protocol and reset monitors
+  bit     hold_pix     [LANES];
+  logic [63:0] held_data [LANES];
+  int     edges_since_release = 0;
+  longint release_cycle = -1;
+  bit     ready_seen   [LANES];
+  bit     ready_check  = 1'b0;
+  longint ready_delay  [LANES];
+  int     worst_ready_delay = 0;
+
+  bit     awaiting_set = 1'b1;
+
+  // Enable monitor
+  logic [LANES-1:0] enable_bits = '1;
+  longint disable_cycle [LANES];
+  bit     disable_armed [LANES];
+  bit     disable_pending[LANES];
+  int     disable_line  [LANES];
+  bit     enable_wait   [LANES];
+  longint enable_cycle  [LANES];
+  int     worst_enable_delay = 0;
+
+  // Straight-edge checks
+  int     straight_checked = 0;
+  int     straight_worst   = 0;
+
+  // ==========================================================================
+  // Expected pixels
+  // ==========================================================================
+
+  function automatic void add_inside(input int from, input int to);
+    int a = from;
+    while (a < to) begin
+      int pixel = a >> 6;
+      int stop  = ((pixel + 1) << 6) < to ? ((pixel + 1) << 6) : to;
+      pixel_points[pixel] += stop - a;
+      a = stop;
+    end
+  endfunction
+
+  function automatic logic [63:0] render(input int lane, input int slot, input int at, input int count);
+    int          state = 0;
+    int          start  = 0;
+    logic [63:0] sum    = CHECKSUM_START;
+    for (int p = 0; p < PIXELS; p++)
+      pixel_points[p] = 0;
+    for (int i = 0; i < count; i++) begin
+      int position = int'(words[at + i][17:0]);
+      if (state != 0)
+        add_inside(start, position);
+      state = int'(words[at + i][18]);
+      start  = position;
+    end
+    if (state != 0)
+      add_inside(start, PIXELS << 6);
+    for (int g = 0; g < BEATS; g++) begin
+      logic [63:0] beat = '0;
+      for (int i = 0; i < 8; i++)
+        beat[8*i +: 8] = gray(pixel_points[8*g + i]);
+      expected[lane][slot][g] = beat;
+      sum = checksum_step(sum, beat);
+    end
+    return sum;
+  endfunction
+
+  function automatic void prepare_line(input int lane);
+    int at    = snk_at[lane];
+    int edges = line_edges(at);
+    int v_at  = at + 3 + line_records(at);
+    exp_count[lane] = 0;
+    bad_beats[lane] = 0;
+    for (int v = 0; v < line_variants(at); v++) begin
+      int rank = int'(words[v_at]);
+      if (rank >= snk_rank[lane] && exp_count[lane] < VARIANTS) begin
+        int          slot = exp_count[lane];
+        logic [63:0] sum  = render(lane, slot, v_at + 3, edges);
+        if (sum != {words[v_at + 2], words[v_at + 1]})
+          fail($sformatf("lane %0d segment %0d line %0d: testbench pixels disagree with the model's checksum",
+                         lane, segment_now, snk_line[lane]));
+        exp_rank[lane][slot]  = rank;
+        exp_alive[lane][slot] = 1'b1;
+        exp_count[lane]++;
+      end
+      v_at += 3 + edges;
+    end
+    if (exp_count[lane] == 0)
+      fail($sformatf("lane %0d segment %0d line %0d: no set left that the line may use (lane at set rank %0d)",
+                     lane, segment_now, snk_line[lane], snk_rank[lane]));
+  endfunction
+
+  function automatic int first_pixel_difference(input logic [63:0] a, input logic [63:0] b);
+    for (int i = 0; i < 8; i++)
+      if (a[8*i +: 8] != b[8*i +: 8])
+        return i;
+    return 0;
+  endfunction
+
+  function automatic void take_beat(input int lane, input logic [63:0] data);
+    int  beat = snk_beat[lane];
+    bit  match_any = 1'b0;
+    if (!snk_on[lane] || snk_line[lane] >= snk_lines[lane] || snk_line[lane] > src_line[lane]
+        || (snk_line[lane] == src_line[lane] && src_rec[lane] == 0)) begin
+      fail($sformatf("lane %0d: beat %016h with no line expected (segment %0d, %0d lines out, %0d lines in)",
+                     lane, data, segment_now, snk_line[lane], src_line[lane]));
+      return;
+    end
+    if (beat == 0)
+      prepare_line(lane);
+    got[lane][beat] = data;
+    for (int s = 0; s < exp_count[lane]; s++)
+      if (exp_alive[lane][s]) begin
+        if (expected[lane][s][beat] == data)
+          match_any = 1'b1;
+        else
+          exp_alive[lane][s] = 1'b0;
+      end
+    if (!match_any && (exp_count[lane] == 0 || data != expected[lane][0][beat])) begin
+      if (bad_beats[lane] == 0 && exp_count[lane] > 0) begin
+        int i = first_pixel_difference(expected[lane][0][beat], data);
+        fail($sformatf("lane %0d segment %0d line %0d beat %0d: expected %016h got %016h (pixel %0d: %0d against %0d)",
+                       lane, segment_now, snk_line[lane], beat, expected[lane][0][beat], data,
+                       8 * beat + i, expected[lane][0][beat][8*i +: 8], data[8*i +: 8]));
+      end
+      bad_beats[lane]++;
+    end
+    snk_beat[lane]++;
+    if (snk_beat[lane] == BEATS)
+      end_line(lane);
+  endfunction
+
+  function automatic void end_line(input int lane);
+    int line = snk_line[lane];
+    if (bad_beats[lane] > 0) begin
+      $display("MISMATCH %s lane %0d segment %0d line %0d: %0d of 512 beats differ from the first allowed set",
+               test_name, lane, segment_now, line, bad_beats[lane]);
+    end else begin
+      for (int s = 0; s < exp_count[lane]; s++)
+        if (exp_alive[lane][s]) begin
+          snk_rank[lane] = exp_rank[lane][s];
+          break;
+        end
+    end
+    if (line < MAX_LINES) begin
+      line_end[lane][line]  = cycle;
+      line_rank[lane][line] = snk_rank[lane];
+    end
+    last_line_end[lane] = cycle;
+    lines_done[lane]++;
+    if (test_name == "straight")
+      check_straight(lane, line);
+    snk_line[lane]++;
+    snk_beat[lane] = 0;
+    snk_at[lane]   = next_line(snk_at[lane]);
+  endfunction
+
+  // ==========================================================================
+  // Straight edges against the stated bounds
+  // ==========================================================================
+
+  // Drawn position of an isolated edge, from the coverage of the three pixels
+  // around it.
+  function automatic void check_straight(input int lane, input int line);
+    int at   = snk_at[lane];
+    int kind = segment_aux(segment_now);
+    for (int r = 0; r < line_records(at); r++) begin
+      logic [31:0] word = line_record(at, r);
+      int x      = int'(word[17:0]);
+      int first  = (x >> 6) - 1;
+      int covered = 0;
+      int y, error_64;
+      for (int p = first; p <= first + 2; p++)
+        covered += points_of(got[lane][p >> 3][8 * (p & 7) +: 8]);
+      y = word[18] ? ((first + 3) << 6) - covered : (first << 6) + covered;
+      error_64 = y - x;
+      straight_checked++;
+      case (kind)
+        1: begin
+          if (line >= 3 && (error_64 < -4 || error_64 > 4))
+            fail($sformatf("lane %0d line %0d: straight edge at %0d + %0d/64 drawn %0d/64 off, beyond the bound of 4/64",
+                           lane, line, x >> 6, x & 63, error_64));
+          if (line >= 3 && x == 100 * 64 + 63 && error_64 != 0)
+            fail($sformatf("lane %0d line %0d: edge at 100 + 63/64 drawn %0d/64 off, stated exact",
+                           lane, line, error_64));
+          if (line >= 3 && (error_64 > straight_worst || -error_64 > straight_worst))
+            straight_worst = error_64 < 0 ? -error_64 : error_64;
+        end
+        2: if (error_64 > 0 || error_64 < -8)
+          fail($sformatf("lane %0d line %0d: pass-through edge at %0d + %0d/64 drawn %0d/64 off, stated 0 to -8/64",
+                         lane, line, x >> 6, x & 63, error_64));
+        3: if (error_64 != 0)
+          fail($sformatf("lane %0d line %0d: edge at %0d + %0d/64 drawn %0d/64 off by a set stated exact",
+                         lane, line, x >> 6, x & 63, error_64));
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // ==========================================================================
+  // Lane streams and monitors
+  // ==========================================================================
+
+  function automatic bit source_may_offer(input int lane);
+    return src_on[lane] && rst_n && src_line[lane] < src_lines[lane] && src_line[lane] < src_limit[lane]
+           && (src_rec[lane] > 0 || cycle >= src_start_at[lane]);
+  endfunction
+
+  function automatic bit lane_at_boundary(input int lane);
+    return src_rec[lane] == 0 && src_line[lane] >= disable_line[lane];
+  endfunction
+
+  function automatic bit lane_drained(input int lane);
+    return src_rec[lane] == 0 && snk_line[lane] == src_line[lane] && snk_beat[lane] == 0;
+  endfunction
+
+  always @(clk_pre) begin
+    if (rst_n)
+      edges_since_release++;
+    else
+      edges_since_release = 0;
+    if (!rst_n)
+      awaiting_set = 1'b1;
+    else if (ctrl_rst_n)
+      awaiting_set = 1'b0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit taken = 1'b0;
+
+      // outputs held low in reset and on the two edges that release it
+      if (!rst_n || edges_since_release < 2) begin
+        if (edge_ready[lane])
+          fail($sformatf("lane %0d: edge_ready high in core reset", lane));
+        if (pix_valid[lane])
+          fail($sformatf("lane %0d: pix_valid high in core reset", lane));
+        hold_pix[lane] = 1'b0;
+      end
+
+      if (awaiting_set && rst_n && !ctrl_rst_n && edge_ready[lane])
+        fail($sformatf("lane %0d: edge_ready high after a core reset with no set sent", lane));
+
+      // ready within the stated time of a core reset release
+      if (ready_check && rst_n && !ready_seen[lane] && enable_bits[lane]) begin
+        if (edge_ready[lane]) begin
+          ready_seen[lane]  = 1'b1;
+          ready_delay[lane] = cycle - release_cycle;
+          if (int'(ready_delay[lane]) > worst_ready_delay)
+            worst_ready_delay = int'(ready_delay[lane]);
+        end else if (cycle - release_cycle > READY_AFTER_RESET) begin
+          fail($sformatf("lane %0d: edge_ready still low %0d cycles after the core reset release",
+                         lane, cycle - release_cycle));
+          ready_seen[lane] = 1'b1;
+        end
+      end
+
+      // disabled lanes, judged on the transfers before this edge
+      if (disable_pending[lane] && cycle >= disable_cycle[lane] + DISABLE_SEEN_CYCLES) begin
+        disable_pending[lane] = 1'b0;
+        disable_armed[lane]   = 1'b1;
+        disable_line[lane]    = src_line[lane] + (src_rec[lane] > 0 ? 1 : 0);
+      end
+      if (disable_armed[lane] && rst_n && lane_at_boundary(lane)) begin
+        if (edge_ready[lane])
+          fail($sformatf("lane %0d: edge_ready high while disabled at a line boundary", lane));
+        if (lane_drained(lane) && pix_valid[lane])
+          fail($sformatf("lane %0d: pix_valid high while disabled and drained", lane));
+      end
+
+      // pixel stream
+      if (rst_n && hold_pix[lane]) begin
+        if (!pix_valid[lane])
+          fail($sformatf("lane %0d: pix_valid fell before the beat was taken (line %0d beat %0d)",
+                         lane, snk_line[lane], snk_beat[lane]));
+        else if (pix_data[64*lane +: 64] != held_data[lane])
+          fail($sformatf("lane %0d: pix_data changed before the beat was taken (line %0d beat %0d)",
+                         lane, snk_line[lane], snk_beat[lane]));
+      end
+      if (rst_n && pix_valid[lane] && pix_ready[lane])
+        take_beat(lane, pix_data[64*lane +: 64]);
+      hold_pix[lane]  = rst_n && pix_valid[lane] && !pix_ready[lane];
+      held_data[lane] = pix_data[64*lane +: 64];
+      pix_ready_next[lane] = !ready_low[lane] && ($urandom_range(99) >= ready_gap[lane]);
+
+      // edge stream
+      if (rst_n && edge_valid[lane] && edge_ready[lane]) begin
+        taken = 1'b1;
+        if (disable_armed[lane] && src_line[lane] >= disable_line[lane])
+          fail($sformatf("lane %0d: record %0d of line %0d taken while the lane is disabled",
+                         lane, src_rec[lane], src_line[lane]));
+        if (src_rec[lane] == 0 && src_line[lane] < MAX_LINES)
+          first_accept[lane][src_line[lane]] = cycle;
+        src_rec[lane]++;
+        if (src_rec[lane] == line_records(src_at[lane])) begin
+          src_rec[lane] = 0;
+          src_line[lane]++;
+          src_at[lane] = next_line(src_at[lane]);
+        end
+      end
+      if (!edge_valid[lane] || taken || !src_on[lane] || !rst_n) begin
+        if (source_may_offer(lane) && $urandom_range(99) >= valid_gap[lane]) begin
+          edge_valid_next[lane] = 1'b1;
+          edge_data_next[32*lane +: 32] = line_record(src_at[lane], src_rec[lane]);
+        end else begin
+          edge_valid_next[lane] = 1'b0;
+        end
+      end
+
+      if (enable_wait[lane] && rst_n) begin
+        if (edge_ready[lane]) begin
+          enable_wait[lane] = 1'b0;
+          if (int'(cycle - enable_cycle[lane]) > worst_enable_delay)
+            worst_enable_delay = int'(cycle - enable_cycle[lane]);
+        end else if (cycle - enable_cycle[lane] > READY_AFTER_ENABLE) begin
+          fail($sformatf("lane %0d: edge_ready still low %0d cycles after the enable was written",
+                         lane, cycle - enable_cycle[lane]));
+          enable_wait[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  int          bready_gap = 0;
+  int          rready_gap = 0;
+  longint      write_accept_cycle = 0;
+  longint      read_accept_cycle  = 0;
+
+  // Register model
+  logic [17:0] pending_window = 18'h40;
+  logic [15:0] pending_coef [5];
+  int          committed_set = 0;
+  int          status_base [LANES];
+  bit          status_loose[LANES];
+
+  function automatic void note_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strb);
+    logic [31:0] merged;
+    case (address[11:2])
+      10'h001: begin
+        merged = {24'h0, 3'h0, enable_bits};
+        for (int b = 0; b < 4; b++)
+          if (strb[b])
+            merged[8*b +: 8] = data[8*b +: 8];
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (enable_bits[lane] && !merged[lane]) begin
+            disable_pending[lane] = 1'b1;
+            disable_cycle[lane]   = cycle;
+            enable_wait[lane]     = 1'b0;
+          end
+          if (!enable_bits[lane] && merged[lane]) begin
+            if (disable_armed[lane] && lane_drained(lane)) begin
+              enable_wait[lane]  = 1'b1;
+              enable_cycle[lane] = cycle;
+            end
+            disable_pending[lane] = 1'b0;
+            disable_armed[lane]   = 1'b0;
+          end
+        end
+        enable_bits = merged[LANES-1:0];
+      end
+      10'h003: begin
+        merged = {14'h0, pending_window};
+        for (int b = 0; b < 3; b++)
+          if (strb[b])
+            merged[8*b +: 8] = data[8*b +: 8];
+        pending_window = merged[17:0];
+      end
+      10'h004, 10'h005, 10'h006, 10'h007, 10'h008: begin
+        int index = int'(address[11:2]) - 4;
+        merged = {16'h0, pending_coef[index]};
+        for (int b = 0; b < 2; b++)
+          if (strb[b])
+            merged[8*b +: 8] = data[8*b +: 8];
+        pending_coef[index] = merged[15:0];
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strb,
+                           output bit ok);
+    bit     address_done  = 1'b0;
+    bit     data_done     = 1'b0;
+    bit     response_seen = 1'b0;
+    longint started;
+    ok = 1'b0;
+    @(ctrl_pre);
+    if (!ctrl_rst_n)
+      return;
+    s_axi_awaddr_next  = address;
+    s_axi_wdata_next   = data;
+    s_axi_wstrb_next   = strb;
+    s_axi_awvalid_next = 1'b1;
+    s_axi_wvalid_next  = 1'b1;
+    started = cycle;
+    do begin
+      @(ctrl_pre);
+      if (!ctrl_rst_n) begin
+        s_axi_awvalid_next = 1'b0;
+        s_axi_wvalid_next  = 1'b0;
+        return;
+      end
+      if (s_axi_awready != s_axi_wready && s_axi_awvalid && s_axi_wvalid)
+        fail($sformatf("write to %03h: AWREADY and WREADY differ", address));
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_done = 1'b1;
+        s_axi_awvalid_next = 1'b0;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_done = 1'b1;
+        s_axi_wvalid_next = 1'b0;
+      end
+      if (cycle - started > 4000) begin
+        fail($sformatf("write to %03h not accepted", address));
+        s_axi_awvalid_next = 1'b0;
+        s_axi_wvalid_next  = 1'b0;
+        return;
+      end
+    end while (!(address_done && data_done));
+    write_accept_cycle = cycle;
+    note_write(address, data, strb);
+
+    s_axi_bready_next = $urandom_range(99) >= bready_gap;
+    forever begin
+      @(ctrl_pre);
+      if (!ctrl_rst_n) begin
+        s_axi_bready_next = 1'b0;
+        return;
+      end
+      if (response_seen && !s_axi_bvalid)
+        fail($sformatf("write to %03h: BVALID fell before BREADY", address));
+      if (s_axi_bvalid) begin
+        response_seen = 1'b1;
+        if (s_axi_bready) begin
+          if (s_axi_bresp != 2'b00)
+            fail($sformatf("write to %03h: BRESP %0d", address, s_axi_bresp));
+          break;
+        end
+      end
+      if (cycle - started > 8000) begin
+        fail($sformatf("write to %03h: no response", address));
+        break;
+      end
+      s_axi_bready_next = $urandom_range(99) >= bready_gap;
+    end
+    s_axi_bready_next = 1'b0;
+    ok = 1'b1;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit ok);
+    bit          response_seen = 1'b0;
+    logic [31:0] first_data;
+    longint      started;
+    ok   = 1'b0;
+    data = '0;
+    @(ctrl_pre);
+    if (!ctrl_rst_n)
+      return;
+    s_axi_araddr_next  = address;
+    s_axi_arvalid_next = 1'b1;
+    started = cycle;
+    forever begin
+      @(ctrl_pre);
+      if (!ctrl_rst_n) begin
+        s_axi_arvalid_next = 1'b0;
+        return;
+      end
+      if (s_axi_arready) begin
+        s_axi_arvalid_next = 1'b0;
+        break;
+      end
+      if (cycle - started > 4000) begin
+        fail($sformatf("read of %03h not accepted", address));
+        s_axi_arvalid_next = 1'b0;
+        return;
+      end
+    end
+    read_accept_cycle = cycle;
+    s_axi_rready_next = $urandom_range(99) >= rready_gap;
+    forever begin
+      @(ctrl_pre);
+      if (!ctrl_rst_n) begin
+        s_axi_rready_next = 1'b0;
+        return;
+      end
+      if (response_seen && !s_axi_rvalid)
+        fail($sformatf("read of %03h: RVALID fell before RREADY", address));
+      if (response_seen && s_axi_rvalid && s_axi_rdata != first_data)
+        fail($sformatf("read of %03h: RDATA changed before RREADY", address));
+      if (s_axi_rvalid) begin
+        if (!response_seen)
+          first_data = s_axi_rdata;
+        response_seen = 1'b1;
+        if (s_axi_rready) begin
+          data = s_axi_rdata;
+          if (s_axi_rresp != 2'b00)
+            fail($sformatf("read of %03h: RRESP %0d", address, s_axi_rresp));
+          break;
+        end
+      end
+      if (cycle - started > 8000) begin
+        fail($sformatf("read of %03h: no response", address));
+        break;
+      end
+      s_axi_rready_next = $urandom_range(99) >= rready_gap;
+    end
+    s_axi_rready_next = 1'b0;
+    ok = 1'b1;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    bit ok;
+    axi_write(address, data, strb, ok);
+    if (!ok)
+      fail($sformatf("write to %03h cut short", address));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    bit ok;
+    axi_read(address, data, ok);
+    if (!ok)
+      fail($sformatf("read of %03h cut short", address));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value, input string what = "");
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== value)
+      fail($sformatf("register %03h%s: read %08h, expected %08h", address, what, data, value));
+  endtask
+
+  function automatic logic [31:0] reset_value(input logic [11:0] address);
+    case (address[11:2])
+      10'h000: return {16'h5241, 8'h01, 8'(LANES)};
+      10'h001: return 32'(LANES == 32 ? '1 : (64'(1) << LANES) - 1);
+      10'h003: return RESET_WINDOW;
+      10'h004, 10'h005, 10'h006, 10'h007, 10'h008: return {16'h0, RESET_COEF[int'(address[11:2]) - 4]};
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic expect_reset_registers(input string what);
+    for (int a = 0; a < 9; a++)
+      if (a != 2)
+        expect_reg(12'(4 * a), reset_value(12'(4 * a)), what);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_reg(ADDR_STATUS + 12'(4 * lane), 32'h0, what);
+  endtask
+
+  task automatic expect_pending(input string what);
+    expect_reg(ADDR_WINDOW, {14'h0, pending_window}, what);
+    for (int i = 0; i < 5; i++)
+      expect_reg(ADDR_COEF0 + 12'(4 * i), {16'h0, pending_coef[i]}, what);
+    expect_reg(ADDR_ENABLE, {27'h0, enable_bits}, what);
+  endtask
+
+  task automatic expect_status(input string what);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int count;
+      read_reg(ADDR_STATUS + 12'(4 * lane), data);
+      count = (lines_done[lane] - status_base[lane]) & 16'hFFFF;
+      if (data[15:0] != 16'(count) && !(status_loose[lane] && data[15:0] == 16'(count - 1)))
+        fail($sformatf("STATUS%0d%s: count %0d, expected %0d%s", lane, what, data[15:0], count,
+                       status_loose[lane] ? " or one less" : ""));
+      if (data[15:0] == 16'(count - 1) && status_loose[lane])
+        status_base[lane]++;
+      status_loose[lane] = 1'b0;
+      if (data[31:17] != 0)
+        fail($sformatf("STATUS%0d%s: unused bits read %08h", lane, what, data));
+    end
+  endtask
+
+  task automatic write_pending(input int set);
+    for (int i = 0; i < 5; i++)
+      write_reg(ADDR_COEF0 + 12'(4 * i), words[set_start(set) + i]);
+    write_reg(ADDR_WINDOW, words[set_start(set) + 5]);
+  endtask
+
+  task automatic wait_send_done();
+    logic [31:0] data;
+    longint started = cycle;
+    repeat (24) @(ctrl_pre);
+    do begin
+      read_reg(ADDR_COMMIT, data);
+      if (cycle - started > 2000) begin
+        fail("parameter send does not end");
+        break;
+      end
+    end while (data[1:0] != 2'b00);
+  endtask
+
+  task automatic commit_set(input int set);
+    write_pending(set);
+    write_reg(ADDR_COMMIT, 32'h1);
+    committed_set = set;
+    wait_send_done();
+  endtask
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit all_lanes_done();
+    for (int lane = 0; lane < LANES; lane++)
+      if (snk_on[lane] && snk_line[lane] < snk_lines[lane])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_done(input int limit = 200000);
+    longint started = cycle;
+    while (!all_lanes_done()) begin
+      @(negedge clk);
+      if (cycle - started > limit) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (snk_line[lane] < snk_lines[lane])
+            fail($sformatf("lane %0d segment %0d: stuck at line %0d beat %0d with %0d lines and %0d records in",
+                           lane, segment_now, snk_line[lane], snk_beat[lane], src_line[lane], src_rec[lane]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_lines(input int count, input int limit = 100000);
+    longint started = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      while (snk_line[lane] < count) begin
+        @(negedge clk);
+        if (cycle - started > limit) begin
+          fail($sformatf("lane %0d segment %0d: stuck at line %0d beat %0d", lane, segment_now,
+                         snk_line[lane], snk_beat[lane]));
+          return;
+        end
+      end
+  endtask
+
+  // Lanes must be idle whenever the committed set changes outside a trial.
+  task automatic start_segment(input int segment, input int limit = MAX_LINES, input bit commit = 1'b1);
+    if (commit && committed_set != segment_set(segment, 0))
+      commit_set(segment_set(segment, 0));
+    @(negedge clk);
+    if (((segment_flags(segment) & 1) != 0) != tables_empty)
+      fail($sformatf("segment %0d %s a core reset, against its case file", segment,
+                     tables_empty ? "follows" : "does not follow"));
+    tables_empty = 1'b0;
+    segment_now = segment;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int at = lane_lines_start(segment, lane);
+      src_at[lane]       = at + 1;
+      snk_at[lane]       = at + 1;
+      src_lines[lane]    = int'(words[at]);
+      snk_lines[lane]    = int'(words[at]);
+      src_line[lane]     = 0;
+      src_rec[lane]      = 0;
+      snk_line[lane]     = 0;
+      snk_beat[lane]     = 0;
+      snk_rank[lane]     = 0;
+      src_limit[lane]    = limit;
+      src_start_at[lane] = 0;
+      disable_line[lane] = 0;
+      src_on[lane]       = 1'b1;
+      snk_on[lane]       = 1'b1;
+    end
+  endtask
+
+  task automatic run_segment(input int segment);
+    start_segment(segment);
+    wait_done();
+  endtask
+
+  function automatic void set_gaps(input int valid_percent, input int ready_percent);
+    for (int lane = 0; lane < LANES; lane++) begin
+      valid_gap[lane] = valid_percent;
+      ready_gap[lane] = ready_percent;
+    end
+  endfunction
+
+  // Core reset at a falling clock edge, held for `length` cycles
+  task automatic core_reset(input int length = 4);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    tables_empty = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      src_on[lane] = 1'b0;
+      snk_on[lane] = 1'b0;
+      disable_armed[lane]   = 1'b0;
+      disable_pending[lane] = 1'b0;
+      enable_wait[lane]     = 1'b0;
+      if (cycle - last_line_end[lane] <= 10)
+        status_loose[lane] = 1'b1;
+    end
+    ready_check = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      ready_seen[lane] = 1'b0;
+    ready_check = ctrl_rst_n;
+  endtask
+
+  task automatic ctrl_reset(input int length = 8);
+    @(negedge clk);
+    ctrl_rst_n  = 1'b0;
+    ready_check = 1'b0;
+    enable_bits = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_armed[lane]   = 1'b0;
+      disable_pending[lane] = 1'b0;
+    end
+    repeat (length) @(negedge clk);
+    ctrl_rst_n = 1'b1;
+    committed_set  = 0;
+    enable_bits    = '1;
+    pending_window = RESET_WINDOW[17:0];
+    for (int i = 0; i < 5; i++)
+      pending_coef[i] = RESET_COEF[i];
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit recent = cycle - last_line_end[lane] <= 6;
+      status_base[lane]     = lines_done[lane] - int'(recent);
+      status_loose[lane]    = recent;
+      disable_armed[lane]   = 1'b0;
+      disable_pending[lane] = 1'b0;
+    end
+  endtask
+
+  // Control-domain outputs low in reset and until the block leaves it
+  int ctrl_edges_since_release = 0;
+  always @(ctrl_pre) begin
+    if (!ctrl_rst_n || ctrl_edges_since_release < 2) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail("AXI4-Lite ready or valid high in control reset");
+    end
+    ctrl_edges_since_release = ctrl_rst_n ? ctrl_edges_since_release + 1 : 0;
+  end
+
+  // First access after a control reset: the read is presented so that it is
+  // seen on the first edge after the block leaves reset.
+  task automatic first_access_after_ctrl_reset();
+    bit ok;
+    wait (ctrl_rst_n);
+    @(ctrl_pre);
+    @(ctrl_pre);
+    s_axi_araddr_next  = ADDR_ID;
+    s_axi_arvalid_next = 1'b1;
+    @(ctrl_pre);
+    if (!s_axi_arready)
+      fail("read not accepted in the first cycle after the control reset");
+    while (!s_axi_arready)
+      @(ctrl_pre);
+    s_axi_arvalid_next = 1'b0;
+    s_axi_rready_next  = 1'b1;
+    do @(ctrl_pre); while (!s_axi_rvalid);
+    if (s_axi_rdata != reset_value(ADDR_ID))
+      fail($sformatf("first read after the control reset returned %08h", s_axi_rdata));
+    s_axi_rready_next = 1'b0;
+    axi_write(ADDR_COEF0 + 12'h4, 32'h0000_2000, 4'hF, ok);
+  endtask
+
+  // The control domain is released first, so the core release is timed
+  // against a running register block.
+  task automatic power_on();
+    rst_n      = 1'b0;
+    ctrl_rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    ctrl_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      ready_seen[lane] = 1'b0;
+    ready_check = 1'b1;
+    wait_cycles(READY_AFTER_RESET + 4);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  function automatic int longest_interval(input int from_line);
+    int worst = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int line = from_line; line < snk_lines[lane] && line < MAX_LINES; line++)
+        if (int'(line_end[lane][line] - line_end[lane][line - 1]) > worst)
+          worst = int'(line_end[lane][line] - line_end[lane][line - 1]);
+    return worst;
+  endfunction
+
+  function automatic bit lines_meet_condition(input int segment, input int lane);
+    int at = lane_lines_start(segment, lane);
+    int count = int'(words[at]);
+    at++;
+    for (int line = 0; line < count; line++) begin
+      if (words[at + 1][1:0] != 2'b11)
+        return 1'b0;
+      at = next_line(at);
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_workload();
+    logic [31:0] data;
+    set_gaps(0, 0);
+    start_segment(0);
+    wait_lines(1);
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      write_reg(ADDR_STATUS + 12'(4 * lane), 32'h0001_0000);
+    wait_done();
+    $display("FIGURE line_cycles %0d", longest_interval(1));
+    if (longest_interval(1) > 512)
+      fail($sformatf("line_cycles %0d exceeds 512", longest_interval(1)));
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_reg(ADDR_STATUS + 12'(4 * lane), data);
+      if (data[16] && lines_meet_condition(0, lane))
+        fail($sformatf("lane %0d: stall reported on lines that meet the rate condition", lane));
+    end
+    expect_status("");
+  endtask
+
+  task automatic run_dense();
+    set_gaps(0, 0);
+    run_segment(0);
+    $display("FIGURE dense_line_cycles %0d", longest_interval(1));
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  task automatic run_random();
+    bready_gap = 30;
+    rready_gap = 30;
+    for (int segment = 0; segment < segment_count; segment++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        valid_gap[lane] = $urandom_range(0, 40);
+        ready_gap[lane] = $urandom_range(0, 40);
+      end
+      run_segment(segment);
+    end
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // Each trial holds the second line of every lane until its planned cycle
+  // and commits at a fixed cycle, sweeping the offset over 80 cycles.
+  task automatic run_commit();
+    int     switched [LANES];
+    int     offsets_low = 1000, offsets_high = -1000;
+    longint commit_accept;
+    foreach (switched[i])
+      switched[i] = 0;
+    set_gaps(0, 0);
+    run_segment(0);
+    for (int segment = 1; segment < segment_count; segment++) begin
+      int     trial = segment_aux(segment);
+      longint base;
+      longint plan [LANES];
+      start_segment(segment, 1);
+      write_pending(segment_set(segment, 1));
+      wait_cycles(80);
+      @(negedge clk);
+      base = cycle + 100;
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan[lane]         = base + 48 - 5 * trial - lane;
+        src_start_at[lane] = plan[lane];
+        src_limit[lane]    = 3;
+      end
+      while (cycle < base - 2)
+        @(negedge clk);
+      write_reg(ADDR_COMMIT, 32'h1);
+      committed_set = segment_set(segment, 1);
+      commit_accept = write_accept_cycle;
+      wait_send_done();
+      wait_cycles(100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        src_start_at[lane] = cycle;
+        src_limit[lane]    = MAX_LINES;
+      end
+      wait_done();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int offset = int'(commit_accept) - int'(first_accept[lane][1]);
+        if (offset < offsets_low)  offsets_low  = offset;
+        if (offset > offsets_high) offsets_high = offset;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        for (int line = 0; line < 4; line++)
+          if (line_rank[lane][line] == 1) begin
+            switched[lane] += line == 1;
+            break;
+          end
+    end
+    $display("commit offsets %0d to %0d cycles around the second line's first record; lines 1 with the new set: %0d %0d %0d %0d %0d",
+             offsets_low, offsets_high, switched[0], switched[1], switched[2], switched[3], switched[4]);
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  task automatic set_enable(input logic [LANES-1:0] bits);
+    write_reg(ADDR_ENABLE, {27'h0, bits});
+  endtask
+
+  task automatic run_enable();
+    set_gaps(10, 30);
+    bready_gap = 20;
+    start_segment(0);
+    wait_cycles(1500);
+
+    // one lane, held off until drained
+    set_enable(5'b11101);
+    wait_cycles(2500);
+    set_enable(5'b11111);
+    wait_cycles(300);
+
+    // two lanes; one re-enabled while it drains
+    set_enable(5'b10110);
+    wait_cycles(150);
+    set_enable(5'b10111);
+    wait_cycles(2000);
+    set_enable(5'b11111);
+    wait_cycles(300);
+
+    // a lane whose pixel stream is held back
+    ready_low[4] = 1'b1;
+    wait_cycles(200);
+    set_enable(5'b01111);
+    wait_cycles(600);
+    ready_low[4] = 1'b0;
+    wait_cycles(1500);
+    set_enable(5'b11111);
+    wait_cycles(200);
+
+    // every lane, then a disable undone at once
+    set_enable(5'b00000);
+    wait_cycles(2000);
+    set_enable(5'b11111);
+    wait_cycles(400);
+    set_enable(5'b11011);
+    set_enable(5'b11111);
+    wait_done();
+    $display("edge_ready rose at most %0d cycles after an enable was written", worst_enable_delay);
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  task automatic run_straight();
+    set_gaps(0, 0);
+    for (int segment = 0; segment < segment_count; segment++)
+      run_segment(segment);
+    $display("straight edges checked: %0d, largest error from the fourth line on %0d/64", straight_checked,
+             straight_worst);
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  task automatic random_pending();
+    write_reg(ADDR_WINDOW, $urandom());
+    for (int i = 0; i < 5; i++)
+      write_reg(ADDR_COEF0 + 12'(4 * i), $urandom());
+  endtask
+
+  task automatic run_core_reset();
+    bit started_early = 1'b0;
+    set_gaps(5, 10);
+    run_segment(0);
+    for (int segment = 1; segment < segment_count; segment++) begin
+      case (segment_aux(segment))
+        1: begin
+          if (!started_early)
+            start_segment(segment);
+          random_pending();
+          wait_cycles($urandom_range(100, 1800));
+          core_reset(4);
+          start_segment(segment + 1, MAX_LINES, 1'b0);
+          started_early = 1'b1;
+          expect_pending(" after a core reset");
+          expect_status(" after a core reset");
+        end
+        2: begin
+          int offset = segment - 7;
+          set_gaps(0, 0);
+          write_pending(segment_set(segment, 0));
+          fork
+            write_reg(ADDR_COMMIT, 32'h1);
+            begin
+              longint issued;
+              @(ctrl_pre);
+              @(negedge clk);
+              issued = cycle;
+              while (cycle < issued + offset)
+                @(negedge clk);
+              core_reset(4);
+            end
+          join
+          committed_set = segment_set(segment, 0);
+          start_segment(segment, MAX_LINES, 1'b0);
+          wait_done();
+          $display("segment %0d: core reset %0d cycles after the commit was accepted, %0d errors so far",
+                   segment, reset_cycle - write_accept_cycle, errors);
+        end
+        3: begin
+          int offset = segment - 29;
+          set_gaps(0, 0);
+          start_segment(segment);
+          wait (snk_line[0] == 0 && snk_beat[0] >= 504);
+          @(negedge clk);
+          repeat (8 + offset - 1) @(negedge clk);
+          core_reset(4);
+          wait_cycles(8);
+          expect_status(" after a core reset at a line end");
+        end
+        default: begin
+          if (!started_early)
+            start_segment(segment);
+          started_early = 1'b0;
+          wait_done();
+        end
+      endcase
+    end
+    expect_pending(" at the end");
+    expect_status(" at the end");
+    $display("edge_ready rose at most %0d cycles after a core reset release", worst_ready_delay);
+  endtask
+
+  task automatic run_ctrl_reset();
+    set_gaps(5, 10);
+    run_segment(0);
+    for (int segment = 1; segment < segment_count; segment++) begin
+      case (segment_aux(segment))
+        1: begin
+          start_segment(segment, 5);
+          wait_cycles($urandom_range(600, 1500));
+          fork
+            ctrl_reset(8);
+            begin
+              @(negedge ctrl_rst_n);
+              first_access_after_ctrl_reset();
+            end
+          join
+          expect_reset_registers(" after a control reset");
+          wait_lines(5);
+          wait_cycles(40);
+          for (int lane = 0; lane < LANES; lane++)
+            src_limit[lane] = MAX_LINES;
+          wait_done();
+        end
+        2: begin
+          int offset = segment - 4;
+          bit ok;
+          set_gaps(0, 0);
+          write_pending(segment_set(segment, 1));
+          start_segment(segment, 1, 1'b0);
+          fork
+            axi_write(ADDR_COMMIT, 32'h1, 4'hF, ok);
+            begin
+              longint issued;
+              @(ctrl_pre);
+              @(negedge clk);
+              issued = cycle;
+              while (cycle < issued + offset)
+                @(negedge clk);
+              ctrl_reset(8);
+            end
+          join
+          wait_cycles(60);
+          expect_reset_registers(" after a control reset in a send");
+          for (int lane = 0; lane < LANES; lane++)
+            src_limit[lane] = MAX_LINES;
+          wait_done();
+        end
+        3: begin
+          int offset = segment - 26;
+          logic [31:0] data;
+          set_gaps(0, 0);
+          start_segment(segment);
+          wait (snk_line[0] == 0 && snk_beat[0] >= 504);
+          repeat (8 + offset) @(negedge clk);
+          ctrl_reset(8);
+          wait_cycles(8);
+          for (int lane = 0; lane < LANES; lane++) begin
+            read_reg(ADDR_STATUS + 12'(4 * lane), data);
+            if (data[15:0] > 1)
+              fail($sformatf("STATUS%0d counts %0d lines after a control reset at a line end", lane, data[15:0]));
+            status_base[lane]  = lines_done[lane] - int'(data[15:0]);
+            status_loose[lane] = 1'b0;
+          end
+          wait_done();
+          wait_cycles(20);
+          expect_status(" after a control reset at a line end");
+        end
+        default: run_segment(segment);
+      endcase
+    end
+  endtask
+
+  task automatic run_resets();
+    bready_gap = 20;
+    rready_gap = 20;
+    for (int segment = 0; segment < segment_count; segment += 2) begin
+      int order = segment / 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        valid_gap[lane] = $urandom_range(0, 30);
+        ready_gap[lane] = $urandom_range(0, 30);
+      end
+      start_segment(segment);
+      random_pending();
+      set_enable(5'($urandom_range(1, 31)));
+      wait_cycles($urandom_range(300, 1500));
+
+      // both resets in one of six orders
+      case (order)
+        0: fork core_reset(8);  ctrl_reset(8); join
+        1: fork core_reset(4);  begin wait_cycles(2); ctrl_reset(8); end join
+        2: fork ctrl_reset(8);  begin wait_cycles(3); core_reset(4); end join
+        3: fork ctrl_reset(8);  begin wait_cycles(5); core_reset(4); end join
+        4: fork core_reset(20); begin wait_cycles(1); ctrl_reset(8); end join
+        default: fork ctrl_reset(8); core_reset(8 + $urandom_range(1, 12)); join
+      endcase
+      for (int lane = 0; lane < LANES; lane++)
+        status_base[lane] = lines_done[lane];
+      wait_cycles(30);
+      expect_reset_registers($sformatf(" after both resets, order %0d", order));
+      set_gaps(10, 10);
+      start_segment(segment + 1);
+      wait_done();
+      wait_cycles(20);
+      expect_status($sformatf(" after both resets, order %0d", order));
+    end
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] data, held;
+    bit          ok_read, ok_write;
+    longint      commit_accept;
+    bready_gap = 30;
+    rready_gap = 30;
+
+    // reset values and unmapped addresses
+    expect_reset_registers(" at reset");
+    expect_reg(ADDR_COMMIT, 32'h0, " at reset");
+    foreach (pending_coef[i])
+      pending_coef[i] = RESET_COEF[i];
+    for (int a = 12'h024; a < 12'h040; a += 4)
+      expect_reg(12'(a), 32'h0, " (unmapped)");
+    for (int a = 12'h054; a < 12'h080; a += 4)
+      expect_reg(12'(a), 32'h0, " (unmapped)");
+    expect_reg(12'hFFC, 32'h0, " (unmapped)");
+    expect_reg(12'h800, 32'h0, " (unmapped)");
+    expect_reg(12'h00F, RESET_WINDOW, " (bits 1 and 0 ignored)");
+
+    set_gaps(0, 0);
+    start_segment(0);
+
+    // read, write and unused bits
+    write_reg(ADDR_WINDOW, 32'hFFFF_FFFF);
+    expect_reg(ADDR_WINDOW, 32'h0003_FFFF);
+    for (int i = 0; i < 5; i++) begin
+      write_reg(ADDR_COEF0 + 12'(4 * i), 32'hFFFF_FFFF);
+      expect_reg(ADDR_COEF0 + 12'(4 * i), 32'h0000_FFFF);
+      write_reg(ADDR_COEF0 + 12'(4 * i), 32'h0001_0000 | 32'(16'h1111 * (i + 1)));
+      expect_reg(ADDR_COEF0 + 12'(4 * i), 32'(16'h1111 * (i + 1)));
+    end
+    write_reg(ADDR_ENABLE, 32'hFFFF_FFFF);
+    expect_reg(ADDR_ENABLE, {27'h0, 5'h1F});
+    write_reg(ADDR_ID, 32'h0);
+    expect_reg(ADDR_ID, reset_value(ADDR_ID), " (read only)");
+
+    // byte strobes
+    write_reg(ADDR_WINDOW, 32'h0000_0000);
+    write_reg(ADDR_WINDOW, 32'hAABB_CCDD, 4'b0001);
+    expect_reg(ADDR_WINDOW, 32'h0000_00DD, " after a WSTRB 0001 write");
+    write_reg(ADDR_WINDOW, 32'hAABB_CCDD, 4'b0100);
+    expect_reg(ADDR_WINDOW, 32'h0003_00DD, " after a WSTRB 0100 write");
+    write_reg(ADDR_WINDOW, 32'h1122_3344, 4'b1010);
+    expect_reg(ADDR_WINDOW, 32'h0003_33DD, " after a WSTRB 1010 write");
+    write_reg(ADDR_COEF0 + 12'h8, 32'h0000_5678, 4'b0010);
+    expect_reg(ADDR_COEF0 + 12'h8, 32'h0000_5633, " after a WSTRB 0010 write");
+    write_reg(ADDR_COEF0 + 12'h8, 32'h0000_5678, 4'b0000);
+    expect_reg(ADDR_COEF0 + 12'h8, 32'h0000_5633, " after a WSTRB 0000 write");
+    write_reg(ADDR_ENABLE, 32'h0000_0000, 4'b0010);
+    expect_reg(ADDR_ENABLE, 32'h0000_001F, " after a WSTRB 0010 write");
+
+    // unmapped writes change nothing
+    write_reg(12'h030, 32'hFFFF_FFFF);
+    write_reg(12'h07C, 32'hFFFF_FFFF);
+    write_reg(12'hFFC, 32'hFFFF_FFFF);
+    expect_reg(12'h030, 32'h0, " (unmapped, after a write)");
+    expect_pending(" after unmapped writes");
+
+    // a read and a write in one cycle, same address
+    write_reg(ADDR_COEF0 + 12'h4, 32'h0000_1357);
+    @(ctrl_pre);
+    fork
+      axi_write(ADDR_COEF0 + 12'h4, 32'h0000_2468, 4'hF, ok_write);
+      axi_read(ADDR_COEF0 + 12'h4, data, ok_read);
+    join
+    if (read_accept_cycle < write_accept_cycle && data != 32'h1357)
+      fail($sformatf("read accepted before a write returned %08h, expected 00001357", data));
+    if (read_accept_cycle == write_accept_cycle && data != 32'h1357)
+      fail($sformatf("read and write accepted in one cycle: read %08h, expected the old value 00001357", data));
+    if (read_accept_cycle > write_accept_cycle && data != 32'h2468)
+      fail($sformatf("read accepted after a write returned %08h, expected 00002468", data));
+    $display("read and write of one address accepted %0d cycles apart", read_accept_cycle - write_accept_cycle);
+    expect_reg(ADDR_COEF0 + 12'h4, 32'h0000_2468);
+
+    // the same with the read one cycle later, so that both can meet
+    @(ctrl_pre);
+    fork
+      axi_write(ADDR_COEF0 + 12'h4, 32'h0000_3579, 4'hF, ok_write);
+      begin
+        @(ctrl_pre);
+        axi_read(ADDR_COEF0 + 12'h4, data, ok_read);
+      end
+    join
+    if (read_accept_cycle <= write_accept_cycle && data != 32'h2468)
+      fail($sformatf("read accepted with or before a write returned %08h, expected the old value 00002468", data));
+    if (read_accept_cycle > write_accept_cycle && data != 32'h3579)
+      fail($sformatf("read accepted after a write returned %08h, expected 00003579", data));
+    $display("read and write of one address accepted %0d cycles apart", read_accept_cycle - write_accept_cycle);
+
+    // pending set back to the reset set, uncommitted
+    write_pending(0);
+    wait_done();
+    wait_cycles(20);
+    expect_status(" after two lines");
+
+    // stall on a dense line, sticky until written
+    start_segment(1);
+    wait_done();
+    wait_cycles(20);
+    read_reg(ADDR_STATUS + 12'h8, data);
+    if (!data[16])
+      fail("lane 2: no stall reported on a line beyond the rate condition");
+    write_reg(ADDR_STATUS + 12'h8, 32'hFFFF_FFFF, 4'b1011);
+    read_reg(ADDR_STATUS + 12'h8, held);
+    if (!held[16])
+      fail("lane 2: stall bit cleared by a write without WSTRB[2]");
+    write_reg(ADDR_STATUS + 12'h8, 32'h0000_FFFF);
+    read_reg(ADDR_STATUS + 12'h8, data);
+    if (!data[16])
+      fail("lane 2: stall bit cleared without WDATA[16]");
+    write_reg(ADDR_STATUS + 12'h8, 32'h0001_0000, 4'b0100);
+    read_reg(ADDR_STATUS + 12'h8, data);
+    if (data[16])
+      fail("lane 2: stall bit not cleared by a write of 1");
+    expect_status(" after STATUS writes");
+
+    // writes wait while a send is in progress; reads go on
+    write_pending(segment_set(2, 0));
+    write_reg(ADDR_COMMIT, 32'h1);
+    commit_accept = write_accept_cycle;
+    committed_set = segment_set(2, 0);
+    fork
+      write_reg(ADDR_COEF0, words[set_start(segment_set(3, 0))]);
+      begin
+        read_reg(ADDR_COMMIT, data);
+        if (data[0] != 1'b1)
+          fail($sformatf("COMMIT read %08h during a send, expected bit 0 set", data));
+      end
+    join
+    if (write_accept_cycle - commit_accept < 14)
+      fail($sformatf("write accepted %0d cycles after a commit, inside the send", write_accept_cycle - commit_accept));
+    $display("write during a send accepted %0d cycles after the commit", write_accept_cycle - commit_accept);
+    wait_send_done();
+    start_segment(2, MAX_LINES, 1'b0);
+    wait_done();
+
+    // the waiting write made the next set; two commits in a row
+    write_reg(ADDR_COMMIT, 32'h1);
+    write_reg(ADDR_COMMIT, 32'h1);
+    committed_set = segment_set(3, 0);
+    read_reg(ADDR_COMMIT, data);
+    $display("COMMIT read %08h after two commits", data);
+    wait_send_done();
+    expect_reg(ADDR_COMMIT, 32'h0, " after the sends");
+    start_segment(3, MAX_LINES, 1'b0);
+    wait_done();
+    wait_cycles(20);
+    expect_status(" at the end");
+  endtask
+
+  task automatic run_limits();
+    bready_gap = 20;
+    rready_gap = 20;
+    for (int segment = 0; segment < segment_count; segment++) begin
+      set_gaps(segment == 0 ? 0 : 20, segment == 2 ? 0 : 25);
+      run_segment(segment);
+    end
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int    seed = 1;
+    string path;
+    for (int lane = 0; lane < LANES; lane++) begin
+      src_on[lane] = 1'b0;
+      snk_on[lane] = 1'b0;
+      src_lines[lane] = 0;
+      snk_lines[lane] = 0;
+      src_line[lane] = 0;
+      snk_line[lane] = 0;
+      src_rec[lane] = 0;
+      snk_beat[lane] = 0;
+      snk_rank[lane] = 0;
+      valid_gap[lane] = 0;
+      ready_gap[lane] = 0;
+      ready_low[lane] = 1'b0;
+      lines_done[lane] = 0;
+      last_line_end[lane] = -1000;
+      hold_pix[lane] = 1'b0;
+      disable_armed[lane] = 1'b0;
+      disable_pending[lane] = 1'b0;
+      enable_wait[lane] = 1'b0;
+      disable_line[lane] = 0;
+      status_base[lane] = 0;
+      status_loose[lane] = 1'b0;
+      ready_seen[lane] = 1'b0;
+    end
+    foreach (pending_coef[i])
+      pending_coef[i] = RESET_COEF[i];
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test= given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, words);
+    if (words[0] != CASE_MAGIC || words[1] != CASE_VERSION || words[4] != LANES) begin
+      $display("%s is not a case file for %0d lanes", path, LANES);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    set_count     = int'(words[2]);
+    segment_count = int'(words[3]);
+
+    power_on();
+    case (test_name)
+      "workload":   run_workload();
+      "dense":      run_dense();
+      "random":     run_random();
+      "commit":     run_commit();
+      "enable":     run_enable();
+      "straight":   run_straight();
+      "core_reset": run_core_reset();
+      "ctrl_reset": run_ctrl_reset();
+      "resets":     run_resets();
+      "regs":       run_regs();
+      "limits":     run_limits();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+
+    $display("%s: %0d cycles, %0d lines out, %0d errors", test_name, cycle,
+             lines_done[0] + lines_done[1] + lines_done[2] + lines_done[3] + lines_done[4], errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(period_ns * 400000.0);
+    fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
