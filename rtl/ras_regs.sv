@@ -158,9 +158,11 @@ module ras_regs #(
 
   // A queued send starts in the commit cycle, so its first word follows the
   // commit at once. A commit write waits one cycle for the committed copy.
+  // A core reset abandons the send in flight, because a lane in reset loses
+  // the words it misses; the release sends the whole set again.
   assign send_busy  = par_we | par_commit;
-  assign send_start = (send_request | core_release) & ~par_we & ~write_ready;
-  assign send_next  = par_we & (par_index != 3'd6);
+  assign send_start = (send_request | core_release) & ~par_we & ~write_ready & core_rst_n_sync;
+  assign send_next  = par_we & (par_index != 3'd6) & core_rst_n_sync;
   assign next_index = send_start ? 3'd0 : par_index + 3'd1;
 
   always_comb begin
@@ -189,7 +191,7 @@ module ras_regs #(
       core_running <= core_rst_n_sync;
       send_request <= (send_request | send_trigger) & ~send_start;
       par_we       <= send_start | send_next;
-      par_commit   <= par_we & (par_index == 3'd6);
+      par_commit   <= par_we & (par_index == 3'd6) & core_rst_n_sync;
       if (send_start | send_next) begin
         par_index <= next_index;
         par_data  <= next_word;
