@@ -440,8 +440,9 @@ margin:
    21.9 (south margin) + 683.1 + 62.1 (channel) + 683.1 + 13.2 (north margin) = 1,463.4 um
 
 The free core area of a lane is about 0.36 mm2, which places the lane's
-standard cells (about 0.20 mm2) at about 55% utilization, the starting
-utilization.
+standard cells (about 0.20 mm2 estimated) at about 55% utilization, the
+starting utilization. The placed lane's cells, with taps and repair buffers,
+take 0.22 mm2, or 61% (run R04 in ``runs/``).
 
 10.2 Pins
 ---------
