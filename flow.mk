@@ -23,16 +23,28 @@ DONT_USE     := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF     := $(KIT_DIR)/$(SRAM).lef
-PLACE_HOOKS  := $(CURDIR)/flow/scripts/place_repair.tcl
+PLACE_HOOKS  := $(addprefix $(CURDIR)/flow/scripts/,scan_stitch.tcl place_repair.tcl)
+CTS_HOOKS    := $(CURDIR)/flow/scripts/post_cts.tcl
+GRT_HOOKS    := $(CURDIR)/flow/scripts/route_antennas.tcl
+FLOORPLAN_SECTIONS := preamble,Design,Views,Floorplan
 SRAM_LIB     := $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
 # The RTL of each level as its design file lists it
 rtl_files = $(addprefix $(CURDIR)/,$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
 
-.PHONY: flow-place ras_lane-synth ras_lane-place ras_lane-views ras-synth ras-place
+# Stage of the lane that the top's views are written from: 4_cts, or
+# 6_final once the lane is routed
+LANE_VIEW_STAGE ?= 6_final
+
+.PHONY: flow-place flow-cts flow-grt flow-route ras_lane-synth ras_lane-place \
+	ras_lane-views ras-synth ras-place $(foreach level,ras_lane ras,\
+	$(addprefix $(level)-,cts grt route final))
 
 flow-place: ras_lane-place ras-place
+flow-cts:   ras_lane-cts ras-cts
+flow-grt:   ras_lane-grt ras-grt
+flow-route: ras_lane-final ras-final
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -49,6 +61,14 @@ stage_key = mkdir -p $(FLOW_DIR)/$(1)/keys; \
 		echo "$(1): inputs of $(2) changed"; rm -f $(3); \
 		echo $$key > $(FLOW_DIR)/$(1)/keys/$(2); \
 	fi
+
+# $(call section_key,CONFIG,SECTIONS): hash of the named sections of a
+# config.mk (its lines ahead of the first section are named "preamble"), so
+# that a setting restarts the flow only at its own stage
+section_key = $(shell awk -v want='$(2)' 'BEGIN { section = "preamble" } \
+	/^\# -+$$/ { header = !header; next } \
+	header { sub(/^\# /, ""); section = $$0; next } \
+	index("," want ",", "," section ",") { print }' $(1) | sha256sum | cut -c1-16)
 
 # $(call orfs,LEVEL,FILES): the stock flow on one level. Its inputs are
 # given with -o, since stage_key decides on them by content.
@@ -81,9 +101,37 @@ outputs = \
 		$(call viewer_script,$(CURDIR)/flow/scripts/save_image.tcl,$(FLOW_DIR)/$(1)/logs/save_image.log); \
 	fi
 
-# $(call view,CORNER,LIBS,EXTRA): one timing view of the placed lane
-view = VIEW_LIBS="$(2)" VIEW_ODB=$(LANE_RESULTS)/3_place.odb LEVEL_SDC=$(LANE_SDC) \
+# $(call finals,LEVEL,LEFS): final.def and final.gds, whose pin shapes
+# are copied from datatype 16 to 20, and a picture of the routed level
+finals = \
+	if [ ! $(FLOW_DIR)/$(1)/results/final.gds -nt $(FLOW_DIR)/$(1)/results/6_final.gds ]; then \
+		cp $(FLOW_DIR)/$(1)/results/6_final.def $(FLOW_DIR)/$(1)/results/final.def && \
+		$(PYTHON_EXE) $(CURDIR)/flow/scripts/gds_pins.py $(FLOW_DIR)/$(1)/results/6_final.gds \
+			$(FLOW_DIR)/$(1)/results/final.gds.new && \
+		mv $(FLOW_DIR)/$(1)/results/final.gds.new $(FLOW_DIR)/$(1)/results/final.gds && \
+		IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(2)" IMAGE_DEF=$(FLOW_DIR)/$(1)/results/final.def \
+		IMAGE_PNG=$(FLOW_DIR)/$(1)/$(1)_final.png \
+		$(call viewer_script,$(CURDIR)/flow/scripts/save_image.tcl,$(FLOW_DIR)/$(1)/logs/save_image_final.log); \
+	fi
+
+# $(call stage_def,LEVEL,STAGE): DEF of a saved stage, for pictures and checks
+stage_def = \
+	if [ ! $(FLOW_DIR)/$(1)/results/$(2).def -nt $(FLOW_DIR)/$(1)/results/$(2).odb ]; then \
+		STAGE_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb STAGE_DEF=$(FLOW_DIR)/$(1)/results/$(2).def \
+		$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(FLOW_DIR)/$(1)/logs/write_def_$(2).log,$(NUM_CORES)); \
+	fi
+
+# $(call timing,LEVEL,STAGE,PARASITICS,SDC,CORNER,LIBS): setup and hold of a
+# saved stage at one corner, in reports/STAGE_CORNER.rpt
+timing = STAGE_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb STAGE_PARASITICS=$(3) LEVEL_SDC=$(4) \
+	REPORT_CORNER=$(5) REPORT_LIBS="$(6)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call pnr_script,$(CURDIR)/flow/scripts/report_timing.tcl,$(FLOW_DIR)/$(1)/reports/$(2)_$(5).rpt,$(NUM_CORES)) && \
+	grep '^summary' $(FLOW_DIR)/$(1)/reports/$(2)_$(5).rpt
+
+# $(call view,CORNER,LIBS,EXTRA): one timing view of the lane
+view = VIEW_LIBS="$(2)" VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb LEVEL_SDC=$(LANE_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBRARY=ras_lane_$(1) \
+	VIEW_PARASITICS=$(if $(filter 6_final,$(LANE_VIEW_STAGE)),extract,placement) \
 	VIEW_LIB=$(LANE_RESULTS)/ras_lane_$(1).lib.new $(3) \
 	$(call pnr_script,$(CURDIR)/flow/scripts/write_views.tcl,$(LANE_DIR)/logs/views_$(1).log,$(NUM_CORES))
 
@@ -130,16 +178,42 @@ $(LANE_DIR)/synth/stamp: $(LANE_RTL) $(LANE_SDCS) $(SYNTH_SCRIPT) $(SRAM_LIB) $(
 ras_lane-place: ras_lane-synth
 	$(call install_synth,ras_lane,$(LANE_SDC))
 	@$(call stage_key,ras_lane,synth,$(LANE_RESULTS)/1_synth.odb,$(LANE_DIR)/synth/ras_lane.v $(LANE_SDCS) $(SRAM_LIB) $(SRAM_LEF))
-	@$(call stage_key,ras_lane,floorplan,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_CONFIG) $(LANE_HOOKS))
-	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(LANE_CONFIG) $(PLACE_HOOKS))
+	@$(call stage_key,ras_lane,floorplan,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_HOOKS),$(call section_key,$(LANE_CONFIG),$(FLOORPLAN_SECTIONS)))
+	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS),$(call section_key,$(LANE_CONFIG),Placement))
 	$(call orfs,ras_lane,$(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
 		$(LANE_HOOKS) $(PLACE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)) place
 	@$(call outputs,ras_lane,$(SRAM_LEF),$(SLOW_LIB) $(SRAM_LIB),$(LANE_SDC))
 
-# The top reads the placed lane through its abstract and one timing view a
+# Clock tree, global route, detailed route and fill, final DEF and GDS
+LANE_ORFS_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
+	$(LANE_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
+
+ras_lane-cts: ras_lane-place
+	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(CTS_HOOKS),$(call section_key,$(LANE_CONFIG),Clock tree))
+	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) cts
+	@$(call stage_def,ras_lane,4_cts)
+
+ras_lane-grt: ras_lane-cts
+	@$(call stage_key,ras_lane,grt,$(LANE_RESULTS)/5_1_grt.odb,$(GRT_HOOKS),$(call section_key,$(LANE_CONFIG),Global route))
+	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) grt
+	@$(call stage_def,ras_lane,5_1_grt)
+	@$(call timing,ras_lane,5_1_grt,global,$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB))
+	@$(call timing,ras_lane,5_1_grt,global,$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB))
+
+ras_lane-route: ras_lane-grt
+	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,,$(call section_key,$(LANE_CONFIG),Detailed route and finish))
+	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) route
+
+ras_lane-final: ras_lane-route
+	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) finish
+	@$(call finals,ras_lane,$(SRAM_LEF))
+	@$(call timing,ras_lane,6_final,extract,$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB))
+	@$(call timing,ras_lane,6_final,extract,$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB))
+
+# The top reads the lane through its abstract and one timing view a
 # corner, each written in a session of its own.
-ras_lane-views: ras_lane-place
-	if [ ! $(LANE_DIR)/views.stamp -nt $(LANE_RESULTS)/3_place.odb ]; then \
+ras_lane-views: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),ras_lane-final,ras_lane-cts)
+	if [ ! $(LANE_DIR)/views.stamp -nt $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb ]; then \
 		$(call view,slow,$(SLOW_LIB) $(SRAM_LIB),VIEW_LEF=$(LANE_RESULTS)/ras_lane.lef.new) && \
 		$(call view,fast,$(FAST_LIB) $(SRAM_LIB)) && \
 		$(call view,typical,$(TYPICAL_LIB) $(SRAM_LIB)) && \
@@ -174,8 +248,34 @@ ras-synth: ras_lane-views
 ras-place: ras-synth
 	$(call install_synth,ras,$(TOP_SDC))
 	@$(call stage_key,ras,synth,$(TOP_RESULTS)/1_synth.odb,$(TOP_DIR)/synth/ras.v $(TOP_SDCS) $(LANE_VIEWS))
-	@$(call stage_key,ras,floorplan,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_CONFIG) $(TOP_HOOKS),LANES=$(LANES))
-	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(TOP_CONFIG) $(PLACE_HOOKS))
+	@$(call stage_key,ras,floorplan,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_HOOKS),LANES=$(LANES) $(call section_key,$(TOP_CONFIG),$(FLOORPLAN_SECTIONS)))
+	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS),$(call section_key,$(TOP_CONFIG),Placement))
 	$(call orfs,ras,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 		$(TOP_HOOKS) $(PLACE_HOOKS) $(LANE_VIEWS)) place
 	@$(call outputs,ras,$(LANE_RESULTS)/ras_lane.lef,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,$(TOP_SDC))
+
+TOP_ORFS_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+	$(TOP_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(LANE_VIEWS)
+
+ras-cts: ras-place
+	@$(call stage_key,ras,cts,$(TOP_RESULTS)/4_1_cts.odb,$(CTS_HOOKS),$(call section_key,$(TOP_CONFIG),Clock tree))
+	$(call orfs,ras,$(TOP_ORFS_INPUTS)) cts
+	@$(call stage_def,ras,4_cts)
+
+ras-grt: ras-cts
+	@$(call stage_key,ras,grt,$(TOP_RESULTS)/5_1_grt.odb,$(GRT_HOOKS),$(call section_key,$(TOP_CONFIG),Global route))
+	$(call orfs,ras,$(TOP_ORFS_INPUTS)) grt
+	@$(call stage_def,ras,5_1_grt)
+	@$(call timing,ras,5_1_grt,global,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib)
+	@$(call timing,ras,5_1_grt,global,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib)
+
+ras-route: ras-grt
+	@$(call stage_key,ras,route,$(TOP_RESULTS)/5_2_route.odb,,$(call section_key,$(TOP_CONFIG),Detailed route and finish))
+	$(call orfs,ras,$(TOP_ORFS_INPUTS)) route
+
+# The top's GDS takes in the lane's final GDS
+ras-final: ras-route ras_lane-final
+	$(call orfs,ras,$(TOP_ORFS_INPUTS) $(LANE_RESULTS)/final.gds) finish
+	@$(call finals,ras,$(LANE_RESULTS)/ras_lane.lef)
+	@$(call timing,ras,6_final,extract,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib)
+	@$(call timing,ras,6_final,extract,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib)

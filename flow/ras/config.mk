@@ -24,6 +24,7 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/ras/results/1_synth.v
 # ----------------------------------------------------------------------------
 export ADDITIONAL_LEFS     = $(LANE_VIEWS)/ras_lane.lef
 export ADDITIONAL_LIBS     = $(LANE_VIEWS)/ras_lane_typical.lib
+export ADDITIONAL_GDS      = $(LANE_VIEWS)/final.gds
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(LANE_VIEWS)/ras_lane_slow.lib
 export FAST_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(LANE_VIEWS)/ras_lane_fast.lib
@@ -53,6 +54,9 @@ export GND_NETS_VOLTAGES   = VGND 0.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS         = $(shell echo $$((2 * $(LANES))))
+export SCAN_CLOCK          = ctrl_clk
 export POST_RESIZE_TCL     = $(SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY       = 0.60
 
@@ -61,4 +65,19 @@ export PLACE_DENSITY       = 0.60
 # ----------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN   = 0.15
+# The lanes' clock pins arrived 0.3 to 0.5 ns earlier once the routed top
+# was extracted than the estimates after the tree had them, and parameter
+# paths into the lanes then missed hold by up to 0.22 ns. The margin covers
+# that gap.
+export HOLD_SLACK_MARGIN   = 0.50
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_antennas.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route and finish
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

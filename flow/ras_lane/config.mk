@@ -24,6 +24,7 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/ras_lane/results/1_synth.
 # ----------------------------------------------------------------------------
 export ADDITIONAL_LEFS     = $(KIT_DIR)/$(SRAM).lef
 export ADDITIONAL_LIBS     = $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
@@ -49,6 +50,9 @@ export GND_NETS_VOLTAGES   = VGND 0.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS         = 0 1
+export SCAN_CLOCK          = clk
 export POST_RESIZE_TCL     = $(SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY       = 0.65
 
@@ -58,3 +62,14 @@ export PLACE_DENSITY       = 0.65
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 0.15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_antennas.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route and finish
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

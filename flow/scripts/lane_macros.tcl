@@ -50,3 +50,45 @@ set box_upper [$upper getBBox]
 set blockage [odb::dbBlockage_create $block \
     [$box_lower xMin] [$box_lower yMax] [$box_upper xMax] [$box_upper yMin]]
 $blockage setSoft
+
+# The south margin likewise carries the lower SRAM's read address and the
+# nets that pass under the SRAM. With logic in its rows it overflowed.
+set core [$block getCoreArea]
+set margin [odb::dbBlockage_create $block \
+    [$box_lower xMin] [$core yMin] [$box_lower xMax] [$box_lower yMin]]
+$margin setSoft
+
+# ----------------------------------------------------------------------------
+# East strip
+# ----------------------------------------------------------------------------
+# Turned R90, the SRAMs block met1 to met3 over their whole area, so a net
+# can cross the SRAM column only in the channel and the two margins. Filled
+# with ordinary logic, the east strip needed 160 such nets and overflowed
+# over both SRAMs. An exclusive region keeps it for the write-data registers
+# that drive din0, whose inputs cross in the channel.
+set region [odb::dbRegion_create $block east_strip]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {[$box_lower xMax] + [ord::microns_to_dbu 5.0]}] [$core yMin] \
+    [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region east_write]
+
+set members 0
+foreach sram [list $lower $upper] {
+    foreach iterm [$sram getITerms] {
+        if {![string match din0* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+                error "din0 of [$sram getName] is driven by [$inst getName], not a register"
+            }
+            if {[$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+                incr members
+            }
+        }
+    }
+}
+puts "East strip: $members write-data registers"

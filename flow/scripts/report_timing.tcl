@@ -1,0 +1,30 @@
+# ============================================================================
+# report_timing.tcl
+# Setup and hold slack of a saved stage, one corner
+# ============================================================================
+
+# One corner in the session, as sign-off times them. The SDC is read with the
+# tree built, so that the port budgets count from the mean clock arrival.
+foreach lib $::env(REPORT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(STAGE_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+switch $::env(STAGE_PARASITICS) {
+    extract { extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
+    global  { estimate_parasitics -global_routing }
+    default { estimate_parasitics -placement }
+}
+
+set corner $::env(REPORT_CORNER)
+puts "summary wns_$corner      [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts "summary tns_$corner      [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts "summary hold_wns_$corner [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts "summary hold_tns_$corner [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+report_clock_skew
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
