@@ -12,8 +12,9 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL    ?= 540
 EQUIV_KILL    := $(shell echo $$(( $(EQUIV_WALL) + 60 )))
 
-# Last stage of the flow, whose database is proved as the flow left it
-EQUIV_STAGE   ?= 3_place
+# Last stage of the flow, whose database is proved as the flow left it.
+# The scan outputs are left out of both sides: the RTL ties them low.
+EQUIV_STAGE   ?= 6_final
 
 .PHONY: equiv equiv-ras_lane equiv-ras
 
@@ -24,12 +25,12 @@ equiv: equiv-ras_lane equiv-ras
 # ----------------------------------------------------------------------------
 SRAM_FUNCTION := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 
-equiv_ref_ras_lane      := --top ras_lane --lib $(SLOW_LIB) --lib $(SRAM_FUNCTION) $(LANE_RTL)
+equiv_ref_ras_lane      := --remove-port scan_out --top ras_lane --lib $(SLOW_LIB) --lib $(SRAM_FUNCTION) $(LANE_RTL)
 equiv_liberty_ras_lane  := $(SLOW_LIB) $(SRAM_FUNCTION)
 equiv_jobs_ras_lane     := ras_lane_func ras_lane_test
 equiv_findings_ras_lane := file module wire memory x
 
-equiv_ref_ras      := --top ras -G LANES=$(LANES) --blackbox ras_lane --lib $(SLOW_LIB) $(TOP_RTL)
+equiv_ref_ras      := --remove-port scan_out --top ras -G LANES=$(LANES) --blackbox ras_lane --lib $(SLOW_LIB) $(TOP_RTL)
 equiv_liberty_ras  := $(SLOW_LIB)
 equiv_jobs_ras     := ras
 equiv_findings_ras := file module wire memory box
@@ -60,11 +61,13 @@ equiv-$(1): $$(call equiv_input,$(1))
 	$(SYNTH_EXE) ref $$(equiv_ref_$(1)) --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
 		-o $(EQUIV_DIR)/$(1)/in/ref.v > $(EQUIV_DIR)/$(1)/out/ref.log 2>&1
 	@awk -v kinds="$$(equiv_findings_$(1))" 'BEGIN { split(kinds, list, " "); for (k in list) known[list[k]] = 1 } \
+		$$$$0 == "warning the output scan_out is left out" { next } \
 		!($$$$1 in known) { print FILENAME ": unexpected finding: " $$$$0; bad = 1 } END { exit bad }' \
 		$(EQUIV_DIR)/$(1)/in/ref.findings
 
 	$$(call equiv_netlist,$(1))
 	python3 $(EQUIV_TOOLS)/tie_scan_data.py --cells '$(EQUIV_SCAN_CELLS)' --pin $(EQUIV_SCAN_DATA) \
+		--remove-port scan_out \
 		$(EQUIV_DIR)/$(1)/in/layout.v $(EQUIV_DIR)/$(1)/in/net.v
 
 	@cd $(EQUIV_DIR)/$(1) && for job in $$(equiv_jobs_$(1)); do \

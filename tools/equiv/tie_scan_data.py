@@ -7,7 +7,9 @@
 
 The equivalence check refuses a compared cell pin that has no source, and
 the scan data pins stay open until the chains are stitched. With scan_en
-held at 0 their value never reaches a flip-flop.
+held at 0 their value never reaches a flip-flop. Outputs named by
+--remove-port (the scan outputs, which the RTL ties low) become plain wires,
+as the reference drops them too.
 """
 
 import argparse
@@ -50,6 +52,8 @@ def main():
     parser.add_argument("--cells", required=True,
                         help="regular expression for the scan flip-flop cells")
     parser.add_argument("--pin", required=True, help="scan data pin")
+    parser.add_argument("--remove-port", action="append", default=[],
+                        help="an output port to turn into a wire")
     args = parser.parse_args()
 
     cell = re.compile(r"\s*(%s)\s" % args.cells)
@@ -61,7 +65,15 @@ def main():
     parts = []
     flops = 0
     tied = 0
+    removed = 0
     for statement in statements(text):
+        for port in args.remove_port:
+            name = re.escape(port)
+            if re.match(r"\s*module\s", statement):
+                statement, count = re.subn(r"(?<=[(,])\s*%s\s*,|,\s*%s\s*(?=\))" % (name, name), "", statement)
+                removed += count
+            else:
+                statement = re.sub(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?%s\s*;)" % name, r"\1wire\2", statement)
         if cell.match(statement):
             flops += 1
             if not connected.search(statement):
@@ -76,6 +88,8 @@ def main():
 
     if flops == 0:
         sys.exit("%s: no scan flip-flop matches %s" % (args.netlist, args.cells))
+    if removed != len(args.remove_port):
+        sys.exit("%s: %d of the ports %s found in the module header" % (args.netlist, removed, args.remove_port))
 
     with open(args.output, "w") as target:
         target.write("".join(parts))
