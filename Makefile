@@ -13,7 +13,7 @@ CHECK_DIR    := $(CURDIR)/build/check
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 CELL_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
-.PHONY: test function layout early check-floorplan signoff cases
+.PHONY: test function layout early routed check-floorplan signoff cases
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -29,8 +29,8 @@ test:
 	echo "layout: exit $$layout_status, function: exit $$function_status"; \
 	test $$layout_status -eq 0 -a $$function_status -eq 0
 
-layout: flow-place
-	$(MAKE) --no-print-directory early check-floorplan equiv-ras_lane equiv-ras
+layout: flow-route
+	$(MAKE) --no-print-directory early check-floorplan routed equiv-ras_lane equiv-ras
 
 # Lock, design rules, the bench and mutants at both levels
 function:
@@ -41,6 +41,15 @@ function:
 early:
 	$(SIGNOFF) run signoff/ras_lane.toml --early build/flow/ras_lane/results/3_place.def -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ras.toml --early build/flow/ras/results/3_place.def -j $(SIGNOFF_JOBS)
+
+# The routed layout of each level: legal placement, macros, supply nets,
+# router DRC, opens and shorts, constraints and slack in every mode and
+# corner. A failure that signoff/pending lists leaves the run open.
+routed:
+	$(SIGNOFF) run signoff/ras_lane.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ras.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS)
+
+ROUTED_CHECKS := placement,macros,grid,routing,constrained,slack
 
 # Floorplan, pins, macros, layers and scan flops of each placed level
 check-floorplan:
@@ -67,6 +76,6 @@ cases:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every check of every level, the lane first, on the last layout built.
-signoff: flow-place
+signoff: flow-route
 	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS)

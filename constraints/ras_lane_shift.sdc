@@ -20,4 +20,8 @@ set_case_analysis 1 [get_ports test_mode]
 # The tester holds scan_en high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the resets inactive while it shifts, since through the
+# bypassed synchronizers they would clear the chains
+set_case_analysis 1 [get_ports rst_n]
+
 source constraints/ras_lane_ports.sdc

@@ -76,7 +76,8 @@ from the register block, so the control domain must be running.
 
 ``test_mode`` must be held low in functional operation and high during scan.
 ``scan_en`` selects shift. In shift both clocks are driven in phase at 25 MHz
-(40 ns). There are 2 ``LANES`` + 1 chains: chains 2k and 2k + 1 are lane k's,
+(40 ns), and ``rst_n`` and ``ctrl_rst_n`` must be held high, because
+``test_mode`` bypasses the reset synchronizers. There are 2 ``LANES`` + 1 chains: chains 2k and 2k + 1 are lane k's,
 on ``clk``, and chain 2 ``LANES`` is the control domain's, on ``ctrl_clk``.
 The synchronizers' first stages are not on any chain.
 
