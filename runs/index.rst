@@ -11,18 +11,26 @@ setup uncertainty and scan flops; before the clock tree it uses ideal clocks,
 so hold is not yet judged. Area is the placed standard-cell area, taps
 included, over the core less the macros.
 
-=====  ========  ===========  ========  ========  ========  ========  =====  ==================  ======================
-Run    Level     Stage        WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2, util)    Record
-=====  ========  ===========  ========  ========  ========  ========  =====  ==================  ======================
-R01    ras_lane  synthesis    +0.10     0         n/a       n/a       n/a    176,000 (est.)      ``r01_lane_count.rst``
-R02    ras_lane  placement    -0.752    -2.151    n/a       n/a       n/a    218,756 (60.4%)     ``r02_lane_repair.rst``
-R03    ras_lane  placement    +0.492    0         n/a       n/a       n/a    216,576 (59.8%)     ``r02_lane_repair.rst``
-R04    ras_lane  placement    +0.524    0         n/a       n/a       n/a    220,190 (60.8%)     ``r03_grid.rst``
-R05    ras       placement    +0.431    0         n/a       n/a       n/a    29,087 (4.9%)       ``r03_grid.rst``
-=====  ========  ===========  ========  ========  ========  ========  =====  ==================  ======================
+===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
+Run  Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2, util)  Record
+===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
+R01  ras_lane  synthesis     +0.10     0         n/a        n/a       n/a  176,000 (est.)    ``r01_lane_count.rst``
+R02  ras_lane  placement     -0.752    -2.151    n/a        n/a       n/a  218,756 (60.4%)   ``r02_lane_repair.rst``
+R03  ras_lane  placement     +0.492    0         n/a        n/a       n/a  216,576 (59.8%)   ``r02_lane_repair.rst``
+R04  ras_lane  placement     +0.524    0         n/a        n/a       n/a  220,190 (60.8%)   ``r03_grid.rst``
+R05  ras       placement     +0.431    0         n/a        n/a       n/a  29,087 (4.9%)     ``r03_grid.rst``
+R06  ras_lane  global route  n/a       n/a       n/a        10,709    n/a  214,516 (59.2%)   ``r04_routing.rst``
+R07  ras_lane  global route  +0.358    0         +0.146     8         n/a  214,516 (59.2%)   ``r04_routing.rst``
+R08  ras_lane  routed        +1.190    0         +0.033     0         0    214,516 (59.2%)   ``r04_routing.rst``
+R09  ras       global route  -1.491    -14.18    +0.503     1         n/a  28,580 (4.8%)     ``r04_routing.rst``
+R10  ras       routed        -0.546    -2.208    +0.092     0         0    28,580 (4.8%)     ``r04_routing.rst``
+R11  ras_lane  routed        +0.451    0         +0.144     0         0    sign-off slack    ``r04_routing.rst``
+===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
-No run has reached the clock tree or routing yet, so the hold, overflow and
-DRC columns are empty. The top's utilization counts only the top's own cells
+Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
+with the platform's extraction rules; R11 is the sign-off's slack check on the
+routed lane of R08, with its own extraction, in both modes and at every
+corner. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
 over its core less the lanes; the whole block's is 43.8% (R04 and R05 with
 the floorplan check).
 
