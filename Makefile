@@ -34,8 +34,8 @@ layout: flow-route
 
 # Lock, design rules, the bench and mutants at both levels
 function:
-	$(SIGNOFF) run signoff/ras_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ras.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ras_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ras_lane.function
+	$(SIGNOFF) run signoff/ras.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ras.function
 
 # Constraints and taps of each placed level
 early:
@@ -46,8 +46,8 @@ early:
 # router DRC, opens and shorts, constraints and slack in every mode and
 # corner. A failure that signoff/pending lists leaves the run open.
 routed:
-	$(SIGNOFF) run signoff/ras_lane.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ras.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ras_lane.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras_lane.routed
+	$(SIGNOFF) run signoff/ras.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras.routed
 
 ROUTED_CHECKS := placement,macros,grid,routing,constrained,slack
 
