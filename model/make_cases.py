@@ -485,6 +485,7 @@ def run_limits():
     rng = case.rng
     zero_window = Params(RESET_SET.coefs, 0)
     full_window = Params((12000, 9000, 6000, 3000, 2768), MAX_X)
+    wide_window = Params((13000, 8000, 5500, 3500, 2768), 34 * PX)
     segment = case.segment([RESET_SET], fresh=True)
     for lane in range(LANES):
         # more than 256 edges: the excess would fill the right part if drawn
@@ -518,7 +519,15 @@ def run_limits():
         case.line(segment, lane, edge_records(alternating(tie, 0)))
         case.line(segment, lane, edge_records(alternating([x + 10 for x in tie], 0)))
 
-    for params in (zero_window, full_window):
+        # pairs of equal lines, each pair 1/64 pixel beyond the window from the last
+        for step in range(8):
+            shifted = [64 * (100 + 300 * (i // 2)) + 64 * (20 + 3 * (i // 2)) * (i % 2) + 65 * (step // 2)
+                       for i in range(16)]
+            case.line(segment, lane, edge_records(alternating(shifted)))
+
+    # the wide window (34 pixels) has bit 11 set, so edges that move by 14 to
+    # 20 pixels continue only if every window bit is used
+    for params in (zero_window, full_window, wide_window):
         segment = case.segment([params])
         for lane in range(LANES):
             points = sorted(rng.sample(range(10 * PX, 4000 * PX, 5 * PX), 60))
@@ -526,6 +535,11 @@ def run_limits():
             case.line(segment, lane, edge_records(alternating([x + (i % 3 == 0) for i, x in enumerate(points)])))
             case.line(segment, lane, edge_records(alternating([x + rng.randrange(-900, 900) for x in points])))
             case.line(segment, lane, edge_records([Edge(x, rng.randrange(2)) for x in points]))
+            if params is wide_window:
+                points = sorted(set(clamp(x + 20 * PX) for x in points))
+                case.line(segment, lane, edge_records(alternating(points)))
+                points = sorted(set(clamp(x - 14 * PX) for x in points))
+                case.line(segment, lane, edge_records(alternating(points)))
     return case
 
 

@@ -654,6 +654,8 @@ module ras_tb;
     @(ctrl_pre);
     if (!ctrl_rst_n)
       return;
+    if (s_axi_awready || s_axi_wready)
+      fail($sformatf("write to %03h: AWREADY or WREADY high before the write is offered", address));
     s_axi_awaddr_next  = address;
     s_axi_wdata_next   = data;
     s_axi_wstrb_next   = strb;
@@ -1494,6 +1496,10 @@ module ras_tb;
     wait_done();
     wait_cycles(20);
     expect_status(" after two lines");
+
+    // unmapped addresses beside the STATUS registers, with counts not zero
+    for (int a = 12'h054; a < 12'h080; a += 4)
+      expect_reg(12'(a), 32'h0, " (unmapped, with lines counted)");
 
     // stall on a dense line, sticky until written
     start_segment(1);
