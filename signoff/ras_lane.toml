@@ -63,3 +63,8 @@ output_ns = [0.0, 6.0]
 top      = "ras_lane_tb"
 files    = ["tb/ras_lane_tb.sv"]
 plusargs = ["+test=bus", "+test=bank_reset", "+test=disable", "+test=window_edge"]
+
+[[allow]]
+what   = "unread_input"
+names  = ["edge_data[21]", "edge_data[22]", "edge_data[23]", "edge_data[24]", "edge_data[25]", "edge_data[26]", "edge_data[27]", "edge_data[28]", "edge_data[29]", "edge_data[30]", "edge_data[31]"]
+reason = "bits 31:21 of an edge record are reserved and ignored (specification, section 2.1)"
