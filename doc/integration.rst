@@ -15,24 +15,24 @@ interface document (``doc/interface.rst``).
 2 Views
 =======
 
-``make handoff`` builds the views below from a clean checkout. Each is written
-under ``build/handoff/``.
+The views below are the hand-off. The layout flow (``make layout``) leaves
+them under ``build/flow/LEVEL/results/``; a target that gathers them into one
+folder is not written yet.
 
-==================  ======================================================
-View                Contents
-==================  ======================================================
-``ras.gds``         layout, lanes and SRAMs merged
-``ras.lef``         abstract for the chip's floorplan, pins and blockages
-``ras_*.lib``       timing views at ss 100 C 1.60 V and ff -40 C 1.95 V
-``ras.v``           final netlist, lanes as instances of ``ras_lane``
-``ras_lane.v``      final netlist of the lane
-``*.spef``          parasitics of both levels, at each corner
-``ras_func.sdc``    constraints of the functional mode
-``ras_shift.sdc``   constraints of the scan-shift mode
-==================  ======================================================
+=====================================  ======================================================
+View                                   Contents
+=====================================  ======================================================
+``final.gds``                          layout of each level, the top with the lanes merged
+``ras_lane.lef``                       abstract of the lane for the top
+``ras_lane_{slow,fast,typical}.lib``   timing views of the lane, one corner a session
+``6_final.v``                          final netlist of each level
+``6_final.spef``                       parasitics of each level from the flow's extraction
+``constraints/*.sdc``                  constraints of each level and mode
+=====================================  ======================================================
 
-The SRAM macros have only a typical timing view. Every figure through an SRAM
-is an estimate, and the constraints derate the SRAMs by 10%.
+The abstract and timing views of the whole block for the chip are not written
+yet. The SRAM macros have only a typical timing view, so every figure through
+an SRAM is an estimate, and the constraints derate the SRAMs by 10%.
 
 3 Placement in the chip
 =======================

@@ -470,8 +470,8 @@ straight wires. The west edge carries AXI4-Lite, the clocks, the resets,
 The two SRAMs are turned R90 and stacked in a column, the upper one at the
 north. Turned so, an SRAM's read data (``dout1``) faces west and its write data
 (``din0``, ``wmask0``) faces east. The lower one is mirrored north to south, so
-both SRAMs' port-0 address and control pins face the 60 um channel between
-them, and the lower one's read address pins face the 20 um margin at the lane's
+both SRAMs' port-0 address and control pins face the 62.1 um channel between
+them, and the lower one's read address pins face the 21.9 um margin at the lane's
 south edge. The west strip (180 um) holds the logic, with the intake and output
 registers at the north edge and the read capture registers against the SRAMs'
 west faces. The east strip holds the write registers beside the ``din0`` pins,

@@ -38,8 +38,8 @@ FIGURES_COMMIT.
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | not checked yet | |
 | Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | not measured yet | |
 | Setup margin per stage | set from this block's runs | not set yet | |
-| Bench, coverage | every run passes, 90% lines and branches | 11 runs pass at both levels; coverage passes at both levels | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 25 of 30, control draw passing; top 22 of 30, control draw passing | mutants |
+| Bench, coverage | every run passes, 90% lines and branches | the top bench's 11 runs and the lane bench's 4 pass; coverage passes at both levels | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | lane: both draws pass (27 of 30); top: 24 of 30, control draw passing | mutants |
 | Equivalence | last netlist equal to the RTL | routed netlists of both levels proved equal | equiv |
 
 ## Documents
@@ -82,8 +82,8 @@ floorplan check, the routed checks and the equivalence proofs in CI.
 
 Open, each with its row in `signoff/pending` where the sign-off judges it:
 
-* Mutants: the draws over all modules catch 25 of 30 (lane) and 22 of 30
-  (top) against the 26 required; the survivors need tests that reach them.
+* Mutants at the top: the draw over all modules catches 24 of 30 against
+  the 26 required; three survivors need tests (`runs/r05_mutants.rst`).
 * The top's setup on lane ports: its port budgets count from the ideal clock
   while the lanes' registers see about 4 ns of tree.
 * The whole sign-off run at both levels, with DRC, LVS, power and IR drop,
