@@ -25,6 +25,7 @@ R08  ras_lane  routed        +1.190    0         +0.033     0         0    214,5
 R09  ras       global route  -1.491    -14.18    +0.503     1         n/a  28,580 (4.8%)     ``r04_routing.rst``
 R10  ras       routed        -0.546    -2.208    +0.092     0         0    28,580 (4.8%)     ``r04_routing.rst``
 R11  ras_lane  routed        +0.451    0         +0.144     0         0    sign-off slack    ``r04_routing.rst``
+R12  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,490 (cells)   ``r06_lane_signoff.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

@@ -48,3 +48,9 @@ name      = "s_axi_*"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low"

@@ -68,3 +68,19 @@ plusargs = ["+test=bus", "+test=bank_reset", "+test=disable", "+test=window_edge
 what   = "unread_input"
 names  = ["edge_data[21]", "edge_data[22]", "edge_data[23]", "edge_data[24]", "edge_data[25]", "edge_data[26]", "edge_data[27]", "edge_data[28]", "edge_data[29]", "edge_data[30]", "edge_data[31]"]
 reason = "bits 31:21 of an edge record are reserved and ignored (specification, section 2.1)"
+
+[[timing.macro_pin]]
+name   = ["u_aet.u_ram.u_sram_low/addr0*", "u_aet.u_ram.u_sram_low/addr1*", "u_aet.u_ram.u_sram_high/addr0*", "u_aet.u_ram.u_sram_high/addr1*"]
+reason = "the SRAM's typical view limits its address pins to a 0.04 ns slew that no cell of the kit meets; the constraints' limit of 1.0 ns holds there"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the asynchronous core reset, released through the lane's two-stage synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low"
