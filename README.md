@@ -18,8 +18,14 @@ the top; the placed top is in `doc/images/ras_place.png` (run R05).
 stitched, clock-tree built and routed at full size with no router DRC. The
 lane meets setup and hold in both modes at every corner; the top misses setup
 on lane ports (cause in `runs/r04_routing.rst`). The whole sign-off run, GDS
-checks, IR drop and RTL freeze are open. Figures below come from commit
-FIGURES_COMMIT.
+checks at the top, hand-off views and RTL freeze are open; the lane's first
+whole sign-off run passed DRC, LVS, slack, IR drop and 18 more checks (R12).
+
+Figures come from the runs named in the table: placement (R04, R05) at commit
+da7602a, routing (R08 to R10) at 08673a4, the lane's sign-off figures (R11,
+R12) at 4b11a4b and 8994f19. A CI run of commit 8ea757b from an empty build
+folder reproduced the routed checks, the bench and the mutant figures in 20
+minutes.
 
 ## Targets and results
 
@@ -33,8 +39,8 @@ FIGURES_COMMIT.
 | Size | about 90,000 cells and ten SRAMs | 75,597 synthesized cells (lane 14,833, top 1,432), ten SRAMs | R01, R04, R05 |
 | Total area as placed | about 4.5 mm2 | die 3,399 x 1,583 um, 5.38 mm2 (set by the SRAMs) | R05 |
 | Floorplan | about 2:1, starting utilization 55% | 2.15 to 1; lane at 59 to 61% | R04, R05 |
-| Routing | met1 to met4, no DRC | both levels routed, no router DRC or antenna violation | R08, R10 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | not measured yet | |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels routed, no router DRC or antenna violation; lane passes the kit's DRC and LVS | R08, R10, R12 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane within its 2.0% (sign-off ir check passes); top not measured yet | R12 |
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | not checked yet | |
 | Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | not measured yet | |
 | Setup margin per stage | set from this block's runs | not set yet | |
