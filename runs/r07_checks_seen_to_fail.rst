@@ -12,10 +12,10 @@ Check                                  Bad input                                
 floorplan check                        the lane's placed DEF with the lower SRAM   ``FLOORPLAN FAIL: 4 checks`` (orientation of
 (``scripts/check_floorplan.tcl``)      turned the other way                        ``dout1``, ``din0``, ``addr0``, ``addr1``),
                                                                                    exit 1
-equivalence proof, lane                one ``nand2_1`` of the placed netlist       "FAIL INCONCLUSIVE (exit 2): registers do not  
-(``make equiv-ras_lane``)              swapped for a ``nor2_1``                    pair one to one", make fails  
-equivalence proof, top                 the same swap in the top's netlist          "FAIL NOT-EQUIVALENT (exit 1): the designs  
-(``make equiv-ras``)                                                               differ at g_lane[0].u_lane.par_data[6]"  
+equivalence proof, lane                one ``nand2_1`` of the placed netlist       "FAIL INCONCLUSIVE (exit 2): registers do not
+(``make equiv-ras_lane``)              swapped for a ``nor2_1``                    pair one to one", make fails
+equivalence proof, top                 the same swap in the top's netlist          "FAIL NOT-EQUIVALENT (exit 1): the designs
+(``make equiv-ras``)                                                               differ at g_lane[0].u_lane.par_data[6]"
 equivalence budget                     the bad lane netlist with a 10 s budget     ``INCONCLUSIVE``, no answer within the budget,
                                                                                    make fails
 top testbench, pixel check             a drawn edge moved by 1/64 in               pixel mismatch and "testbench pixels disagree
