@@ -45,7 +45,8 @@
       "+test=ctrl_reset +verilator+error+limit+1000",
       "+test=resets +verilator+error+limit+1000",
       "+test=regs +verilator+error+limit+1000",
-      "+test=limits +verilator+error+limit+1000"
+      "+test=limits +verilator+error+limit+1000",
+      "+test=stall +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -543,10 +543,38 @@ def run_limits():
     return case
 
 
+def run_stall():
+    """aux 0: pairs of a sparse line and a line beyond part 2; 2: one pair after a core reset;
+    1: beats of four edges."""
+    case = Case("stall", 1212)
+    rng = case.rng
+    pairs = []
+    for lane in range(LANES):
+        sparse = Shape(rng, 64).next()
+        left = alternating(sorted(rng.randrange(0, 1000 * PX) for _ in range(256)))
+        pairs.append((sparse, left))
+    for trial in range(7):
+        segment = case.segment([RESET_SET], fresh=True, aux=0 if trial == 0 else 2)
+        for lane in range(LANES):
+            for _ in range(6 if trial == 0 else 1):
+                for edges in pairs[lane]:
+                    case.line(segment, lane, edge_records(edges))
+                if case.conditions[-1][1]:
+                    raise ValueError("stall: dense line meets part 2 of the rate condition")
+    segment = case.segment([RESET_SET], aux=1)
+    for lane in range(LANES):
+        for _ in range(3):
+            beats = sorted(rng.sample(range(512), 64))
+            positions = sorted(beat * 512 + rng.randrange(0, 512) for beat in beats for _ in range(4))
+            case.line(segment, lane, edge_records(alternating(positions, rng.randrange(2))))
+    return case
+
+
 RUNS = {
     "workload": run_workload, "dense": run_dense, "random": run_random, "commit": run_commit,
     "enable": run_enable, "straight": run_straight, "core_reset": run_core_reset,
     "ctrl_reset": run_ctrl_reset, "resets": run_resets, "regs": run_regs, "limits": run_limits,
+    "stall": run_stall,
 }
 
 

@@ -55,22 +55,36 @@ Top
 ===
 
 At the top the same two cases catch 6 (a status read decode), 16 and 105 (the
-write handshake), which leaves 24 of 30 in the draw over all modules against
-the 26 needed. The survivors are listed below.
+write handshake), which left 24 of 30 in the draw over all modules. A twelfth
+bench run, ``stall``, answers the three survivors that the ports can show:
 
 =====  ============================================  ==============================================
-Draw   Mutant                                        State
+Draw   Mutant                                        Answer
 =====  ============================================  ==============================================
-4      a lane's stall status held for one cycle      visible (the control clock can miss it); needs a
-                                                     test
-27     stall seen once is never cleared in the       visible (later stalls go unreported); needs a
-       renderer                                      test
-22     a renderer fraction bit stuck in one branch   not analysed
-25     a filter pipeline flop without reset          not analysed
+27     stall seen once is never cleared in the       pairs of lines, the second breaking part 2 of
+       renderer                                      the rate condition; after each pair the stall
+                                                     bit must be set, and it is cleared for the next
+4      a lane's stall status held for one cycle      the same pair after a core reset, started on
+                                                     either phase of ``ctrl_clk``, so every event
+                                                     must be seen
+22     a renderer fraction bit stuck in one branch   lines with four edges in 64 beats under pixel
+                                                     back-pressure, checked against the model
+25     a filter pipeline flop without reset          not visible: the flop is written on every edge
+                                                     and read only with its stage's valid flag,
+                                                     which is reset
 8      clock gate enable only                        not visible
 11     clock gate test enable stuck at 0             matters only with ``scan_en`` high
 98     ``WVALID`` stuck at 1 in write accept         AXI4-Lite keeps a valid high until ready
 107    shadow word 6 written on every bus write      the register block holds the data after word 6
 =====  ============================================  ==============================================
 
-The top's draw stays in ``signoff/pending`` until 4, 27 and 22 are answered.
+Both draws then pass at both levels:
+
+.. code-block:: text
+
+   ras       all: 93.3%, 28 of 30 caught; control: 90%, 18 of 20
+   ras_lane  all: 90%, 27 of 30 caught; control: 95%, 19 of 20
+
+A dense line sent alone, after the lane has drained, raised no stall: the
+renderer keeps up because it has nothing else to do. A stall shows only when
+the dense line follows another line, so the ``stall`` run checks pairs.

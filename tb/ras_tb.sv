@@ -1567,6 +1567,61 @@ module ras_tb;
     expect_status("");
   endtask
 
+  // Pairs of lines, the second beyond part 2 of the rate condition, each pair
+  // started on the other ctrl_clk phase and the stall bit cleared after it
+  task automatic stall_pairs(input int segment, input int phase);
+    logic [31:0] data;
+    int          at [LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      at[lane] = lane_lines_start(segment, lane) + 1;
+    for (int pair = 0; 2 * pair < snk_lines[0]; pair++) begin
+      @(ctrl_pre);
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        src_start_at[lane] = cycle + 4 + (pair + phase) % 2;
+        src_limit[lane]    = 2 * pair + 2;
+      end
+      wait_lines(2 * pair + 2);
+      wait_cycles(20);
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit beyond = words[at[lane] + 1][1] == 1'b0;
+        at[lane] = next_line(at[lane]);
+        beyond |= words[at[lane] + 1][1] == 1'b0;
+        at[lane] = next_line(at[lane]);
+        read_reg(ADDR_STATUS + 12'(4 * lane), data);
+        if (!data[16] && beyond)
+          fail($sformatf("lane %0d segment %0d lines %0d and %0d: no stall reported on a line beyond part 2 of the rate condition",
+                         lane, segment, 2 * pair, 2 * pair + 1));
+        write_reg(ADDR_STATUS + 12'(4 * lane), 32'h0001_0000, 4'b0100);
+        read_reg(ADDR_STATUS + 12'(4 * lane), data);
+        if (data[16])
+          fail($sformatf("lane %0d segment %0d pair %0d: stall bit not cleared by a write of 1", lane, segment, pair));
+      end
+    end
+  endtask
+
+  // A stall is one event a line, so the same pair after a core reset gives
+  // a single event, here on each ctrl_clk phase in turn.
+  task automatic run_stall();
+    set_gaps(0, 0);
+    start_segment(0, 0);
+    stall_pairs(0, 0);
+    for (int segment = 1; segment < segment_count && segment_aux(segment) == 2; segment++) begin
+      core_reset(4);
+      wait_cycles(READY_AFTER_RESET + 20);
+      start_segment(segment, 0, 1'b0);
+      stall_pairs(segment, segment);
+    end
+
+    // beats of four edges with the pixel stream held back
+    bready_gap = 20;
+    rready_gap = 20;
+    set_gaps(10, 40);
+    run_segment(segment_count - 1);
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1631,6 +1686,7 @@ module ras_tb;
       "resets":     run_resets();
       "regs":       run_regs();
       "limits":     run_limits();
+      "stall":      run_stall();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
