@@ -26,6 +26,7 @@ R09  ras       global route  -1.491    -14.18    +0.503     1         n/a  28,58
 R10  ras       routed        -0.546    -2.208    +0.092     0         0    28,580 (4.8%)     ``r04_routing.rst``
 R11  ras_lane  routed        +0.451    0         +0.144     0         0    sign-off slack    ``r04_routing.rst``
 R12  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,490 (cells)   ``r06_lane_signoff.rst``
+R13  ras       sign-off      -1.271    -12.16    +0.448     0         0    31,644 (cells)    ``r08_top_signoff.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

@@ -54,3 +54,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "every response is OKAY, and no register has these read-data bits set (interface, section 3.1; the ID's upper half is 0x5241)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "address bits 1:0 are ignored, and no register holds write-data bits above 17 (interface, section 3.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctrl_rst_n"]
+modes  = ["func"]
+reason = "the asynchronous control reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_seen.sync_first", "u_core_reset_seen.sync_second"]
+modes  = ["func"]
+reason = "the core reset brought into the control domain through a two-stage synchronizer, which tells the register block that the lanes were reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["g_lane[*].u_lane.rst_n"]
+modes  = ["func"]
+reason = "each lane releases the raw core reset through its own two-stage synchronizer, judged at the lane level"

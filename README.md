@@ -18,8 +18,9 @@ the top; the placed top is in `doc/images/ras_place.png` (run R05).
 stitched, clock-tree built and routed at full size with no router DRC. The
 lane meets setup and hold in both modes at every corner; the top misses setup
 on lane ports (cause in `runs/r04_routing.rst`). The whole sign-off run, GDS
-checks at the top, hand-off views and RTL freeze are open; the lane's first
-whole sign-off run passed DRC, LVS, slack, IR drop and 18 more checks (R12).
+hand-off views and RTL freeze are open. The first whole sign-off runs passed
+DRC, LVS, IR drop and most other checks at both levels (R12, R13); every miss
+stands in `signoff/pending`.
 
 Figures come from the runs named in the table: placement (R04, R05) at commit
 da7602a, routing (R08 to R10) at 08673a4, the lane's sign-off figures (R11,
@@ -39,13 +40,13 @@ minutes.
 | Size | about 90,000 cells and ten SRAMs | 75,597 synthesized cells (lane 14,833, top 1,432), ten SRAMs | R01, R04, R05 |
 | Total area as placed | about 4.5 mm2 | die 3,399 x 1,583 um, 5.38 mm2 (set by the SRAMs) | R05 |
 | Floorplan | about 2:1, starting utilization 55% | 2.15 to 1; lane at 59 to 61% | R04, R05 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels routed, no router DRC or antenna violation; lane passes the kit's DRC and LVS | R08, R10, R12 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane within its 2.0% (sign-off ir check passes); top not measured yet | R12 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels routed with no router DRC; both pass the kit's DRC and LVS; one antenna fault at the top | R08, R10, R12, R13 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane within its 2.0% and top within its 1.0% (sign-off ir checks pass) | R12, R13 |
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | not checked yet | |
 | Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | not measured yet | |
 | Setup margin per stage | set from this block's runs | not set yet | |
-| Bench, coverage | every run passes, 90% lines and branches | the top bench's 11 runs and the lane bench's 4 pass; coverage passes at both levels | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | lane: both draws pass (27 of 30); top: 24 of 30, control draw passing | mutants |
+| Bench, coverage | every run passes, 90% lines and branches | the top bench's 12 runs and the lane bench's 4 pass; coverage passes at both levels; gate-level runs fail at reset (bench) | bench, R12 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutants |
 | Equivalence | last netlist equal to the RTL | routed netlists of both levels proved equal | equiv |
 
 ## Documents
@@ -88,12 +89,13 @@ floorplan check, the routed checks and the equivalence proofs in CI.
 
 Open, each with its row in `signoff/pending` where the sign-off judges it:
 
-* Mutants at the top: the draw over all modules catches 24 of 30 against
-  the 26 required; three survivors need tests (`runs/r05_mutants.rst`).
+* Gate-level runs: the bench judges the ports before a reset that is active
+  from time zero has acted, so every run fails at 5 ns.
+* One antenna fault on a clock net into a lane at the top.
 * The top's setup on lane ports: its port budgets count from the ideal clock
   while the lanes' registers see about 4 ns of tree.
-* The whole sign-off run at both levels, with DRC, LVS, power and IR drop,
-  and the hand-off views.
+* A whole sign-off run that passes, with the figure record, and the
+  hand-off views.
 * The project's own scripts for scan shift, the four-state reset simulation,
   flat timing across the levels, the cell lists, the fitted layer RC and the
   margin table.
