@@ -24,9 +24,9 @@ stands in `signoff/pending`.
 
 Figures come from the runs named in the table: placement (R04, R05) at commit
 da7602a, routing (R08 to R10) at 08673a4, the lane's sign-off figures (R11,
-R12) at 4b11a4b and 8994f19. A CI run of commit 8ea757b from an empty build
-folder reproduced the routed checks, the bench and the mutant figures in 20
-minutes.
+R12) at 4b11a4b and 8994f19, the top's (R13) at c4eeda8. A CI run of commit
+c4eeda8 from an empty build folder passed in 26 minutes, with the routed
+checks, the bench and both mutant draws at both levels.
 
 ## Targets and results
 
