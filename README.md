@@ -24,7 +24,7 @@ stands in `signoff/pending`.
 
 Figures come from the runs named in the table: placement (R04, R05) at commit
 da7602a, routing (R08 to R10) at 08673a4, the lane's sign-off figures (R11,
-R12) at 4b11a4b and 8994f19, the top's (R13) at c4eeda8. A CI run of commit
+R12) at 4b11a4b and 8994f19, the top's (R13) on the layout of R10 with the bench of c4eeda8. A CI run of commit
 c4eeda8 from an empty build folder passed in 26 minutes, with the routed
 checks, the bench and both mutant draws at both levels.
 
