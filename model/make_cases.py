@@ -46,10 +46,19 @@ class Case:
         self.segments.append(segment)
         return segment
 
-    def line(self, segment, lane, records, ranks=(0,)):
-        """Adds a line; every rank must give one result whatever the earlier ranks left in the table."""
+    def line(self, segment, lane, records, ranks=(0,), unlike=()):
+        """Adds a line; every rank must give one result whatever the earlier ranks left in the table,
+        and every set in `unlike` must draw it differently."""
         variants, next_tables = [], []
         flags = None
+        for params in unlike:
+            for rank in ranks:
+                own = self.sets[segment["ranks"][rank]]
+                for table in self.tables[lane]:
+                    if (model.process_line(table, records, params).checksum
+                            == model.process_line(table, records, own).checksum):
+                        raise ValueError("%s: line draws alike with two sets (segment %d lane %d)"
+                                         % (self.name, len(self.segments) - 1, lane))
         for rank in ranks:
             params = self.sets[segment["ranks"][rank]]
             results = [model.process_line(table, records, params) for table in self.tables[lane]]
@@ -68,6 +77,20 @@ class Case:
         self.tables[lane] = next_tables
         segment["lines"][lane].append({"records": list(records), "flags": flags, "variants": variants})
         return variants
+
+    def mixtures_differ(self, lane, records, first, second):
+        """Every set that takes some coefficients from each of two sets draws the line unlike both."""
+        table = self.tables[lane][0]
+        whole = [model.process_line(table, records, params).checksum for params in (first, second)]
+        if whole[0] == whole[1]:
+            raise ValueError("%s: two sets draw the line alike (lane %d)" % (self.name, lane))
+        for mask in range(1, 31):
+            coefs = tuple(second.coefs[i] if mask >> i & 1 else first.coefs[i] for i in range(5))
+            if coefs in (first.coefs, second.coefs):
+                continue
+            if model.process_line(table, records, Params(coefs, first.window)).checksum in whole:
+                raise ValueError("%s: a mixture of two sets draws like one of them (lane %d, taps %s)"
+                                 % (self.name, lane, bin(mask)))
 
     def write(self, folder):
         path = os.path.join(folder, self.name + ".hex")
@@ -265,11 +288,23 @@ def reset_and_probe(rng, grid, count):
 # Runs
 # -----------------------------------------------------------------------------
 
+def side_dense(first_pixel, shift):
+    """256 edges at a 4-pixel pitch from first_pixel; lines shifted by 2 pixels never match at a 1-pixel window."""
+    return alternating([(first_pixel + 4 * i + shift) * PX for i in range(256)])
+
+
 def run_workload():
+    """aux: the lines of the first phase, which meet the rate condition; the second phase is dense on one side."""
     case = Case("workload", 101)
-    segment = case.segment([RESET_SET], fresh=True)
+    limit_lines = 10
+    segment = case.segment([RESET_SET], fresh=True, aux=limit_lines)
     for lane in range(LANES):
-        workload_lines(case, segment, lane, 10)
+        workload_lines(case, segment, lane, limit_lines)
+    right, left = 3072, 0
+    sides = [(right, 0), (right, 2), (right, 0), (left, 2), (right, 0), (left, 2), (right, 0)]
+    for lane in range(LANES):
+        for first_pixel, shift in sides:
+            case.line(segment, lane, edge_records(side_dense(first_pixel, shift)))
     return case
 
 
@@ -332,6 +367,31 @@ def run_commit():
                 shapes[lane].first = lines[3][0].polarity if lines[3] else 1
                 shapes[lane].velocity = [rng.choice((-1, 1)) * rng.randrange(4, 40) for _ in lines[3]]
         current = following
+
+    # Two commits close together (aux 0x100 + trial): ranks P, A, B. A arrives inside line 1 and waits
+    # as pending, line 2 starts near B's send and takes A or B whole, line 3 takes B. Every proper
+    # mixture of A and B sums to other than 1.0, which moves the steady edges by many pixels.
+    fifths = Params((6554, 6554, 6554, 6553, 6553), 64)
+    first_heavy = Params((19661, 3277, 3277, 3277, 3276), 64)
+    second_heavy = Params((3277, 19661, 3277, 3277, 3276), 64)
+    rotation = [fifths, first_heavy, second_heavy]
+    for trial in range(9):
+        previous, first, second = (rotation[(2 * trial + i) % 3] for i in range(3))
+        segment = case.segment([previous, first, second], aux=0x100 + trial)
+        for lane in range(LANES):
+            for number in range(4):
+                step = 4 * trial + number
+                steady = (1000 + 40 * lane) * PX + 17
+                ramp = (2000 + 40 * lane) * PX + 32 * step
+                records = edge_records([Edge(steady, 1), Edge(steady + 200 * PX, 0),
+                                        Edge(ramp, 1), Edge(ramp + 300 * PX - 64 * step, 0)])
+                if number < 2:
+                    case.line(segment, lane, records, (0,), unlike=(first, second))
+                elif number == 2:
+                    case.mixtures_differ(lane, records, first, second)
+                    case.line(segment, lane, records, (1, 2), unlike=(previous,))
+                else:
+                    case.line(segment, lane, records, (2,), unlike=(previous, first))
     return case
 
 
@@ -400,6 +460,26 @@ def run_core_reset():
         shape = Shape(rng, 60)
         for _ in range(2):
             case.line(segment, lane, edge_records(shape.next()))
+
+    # aux 4: a set unlike the reset set in coefficients and window, then a core reset of minimum
+    # length; aux 5: the lines after it. Edges step by 1.25 pixels, which continue only with the
+    # wider window. aux 6: a set committed while the core reset is asserted.
+    own = Params((17000, 8600, 4300, 2100, 1900), 96)
+    held = [Params((15000, 9500, 4500, 2500, 1500), 40), Params((19000, 7000, 4000, 2000, 1000), 160)]
+
+    def stepping(lane, count, number):
+        return alternating([(300 + 110 * i + 7 * lane) * PX + 80 * number for i in range(count)])
+
+    for aux, fresh, lines in ((4, False, 2), (5, True, 3)):
+        segment = case.segment([own], fresh=fresh, aux=aux)
+        for lane in range(LANES):
+            for number in range(lines):
+                case.line(segment, lane, edge_records(stepping(lane, 30, number)), unlike=(RESET_SET,))
+    for params in held:
+        segment = case.segment([params], fresh=True, aux=6)
+        for lane in range(LANES):
+            for number in range(2):
+                case.line(segment, lane, edge_records(stepping(lane, 24, number)), unlike=(RESET_SET, own))
     return case
 
 
@@ -429,6 +509,22 @@ def run_ctrl_reset():
         for lane in range(LANES):
             for _ in range(2):
                 case.line(segment, lane, edge_records(shapes[lane].next(0.05)))
+
+    # A committed set, then a control reset alone: aux 4 with the lanes idle at a line boundary, so
+    # lines 2 on take the reset set; aux 5 in mid-traffic, where the testbench requires the reset
+    # set from the first line accepted after the send.
+    chosen = Params((17000, 8600, 4300, 2100, 1900), 64)
+    for aux, count in ((4, 4), (5, 8)):
+        segment = case.segment([chosen, RESET_SET], aux=aux)
+        for lane in range(LANES):
+            for number in range(count):
+                if number < 2 or (aux == 5 and number == 0):
+                    ranks, unlike = (0,), (RESET_SET,)
+                elif aux == 4 or number >= 6:
+                    ranks, unlike = (1,), (chosen,)
+                else:
+                    ranks, unlike = (0, 1), ()
+                case.line(segment, lane, edge_records(shapes[lane].next(0.05)), ranks, unlike)
     return case
 
 
@@ -524,6 +620,14 @@ def run_limits():
             shifted = [64 * (100 + 300 * (i // 2)) + 64 * (20 + 3 * (i // 2)) * (i % 2) + 65 * (step // 2)
                        for i in range(16)]
             case.line(segment, lane, edge_records(alternating(shifted)))
+
+        # inside state at the start of a line: a lone rising edge to the border, then an empty line;
+        # an unclosed line, then a line with edges
+        case.line(segment, lane, edge_records([Edge(4000 * PX, 1)]))
+        case.line(segment, lane, [record(eol=True, no_edge=True)])
+        unclosed = [Edge((100 + lane) * PX, 1), Edge(200 * PX, 0), Edge(3000 * PX + 9, 1)]
+        case.line(segment, lane, edge_records(unclosed))
+        case.line(segment, lane, edge_records([Edge(500 * PX, 1), Edge(600 * PX + 33, 0)]))
 
     # the wide window (34 pixels) has bit 11 set, so edges that move by 14 to
     # 20 pixels continue only if every window bit is used

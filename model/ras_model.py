@@ -253,6 +253,20 @@ def rate_condition(result, table):
     part2 = slack is None or slack >= 0
     return part1, part2, slack
 
+def rate_condition_part3(result, table):
+    """(part 3 met, worst count of drawn edges at or beyond x among the first x/8 + 64 decisions)."""
+    decisions = [(position, kind != "ended") for position, (kind, _, _) in
+                 zip(decision_positions(result, table), result.decisions)]
+    decisions.sort(key=lambda item: item[0])
+    worst = 0
+    for x, drawn in decisions:
+        if not drawn:
+            continue
+        first = int(x / 512.0 + 64)
+        ahead = sum(1 for position, is_drawn in decisions[:first] if is_drawn and position >= x)
+        worst = max(worst, ahead)
+    return worst <= 64, worst
+
 # -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
@@ -430,6 +444,18 @@ def check_facts(verbose=True):
 
     # rendering examples
     report(gray(32) == 128 and gray(64) == 255 and gray(0) == 0, "specification 5.1: gray of 0, 32 and 64")
+
+    # inside state at the start of a line
+    lane = Lane()
+    rising = lane.line(edge_records([Edge(4000 * 64, 1)]), RESET_SET)
+    empty = lane.line(edge_records([]), RESET_SET)
+    report(rising.pixels[:4000] == [0] * 4000 and rising.pixels[4000:] == [255] * 96,
+           "specification 5.1: a lone rising edge at 4000 px draws 255 from pixel 4000 to the border")
+    report(empty.pixels == [0] * PIXELS, "specification 5.1: the empty line after it is 4,096 pixels of 0")
+    lane.line(edge_records([Edge(100 * 64, 1), Edge(200 * 64, 0), Edge(3000 * 64, 1)]), RESET_SET)
+    closed = lane.line(edge_records([Edge(500 * 64, 1), Edge(600 * 64, 0)]), RESET_SET)
+    report(closed.pixels == [0] * 500 + [255] * 100 + [0] * (PIXELS - 600),
+           "specification 5.1: a line after an unclosed line starts outside")
     return failures
 
 # -----------------------------------------------------------------------------
@@ -477,6 +503,33 @@ def command_render(arguments):
     return 1 if mismatches else 0
 
 
+def command_condition(arguments):
+    """Each line of a case file against the three parts of the rate condition, on the first set it may use."""
+    sets, segments = read_case(arguments.case)
+    lanes = [Lane() for _ in segments[0]["lines"]] if segments else []
+    for index, segment in enumerate(segments):
+        for lane_index, lines in enumerate(segment["lines"]):
+            lane = lanes[lane_index]
+            if segment["flags"] & SEGMENT_FRESH:
+                lane.reset()
+            for line_index, line in enumerate(lines):
+                params = sets[segment["ranks"][line["variants"][0]["rank"]]]
+                table = lane.table
+                result = lane.line(line["records"], params)
+                part1, part2, slack = rate_condition(result, table)
+                part3, ahead = rate_condition_part3(result, table)
+                show = (arguments.segment in (None, index) and arguments.lane in (None, lane_index)
+                        and arguments.line in (None, line_index))
+                if show:
+                    print("segment %d lane %d line %2d: %3d edges, %3d decisions, part 1 %s, part 2 %s "
+                          "(slack %s decisions), part 3 %s (%d drawn edges ahead)"
+                          % (index, lane_index, line_index, len(result.edges), len(result.decisions),
+                             "met" if part1 else "missed", "met" if part2 else "missed",
+                             "-" if slack is None else "%.1f" % slack,
+                             "met" if part3 else "missed", ahead))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Rasterizer reference model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -487,10 +540,17 @@ def main():
     render_parser.add_argument("--line", type=int)
     render_parser.add_argument("--edges", action="store_true", help="list input and drawn edges")
     render_parser.add_argument("--pixels", action="store_true", help="list the output beats")
+    condition_parser = commands.add_parser("condition", help="check every line of a case file against the rate condition")
+    condition_parser.add_argument("case")
+    condition_parser.add_argument("--segment", type=int)
+    condition_parser.add_argument("--lane", type=int)
+    condition_parser.add_argument("--line", type=int)
     commands.add_parser("check", help="check the facts that the specification states")
     arguments = parser.parse_args()
     if arguments.command == "render":
         return command_render(arguments)
+    if arguments.command == "condition":
+        return command_condition(arguments)
     failures = check_facts()
     print("%d failed" % len(failures))
     return 1 if failures else 0

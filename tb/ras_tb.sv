@@ -11,6 +11,7 @@ module ras_tb;
 
   localparam int LANES          = 5;
   localparam int READY_AFTER_RESET   = 40;
+  localparam int SEND_CLK_CYCLES     = 16;
   localparam int READY_AFTER_ENABLE  = 6;
   localparam int DISABLE_SEEN_CYCLES = 8;
   localparam int REPORT_LIMIT   = 40;
@@ -22,9 +23,10 @@ module ras_tb;
   real    period_ns  = 10.0;
   logic   clk        = 1'b0;
   logic   ctrl_clk   = 1'b0;
-  logic   rst_n      = 1'b0;
-  logic   ctrl_rst_n = 1'b0;
+  logic   rst_n      = 1'b1;
+  logic   ctrl_rst_n = 1'b1;
   longint cycle      = 0;
+  bit     outputs_judged = 1'b0;
 
   // The testbench samples 1 ps before each rising edge and sets the next
   // values of its outputs there, which the edge itself then drives, so no
@@ -53,6 +55,17 @@ module ras_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Both resets fall at time zero, so the asynchronous resets see an edge.
+  // Flops with a synchronous reset, or reset through a synchronizer, may hold
+  // a random start state until the first rising edges, so the outputs are
+  // judged from the next sample on.
+  initial begin
+    rst_n      = 1'b0;
+    ctrl_rst_n = 1'b0;
+    @(posedge clk);
+    outputs_judged = 1'b1;
+  end
 
   // ==========================================================================
   // Device under test
@@ -277,6 +290,11 @@ module ras_tb;
 
   bit     awaiting_set = 1'b1;
 
+  // Lines whose first record is accepted after floor_after may use no set
+  // below floor_rank
+  int     floor_rank  = 0;
+  longint floor_after = 0;
+
   // Enable monitor
   logic [LANES-1:0] enable_bits = '1;
   longint disable_cycle [LANES];
@@ -334,11 +352,14 @@ module ras_tb;
     int at    = snk_at[lane];
     int edges = line_edges(at);
     int v_at  = at + 3 + line_records(at);
+    int least = snk_rank[lane];
+    if (floor_rank > least && snk_line[lane] < MAX_LINES && first_accept[lane][snk_line[lane]] > floor_after)
+      least = floor_rank;
     exp_count[lane] = 0;
     bad_beats[lane] = 0;
     for (int v = 0; v < line_variants(at); v++) begin
       int rank = int'(words[v_at]);
-      if (rank >= snk_rank[lane] && exp_count[lane] < VARIANTS) begin
+      if (rank >= least && exp_count[lane] < VARIANTS) begin
         int          slot = exp_count[lane];
         logic [63:0] sum  = render(lane, slot, v_at + 3, edges);
         if (sum != {words[v_at + 2], words[v_at + 1]})
@@ -351,8 +372,8 @@ module ras_tb;
       v_at += 3 + edges;
     end
     if (exp_count[lane] == 0)
-      fail($sformatf("lane %0d segment %0d line %0d: no set left that the line may use (lane at set rank %0d)",
-                     lane, segment_now, snk_line[lane], snk_rank[lane]));
+      fail($sformatf("lane %0d segment %0d line %0d: no set left that the line may use (set rank %0d or above)",
+                     lane, segment_now, snk_line[lane], least));
   endfunction
 
   function automatic int first_pixel_difference(input logic [63:0] a, input logic [63:0] b);
@@ -493,7 +514,7 @@ module ras_tb;
       bit taken = 1'b0;
 
       // outputs held low in reset and on the two edges that release it
-      if (!rst_n || edges_since_release < 2) begin
+      if (outputs_judged && (!rst_n || edges_since_release < 2)) begin
         if (edge_ready[lane])
           fail($sformatf("lane %0d: edge_ready high in core reset", lane));
         if (pix_valid[lane])
@@ -503,6 +524,11 @@ module ras_tb;
 
       if (awaiting_set && rst_n && !ctrl_rst_n && edge_ready[lane])
         fail($sformatf("lane %0d: edge_ready high after a core reset with no set sent", lane));
+
+      // a send takes eight ctrl_clk cycles after the release, so no set can have arrived sooner
+      if (rst_n && release_cycle >= 0 && cycle - release_cycle < SEND_CLK_CYCLES && edge_ready[lane])
+        fail($sformatf("lane %0d: edge_ready high %0d cycles after the core reset release, before a parameter send can end",
+                       lane, cycle - release_cycle));
 
       // ready within the stated time of a core reset release
       if (ready_check && rst_n && !ready_seen[lane] && enable_bits[lane]) begin
@@ -808,12 +834,15 @@ module ras_tb;
     endcase
   endfunction
 
-  task automatic expect_reset_registers(input string what);
+  // With lines in flight a count may change while it is read, so the
+  // counts are then left to a later expect_status
+  task automatic expect_reset_registers(input string what, input bit lines_in_flight = 1'b0);
     for (int a = 0; a < 9; a++)
       if (a != 2)
         expect_reg(12'(4 * a), reset_value(12'(4 * a)), what);
-    for (int lane = 0; lane < LANES; lane++)
-      expect_reg(ADDR_STATUS + 12'(4 * lane), 32'h0, what);
+    if (!lines_in_flight)
+      for (int lane = 0; lane < LANES; lane++)
+        expect_reg(ADDR_STATUS + 12'(4 * lane), 32'h0, what);
   endtask
 
   task automatic expect_pending(input string what);
@@ -857,6 +886,21 @@ module ras_tb;
         break;
       end
     end while (data[1:0] != 2'b00);
+  endtask
+
+  // Polls COMMIT from at once until no send is in progress or queued; `at`
+  // is the cycle of the read that saw it, by which the send has ended
+  task automatic wait_send_end(output longint at);
+    logic [31:0] data;
+    longint      started = cycle;
+    do begin
+      read_reg(ADDR_COMMIT, data);
+      if (cycle - started > 2000) begin
+        fail("parameter send does not end");
+        break;
+      end
+    end while (data[1:0] != 2'b00);
+    at = read_accept_cycle;
   endtask
 
   task automatic commit_set(input int set);
@@ -918,6 +962,7 @@ module ras_tb;
                      tables_empty ? "follows" : "does not follow"));
     tables_empty = 1'b0;
     segment_now = segment;
+    floor_rank  = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       int at = lane_lines_start(segment, lane);
       src_at[lane]       = at + 1;
@@ -951,6 +996,12 @@ module ras_tb;
 
   // Core reset at a falling clock edge, held for `length` cycles
   task automatic core_reset(input int length = 4);
+    core_reset_assert();
+    repeat (length) @(negedge clk);
+    core_reset_release();
+  endtask
+
+  task automatic core_reset_assert();
     @(negedge clk);
     rst_n = 1'b0;
     reset_cycle = cycle;
@@ -965,7 +1016,9 @@ module ras_tb;
         status_loose[lane] = 1'b1;
     end
     ready_check = 1'b0;
-    repeat (length) @(negedge clk);
+  endtask
+
+  task automatic core_reset_release();
     rst_n = 1'b1;
     release_cycle = cycle;
     for (int lane = 0; lane < LANES; lane++)
@@ -989,8 +1042,12 @@ module ras_tb;
     pending_window = RESET_WINDOW[17:0];
     for (int i = 0; i < 5; i++)
       pending_coef[i] = RESET_COEF[i];
+
+    // A line ended close to the release, before the block has left reset,
+    // may or may not be counted
+    repeat (6) @(negedge clk);
     for (int lane = 0; lane < LANES; lane++) begin
-      bit recent = cycle - last_line_end[lane] <= 6;
+      bit recent = cycle - last_line_end[lane] <= 12;
       status_base[lane]     = lines_done[lane] - int'(recent);
       status_loose[lane]    = recent;
       disable_armed[lane]   = 1'b0;
@@ -1001,7 +1058,7 @@ module ras_tb;
   // Control-domain outputs low in reset and until the block leaves it
   int ctrl_edges_since_release = 0;
   always @(ctrl_pre) begin
-    if (!ctrl_rst_n || ctrl_edges_since_release < 2) begin
+    if (outputs_judged && (!ctrl_rst_n || ctrl_edges_since_release < 2)) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
         fail("AXI4-Lite ready or valid high in control reset");
     end
@@ -1034,8 +1091,15 @@ module ras_tb;
   // The control domain is released first, so the core release is timed
   // against a running register block.
   task automatic power_on();
-    rst_n      = 1'b0;
-    ctrl_rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+
+    // A lane's data path stops its clock in reset and clears on the falling
+    // edge of its synchronized reset, which a random start may not give.
+    // Releasing rst_n for two clk edges and asserting it again makes one
+    // before any edge sees the lanes out of reset.
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
     repeat (10) @(negedge clk);
     ctrl_rst_n = 1'b1;
     repeat (8) @(negedge clk);
@@ -1051,45 +1115,87 @@ module ras_tb;
   // Runs
   // ==========================================================================
 
-  function automatic int longest_interval(input int from_line);
-    int worst = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      for (int line = from_line; line < snk_lines[lane] && line < MAX_LINES; line++)
-        if (int'(line_end[lane][line] - line_end[lane][line - 1]) > worst)
-          worst = int'(line_end[lane][line] - line_end[lane][line - 1]);
+  function automatic int longest_interval(input int from_line, input int to_line = MAX_LINES);
+    int worst, worst_lane, worst_line;
+    worst = worst_interval(from_line, to_line, worst_lane, worst_line);
     return worst;
   endfunction
 
-  function automatic bit lines_meet_condition(input int segment, input int lane);
+  // Longest interval between the last beats of two lines, over lines
+  // from_line to to_line - 1 of every lane
+  function automatic int worst_interval(input int from_line, input int to_line, output int worst_lane,
+                                        output int worst_line);
+    int worst = 0;
+    worst_lane = 0;
+    worst_line = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int line = from_line; line < snk_lines[lane] && line < to_line && line < MAX_LINES; line++)
+        if (int'(line_end[lane][line] - line_end[lane][line - 1]) > worst) begin
+          worst      = int'(line_end[lane][line] - line_end[lane][line - 1]);
+          worst_lane = lane;
+          worst_line = line;
+        end
+    return worst;
+  endfunction
+
+  function automatic bit lines_meet_condition(input int segment, input int lane, input int from_line = 0,
+                                              input int to_line = MAX_LINES);
     int at = lane_lines_start(segment, lane);
     int count = int'(words[at]);
     at++;
-    for (int line = 0; line < count; line++) begin
-      if (words[at + 1][1:0] != 2'b11)
+    for (int line = 0; line < count && line < to_line; line++) begin
+      if (line >= from_line && words[at + 1][1:0] != 2'b11)
         return 1'b0;
       at = next_line(at);
     end
     return 1'b1;
   endfunction
 
+  // The first phase (aux lines) meets the rate condition; the second, dense
+  // on one side of the line, follows without a gap.
   task automatic run_workload();
     logic [31:0] data;
+    int          limit_lines = segment_aux(0);
+    int          both, first, second, first_lane, first_line, second_lane, second_line;
+    string       per_line = "";
     set_gaps(0, 0);
     start_segment(0);
     wait_lines(1);
     wait_cycles(20);
     for (int lane = 0; lane < LANES; lane++)
       write_reg(ADDR_STATUS + 12'(4 * lane), 32'h0001_0000);
-    wait_done();
-    $display("FIGURE line_cycles %0d", longest_interval(1));
-    if (longest_interval(1) > 512)
-      fail($sformatf("line_cycles %0d exceeds 512", longest_interval(1)));
-    wait_cycles(20);
+
+    // Stall bits of the first phase. No line of the second can stall before
+    // its beat 384, so each bit is read soon after the lane's first phase.
     for (int lane = 0; lane < LANES; lane++) begin
+      longint started = cycle;
+      while (snk_line[lane] < limit_lines && cycle - started < 20000)
+        @(negedge clk);
+      while (cycle < line_end[lane][limit_lines - 1] + 12)
+        @(negedge clk);
       read_reg(ADDR_STATUS + 12'(4 * lane), data);
-      if (data[16] && lines_meet_condition(0, lane))
+      if (snk_line[lane] < limit_lines || read_accept_cycle > line_end[lane][limit_lines - 1] + 300)
+        fail($sformatf("lane %0d: stall bit of the first phase not read before the second phase could stall", lane));
+      else if (data[16] && lines_meet_condition(0, lane, 0, limit_lines))
         fail($sformatf("lane %0d: stall reported on lines that meet the rate condition", lane));
     end
+    wait_done();
+
+    first  = worst_interval(1, limit_lines, first_lane, first_line);
+    second = worst_interval(limit_lines, MAX_LINES, second_lane, second_line);
+    both   = first > second ? first : second;
+    $display("FIGURE line_cycles %0d", both);
+    $display("FIGURE line_cycles_condition %0d", first);
+    $display("first phase, lines 1 to %0d: longest %0d cycles (lane %0d line %0d)", limit_lines - 1, first,
+             first_lane, first_line);
+    $display("second phase, lines %0d to %0d: longest %0d cycles (lane %0d line %0d)", limit_lines,
+             snk_lines[0] - 1, second, second_lane, second_line);
+    for (int line = limit_lines; line < snk_lines[0] && line < MAX_LINES; line++)
+      per_line = {per_line, $sformatf(" %0d", longest_interval(line, line + 1))};
+    $display("second phase, longest interval of each line:%s", per_line);
+    if (first > 512)
+      fail($sformatf("line_cycles %0d exceeds 512 on lines that meet the rate condition", first));
+    wait_cycles(20);
     expect_status("");
   endtask
 
@@ -1115,6 +1221,84 @@ module ras_tb;
     expect_status("");
   endtask
 
+  // Two commits close together. Set A (rank 1) is committed inside line 1
+  // and waits as pending; set B (rank 2) is committed with the first record
+  // of line 2 planned at one offset per lane, so that the lane's start of
+  // line falls at every cycle of B's send over the trials.
+  localparam int DOUBLE_FIRST_OFFSET = -14;
+
+  int double_offset [64];
+  int double_rank   [64];
+  int double_count  = 0;
+
+  task automatic double_commit(input int segment);
+    int     trial = segment_aux(segment) & 'hFF;
+    longint base, commit_accept, send_end, started;
+    start_segment(segment, 2);
+    write_pending(segment_set(segment, 1));
+    started = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      while (src_line[lane] < 2 && cycle - started < 5000)
+        @(negedge clk);
+    wait_cycles(20);
+    write_reg(ADDR_COMMIT, 32'h1);
+    committed_set = segment_set(segment, 1);
+
+    // B's writes wait for the end of A's send
+    write_pending(segment_set(segment, 2));
+    @(negedge clk);
+    base = cycle + 40;
+    for (int lane = 0; lane < LANES; lane++) begin
+      src_start_at[lane] = base + DOUBLE_FIRST_OFFSET + 5 * trial + lane;
+      src_limit[lane]    = 3;
+    end
+    while (cycle < base - 2)
+      @(negedge clk);
+    write_reg(ADDR_COMMIT, 32'h1);
+    committed_set = segment_set(segment, 2);
+    commit_accept = write_accept_cycle;
+    wait_send_end(send_end);
+    floor_rank  = 2;
+    floor_after = send_end;
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      src_start_at[lane] = cycle;
+      src_limit[lane]    = MAX_LINES;
+    end
+    wait_done();
+    for (int lane = 0; lane < LANES; lane++)
+      if (double_count < 64) begin
+        double_offset[double_count] = int'(first_accept[lane][2] - commit_accept);
+        double_rank[double_count]   = line_rank[lane][2];
+        double_count++;
+      end
+  endtask
+
+  // Line 2 takes A up to one offset and B from the next. It must take A
+  // somewhere after B's commit was accepted and B somewhere, or the sweep
+  // missed B's send.
+  task automatic double_commit_summary();
+    int last_first = -1000, first_second = 1000, low = 1000, high = -1000;
+    for (int i = 0; i < double_count; i++) begin
+      if (double_offset[i] < low)  low  = double_offset[i];
+      if (double_offset[i] > high) high = double_offset[i];
+      if (double_rank[i] == 1 && double_offset[i] > last_first)
+        last_first = double_offset[i];
+      if (double_rank[i] == 2 && double_offset[i] < first_second)
+        first_second = double_offset[i];
+    end
+    $display("two commits: line 2 first accepted %0d to %0d cycles after B's commit; set A up to %0d, set B from %0d",
+             low, high, last_first, first_second);
+    if (double_count == 0)
+      fail("two commits: no trial in the case file");
+    else if (last_first >= first_second)
+      fail($sformatf("two commits: line 2 took set B %0d cycles after B's commit but set A at %0d", first_second,
+                     last_first));
+    else if (last_first <= 0 || first_second == 1000)
+      fail($sformatf("two commits: the sweep did not straddle B's send (set A up to %0d, set B from %0d)",
+                     last_first, first_second));
+  endtask
+
   // Each trial holds the second line of every lane until its planned cycle
   // and commits at a fixed cycle, sweeping the offset over 80 cycles.
   task automatic run_commit();
@@ -1129,6 +1313,10 @@ module ras_tb;
       int     trial = segment_aux(segment);
       longint base;
       longint plan [LANES];
+      if (trial >= 'h100) begin
+        double_commit(segment);
+        continue;
+      end
       start_segment(segment, 1);
       write_pending(segment_set(segment, 1));
       wait_cycles(80);
@@ -1165,6 +1353,7 @@ module ras_tb;
     end
     $display("commit offsets %0d to %0d cycles around the second line's first record; lines 1 with the new set: %0d %0d %0d %0d %0d",
              offsets_low, offsets_high, switched[0], switched[1], switched[2], switched[3], switched[4]);
+    double_commit_summary();
     wait_cycles(20);
     expect_status("");
   endtask
@@ -1234,6 +1423,7 @@ module ras_tb;
 
   task automatic run_core_reset();
     bit started_early = 1'b0;
+    int held = 0;
     set_gaps(5, 10);
     run_segment(0);
     for (int segment = 1; segment < segment_count; segment++) begin
@@ -1282,6 +1472,40 @@ module ras_tb;
           wait_cycles(8);
           expect_status(" after a core reset at a line end");
         end
+        4: begin
+          // a committed set unlike the reset set, kept over a core reset of
+          // minimum length; the lines after it (aux 5) are offered at once
+          set_gaps(0, 0);
+          start_segment(segment);
+          wait_done();
+          core_reset(4);
+          segment++;
+          start_segment(segment, MAX_LINES, 1'b0);
+          expect_pending(" after a core reset with a committed set");
+          wait_done();
+          wait_cycles(20);
+          expect_status(" after a core reset with a committed set");
+        end
+        6: begin
+          // a commit accepted while the core reset is asserted, released two
+          // cycles after it and then after a long reset
+          set_gaps(0, 0);
+          write_pending(segment_set(segment, 0));
+          core_reset_assert();
+          write_reg(ADDR_COMMIT, 32'h1);
+          committed_set = segment_set(segment, 0);
+          if (write_accept_cycle < reset_cycle || rst_n)
+            fail("commit not accepted inside the core reset");
+          repeat (held == 0 ? 2 : 100) @(negedge clk);
+          while (cycle - reset_cycle < 4)
+            @(negedge clk);
+          $display("segment %0d: commit accepted %0d cycles into a core reset of %0d cycles", segment,
+                   write_accept_cycle - reset_cycle, cycle - reset_cycle);
+          core_reset_release();
+          held++;
+          start_segment(segment, MAX_LINES, 1'b0);
+          wait_done();
+        end
         default: begin
           if (!started_early)
             start_segment(segment);
@@ -1310,9 +1534,10 @@ module ras_tb;
               first_access_after_ctrl_reset();
             end
           join
-          expect_reset_registers(" after a control reset");
+          expect_reset_registers(" after a control reset", 1'b1);
           wait_lines(5);
           wait_cycles(40);
+          expect_status(" after a control reset");
           for (int lane = 0; lane < LANES; lane++)
             src_limit[lane] = MAX_LINES;
           wait_done();
@@ -1360,6 +1585,45 @@ module ras_tb;
           wait_done();
           wait_cycles(20);
           expect_status(" after a control reset at a line end");
+        end
+        4: begin
+          // control reset alone after two lines with a committed set, with the
+          // lanes idle at a line boundary until the reset set has been sent
+          longint send_end;
+          set_gaps(0, 0);
+          start_segment(segment, 2);
+          wait_lines(2);
+          wait_cycles(20);
+          ctrl_reset(8);
+          wait_send_end(send_end);
+          expect_reset_registers(" after a control reset with a committed set");
+          for (int lane = 0; lane < LANES; lane++)
+            src_limit[lane] = MAX_LINES;
+          wait_done();
+        end
+        5: begin
+          // the same in mid-traffic: every line first accepted after the send
+          // takes the reset set
+          longint send_end;
+          int     old_lines [LANES];
+          set_gaps(0, 0);
+          start_segment(segment);
+          wait_lines(2);
+          ctrl_reset(8);
+          wait_send_end(send_end);
+          floor_rank  = 1;
+          floor_after = send_end;
+          expect_pending(" after a control reset in mid-traffic");
+          wait_done();
+          for (int lane = 0; lane < LANES; lane++) begin
+            old_lines[lane] = 0;
+            for (int line = 2; line < snk_lines[lane]; line++)
+              old_lines[lane] += line_rank[lane][line] == 0;
+          end
+          $display("control reset in mid-traffic: lines after line 1 with the committed set: %0d %0d %0d %0d %0d",
+                   old_lines[0], old_lines[1], old_lines[2], old_lines[3], old_lines[4]);
+          wait_cycles(20);
+          expect_status(" after a control reset in mid-traffic");
         end
         default: run_segment(segment);
       endcase
