@@ -15,6 +15,14 @@ create_generated_clock -name ctrl_clk -divide_by 2 -source [get_ports clk] [get_
 set_clock_uncertainty -setup 0.30 [get_clocks {clk ctrl_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk ctrl_clk}]
 
+# The two clock ports may be up to 0.25 ns apart in either direction
+# (specification, section 8.1), so transfers between the domains carry the
+# offset on top of the uncertainty
+set_clock_uncertainty -setup 0.55 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup 0.55 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold  0.30 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold  0.30 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -26,20 +26,35 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core    [at_mean_arrival clk]
 set control [at_mean_arrival ctrl_clk]
 
+# Every clk register sits inside a lane, which the top sees only through its
+# view, so the clk ports count from the control registers' mean arrival. The
+# top's tree delays ctrl_clk until those registers see the lanes' registers'
+# mean arrival, in shift too, where the tester drives ctrl_clk in phase with
+# clk. Before the tree both are 0. With several corners loaded, the late
+# budgets take the slow corner's mean and the early ones the fast one's.
+proc control_mean {corner} {
+    if {[catch {mean_clock_arrival ctrl_clk} mean]} {
+        set mean [mean_clock_arrival ctrl_clk $corner]
+    }
+    return $mean
+}
+set late  [control_mean slow]
+set early [control_mean fast]
+set core  [list -clock clk]
+
 # Edge streams from the spine
-set_input_delay  {*}$core -max 4.0 [get_ports {edge_data[*] edge_valid[*]}]
-set_input_delay  {*}$core -min 0.0 [get_ports {edge_data[*] edge_valid[*]}]
-set_output_delay {*}$core -max 4.0 [get_ports {edge_ready[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {edge_ready[*]}]
+set_input_delay  {*}$core -max [expr {4.0 + $late}] [get_ports {edge_data[*] edge_valid[*]}]
+set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports {edge_data[*] edge_valid[*]}]
+set_output_delay {*}$core -max [expr {4.0 - $late}] [get_ports {edge_ready[*]}]
+set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports {edge_ready[*]}]
 
 # Pixel streams to the spine
-set_input_delay  {*}$core -max 4.5 [get_ports {pix_ready[*]}]
-set_input_delay  {*}$core -min 0.0 [get_ports {pix_ready[*]}]
-set_output_delay {*}$core -max 4.5 [get_ports {pix_data[*] pix_valid[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {pix_data[*] pix_valid[*]}]
+set_input_delay  {*}$core -max [expr {4.5 + $late}] [get_ports {pix_ready[*]}]
+set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports {pix_ready[*]}]
+set_output_delay {*}$core -max [expr {4.5 - $late}] [get_ports {pix_data[*] pix_valid[*]}]
+set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports {pix_data[*] pix_valid[*]}]
 
 # AXI4-Lite register port
 set axi_inputs  [get_ports -filter "direction == input"  {s_axi_*}]
@@ -56,10 +71,15 @@ set lane_chains {}
 for {set chain 0} {$chain < $last} {incr chain} {
     lappend lane_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core -max 5.0 [get_ports -filter "direction == input" [concat scan_en $lane_chains]]
-set_input_delay  {*}$core -min 0.0 [get_ports -filter "direction == input" [concat scan_en $lane_chains]]
-set_output_delay {*}$core -max 5.0 [get_ports -filter "direction == output" $lane_chains]
-set_output_delay {*}$core -min 0.0 [get_ports -filter "direction == output" $lane_chains]
+set_input_delay  {*}$core -max [expr {5.0 + $late}] [get_ports -filter "direction == input" $lane_chains]
+set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports -filter "direction == input" $lane_chains]
+
+# scan_en fans out to every lane and every control register through a tree
+# of about 1.4 ns at the slow corner, so it keeps 4.0 ns outside
+set_input_delay  {*}$core -max [expr {4.0 + $late}] [get_ports scan_en]
+set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports scan_en]
+set_output_delay {*}$core -max [expr {5.0 - $late}] [get_ports -filter "direction == output" $lane_chains]
+set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports -filter "direction == output" $lane_chains]
 set_input_delay  {*}$control -max 5.0 [get_ports "scan_in\[$last\]"]
 set_input_delay  {*}$control -min 0.0 [get_ports "scan_in\[$last\]"]
 set_output_delay {*}$control -max 5.0 [get_ports "scan_out\[$last\]"]

@@ -14,6 +14,12 @@ create_clock -name ctrl_clk -period 40.0 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks {clk ctrl_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk ctrl_clk}]
 
+# Offset of up to 0.25 ns between the clock ports, either way
+set_clock_uncertainty -setup 0.55 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup 0.55 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold  0.30 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold  0.30 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -63,8 +63,11 @@ at the block's edge.
 it, and derived from the same source with matched delay to the block's two
 clock pins, because every transfer between the two domains is a timed
 single-cycle path. The constraints define ``ctrl_clk`` as a generated clock of
-``clk`` on its own port. The chip must balance the two clock pins to within the
-skew that its own timing of these paths allows.
+``clk`` on its own port. The rising edge of ``ctrl_clk`` must reach its pin
+within 0.25 ns of the coincident rising edge of ``clk`` at its pin, early or
+late, in every mode and corner. The block's constraints add this offset to the
+uncertainty of every transfer between the domains, so a chip that keeps to it
+needs no timing of its own across the two pins.
 
 ``rst_n`` and ``ctrl_rst_n`` are asynchronous. Their minimum lengths and what
 each does alone are given in the interface document (section 5). They may be

@@ -25,6 +25,13 @@ lib  = { slow = "build/flow/ras_lane/results/ras_lane_slow.lib", fast = "build/f
 
 # Scan ports and the shift mode's budgets; the functional budgets are the
 # specification's, in the included limits
+# scan_en reaches every lane and control register through its own tree;
+# the first entry that matches a port binds
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.0]
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "shift"]
