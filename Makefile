@@ -5,6 +5,8 @@
 
 include flow.mk
 include tools/equiv.mk
+include tools/simulate.mk
+include scripts/timing.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -13,7 +15,7 @@ CHECK_DIR    := $(CURDIR)/build/check
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 CELL_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
-.PHONY: test function layout early routed check-floorplan signoff cases
+.PHONY: test function layout early routed check-floorplan signoff record own-checks cases
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -32,10 +34,12 @@ test:
 layout: flow-route
 	$(MAKE) --no-print-directory early check-floorplan routed equiv-ras_lane equiv-ras
 
-# Lock, design rules, the bench and mutants at both levels
+# Lock, design rules, the bench, coverage and mutants at both levels
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function:
-	$(SIGNOFF) run signoff/ras_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ras_lane.function
-	$(SIGNOFF) run signoff/ras.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ras.function
+	$(SIGNOFF) run signoff/ras_lane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras_lane.function
+	$(SIGNOFF) run signoff/ras.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras.function
 
 # Constraints and taps of each placed level
 early:
@@ -75,7 +79,28 @@ cases:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every check of every level, the lane first, on the last layout built.
-signoff: flow-route
-	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS)
+# Every level from its RTL to GDS and the hand-off views, then every check
+# of every level, the lane first, and the project's own scripts. A level's
+# failures do not stop the rest, and the target fails if any did.
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the routed levels. Each runs whatever the
+# ones before it gave, and the target fails if any did.
+OWN_CHECKS := scan-shift reset-sim flat-timing layout-figures stage-margins
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# The figures of a whole run at each level, for runs/signoff.csv
+record: handoff
+	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS) --record

@@ -20,6 +20,12 @@ FAST_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_LIB  := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 DONT_USE     := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
+# Extraction rules of each corner, as sign-off extracts
+RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_slow     := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_fast     := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+RCX_typical  := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF     := $(KIT_DIR)/$(SRAM).lef
@@ -76,7 +82,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_DIR)/$(1) \
 	RESULTS_DIR=$(FLOW_DIR)/$(1)/results LOG_DIR=$(FLOW_DIR)/$(1)/logs \
 	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LANES=$(LANES) RCX_RULES=$(RCX_slow) \
 	$(foreach file,$(2),-o $(file))
 
 # $(call install_synth,LEVEL,SDC): the netlist and SDC where the flow's own
@@ -124,16 +130,39 @@ stage_def = \
 # $(call timing,LEVEL,STAGE,PARASITICS,SDC,CORNER,LIBS): setup and hold of a
 # saved stage at one corner, in reports/STAGE_CORNER.rpt
 timing = STAGE_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb STAGE_PARASITICS=$(3) LEVEL_SDC=$(4) \
+	EXTRACT_RULES=$(RCX_$(5)) \
 	REPORT_CORNER=$(5) REPORT_LIBS="$(6)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call pnr_script,$(CURDIR)/flow/scripts/report_timing.tcl,$(FLOW_DIR)/$(1)/reports/$(2)_$(5).rpt,$(NUM_CORES)) && \
 	grep '^summary' $(FLOW_DIR)/$(1)/reports/$(2)_$(5).rpt
 
-# $(call view,CORNER,LIBS,EXTRA): one timing view of the lane
-view = VIEW_LIBS="$(2)" VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb LEVEL_SDC=$(LANE_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBRARY=ras_lane_$(1) \
-	VIEW_PARASITICS=$(if $(filter 6_final,$(LANE_VIEW_STAGE)),extract,placement) \
-	VIEW_LIB=$(LANE_RESULTS)/ras_lane_$(1).lib.new $(3) \
-	$(call pnr_script,$(CURDIR)/flow/scripts/write_views.tcl,$(LANE_DIR)/logs/views_$(1).log,$(NUM_CORES))
+# $(call extract,LEVEL,CORNER): parasitics of a routed level at one corner,
+# 6_final_CORNER.spef, extracted from its DEF as sign-off extracts. The
+# router's own extraction left the wires out of the timer.
+extract = if [ ! $(FLOW_DIR)/$(1)/results/6_final_$(2).spef -nt $(FLOW_DIR)/$(1)/results/final.def ]; then \
+	EXTRACT_DEF=$(FLOW_DIR)/$(1)/results/final.def EXTRACT_LEFS="$(LEFS_$(1))" \
+	EXTRACT_RULES=$(RCX_$(2)) EXTRACT_SPEF=$(FLOW_DIR)/$(1)/results/6_final_$(2).spef \
+	$(call viewer_script,$(CURDIR)/flow/scripts/extract.tcl,$(FLOW_DIR)/$(1)/logs/extract_$(2).log); fi
+
+# $(call view,LEVEL,STAGE,SDC,CORNER,LIBS,EXTRA): one timing view of a level,
+# in a session of its own, with the corner's extracted parasitics once routed
+view = VIEW_LIBS="$(5)" VIEW_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb LEVEL_SDC=$(3) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBRARY=$(1)_$(4) \
+	VIEW_PARASITICS=$(if $(filter 6_final,$(2)),extract,placement) \
+	VIEW_SPEF=$(FLOW_DIR)/$(1)/results/6_final_$(4).spef \
+	VIEW_LIB=$(FLOW_DIR)/$(1)/results/$(1)_$(4).lib.new $(6) \
+	$(call pnr_script,$(CURDIR)/flow/scripts/write_views.tcl,$(FLOW_DIR)/$(1)/logs/views_$(4).log,$(NUM_CORES))
+
+# $(call routed_timing,LEVEL,SDC,CORNER,LIBS): setup and hold of a routed
+# level with its extracted parasitics
+routed_timing = $(call extract,$(1),$(3)) && \
+	STAGE_ODB=$(FLOW_DIR)/$(1)/results/6_final.odb STAGE_PARASITICS=extract \
+	STAGE_SPEF=$(FLOW_DIR)/$(1)/results/6_final_$(3).spef LEVEL_SDC=$(2) \
+	REPORT_CORNER=$(3) REPORT_LIBS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call pnr_script,$(CURDIR)/flow/scripts/report_timing.tcl,$(FLOW_DIR)/$(1)/reports/6_final_$(3).rpt,$(NUM_CORES)) && \
+	grep '^summary' $(FLOW_DIR)/$(1)/reports/6_final_$(3).rpt
+
+LEFS_ras_lane = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+LEFS_ras      = $(TECH_LEF) $(SC_LEF) $(LANE_RESULTS)/ras_lane.lef
 
 # ----------------------------------------------------------------------------
 # Run copies of the SRAM views
@@ -207,16 +236,17 @@ ras_lane-route: ras_lane-grt
 ras_lane-final: ras_lane-route
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) finish
 	@$(call finals,ras_lane,$(SRAM_LEF))
-	@$(call timing,ras_lane,6_final,extract,$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB))
-	@$(call timing,ras_lane,6_final,extract,$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB))
+	@$(call routed_timing,ras_lane,$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB))
+	@$(call routed_timing,ras_lane,$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB))
 
 # The top reads the lane through its abstract and one timing view a
 # corner, each written in a session of its own.
 ras_lane-views: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),ras_lane-final,ras_lane-cts)
 	if [ ! $(LANE_DIR)/views.stamp -nt $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb ]; then \
-		$(call view,slow,$(SLOW_LIB) $(SRAM_LIB),VIEW_LEF=$(LANE_RESULTS)/ras_lane.lef.new) && \
-		$(call view,fast,$(FAST_LIB) $(SRAM_LIB)) && \
-		$(call view,typical,$(TYPICAL_LIB) $(SRAM_LIB)) && \
+		$(foreach corner,slow fast typical,$(call extract,ras_lane,$(corner)) && ) \
+		$(call view,ras_lane,$(LANE_VIEW_STAGE),$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB),VIEW_LEF=$(LANE_RESULTS)/ras_lane.lef.new) && \
+		$(call view,ras_lane,$(LANE_VIEW_STAGE),$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB)) && \
+		$(call view,ras_lane,$(LANE_VIEW_STAGE),$(LANE_SDC),typical,$(TYPICAL_LIB) $(SRAM_LIB)) && \
 		for file in $(LANE_VIEWS); do $(call update,$$file); done && \
 		touch $(LANE_DIR)/views.stamp; \
 	fi
@@ -254,16 +284,18 @@ ras-place: ras-synth
 		$(TOP_HOOKS) $(PLACE_HOOKS) $(LANE_VIEWS)) place
 	@$(call outputs,ras,$(LANE_RESULTS)/ras_lane.lef,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,$(TOP_SDC))
 
+TOP_CTS_HOOKS   := $(CTS_HOOKS) $(CURDIR)/flow/scripts/top_clock_balance.tcl
+TOP_GRT_HOOKS   := $(GRT_HOOKS) $(CURDIR)/flow/scripts/top_lane_diodes.tcl
 TOP_ORFS_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-	$(TOP_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(LANE_VIEWS)
+	$(TOP_HOOKS) $(PLACE_HOOKS) $(TOP_CTS_HOOKS) $(TOP_GRT_HOOKS) $(LANE_VIEWS)
 
 ras-cts: ras-place
-	@$(call stage_key,ras,cts,$(TOP_RESULTS)/4_1_cts.odb,$(CTS_HOOKS),$(call section_key,$(TOP_CONFIG),Clock tree))
+	@$(call stage_key,ras,cts,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS),$(call section_key,$(TOP_CONFIG),Clock tree))
 	$(call orfs,ras,$(TOP_ORFS_INPUTS)) cts
 	@$(call stage_def,ras,4_cts)
 
 ras-grt: ras-cts
-	@$(call stage_key,ras,grt,$(TOP_RESULTS)/5_1_grt.odb,$(GRT_HOOKS),$(call section_key,$(TOP_CONFIG),Global route))
+	@$(call stage_key,ras,grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_GRT_HOOKS),$(call section_key,$(TOP_CONFIG),Global route))
 	$(call orfs,ras,$(TOP_ORFS_INPUTS)) grt
 	@$(call stage_def,ras,5_1_grt)
 	@$(call timing,ras,5_1_grt,global,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib)
@@ -277,5 +309,41 @@ ras-route: ras-grt
 ras-final: ras-route ras_lane-final
 	$(call orfs,ras,$(TOP_ORFS_INPUTS) $(LANE_RESULTS)/final.gds) finish
 	@$(call finals,ras,$(LANE_RESULTS)/ras_lane.lef)
-	@$(call timing,ras,6_final,extract,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib)
-	@$(call timing,ras,6_final,extract,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib)
+	@$(call routed_timing,ras,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib)
+	@$(call routed_timing,ras,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The block as the chip receives it: GDS, abstract LEF, one timing view a
+# corner, netlists and parasitics of both levels, and the constraints
+HANDOFF_DIR := $(CURDIR)/build/handoff
+TOP_VIEWS   := $(addprefix $(TOP_RESULTS)/ras,.lef _slow.lib _fast.lib _typical.lib)
+
+.PHONY: ras-views handoff
+
+ras-views: ras-final
+	if [ ! $(TOP_DIR)/views.stamp -nt $(TOP_RESULTS)/6_final.odb ]; then \
+		$(foreach corner,slow fast typical,$(call extract,ras,$(corner)) && ) \
+		$(call view,ras,6_final,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,VIEW_LEF=$(TOP_RESULTS)/ras.lef.new) && \
+		$(call view,ras,6_final,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib) && \
+		$(call view,ras,6_final,$(TOP_SDC),typical,$(TYPICAL_LIB) $(LANE_RESULTS)/ras_lane_typical.lib) && \
+		for file in $(TOP_VIEWS); do $(call update,$$file); done && \
+		touch $(TOP_DIR)/views.stamp; \
+	fi
+
+handoff: ras-views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef \
+		$(HANDOFF_DIR)/lib $(HANDOFF_DIR)/verilog $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	cp $(TOP_RESULTS)/final.gds $(HANDOFF_DIR)/gds/ras.gds
+	cp $(TOP_RESULTS)/ras.lef $(LANE_RESULTS)/ras_lane.lef $(HANDOFF_DIR)/lef/
+	cp $(filter %.lib,$(TOP_VIEWS) $(LANE_VIEWS)) $(HANDOFF_DIR)/lib/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/verilog/ras.v
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF_DIR)/verilog/ras_lane.v
+	for corner in slow fast typical; do \
+		cp $(TOP_RESULTS)/6_final_$$corner.spef $(HANDOFF_DIR)/spef/ras_$$corner.spef && \
+		cp $(LANE_RESULTS)/6_final_$$corner.spef $(HANDOFF_DIR)/spef/ras_lane_$$corner.spef; \
+	done
+	cp $(TOP_SDCS) $(CURDIR)/constraints/ras_shift.sdc $(HANDOFF_DIR)/sdc/
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cat $(HANDOFF_DIR)/MANIFEST

@@ -63,17 +63,23 @@ export PLACE_DENSITY       = 0.60
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The trees take clock buffers and inverters only. ctrl_clk is then delayed
+# at its root until the control registers see the lanes' registers' mean
+# arrival.
+export CTS_BUF_LIST        = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
+export CLOCK_DELAY_CELLS   = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_1
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL        = $(SCRIPTS)/post_cts.tcl
-# The lanes' clock pins arrived 0.3 to 0.5 ns earlier once the routed top
-# was extracted than the estimates after the tree had them, and parameter
-# paths into the lanes then missed hold by up to 0.22 ns. The margin covers
-# that gap.
-export HOLD_SLACK_MARGIN   = 0.50
+export POST_CTS_TCL        = $(SCRIPTS)/top_clock_balance.tcl
+# Hold delay on the lanes' inputs costs about three times as much at the slow
+# corner as it gains at the fast one. Margins of 0.5 and then 0.2 ns left
+# lane inputs 0.6 and 0.2 ns short of setup after routing.
+export HOLD_SLACK_MARGIN   = 0.10
+export SETUP_SLACK_MARGIN  = 0.30
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_lane_diodes.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_antennas.tcl
 

@@ -9,16 +9,18 @@ foreach lib $::env(REPORT_LIBS) {
     read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 switch $::env(STAGE_PARASITICS) {
-    extract { extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
+    extract { read_spef $::env(STAGE_SPEF) }
     global  { estimate_parasitics -global_routing }
     default { estimate_parasitics -placement }
 }
+
+# The budgets count from clock arrivals, so the SDC follows the parasitics
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 
 set corner $::env(REPORT_CORNER)
 puts "summary wns_$corner      [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"

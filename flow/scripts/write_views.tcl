@@ -6,22 +6,24 @@
 # One corner a session: with several loaded, every view got the slow
 # clock-to-output, which hides hold misses at the top. The SDC is read with
 # timing_views set, so that no port driver enters the arcs. The tree is
-# built by now, so the SDC's budgets count from the mean clock arrival.
+# built by now, so the SDC's budgets count from the mean clock arrival, and
+# the SDC follows the parasitics that those arrivals depend on.
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
 
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(VIEW_PARASITICS) eq "extract"} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
 set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(VIEW_PARASITICS) eq "extract"} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-    estimate_parasitics -placement
-}
 
 # The top adds its own clock latency
 set_clock_latency -source 0 [all_clocks]
