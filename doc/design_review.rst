@@ -99,3 +99,44 @@ reviewed in the same way.
      - serious
      - The FIFO holds 80 entries (about 240 more flops a lane). The rate condition is unchanged.
      - ``workload`` (``FIGURE line_cycles``), ``dense``
+
+3 Second review
+===============
+
+A second reading of the plan against the requirements gave the cases below.
+Each was tested on the design as it stood; the table gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Lines of 256 edges at a 4-pixel pitch from x = 3072, shifting by 2 pixels each line with a 1-pixel window, met the stated rate condition, but the renderer emitted 384 empty beats while the matcher waited on a full FIFO: 744 cycles a line.
+     - serious
+     - The rate condition gains a third part that bounds the drawn edges the matcher may hold ahead of the renderer, and such lines are a known miss of the line rate (specification, section 7.2). Keeping the rate for them needs two lines of smoothed edges between matcher and renderer, about 20,000 cells a lane, which the block's size does not allow.
+     - ``workload`` second phase (``FIGURE line_cycles`` 744, a listed miss); ``FIGURE line_cycles_condition`` 512
+   * - S2
+     - A core reset alone could leave the lanes on the reset set while the registers show the committed one, and a control reset alone could leave the lanes without the reset set.
+     - serious
+     - Already handled: the register block resends its committed set when it sees a core reset end, each lane keeps ``edge_ready`` low until a set arrives, and a control reset sends the reset set. A commit written during a core reset is used after it.
+     - ``core_reset``, ``ctrl_reset``
+   * - S3
+     - A second commit whose words overwrite the lane's only bank while the first set waits for its start of line would give a line a mixture of two sets.
+     - serious
+     - Already handled: the words of a send land in the shadow bank, and only ``par_commit`` copies it to the pending bank, so a waiting set is never overwritten. Every line used set A or set B whole at each cycle offset of the start of line within B's send.
+     - ``commit`` (sweep of 45 offsets)
+   * - S4
+     - The offset between the ``clk`` and ``ctrl_clk`` pins was not specified, and a 0.2 ns offset could break hold on a transfer between the domains that signed off clean.
+     - serious
+     - The ports may be up to 0.25 ns apart either way. The constraints add the offset to the uncertainty of every transfer between the domains (0.55 ns setup, 0.30 ns hold), and the integration notes give the figure to the chip.
+     - Sign-off ``slack`` of the top in both modes
+   * - S5
+     - The renderer's inside state at a line's start was open to a literal reading that carries it over from the line before.
+     - minor
+     - Already handled: the specification starts every line outside (section 5.1), and the model and the RTL agree. A line ended inside is followed by an empty line of zeros.
+     - ``limits``

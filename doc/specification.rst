@@ -285,19 +285,23 @@ beat. No finite renderer meets the line rate for every legal input, because
 256 edges may lie in one beat.
 
 A lane keeps one line every 512 cycles, with ``edge_valid`` and ``pix_ready``
-held high, when every line meets both parts of this condition:
+held high, when every line meets the three parts of this condition:
 
 1. No beat holds more than four drawn edges.
 2. At every position x, the number of the line's decisions at positions below
    x is at most x/8 + 64, where x is in pixels. A continue or new decision is
    at its new edge's position, and an ended decision at its old entry's p1.
+3. At every position x, the line's first x/8 + 64 decisions hold at most 64
+   drawn edges at positions at or beyond x.
 
 The first part keeps the renderer at one beat a cycle. The second keeps the
-matcher ahead of the renderer by at most 64 decisions. The FIFO holds 80
-entries rather than 64, because the renderer's look-ahead of five entries and
-the filter's five stages also take room: with 64 to 72 entries, lines at the
-limit of the condition took 515 to 521 cycles. A line of 256 old and 256 new
-edges spread evenly over the 4,096 pixels meets the condition with room to
+renderer from waiting for the matcher, which stays at most 64 decisions ahead.
+The third keeps the matcher from waiting for room in the FIFO while the
+renderer works through beats that lie before the edges it holds. The FIFO holds
+80 entries rather than 64, because the renderer's look-ahead of five entries
+and the filter's five stages also take room: with 64 to 72 entries, lines at
+the limit of the condition took 515 to 521 cycles. A line of 256 old and 256
+new edges spread evenly over the 4,096 pixels meets the condition with room to
 spare.
 
 The renderer starts each line as soon as it can, so its lag behind the
@@ -312,12 +316,23 @@ its second line on.
 A line that breaks the condition takes longer, and nothing is lost:
 ``edge_ready`` falls while the FIFOs are full, and the renderer waits for the
 matcher. A beat with more than four edges takes one further cycle for each
-further four. A line whose decisions crowd into one part, such as 256 edges in
-the left quarter followed by 256 edges that move by more than the window, takes
-up to about 770 cycles. Storing a whole line of smoothed edges in flip-flops
-would remove the second part of the condition for about 10,000 more bits a
-lane, more than half of the lane, so it is not done. These lines are a known
-miss of the line rate.
+further four. A line whose decisions crowd into one part breaks the second or
+the third part. Such lines are 256 edges in the left quarter followed by 256
+edges that move by more than the window, or 256 edges at a 4-pixel pitch from
+x = 3072 that move by 2 pixels on every line with a window of 1 pixel. The
+first take up to about 770 cycles. The second take about 744 cycles on
+every line, because the renderer emits 384 empty beats while the matcher waits
+with a full FIFO, and the last 384 decisions start only after them. These lines
+are a known miss of the line rate.
+
+Keeping the line rate for every line that meets the first part needs the
+renderer to run one whole line behind the matcher, with a buffer of two lines
+of smoothed edges between them (512 entries of 19 bits, about 10,000 bits a
+lane). In latches, with their write decoding and a 512-way read multiplexer,
+that is about 20,000 cells a lane, more than the whole lane has now (14,833).
+Five such lanes would come to about 175,000 cells against the block's estimate
+of about 90,000, and three lanes would not give the 40 pixels a cycle. The
+SRAMs hold the table and have no room for it. So the buffer is not built.
 
 The lane's status reports a stall when the renderer, inside a line, has to wait
 for the matcher (interface document, section Status).
@@ -325,11 +340,14 @@ for the matcher (interface document, section Status).
 7.3 Figure
 ----------
 
-The testbench's sustained workload drives lines of 256 old and 256 new edges
-at the limit of the condition on every lane and prints ``FIGURE line_cycles N``,
-where N is the longest interval, in ``clk`` cycles, between the acceptance of
-the last beats of two consecutive lines on any lane, counted from the second
-line on. The specification's limit is 512.
+The testbench's sustained workload drives, on every lane, lines of 256 old and
+256 new edges at the limit of the condition, and then lines dense on the right
+and lines dense on the left and right in turn (section 7.2). It prints
+``FIGURE line_cycles N``, where N is the longest interval, in ``clk`` cycles,
+between the acceptance of the last beats of two consecutive lines on any lane,
+counted from the second line on, over the whole workload. The specification's
+limit is 512. It also prints ``FIGURE line_cycles_condition N`` for the lines
+that meet the condition, which the testbench holds to 512.
 
 8 Clocking and reset
 ====================
@@ -351,7 +369,10 @@ Name          Definition
 ============  =====================================================================
 
 ``ctrl_clk`` is a generated clock of ``clk`` on its own port, so every transfer
-between the two domains is a timed path and none has a synchronizer. A signal
+between the two domains is a timed path and none has a synchronizer. The two
+ports may be up to 0.25 ns apart, in either direction, on coincident rising
+edges. The constraints add this offset to the setup and hold uncertainty of
+every transfer between the domains (0.55 ns and 0.30 ns), in both modes. A signal
 from ``ras_regs`` to a lane is held for one ``ctrl_clk`` cycle, which is two
 ``clk`` cycles, and every lane action on it is idempotent. A status event from
 a lane to ``ras_regs`` is held for two ``clk`` cycles, so exactly one
