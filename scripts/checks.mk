@@ -1,0 +1,87 @@
+# ============================================================================
+# checks.mk
+# Cell lists, cell check, layer RC fit and RC check
+# ============================================================================
+
+.PHONY: cell-lists check-cells fit-rc check-rc
+
+CELLS_DIR      ?= $(CURDIR)/build/cells
+CHECK_THREADS  ?= 4
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
+CHECK_LIBERTY  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CHECK_LEVELS   := ras_lane ras
+
+# ----------------------------------------------------------------------------
+# Inputs of each level, the flow's results by default
+# ----------------------------------------------------------------------------
+define level_inputs
+RESULTS_$(1)    ?= $(CURDIR)/build/flow/$(1)/results
+REPORTS_$(1)    ?= $(CURDIR)/build/flow/$(1)/reports
+NETLIST_$(1)    ?= $$(RESULTS_$(1))/6_final.v
+SDC_$(1)        ?= $$(RESULTS_$(1))/6_final.sdc
+DEF_$(1)        ?= $$(RESULTS_$(1))/final.def
+GRT_ODB_$(1)    ?= $$(RESULTS_$(1))/5_1_grt.odb
+GRT_REPORT_$(1) ?= $$(REPORTS_$(1))/5_1_grt_slow.rpt
+SIGNOFF_RUN_$(1) ?=
+endef
+$(foreach level,ras_lane ras,$(eval $(call level_inputs,$(level))))
+
+SIGNOFF_DIR    ?= $(CURDIR)/build/signoff
+RC_RULES       ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CHECK_SRAM_LEF ?= $(CURDIR)/build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+CHECK_SRAM_LIB ?= $(CURDIR)/build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+LANE_VIEW_LEF  ?= $(RESULTS_ras_lane)/ras_lane.lef
+LANE_VIEW_LIB  ?= $(RESULTS_ras_lane)/ras_lane_slow.lib
+
+MACRO_LIBS_ras_lane  = $(CHECK_SRAM_LIB)
+MACRO_LIBS_ras       = $(LANE_VIEW_LIB)
+CHECK_LEFS := $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	$(CHECK_SRAM_LEF) $(LANE_VIEW_LEF)
+
+# ----------------------------------------------------------------------------
+# Cell lists and the final netlists
+# ----------------------------------------------------------------------------
+CELL_LISTS := $(addprefix $(CELLS_DIR)/lists/,dont_use.txt clock.txt hold.txt)
+
+cell-lists: $(CELL_LISTS)
+
+$(CELL_LISTS) &: $(CURDIR)/scripts/cell_lists.py $(CHECK_LIBERTY) $(CHECK_PLATFORM)/config.mk $(CURDIR)/flow.mk
+	python3 $(CURDIR)/scripts/cell_lists.py --liberty $(CHECK_LIBERTY) --platform-config $(CHECK_PLATFORM)/config.mk \
+		--project-make $(CURDIR)/flow.mk --out $(CELLS_DIR)/lists
+
+# Each level is checked before the target fails
+check-cells: $(CELL_LISTS)
+	mkdir -p $(CELLS_DIR)
+	status=0; \
+	$(foreach level,$(CHECK_LEVELS), \
+	python3 $(CURDIR)/scripts/check_cells.py --lists $(CELLS_DIR)/lists --liberty $(CHECK_LIBERTY) \
+		--macro-liberty $(MACRO_LIBS_$(level)) --netlist $(NETLIST_$(level)) --top $(level) \
+		--sdc $(SDC_$(level)) > $(CELLS_DIR)/check_cells_$(level).log 2>&1 || status=1; \
+	cat $(CELLS_DIR)/check_cells_$(level).log;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layer RC
+# ----------------------------------------------------------------------------
+# fit-rc writes the committed flow/scripts/layer_rc.tcl from the newest
+# sign-off run of each level's layout, or from SIGNOFF_RUN_<level>
+LAYER_RC_FILE ?= $(CURDIR)/flow/scripts/layer_rc.tcl
+CHECK_RC_FILE ?= $(LAYER_RC_FILE)
+
+fit-rc:
+	python3 $(CURDIR)/scripts/fit_rc.py --lefs "$(CHECK_LEFS)" --platform-rc $(CHECK_PLATFORM)/setRC.tcl \
+		$(foreach level,$(CHECK_LEVELS),--level $(level) $(DEF_$(level)) \
+		$(if $(SIGNOFF_RUN_$(level)),--run $(level)=$(SIGNOFF_RUN_$(level)))) \
+		--signoff-dir $(SIGNOFF_DIR) --rules $(RC_RULES) --work $(CELLS_DIR)/fit --out $(LAYER_RC_FILE)
+
+check-rc:
+	mkdir -p $(CELLS_DIR)
+	status=0; \
+	$(foreach level,$(CHECK_LEVELS), \
+	python3 $(CURDIR)/scripts/check_rc.py --level $(level) --flow-def $(DEF_$(level)) \
+		--grt-report $(GRT_REPORT_$(level)) --grt-odb $(GRT_ODB_$(level)) --signoff-dir $(SIGNOFF_DIR) \
+		$(if $(SIGNOFF_RUN_$(level)),--signoff-run $(SIGNOFF_RUN_$(level))) \
+		--lefs "$(CHECK_LEFS)" --rules $(RC_RULES) --rc $(CHECK_RC_FILE) \
+		--work $(CELLS_DIR)/rc --threads $(CHECK_THREADS) > $(CELLS_DIR)/check_rc_$(level).log 2>&1 || status=1; \
+	cat $(CELLS_DIR)/check_rc_$(level).log;) \
+	exit $$status
