@@ -7,6 +7,7 @@ include flow.mk
 include tools/equiv.mk
 include tools/simulate.mk
 include scripts/timing.mk
+include scripts/checks.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -32,7 +33,7 @@ test:
 	test $$layout_status -eq 0 -a $$function_status -eq 0
 
 layout: flow-route
-	$(MAKE) --no-print-directory early check-floorplan routed equiv-ras_lane equiv-ras
+	$(MAKE) --no-print-directory early check-floorplan routed equiv-ras_lane equiv-ras scan-shift reset-sim check-cells
 
 # Lock, design rules, the bench, coverage and mutants at both levels
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -91,7 +92,7 @@ signoff: handoff
 
 # The project's own checks on the routed levels. Each runs whatever the
 # ones before it gave, and the target fails if any did.
-OWN_CHECKS := scan-shift reset-sim flat-timing layout-figures stage-margins
+OWN_CHECKS := scan-shift reset-sim check-cells check-rc flat-timing layout-figures stage-margins
 
 own-checks:
 	status=0; \

@@ -19,7 +19,7 @@ SCRIPT = ROOT / "scripts" / "flat_timing.tcl"
 
 # SPEF names that the netlists leave out on purpose: the antenna diodes,
 # which the flow's final netlist drops
-ABSENT_IN_NETLIST = re.compile(r"ANTENNA_\d+(:DIODE)?$")
+ABSENT_IN_NETLIST = re.compile(r"(ANTENNA_\d+|lane_clk_diode_\d+)(:DIODE)?$")
 
 
 def arguments():

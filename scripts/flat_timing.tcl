@@ -62,11 +62,14 @@ set bare {}
 foreach line [split $annotation "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
         lappend bare $name
         continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads {}
     if {$net ni {"" NULL}} {
         set loads [get_ports -quiet -of_objects $net -filter "direction == output"]

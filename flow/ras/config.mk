@@ -79,6 +79,10 @@ export SETUP_SLACK_MARGIN  = 0.30
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+# The estimate at global route put the lanes' input hold up to 0.8 ns below
+# the extracted figure, and the hold delay that its repair added (812 cells)
+# cost setup after extraction. Timing is repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_lane_diodes.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_antennas.tcl
