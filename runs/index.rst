@@ -27,10 +27,18 @@ R10  ras       routed        -0.546    -2.208    +0.092     0         0    28,58
 R11  ras_lane  routed        +0.451    0         +0.144     0         0    sign-off slack    ``r04_routing.rst``
 R12  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,490 (cells)   ``r06_lane_signoff.rst``
 R13  ras       sign-off      -1.271    -12.16    +0.448     0         0    31,644 (cells)    ``r08_top_signoff.rst``
+R14  ras       routed        -0.056    n/a       +0.433     0         0    sign-off slack    ``r09_top_balance.rst``
+R15  ras       routed        -0.0155   n/a       -0.694     0         0    sign-off slack    ``r09_top_balance.rst``
+R16  ras       routed        -0.087    -1.150    +0.088     0         0    flow, extracted   ``r09_top_balance.rst``
+R17  ras       routed        -0.0015   -0.0015   +0.082     0         0    sign-off slack    ``r09_top_balance.rst``
+R18  ras       routed        +0.202    0         +0.079     0         0    flow, extracted   ``r09_top_balance.rst``
+R19  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,488 (cells)   ``r10_signoff.rst``
+R20  ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    ``r10_signoff.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
-with the platform's extraction rules; R11 is the sign-off's slack check on the
+with the platform's extraction rules, which, as R14 to R17 found, reached
+the timer without wire parasitics; R11 is the sign-off's slack check on the
 routed lane of R08, with its own extraction, in both modes and at every
 corner. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
 over its core less the lanes; the whole block's is 43.8% (R04 and R05 with

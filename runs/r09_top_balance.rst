@@ -1,5 +1,5 @@
 =========================================================
-R14 to R17: the top's tree balanced to the lanes' registers
+R14 to R18: the top's tree balanced to the lanes' registers
 =========================================================
 
 1 Cause
@@ -74,13 +74,21 @@ R16    shift budgets from the mean, lane    -0.087      +0.088      scan_en tree
        views extracted, hold 0.1, setup 0.3            (flow)       (flow's extracted report)
 R17    scan_en keeps 4.0 ns outside         -0.0015     +0.082      sdc shift fails (tool row); electrical,
                                                                     clocks, constrained, exceptions pass
+R18    no timing repair at global route     +0.202      +0.079      266 hold cells against 1,078; flat timing
+                                                       (flow)       +0.201 and +0.079 ns
 =====  ===================================  ==========  ==========  ===============================================
 
-4 Open
-======
+4 Last fix
+==========
 
-R17 misses setup by 0.0015 ns on ``pix_ready[4]`` into lane 4. The flow's
-estimate at global route put the lanes' input hold 0.8 ns below what
-extraction later gave, and the hold delay it added there (812 buffers) costs
-setup at the slow corner. Flat timing agrees (-0.003 ns). The check at the
-sdc in shift mode is a fault of the check, listed with a ``tool:`` reason.
+R17 missed setup by 0.0015 ns on ``pix_ready[4]`` into lane 4 (flat timing
+-0.003 ns). The estimate at global route put the lanes' input hold up to
+0.8 ns below what extraction later gave (``RSZ-0064``, -0.602 ns left after
+812 hold cells), and that hold delay cost setup at the slow corner. R18
+repairs timing after the tree only (``SKIP_INCREMENTAL_REPAIR``): setup
++0.202 ns and hold +0.079 ns after extraction, with 266 hold cells.
+
+The sdc check in shift mode counts the clk ports from the port's edge,
+because ctrl_clk is a clock of its own there and the check finds no clk
+register outside the lanes. That is a fault of the check, listed with a
+``tool:`` reason; flat timing of both netlists stands in.

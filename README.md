@@ -11,43 +11,51 @@ cycle and is configured over AXI4-Lite. It is built in two levels: the lane
 
 ![Routed lane: SRAM column between the logic strips, north pins over the west strip](doc/images/ras_lane_routed.png)
 
-The picture is the routed lane (run R08), one of five placed side by side at
-the top; the placed top is in `doc/images/ras_place.png` (run R05).
+The picture is the routed lane (run R08, signed off in R19), one of five
+placed side by side at the top; the routed top is in
+`doc/images/ras_routed.png` (R18).
 
-**Status: not signed off.** Both levels are synthesized, placed, scan
-stitched, clock-tree built and routed at full size with no router DRC. The
-lane meets setup and hold in both modes at every corner; the top misses setup
-on lane ports (cause in `runs/r04_routing.rst`). The whole sign-off run, GDS
-hand-off views and RTL freeze are open. The first whole sign-off runs passed
-DRC, LVS, IR drop and most other checks at both levels (R12, R13); every miss
-stands in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS with no router DRC,
+and a whole sign-off run has been made at each level in both modes and at
+every corner. The lane's run (R19) passes every check but the line-rate goal,
+and the top's (R20) every check but that goal, the sdc check in shift mode
+(a fault of the check) and `levels`, which follows the lane: SIGNOFF OPEN at
+both levels (`runs/r10_signoff.rst`).
+What is open stands in `signoff/pending` and below.
 
-Figures come from the runs named in the table: placement (R04, R05) at commit
-da7602a, routing (R08 to R10) at 08673a4, the lane's sign-off figures (R11,
-R12) at 4b11a4b and 8994f19, the top's (R13) on the layout of R10 with the bench of c4eeda8. A CI run of commit
-c4eeda8 from an empty build folder passed in 26 minutes, with the routed
-checks, the bench and both mutant draws at both levels.
+**RTL freeze.** The RTL is frozen at commit d3b70d4, its last change, and the
+freeze is declared with this text. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+Figures come from the runs named in the table (`runs/index.rst`): the lane's
+layout of R08 at commit 08673a4, unchanged since, and the top's layout of R18;
+their whole sign-off runs R19 and R20 and the own checks ran on the tree of
+commit 9fe8ac5 (figures in `runs/signoff.csv`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.451 ns (sign-off extraction, both modes); top -1.27 ns on lane ports | R11, R10 |
-| Hold at ss and ff, 50 ps | no violation | lane +0.144 ns; top +0.448 ns | R11, R10 |
-| Port budgets | edges 4.0 ns, pixels 4.5 ns, AXI4-Lite 10 ns | in the constraints; the pre-routing sign-off passes at both levels | R04, R05 |
-| Line rate | one line per 512 cycles a lane | 512 cycles on the sustained workload; 757 on dense lines beyond the rate condition (known miss) | bench |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.451 ns, top +0.203 ns (sign-off, both modes); flat across both levels +0.201 ns | R19, R20, flat timing |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.144 ns, top +0.079 ns; flat +0.079 ns | R19, R20 |
+| Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains | R20 |
+| Port budgets | edges 4.0 ns, pixels 4.5 ns, AXI4-Lite 10 ns, from the mean clock arrival | met; the top's tree delays ctrl_clk to the lanes' registers (4.35 ns at ss) | R18, R20 |
+| Line rate | one line per 512 cycles a lane | 512 on lines that meet the rate condition; 744 on lines dense on the right and 757 on dense lines (known miss) | R19 bench |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 75,597 synthesized cells (lane 14,833, top 1,432), ten SRAMs | R01, R04, R05 |
-| Total area as placed | about 4.5 mm2 | die 3,399 x 1,583 um, 5.38 mm2 (set by the SRAMs) | R05 |
-| Floorplan | about 2:1, starting utilization 55% | 2.15 to 1; lane at 59 to 61% | R04, R05 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels routed with no router DRC; both pass the kit's DRC and LVS; one antenna fault at the top | R08, R10, R12, R13 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane within its 2.0% and top within its 1.0% (sign-off ir checks pass) | R12, R13 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | not checked yet | |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | not measured yet | |
-| Setup margin per stage | set from this block's runs | not set yet | |
-| Bench, coverage | every run passes, 90% lines and branches | the top bench's 12 runs and the lane bench's 4 pass; coverage passes at both levels; gate-level runs fail at reset (bench) | bench, R12 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | mutants |
-| Equivalence | last netlist equal to the RTL | routed netlists of both levels proved equal | equiv |
+| Size | about 90,000 cells and ten SRAMs | 75,585 synthesized cells (lane 14,831, top 1,430), ten SRAMs | R01, R19 |
+| Total area | about 4.5 mm2 | die 3,399 x 1,583 um, 5.38 mm2 (set by the SRAMs) | R05 |
+| Floorplan | about 2:1, starting utilization 55% | 2.15 to 1; lane 67.2% routed | R05, layout figures |
+| Routing, antennas, DRC, LVS | met1 to met4, no DRC | both levels routed with no router DRC; lane passes antenna, DRC and LVS; top passes antenna, DRC and LVS | R19, R20 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane passes its 2.0%; top 0.016% against its 1.0% | R19, R20 |
+| Power | at the signed-off period | lane 49.2 mW, block 248.3 mW on the workload (typical corner) | R19, R20 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass (`make check-cells`) | R18, R19 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | fitted values within 5% per layer; flow's global-route WNS within 0.093 ns (lane) and 0.071 ns (top) of sign-off's; the flow keeps the platform's values (open) | `make check-rc` |
+| Setup margin per stage | set from this block's runs | `make stage-margins` (table in `runs/r10_signoff.rst`) | R18, R19 |
+| Scan | every chain shifts | lane 2 chains of 1,800; top 10 of 1,800 and one of 343 (`make scan-shift`) | R18 |
+| Reset | no control output unknown after reset | RTL and netlists of both levels, idle and with traffic (`make reset-sim`) | R18 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | all pass at both levels, gate-level runs from three random starts and all ones | R19, R20 |
+| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | R19, R20 |
+| Equivalence | last netlist equal to the RTL | routed netlists of both levels proved equal | R19, R20, CI |
 
 ## Documents
 
@@ -56,50 +64,45 @@ checks, the bench and both mutant draws at both levels.
 | `doc/specification.rst` | function, line rate, clocking, floorplan, budgets |
 | `doc/interface.rst` | ports, registers, parameter bus, resets, requests that meet |
 | `doc/integration.rst` | views, placement in the chip, power, clocks, test |
-| `doc/design_review.rst` | review of the plan, findings and covering runs |
+| `doc/design_review.rst` | both reviews of the plan, findings and covering tests |
 | `runs/index.rst` | table of runs and their records |
-| `tools/README.rst` | the programs behind synthesis, layout, simulation and equivalence |
+| `tools/README.rst` | the programs behind synthesis, layout, extraction, simulation and equivalence |
 
 ## Building and testing
 
 The project needs the machine's EDA image: the sign-off command `signoff`
 (required: it judges every result), the synthesis, layout, simulation and
-equivalence programs named in `tools/README.rst`, OpenROAD, OpenROAD-flow-scripts
-in `$FLOW_HOME`, and the sky130A kit in `$PDK_ROOT`. `build/` may be a link to
-a cache folder; it starts empty.
+equivalence programs named in `tools/README.rst`, OpenROAD and OpenSTA,
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the sky130A kit in `$PDK_ROOT`.
+`build/` may be a link to a cache folder; it starts empty.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command: sign-off lock, design, bench and mutants at both levels; both levels synthesized, placed and routed; pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack) and equivalence proofs |
-| `make layout` | the layout part of `make test` |
-| `make function` | the function part of `make test` |
-| `make signoff` | every sign-off check of both levels on the last layout |
+| `make test` | the test command: sign-off lock, design, bench, coverage and mutants at both levels; both levels synthesized, placed and routed at full size; pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check |
+| `make signoff` | every level from the RTL to GDS and hand-off views, the whole sign-off of both levels, then the project's own checks |
+| `make handoff` | GDS, LEF, Liberty a corner, netlists, SPEF a corner and SDC of both levels in `build/handoff` |
+| `make own-checks` | scan shift, reset simulation, cell check, RC check, flat timing, layout figures and stage margins |
+| `make record` | whole sign-off runs that write `runs/signoff.csv` |
 | `make cases` | the test cases again from the reference model |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 
 ## Open items
 
-Closed: the specification, interface, integration notes and review table;
-the reference model and test cases; the RTL of every unit at full size; the
-testbench with every run passing and coverage met at both levels; the
-constraints of both levels and modes; the tool set-up; both levels placed,
-scan stitched, clock-tree built and routed; the pre-routing sign-off, the
-floorplan check, the routed checks and the equivalence proofs in CI.
+Closed: specification, interface, integration notes and both review tables;
+reference model, cases and benches; the RTL, now frozen; constraints of
+both levels and modes; both levels routed to GDS; the whole sign-off run of
+each level; the project's own checks; hand-off views.
 
-Open, each with its row in `signoff/pending` where the sign-off judges it:
+Open, each with its row in `signoff/pending`:
 
-* Gate-level runs: the bench judges the ports before a reset that is active
-  from time zero has acted, so every run fails at 5 ns.
-* One antenna fault on a clock net into a lane at the top.
-* The top's setup on lane ports: its port budgets count from the ideal clock
-  while the lanes' registers see about 4 ns of tree.
-* A whole sign-off run that passes, with the figure record, and the
-  hand-off views.
-* The project's own scripts for scan shift, the four-state reset simulation,
-  flat timing across the levels, the cell lists, the fitted layer RC and the
-  margin table.
-* Lines whose decisions crowd into one part of the line break the rate
-  condition and take up to 757 cycles in the bench's dense run (a known miss
-  of the line rate, specification section 7.2).
-* RTL freeze is not declared.
+* Line rate: lines dense on the right take 744 cycles and dense lines 757,
+  against 512 (specification, section 7.2). A fix needs two lines of smoothed
+  edges between matcher and renderer, about 20,000 cells a lane.
+* The top's sdc check in shift mode counts the clk ports from the port's edge
+  (a fault of the check: `tool:` row); flat timing stands in and passes.
+* The fitted layer RC is not the flow's estimate: with it the lane's
+  global-route WNS would fall 0.65 ns below the extracted figure; and the
+  top's global-route WNS is 0.301 ns from its extracted figure, 1 ps beyond
+  the 0.3 ns bar (`make check-rc`, an own check).
+* The top's `levels` check stays open while the lane's goal is open.
