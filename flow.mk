@@ -26,6 +26,12 @@ RCX_slow     := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 RCX_fast     := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 RCX_typical  := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 
+# Wire RC of the estimates: the top takes the values fitted to its
+# extraction; the lane keeps the platform's, since with its fitted values
+# the global-route estimate came out 0.65 ns below the extracted slack
+LAYER_RC_ras      := $(CURDIR)/flow/scripts/layer_rc.tcl
+LAYER_RC_ras_lane :=
+
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF     := $(KIT_DIR)/$(SRAM).lef
@@ -99,6 +105,7 @@ outputs = \
 		STAGE_ODB=$(FLOW_DIR)/$(1)/results/3_place.odb STAGE_DEF=$(FLOW_DIR)/$(1)/results/3_place.def \
 		$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(FLOW_DIR)/$(1)/logs/write_def.log,$(NUM_CORES)) && \
 		STAGE_ODB=$(FLOW_DIR)/$(1)/results/3_place.odb REPORT_LIBS="$(3)" LEVEL_SDC=$(4) \
+		DESIGN_NAME=$(1) LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) \
 		PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(call pnr_script,$(CURDIR)/flow/scripts/report_place.tcl,$(FLOW_DIR)/$(1)/reports/place_slow.rpt,$(NUM_CORES)) && \
 		grep '^summary' $(FLOW_DIR)/$(1)/reports/place_slow.rpt && \
@@ -130,6 +137,7 @@ stage_def = \
 # $(call timing,LEVEL,STAGE,PARASITICS,SDC,CORNER,LIBS): setup and hold of a
 # saved stage at one corner, in reports/STAGE_CORNER.rpt
 timing = STAGE_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb STAGE_PARASITICS=$(3) LEVEL_SDC=$(4) \
+	DESIGN_NAME=$(1) LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) \
 	EXTRACT_RULES=$(RCX_$(5)) \
 	REPORT_CORNER=$(5) REPORT_LIBS="$(6)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call pnr_script,$(CURDIR)/flow/scripts/report_timing.tcl,$(FLOW_DIR)/$(1)/reports/$(2)_$(5).rpt,$(NUM_CORES)) && \
@@ -279,7 +287,7 @@ ras-place: ras-synth
 	$(call install_synth,ras,$(TOP_SDC))
 	@$(call stage_key,ras,synth,$(TOP_RESULTS)/1_synth.odb,$(TOP_DIR)/synth/ras.v $(TOP_SDCS) $(LANE_VIEWS))
 	@$(call stage_key,ras,floorplan,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_HOOKS),LANES=$(LANES) $(call section_key,$(TOP_CONFIG),$(FLOORPLAN_SECTIONS)))
-	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS),$(call section_key,$(TOP_CONFIG),Placement))
+	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS) $(LAYER_RC_ras),$(call section_key,$(TOP_CONFIG),Placement))
 	$(call orfs,ras,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 		$(TOP_HOOKS) $(PLACE_HOOKS) $(LANE_VIEWS)) place
 	@$(call outputs,ras,$(LANE_RESULTS)/ras_lane.lef,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,$(TOP_SDC))

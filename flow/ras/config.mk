@@ -54,6 +54,8 @@ export GND_NETS_VOLTAGES   = VGND 0.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Estimates from the wire RC fitted to this level's extraction
+export LAYER_PARASITICS_FILE = $(SCRIPTS)/layer_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS         = $(shell echo $$((2 * $(LANES))))
 export SCAN_CLOCK          = ctrl_clk

@@ -29,7 +29,10 @@ for index in list(layout.layer_indexes()):
 
 if copied == 0:
     sys.exit(f"{source}: no pin shapes on datatype 16")
+# Without time stamps the same layout gives the same file, which sign-off
+# ties to its run of the block
 options = db.SaveLayoutOptions()
 options.format = "GDS2"
+options.gds2_write_timestamps = False
 layout.write(target, options)
 print(f"{target}: {copied} pin shapes copied to datatype 20")

@@ -9,7 +9,11 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(STAGE_ODB)
 read_sdc $::env(LEVEL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,11 @@ foreach lib $::env(REPORT_LIBS) {
     read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 switch $::env(STAGE_PARASITICS) {
     extract { read_spef $::env(STAGE_SPEF) }

@@ -13,7 +13,11 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {$::env(VIEW_PARASITICS) eq "extract"} {
     read_spef $::env(VIEW_SPEF)
 } else {
