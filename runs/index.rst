@@ -34,6 +34,8 @@ R17  ras       routed        -0.0015   -0.0015   +0.082     0         0    sign-
 R18  ras       routed        +0.202    0         +0.079     0         0    flow, extracted   ``r09_top_balance.rst``
 R19  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,488 (cells)   ``r10_signoff.rst``
 R20  ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    ``r10_signoff.rst``
+R21  ras       routed        +0.213    0         +0.082     0         0    flow, extracted   ``r10_signoff.rst``
+R22  ras       sign-off      +0.212    0         +0.082     0         0    23,890 (cells)    ``r10_signoff.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

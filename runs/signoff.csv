@@ -2,19 +2,19 @@ name,figure,value
 ras,bench_dense_line_cycles,757
 ras,bench_line_cycles,744
 ras,bench_line_cycles_condition,512
-ras,cell_area_um2,24270.8
+ras,cell_area_um2,23890.4
 ras,core_area_um2,5.34548e+06
 ras,die_area_um2,5.38139e+06
 ras,excepted_endpoints,22
 ras,exceptions,6
-ras,hold_slack_ns,0.078933
+ras,hold_slack_ns,0.081779
 ras,max_delays_ns,5
 ras,period_ns,10
-ras,power_mw,248.305
-ras,setup_slack_ns,0.202873
+ras,power_mw,248.262
+ras,setup_slack_ns,0.212489
 ras,synth_cells,1430
 ras,timed_endpoints,2936
-ras,wire_length_um,236539
+ras,wire_length_um,236588
 ras_lane,bench_dense_line_cycles,757
 ras_lane,bench_line_cycles,744
 ras_lane,bench_line_cycles_condition,512

@@ -13,12 +13,12 @@ cycle and is configured over AXI4-Lite. It is built in two levels: the lane
 
 The picture is the routed lane (run R08, signed off in R19), one of five
 placed side by side at the top; the routed top is in
-`doc/images/ras_routed.png` (R18).
+`doc/images/ras_routed.png` (R21).
 
 **Status: not signed off.** Both levels are routed to GDS with no router DRC,
 and a whole sign-off run has been made at each level in both modes and at
 every corner. The lane's run (R19) passes every check but the line-rate goal,
-and the top's (R20) every check but that goal, the sdc check in shift mode
+and the top's (R22) every check but that goal, the sdc check in shift mode
 (a fault of the check) and `levels`, which follows the lane: SIGNOFF OPEN at
 both levels (`runs/r10_signoff.rst`).
 What is open stands in `signoff/pending` and below.
@@ -28,34 +28,34 @@ freeze is declared with this text. A later RTL change needs a reason from a
 report, a review or a failing test.
 
 Figures come from the runs named in the table (`runs/index.rst`): the lane's
-layout of R08 at commit 08673a4, unchanged since, and the top's layout of R18;
-their whole sign-off runs R19 and R20 and the own checks ran on the tree of
-commit 9fe8ac5 (figures in `runs/signoff.csv`).
+layout of R08 at commit 08673a4, unchanged since, and the top's layout of R21;
+their whole sign-off runs R19 and R22 and the own checks ran on the tree of
+commit c5c0555 (figures in `runs/signoff.csv`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.451 ns, top +0.203 ns (sign-off, both modes); flat across both levels +0.201 ns | R19, R20, flat timing |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.144 ns, top +0.079 ns; flat +0.079 ns | R19, R20 |
-| Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains | R20 |
-| Port budgets | edges 4.0 ns, pixels 4.5 ns, AXI4-Lite 10 ns, from the mean clock arrival | met; the top's tree delays ctrl_clk to the lanes' registers (4.35 ns at ss) | R18, R20 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.451 ns, top +0.212 ns (sign-off, both modes); flat across both levels +0.211 ns | R19, R22, flat timing |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.144 ns, top +0.082 ns; flat +0.082 ns | R19, R22 |
+| Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains | R22 |
+| Port budgets | edges 4.0 ns, pixels 4.5 ns, AXI4-Lite 10 ns, from the mean clock arrival | met; the top's tree delays ctrl_clk to the lanes' registers (4.40 against 4.17 to 4.24 ns at ss after extraction) | R21, R22 |
 | Line rate | one line per 512 cycles a lane | 512 on lines that meet the rate condition; 744 on lines dense on the right and 757 on dense lines (known miss) | R19 bench |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 75,585 synthesized cells (lane 14,831, top 1,430), ten SRAMs | R01, R19 |
+| Size | about 90,000 cells and ten SRAMs | 75,585 synthesized cells (lane 14,831, top 1,430), ten SRAMs | R01, R19, R22 |
 | Total area | about 4.5 mm2 | die 3,399 x 1,583 um, 5.38 mm2 (set by the SRAMs) | R05 |
 | Floorplan | about 2:1, starting utilization 55% | 2.15 to 1; lane 67.2% routed | R05, layout figures |
-| Routing, antennas, DRC, LVS | met1 to met4, no DRC | both levels routed with no router DRC; lane passes antenna, DRC and LVS; top passes antenna, DRC and LVS | R19, R20 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane passes its 2.0%; top 0.016% against its 1.0% | R19, R20 |
-| Power | at the signed-off period | lane 49.2 mW, block 248.3 mW on the workload (typical corner) | R19, R20 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass (`make check-cells`) | R18, R19 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | fitted values within 5% per layer; flow's global-route WNS within 0.093 ns (lane) and 0.071 ns (top) of sign-off's; the flow keeps the platform's values (open) | `make check-rc` |
-| Setup margin per stage | set from this block's runs | `make stage-margins` (table in `runs/r10_signoff.rst`) | R18, R19 |
-| Scan | every chain shifts | lane 2 chains of 1,800; top 10 of 1,800 and one of 343 (`make scan-shift`) | R18 |
-| Reset | no control output unknown after reset | RTL and netlists of both levels, idle and with traffic (`make reset-sim`) | R18 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | all pass at both levels, gate-level runs from three random starts and all ones | R19, R20 |
-| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | R19, R20 |
-| Equivalence | last netlist equal to the RTL | routed netlists of both levels proved equal | R19, R20, CI |
+| Routing, antennas, DRC, LVS | met1 to met4, no DRC | both levels routed with no router DRC; lane and top pass antenna, DRC and LVS | R19, R22 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane passes its 2.0%; top 0.015% against its 1.0% | R19, R22 |
+| Power | at the signed-off period | lane 49.2 mW, block 248.3 mW on the workload (typical corner) | R19, R22 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass (`make check-cells`) | R19, R21 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | fitted values within 3.4% per layer; flow's global-route WNS within 0.093 ns (lane) and 0.184 ns (top) of sign-off's; the top's flow uses its fitted values, the lane's keeps the platform's (listed) | `make check-rc`, R22 |
+| Setup margin per stage | set from this block's runs | `make stage-margins` (table in `runs/r10_signoff.rst`); top after the tree 0.30 ns | R19, R21 |
+| Scan | every chain shifts | lane 2 chains of 1,800; top 10 of 1,800 and one of 343 (`make scan-shift`) | R21 |
+| Reset | no control output unknown after reset | RTL and netlists of both levels, idle and with traffic (`make reset-sim`) | R21 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | all pass at both levels, gate-level runs from three random starts and all ones | R19, R22 |
+| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | R19, R22 |
+| Equivalence | last netlist equal to the RTL | routed netlists of both levels proved equal | R19, R22, CI |
 
 ## Documents
 
@@ -101,8 +101,7 @@ Open, each with its row in `signoff/pending`:
   edges between matcher and renderer, about 20,000 cells a lane.
 * The top's sdc check in shift mode counts the clk ports from the port's edge
   (a fault of the check: `tool:` row); flat timing stands in and passes.
-* The fitted layer RC is not the flow's estimate: with it the lane's
-  global-route WNS would fall 0.65 ns below the extracted figure; and the
-  top's global-route WNS is 0.301 ns from its extracted figure, 1 ps beyond
-  the 0.3 ns bar (`make check-rc`, an own check).
+* The lane's flow keeps the platform's wire RC, since with the lane's fitted
+  values its global-route WNS fell 0.65 ns below the extracted figure (row
+  `layer_rc`); the top uses its fitted values.
 * The top's `levels` check stays open while the lane's goal is open.
