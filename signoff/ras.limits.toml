@@ -67,3 +67,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_line_cycles"
 max    = 512
+
+# outline from the starting utilization of 55% of each lane's free core:
+# about 0.45 mm2 of cells a lane with its smoothed-edge store gives lanes of
+# about 800 x 1,800 um, and five of them with the top's strips a die of
+# about 4,150 x 1,900 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7900000

@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "sky130hd"
 
-# twice the lane's own estimate of 17,000 cells
+# the lane's planned size with its smoothed-edge store, about 30,000 to
+# 33,000 cells; synthesis may come to 1.5 times this before the check fails
 cells = 35000
 
 [limits]
