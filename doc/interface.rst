@@ -101,7 +101,9 @@ The record format and the rules for lines are given in the specification
 (section 2.1). A lane accepts one record per cycle while ``edge_ready`` is
 high. ``edge_ready`` is low while the lane is in reset, until the lane has
 received its first parameter set after a reset (section 5.3), while the lane
-is disabled at a line boundary (section 6), and while its intake FIFO is full.
+is disabled at a line boundary (section 6), and while its intake FIFO is full,
+which happens when both banks of the smoothed-edge store are full and the
+matcher waits (specification, section 7.1).
 
 2.3 Pixel stream
 ----------------
@@ -109,7 +111,8 @@ is disabled at a line boundary (section 6), and while its intake FIFO is full.
 A lane gives 512 beats for every line it accepts, in line order. ``pix_valid``
 is low while the lane is in reset and while it is disabled and drained.
 ``pix_ready`` may be held low for any time, and the lane then stops taking
-records once its FIFOs are full. No beat is lost or repeated.
+records once both banks of its smoothed-edge store, its write FIFO and its
+intake are full. No beat is lost or repeated.
 
 3 Registers
 ===========
@@ -186,6 +189,9 @@ A commit against a lane's start of line         The lane uses the old set for th
                                                 starts before the commit reaches its
                                                 pending bank, and the new set for the next.
                                                 Every line uses exactly one set.
+A commit while lines sit in the smoothed-edge   Lines already decided keep their set and
+store                                           are drawn unchanged; the new set applies
+                                                from the next start of line.
 A core reset against a send in progress         The send is abandoned and repeated once the
                                                 lanes leave reset (section 5.3).
 ==============================================  ==========================================
@@ -230,8 +236,11 @@ mark. The specification (section 6) says how the active set follows its line.
 --------------------
 
 A core reset empties every lane: the table's entry counts, the intake, the
-matcher, the filter, the FIFOs and the renderer return to their reset state,
-and the line in flight is lost. The lanes' parameter banks return to the reset
+matcher, the filter, the write FIFO, both banks of the smoothed-edge store and
+the renderer return to their reset state, and every line in flight, including
+lines whole in the store and not yet drawn, is lost. The store's latches keep
+their contents, which the bank states mark as free and which are never read
+before they are written again. The lanes' parameter banks return to the reset
 set, and their pending marks are cleared. ``edge_ready`` and ``pix_valid`` are
 low from the assertion of ``rst_n`` until the lane leaves reset, and
 ``edge_ready`` stays low after that until the lane receives a commit on the
@@ -249,7 +258,9 @@ ends any AXI4-Lite transaction in flight without a response. ``AWREADY``,
 of ``ctrl_rst_n`` until the block leaves reset. The lanes go on with their
 lines. A send cut short leaves a lane's shadow bank partly written without a
 commit, which has no effect. When the reset ends, ``ras_regs`` sends the reset
-set, which each lane makes active at its next start of line. The lane enables
+set, which each lane makes active at its next start of line. Lines already
+decided, in the filter or in the store, keep the set they were decided with,
+and are drawn unchanged. The lane enables
 return to all ones.
 
 5.3 Lengths and release
@@ -281,9 +292,12 @@ the control domain is in reset, lanes that left a core reset wait with
 A lane is enabled while its bit in ``ENABLE`` is set. When the bit is cleared,
 the lane stops accepting records at its next line boundary: ``edge_ready``
 falls once the last record of the current line has been accepted (at once, if
-no record of a new line has been accepted). The line in flight is finished,
-every FIFO drains and the last beat leaves on the pixel stream. The lane then
-closes its clock gate. A disabled lane holds ``edge_ready`` and ``pix_valid``
+no record of a new line has been accepted). The rest of that line is still
+accepted while the intake has room, so a lane disabled with both banks of its
+store full takes the line's last records once a bank frees. Every line the lane
+holds (in the intake, the matcher, the filter, the write FIFO and both banks of
+the store) is finished, and the last beat of the last line leaves on the pixel
+stream. The lane then closes its clock gate. A disabled lane holds ``edge_ready`` and ``pix_valid``
 low and keeps its table, so the first line after it is enabled again is
 matched against the last line before it was disabled.
 
@@ -303,9 +317,11 @@ Signal                        Event
 ============================  =================================================
 ``stat_line_done``            the last beat of a line was transferred on the
                               pixel stream
-``stat_stall``                inside a line, the renderer waited for the
-                              matcher with the pixel stream ready, at most one
-                              event a line
+``stat_stall``                ``pix_ready`` was high and the renderer had no
+                              beat to offer, inside a line or before the first
+                              beat of a line that the matcher had begun before
+                              the previous line's last beat was drawn; at most
+                              one event a line
 ============================  =================================================
 
 ``ras_regs`` counts each ``stat_line_done`` pulse once in the lane's

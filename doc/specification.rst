@@ -274,80 +274,97 @@ The reset set is the coefficients of section 4.4 and a window of 1.0 pixel
 7 Line rate
 ===========
 
-7.1 Rate condition
+7.1 Smoothed-edge store
+-----------------------
+
+The renderer draws a line only after the matcher has finished it. Between the
+filter and the renderer a lane holds a smoothed-edge store of two banks, each
+of 256 entries. An entry is a drawn edge's position (u12.6), its polarity and
+the end-of-line flag, 20 bits. The marker of an empty line is stored as one
+entry, an outside edge at 0 with the end-of-line flag set, which draws
+nothing. The filter's output passes the monotone fix-up (section 4.2) and a
+write FIFO of eight entries, and is then written into the store at one entry
+a cycle. The renderer reads up to five entries a cycle (the edges of one beat
+and the entry behind them).
+
+The banks are handed over by line:
+
+1. The write side fills one bank with one line. Once the line's last entry is
+   written, the bank is full and is handed to the renderer.
+2. The next line is written into the other bank as soon as that bank is free.
+   Its entries wait in the write FIFO until then.
+3. The renderer reads a full bank in entry order and frees it as soon as it has
+   read the line's last entry, which can be long before the line's last beat
+   leaves.
+
+The matcher waits only when the write FIFO, with the items still in the filter,
+has no room for its next item. So it starts a line while both banks are full,
+and waits after at most eight items of that line until the renderer frees a
+bank. The write FIFO keeps the filter's six cycles and the renderer's read from
+adding up into a gap between two lines.
+
+A line's first beat leaves LATENCY cycles after its last decision when the
+renderer is idle, so its pixels leave up to one line later than the matcher
+finishes it. Besides the records in the intake, a lane holds up to three lines:
+two in the store and one in the matcher, the filter and the write FIFO.
+
+7.2 Rate condition
 ------------------
 
-A lane takes one decision per cycle in its matcher and emits one beat per cycle
-from its renderer, and the two are decoupled by a smoothed-edge FIFO of 80
-entries. The renderer emits a beat once it holds every drawn edge inside the
-beat and can tell that the beat has no more. It takes up to four edges in one
-beat. No finite renderer meets the line rate for every legal input, because
-256 edges may lie in one beat.
-
 A lane keeps one line every 512 cycles, with ``edge_valid`` and ``pix_ready``
-held high, when every line meets the three parts of this condition:
+held high, for every line of up to 256 old and 256 new edges whose drawn edges
+lie at most four to a beat. The matcher takes one decision a cycle and never
+waits inside a line, and the renderer emits one beat a cycle from a line that
+is already whole in the store. So the two never wait for each other, wherever a
+line's edges lie.
 
-1. No beat holds more than four drawn edges.
-2. At every position x, the number of the line's decisions at positions below
-   x is at most x/8 + 64, where x is in pixels. A continue or new decision is
-   at its new edge's position, and an ended decision at its old entry's p1.
-3. At every position x, the line's first x/8 + 64 decisions hold at most 64
-   drawn edges at positions at or beyond x.
+A beat holds at most four drawn edges when consecutive drawn edges of a line
+are at least 2 pixels apart. The condition is stated on the input records with
+these terms, where c0 to c4 are the active coefficients as values (c / 32768)
+and W is the window in pixels:
 
-The first part keeps the renderer at one beat a cycle. The second keeps the
-renderer from waiting for the matcher, which stays at most 64 decisions ahead.
-The third keeps the matcher from waiting for room in the FIFO while the
-renderer works through beats that lie before the edges it holds. The FIFO holds
-80 entries rather than 64, because the renderer's look-ahead of five entries
-and the filter's five stages also take room: with 64 to 72 entries, lines at
-the limit of the condition took 515 to 521 cycles. A line of 256 old and 256
-new edges spread evenly over the 4,096 pixels meets the condition with room to
-spare.
+.. code-block:: text
 
-The renderer starts each line as soon as it can, so its lag behind the
-matcher only grows. A line that needs more lag than every line before it
-since reset waits once, by up to 9 cycles. This costs at most about 70 cycles
-over a whole stream, and a stream of lines of one shape keeps 512 cycles from
-its second line on.
+   S = c0 + c1 + c2 + c3 + c4
+   E = |c1| W + |c2| (2 W + 1/32) + |c3| (3 W + 5/32) + |c4| (4 W + 21/32)
 
-7.2 Lines beyond the condition
+A line meets the condition when S > 0, when every two consecutive records of
+the line that carry edges are at least (2 + 2 E) / S pixels apart, and, where
+S > 1, when its last edge's x is at most (4095 + 63/64 - E) / S.
+
+Each stored position lies within k W of the edge's x plus its rounding error
+(section 4.3), so a drawn edge lies within E of S x, and two edges at the
+stated pitch are drawn at least 2 pixels apart. The third term keeps drawn
+edges below the saturation limit, where two of them would meet. The condition
+depends only on the records and the active set, so a user can check it on the
+input. With the reset set and a window of 1 pixel, E is 127/128 pixel and the
+minimum pitch is 3 + 63/64 pixels. Edges that are new on every line are drawn
+at S x exactly, but the condition does not depend on the matching.
+
+7.3 Lines beyond the condition
 ------------------------------
 
-A line that breaks the condition takes longer, and nothing is lost:
-``edge_ready`` falls while the FIFOs are full, and the renderer waits for the
-matcher. A beat with more than four edges takes one further cycle for each
-further four. A line whose decisions crowd into one part breaks the second or
-the third part. Such lines are 256 edges in the left quarter followed by 256
-edges that move by more than the window, or 256 edges at a 4-pixel pitch from
-x = 3072 that move by 2 pixels on every line with a window of 1 pixel. The
-first take up to about 770 cycles. The second take about 744 cycles on
-every line, because the renderer emits 384 empty beats while the matcher waits
-with a full FIFO, and the last 384 decisions start only after them. These lines
-are a known miss of the line rate.
+A line that breaks the condition takes longer, and nothing is lost. A beat with
+more than four drawn edges takes one further cycle for each further four. When
+both banks are full and the write FIFO has no room, the matcher waits, the
+intake fills and ``edge_ready`` falls until the renderer frees a bank. The same
+happens while ``pix_ready`` is held low.
 
-Keeping the line rate for every line that meets the first part needs the
-renderer to run one whole line behind the matcher, with a buffer of two lines
-of smoothed edges between them (512 entries of 19 bits, about 10,000 bits a
-lane). In latches, with their write decoding and a 512-way read multiplexer,
-that is about 20,000 cells a lane, more than the whole lane has now (14,833).
-Five such lanes would come to about 175,000 cells against the block's estimate
-of about 90,000, and three lanes would not give the 40 pixels a cycle. The
-SRAMs hold the table and have no room for it. So the buffer is not built.
-
-The lane's status reports a stall when the renderer, inside a line, has to wait
-for the matcher (interface document, section Status).
-
-7.3 Figure
+7.4 Figure
 ----------
 
 The testbench's sustained workload drives, on every lane, lines of 256 old and
-256 new edges at the limit of the condition, and then lines dense on the right
-and lines dense on the left and right in turn (section 7.2). It prints
-``FIGURE line_cycles N``, where N is the longest interval, in ``clk`` cycles,
-between the acceptance of the last beats of two consecutive lines on any lane,
-counted from the second line on, over the whole workload. The specification's
-limit is 512. It also prints ``FIGURE line_cycles_condition N`` for the lines
-that meet the condition, which the testbench holds to 512.
+256 new edges that are dense on the left, dense on the right, alternating
+between the two, and spread evenly, every line at or above the minimum pitch of
+section 7.2. It prints ``FIGURE line_cycles N``, where N is the longest
+interval, in ``clk`` cycles, between the acceptance of the last beats of two
+consecutive lines on any lane, counted from the second line on, over the whole
+workload. The specification's limit is 512.
+
+The lane's status reports a stall when, with ``pix_ready`` high, the renderer
+has no beat to offer inside a line or before the first beat of a line that the
+matcher had begun before the previous line's last beat (interface document,
+section Status).
 
 8 Clocking and reset
 ====================
@@ -406,6 +423,10 @@ banks when they are not written. Their test enable is ``scan_en``. The enable
 sampling, start-of-line detection, port flops, parameter banks and status flops
 of a lane run on its ungated clock.
 
+The smoothed-edge store's latches are written through a clock gate for each
+entry (``ras_store_gate``, around ``sky130_fd_sc_hd__dlclkp_1``). Its enable is
+the entry's write select, and it has no test enable.
+
 8.4 Scan
 --------
 
@@ -414,24 +435,32 @@ within one clock domain: two per lane (``scan_in[2k]`` and ``scan_in[2k+1]``
 for lane k) and one for the control domain (``scan_in[2 LANES]``). No chain
 ends on a synchronizer's first stage.
 
+Like the table RAM, the smoothed-edge store is a memory for test and lies
+outside the chains. Its write select is forced off while ``scan_en`` is high,
+so shifting never writes it, and its contents are held through a shift. Its
+read data reaches scan flops only through the renderer's read registers, which
+capture it in a capture cycle. The store is tested through the function
+(writing and reading lines), not by scan.
+
 9 Size
 ======
 
-The lane count is set from the first synthesis so that the block comes nearest
-the customer's estimate of about 90,000 cells and ten SRAMs. With the lane at
-the figure recorded in the run table (``runs/``), five lanes give ten SRAMs and
-the nearest cell count, so ``LANES`` is 5. Three to six lanes are accepted.
+``LANES`` is 5. Ten SRAMs and 40 pixels a cycle are firm, so the lane count is
+set by them and not by the cell count. Three to six lanes are accepted.
 
-The size estimate by level is given below. The ceilings in the sign-off limits
-are twice these.
+The customer's estimate was about 90,000 cells, 0.99 mm2 of standard cells and
+4.5 mm2 as placed. It had no room for a line rate that holds wherever a line's
+edges lie, which the smoothed-edge store provides at about 15,000 cells and
+0.24 mm2 a lane. The sizes by level are given below, from the synthesis figures
+recorded in the run table (``runs/``).
 
-==========  ==============  ======  ============================================
-Level       Cells           SRAMs   Contents
-==========  ==============  ======  ============================================
-ras_lane    about 17,000    2       one lane
-ras         about 4,000     0       register block, synchronizers, port buffers
-block       about 90,000    10      five lanes and the top
-==========  ==============  ======  ============================================
+==========  ================  ======  ==========================================
+Level       Cells             SRAMs   Contents
+==========  ================  ======  ==========================================
+ras_lane    LANE_CELLS        2       one lane with its smoothed-edge store
+ras         TOP_CELLS         0       register block, synchronizers, buffers
+block       BLOCK_CELLS       10      five lanes and the top
+==========  ================  ======  ==========================================
 
 10 Floorplan
 ============
