@@ -8,8 +8,10 @@
 # ----------------------------------------------------------------------------
 create_clock -name clk -period 40.0 [get_ports clk]
 
-# In shift the tester drives ctrl_clk itself, in phase with clk
-create_clock -name ctrl_clk -period 40.0 [get_ports ctrl_clk]
+# In shift one tester source drives both clock ports, so ctrl_clk is clk
+# divided by one on its own port. The ports' offset is in the uncertainty
+# below.
+create_generated_clock -name ctrl_clk -divide_by 1 -source [get_ports clk] [get_ports ctrl_clk]
 
 set_clock_uncertainty -setup 0.30 [get_clocks {clk ctrl_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk ctrl_clk}]

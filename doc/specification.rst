@@ -385,8 +385,10 @@ Name          Definition
 ``shift``     ``test_mode`` = 1, ``scan_en`` = 1, 25 MHz
 ============  =====================================================================
 
-``ctrl_clk`` is a generated clock of ``clk`` on its own port, so every transfer
-between the two domains is a timed path and none has a synchronizer. The two
+``ctrl_clk`` is a generated clock of ``clk`` on its own port in both modes,
+divided by two in ``func`` and by one in ``shift``, where one tester source
+drives both ports. So every transfer between the two domains is a timed path
+and none has a synchronizer. The two
 ports may be up to 0.25 ns apart, in either direction, on coincident rising
 edges. The constraints add this offset to the setup and hold uncertainty of
 every transfer between the domains (0.55 ns and 0.30 ns), in both modes. A signal
