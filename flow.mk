@@ -51,7 +51,7 @@ LANE_VIEW_STAGE ?= 6_final
 
 .PHONY: flow-place flow-cts flow-grt flow-route ras_lane-synth ras_lane-place \
 	ras_lane-views ras-synth ras-place $(foreach level,ras_lane ras,\
-	$(addprefix $(level)-,cts grt route final))
+	$(addprefix $(level)-,cts grt route eco final))
 
 flow-place: ras_lane-place ras-place
 flow-cts:   ras_lane-cts ras-cts
@@ -169,6 +169,35 @@ routed_timing = $(call extract,$(1),$(3)) && \
 	$(call pnr_script,$(CURDIR)/flow/scripts/report_timing.tcl,$(FLOW_DIR)/$(1)/reports/6_final_$(3).rpt,$(NUM_CORES)) && \
 	grep '^summary' $(FLOW_DIR)/$(1)/reports/6_final_$(3).rpt
 
+# $(call eco,LEVEL,SDC,SLOW_LIBS,FAST_LIBS): the timing ECO on the routed
+# database. 5_route.odb is extracted at both corners as sign-off extracts
+# and replaced only where the ECO changed it; eco.stamp marks it done.
+ECO_DIR = $(FLOW_DIR)/$(1)/eco
+eco = if [ ! $(FLOW_DIR)/$(1)/eco/stamp -nt $(FLOW_DIR)/$(1)/results/5_route.odb ]; then \
+	mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/5_route_eco.odb && \
+	STAGE_ODB=$(FLOW_DIR)/$(1)/results/5_route.odb STAGE_DEF=$(ECO_DIR)/5_route.def \
+	$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(ECO_DIR)/write_def.log,$(NUM_CORES)) && \
+	$(foreach corner,slow fast,EXTRACT_DEF=$(ECO_DIR)/5_route.def EXTRACT_LEFS="$(LEFS_$(1))" \
+		EXTRACT_RULES=$(RCX_$(corner)) EXTRACT_SPEF=$(ECO_DIR)/5_route_$(corner).spef \
+		$(call viewer_script,$(CURDIR)/flow/scripts/extract.tcl,$(ECO_DIR)/extract_$(corner).log) && ) \
+	ECO_ODB=$(FLOW_DIR)/$(1)/results/5_route.odb ECO_OUT=$(ECO_DIR)/5_route_eco.odb \
+	ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" LEVEL_SDC=$(2) \
+	ECO_SLOW_SPEF=$(ECO_DIR)/5_route_slow.spef ECO_FAST_SPEF=$(ECO_DIR)/5_route_fast.spef \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	FILL_CELLS="$(FILL_CELLS)" \
+	$(call pnr_script,$(CURDIR)/flow/scripts/eco_timing.tcl,$(ECO_DIR)/eco.log,$(NUM_CORES)) && \
+	grep '^eco' $(ECO_DIR)/eco.log && \
+	if [ -f $(ECO_DIR)/5_route_eco.odb ]; then mv $(ECO_DIR)/5_route_eco.odb $(FLOW_DIR)/$(1)/results/5_route.odb; fi && \
+	touch $(ECO_DIR)/stamp; \
+	fi
+
+# Margins that the ECO mends to, at the sign-off corners and extraction
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.03
+FILL_CELLS       := $(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)
+
 LEFS_ras_lane = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 LEFS_ras      = $(TECH_LEF) $(SC_LEF) $(LANE_RESULTS)/ras_lane.lef
 
@@ -241,7 +270,10 @@ ras_lane-route: ras_lane-grt
 	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,,$(call section_key,$(LANE_CONFIG),Detailed route and finish))
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) route
 
-ras_lane-final: ras_lane-route
+ras_lane-eco: ras_lane-route
+	@$(call eco,ras_lane,$(LANE_SDC),$(SLOW_LIB) $(SRAM_LIB),$(FAST_LIB) $(SRAM_LIB))
+
+ras_lane-final: ras_lane-eco
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) finish
 	@$(call finals,ras_lane,$(SRAM_LEF))
 	@$(call routed_timing,ras_lane,$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB))
@@ -314,7 +346,10 @@ ras-route: ras-grt
 	$(call orfs,ras,$(TOP_ORFS_INPUTS)) route
 
 # The top's GDS takes in the lane's final GDS
-ras-final: ras-route ras_lane-final
+ras-eco: ras-route
+	@$(call eco,ras,$(TOP_SDC),$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib)
+
+ras-final: ras-eco ras_lane-final
 	$(call orfs,ras,$(TOP_ORFS_INPUTS) $(LANE_RESULTS)/final.gds) finish
 	@$(call finals,ras,$(LANE_RESULTS)/ras_lane.lef)
 	@$(call routed_timing,ras,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib)

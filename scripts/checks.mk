@@ -68,10 +68,15 @@ check-cells: $(CELL_LISTS)
 LAYER_RC_FILE ?= $(CURDIR)/flow/scripts/layer_rc.tcl
 CHECK_RC_FILE ?= $(LAYER_RC_FILE)
 
+# FIT_LEVELS are fitted again, and FIT_KEEP keep the values they have.
+FIT_LEVELS ?= $(CHECK_LEVELS)
+FIT_KEEP   ?=
+
 fit-rc:
 	python3 $(CURDIR)/scripts/fit_rc.py --lefs "$(CHECK_LEFS)" --platform-rc $(CHECK_PLATFORM)/setRC.tcl \
-		$(foreach level,$(CHECK_LEVELS),--level $(level) $(DEF_$(level)) \
+		$(foreach level,$(FIT_LEVELS),--level $(level) $(DEF_$(level)) \
 		$(if $(SIGNOFF_RUN_$(level)),--run $(level)=$(SIGNOFF_RUN_$(level)))) \
+		$(foreach level,$(FIT_KEEP),--keep $(level)) \
 		--signoff-dir $(SIGNOFF_DIR) --rules $(RC_RULES) --work $(CELLS_DIR)/fit --out $(LAYER_RC_FILE)
 
 check-rc:

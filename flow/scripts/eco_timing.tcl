@@ -1,0 +1,137 @@
+# ============================================================================
+# eco_timing.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+# Both corners in one session, each with its extracted parasitics, so that
+# a hold fix at ff is judged against setup at ss. The level's clocks are
+# all on ports, so no divided clock mixes the corners' latencies.
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+if {$::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_slack {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco %-6s setup %.3f ns, hold %.3f ns" $label $setup $hold]
+    return [list $setup $hold]
+}
+
+lassign [report_slack before] setup hold
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Nothing to mend
+# ----------------------------------------------------------------------------
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+    puts "eco: no endpoint below the margins, database unchanged"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Cells before the repair
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Sizing and buffering
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+
+# Only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# ----------------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------------
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again; the rest keep theirs.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $before $name] ||
+        [lindex [dict get $before $name] 1] ne [$inst getLocation] ||
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]}]
+    if {!$moved} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(ECO_DRC_REPORT) \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set open 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr open
+    }
+}
+if {$open > 0} {
+    error "eco: $open nets left without wires"
+}
+
+# Slack after the ECO comes from the next extraction
+write_db $::env(ECO_OUT)
