@@ -10,6 +10,9 @@
     "rtl/ras_aet_ram.sv",
     "rtl/ras_aet.sv",
     "rtl/ras_smooth_filter.sv",
+    "rtl/ras_store_gate.sv",
+    "rtl/ras_store_word.sv",
+    "rtl/ras_edge_store.sv",
     "rtl/ras_renderer.sv",
     "rtl/ras_lane_ctrl.sv",
     "rtl/ras_lane.sv",

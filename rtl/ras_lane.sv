@@ -1,6 +1,6 @@
 // ============================================================================
 // ras_lane.sv
-// One rasterizer lane with its table RAM
+// One rasterizer lane with its table RAM and edge store
 // ============================================================================
 
 module ras_lane
@@ -167,20 +167,27 @@ module ras_lane
   );
 
   // --------------------------------------------------------------------------
-  // Filter and renderer
+  // Filter, smoothed-edge store and renderer
   // --------------------------------------------------------------------------
-  logic        smooth_valid;
-  logic        smooth_no_edge;
-  logic        smooth_eol;
-  logic        smooth_polarity;
-  logic [17:0] smooth_x;
-  logic [2:0]  filter_count;
-  logic [63:0] beat_data;
-  logic        beat_last;
-  logic        beat_valid;
-  logic        beat_ready;
-  logic        starved;
-  logic        busy;
+  logic         smooth_valid;
+  logic         smooth_no_edge;
+  logic         smooth_eol;
+  logic         smooth_polarity;
+  logic [17:0]  smooth_x;
+  logic [2:0]   filter_count;
+  logic [3:0]   head_valid;
+  drawn_t [3:0] head;
+  logic [3:0]   next_valid;
+  drawn_t [3:0] next;
+  logic [3:0]   pop;
+  logic         store_idle;
+  logic [63:0]  beat_data;
+  logic         beat_last;
+  logic         beat_valid;
+  logic         beat_ready;
+  logic         line_sent;
+  logic         starved;
+  logic         busy;
 
   ras_smooth_filter u_filter (
     .clk             (core_clk),
@@ -203,9 +210,10 @@ module ras_lane
     .filter_count    (filter_count)
   );
 
-  ras_renderer u_renderer (
+  ras_edge_store u_store (
     .clk             (core_clk),
     .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
     .smooth_valid    (smooth_valid),
     .smooth_no_edge  (smooth_no_edge),
     .smooth_eol      (smooth_eol),
@@ -213,12 +221,31 @@ module ras_lane
     .smooth_x        (smooth_x),
     .filter_count    (filter_count),
     .item_space      (item_space),
-    .beat_data       (beat_data),
-    .beat_last       (beat_last),
-    .beat_valid      (beat_valid),
-    .beat_ready      (beat_ready),
-    .starved         (starved),
-    .busy            (busy)
+    .head_valid      (head_valid),
+    .head            (head),
+    .next_valid      (next_valid),
+    .next            (next),
+    .pop             (pop),
+    .idle            (store_idle)
+  );
+
+  ras_renderer u_renderer (
+    .clk        (core_clk),
+    .rst_n      (rst_n_sync),
+    .head_valid (head_valid),
+    .head       (head),
+    .next_valid (next_valid),
+    .next       (next),
+    .pop        (pop),
+    .beat_data  (beat_data),
+    .beat_last  (beat_last),
+    .beat_valid (beat_valid),
+    .beat_ready (beat_ready),
+    .line_start (line_start),
+    .line_sent  (line_sent),
+    .pix_ready  (pix_ready),
+    .starved    (starved),
+    .busy       (busy)
   );
 
   // --------------------------------------------------------------------------
@@ -240,6 +267,8 @@ module ras_lane
     .out_data  ({pix_last, pix_data})
   );
 
+  assign line_sent = pix_valid && pix_ready && pix_last;
+
   // --------------------------------------------------------------------------
   // Lane control
   // --------------------------------------------------------------------------
@@ -249,6 +278,7 @@ module ras_lane
                       && intake_idle
                       && matcher_idle
                       && table_idle
+                      && store_idle
                       && !busy
                       && !beat_valid
                       && !pix_valid;
@@ -267,7 +297,7 @@ module ras_lane
     .edge_eol       (edge_data[RECORD_EOL_BIT]),
     .edge_accept    (edge_accept),
     .line_start     (line_start),
-    .line_done      (pix_valid && pix_ready && pix_last),
+    .line_done      (line_sent),
     .starved        (starved),
     .datapath_idle  (datapath_idle),
     .core_enable    (core_enable),

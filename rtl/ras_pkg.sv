@@ -1,6 +1,6 @@
 // ============================================================================
 // ras_pkg.sv
-// Lane widths, record and table entry fields
+// Lane widths, record, table entry and drawn edge fields
 // ============================================================================
 
 package ras_pkg;
@@ -48,6 +48,17 @@ package ras_pkg;
     logic [15:0] p2;
     logic [17:0] p1;
   } entry_t;
+
+  // --------------------------------------------------------------------------
+  // Drawn edge, from the fix-up to the renderer
+  // --------------------------------------------------------------------------
+  localparam int DRAWN_WIDTH = POS_WIDTH + 2;
+
+  typedef struct packed {
+    logic                 eol;
+    logic                 polarity;
+    logic [POS_WIDTH-1:0] x;
+  } drawn_t;
 
   // --------------------------------------------------------------------------
   // Shortening of positions, rounded half up and saturated
