@@ -320,7 +320,7 @@ Signal                        Event
 ``stat_stall``                ``pix_ready`` was high and the renderer had no
                               beat to offer, inside a line or before the first
                               beat of a line that the matcher had begun before
-                              the previous line's last beat was drawn; at most
+                              the previous line's last beat was transferred; at most
                               one event a line
 ============================  =================================================
 

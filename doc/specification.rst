@@ -303,20 +303,22 @@ and waits after at most eight items of that line until the renderer frees a
 bank. The write FIFO keeps the filter's six cycles and the renderer's read from
 adding up into a gap between two lines.
 
-A line's first beat leaves LATENCY cycles after its last decision when the
+A line's first beat leaves at most 12 cycles after its last decision when the
 renderer is idle, so its pixels leave up to one line later than the matcher
-finishes it. Besides the records in the intake, a lane holds up to three lines:
-two in the store and one in the matcher, the filter and the write FIFO.
+finishes it. Besides the records in the intake, a lane holds two lines in the
+store and up to eight items in the filter and the write FIFO, which can be the
+start of one line or several short lines.
 
 7.2 Rate condition
 ------------------
 
 A lane keeps one line every 512 cycles, with ``edge_valid`` and ``pix_ready``
 held high, for every line of up to 256 old and 256 new edges whose drawn edges
-lie at most four to a beat. The matcher takes one decision a cycle and never
-waits inside a line, and the renderer emits one beat a cycle from a line that
-is already whole in the store. So the two never wait for each other, wherever a
-line's edges lie.
+lie at most four to a beat. The matcher takes one decision a cycle, and the
+renderer emits one beat a cycle from a line that is already whole in the store.
+The matcher waits inside a line only while both banks are full, and for lines
+that meet the condition that wait ends before the renderer needs the line. So
+neither side delays the other, wherever a line's edges lie.
 
 A beat holds at most four drawn edges when consecutive drawn edges of a line
 are at least 2 pixels apart. The condition is stated on the input records with
@@ -363,8 +365,8 @@ workload. The specification's limit is 512.
 
 The lane's status reports a stall when, with ``pix_ready`` high, the renderer
 has no beat to offer inside a line or before the first beat of a line that the
-matcher had begun before the previous line's last beat (interface document,
-section Status).
+matcher had begun before the previous line's last beat was transferred
+(interface document, section Status).
 
 8 Clocking and reset
 ====================

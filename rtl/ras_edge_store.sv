@@ -127,15 +127,16 @@ module ras_edge_store
   // --------------------------------------------------------------------------
   // Write position and data
   // --------------------------------------------------------------------------
-  // Each line fills one bank. Its last entry hands the bank to the read side,
-  // and the next line goes to the other bank once every way has read it.
-  // The data register loads on the edge that opens the entry's gate, so the
-  // latches close half a cycle later on stable data.
-  logic                   write_bank;
-  logic [1:0]             write_way;
-  logic                   handover;
-  logic [1:0][WAYS-1:0]   unread;
-  drawn_t                 write_data;
+  // Each line fills one bank. Entry j of a line goes to index j / 4 of its
+  // way, and its last entry hands the bank to the read side with the number
+  // of entries in each way. The next line goes to the other bank once every
+  // way has read that bank.
+  logic                 write_bank;
+  logic [1:0]           write_way;
+  logic [7:0]           line_count;
+  logic                 handover;
+  logic [1:0][WAYS-1:0] unread;
+  logic [DEPTH-1:0]     index_select;
 
   assign handover  = write && write_entry.eol;
   assign bank_free = unread[write_bank] == '0;
@@ -144,12 +145,18 @@ module ras_edge_store
     if (!rst_n) begin
       write_bank <= 1'b0;
       write_way  <= '0;
-      write_data <= '0;
+      line_count <= '0;
     end else if (write) begin
       write_bank <= write_bank ^ write_entry.eol;
       write_way  <= write_way + 2'd1;
-      write_data <= write_entry;
+      line_count <= write_entry.eol ? '0 : line_count + 8'd1;
     end
+  end
+
+  // The shared part of every entry's write select, held off while scan_en
+  // shifts the chains
+  for (genvar i = 0; i < DEPTH; i++) begin : g_index
+    assign index_select[i] = write && !scan_en && line_count[7:2] == 6'(i);
   end
 
   // --------------------------------------------------------------------------
@@ -158,8 +165,10 @@ module ras_edge_store
   for (genvar k = 0; k < WAYS; k++) begin : g_way
     logic [6:0] count [2];
     logic [1:0] bank_unread;
-    logic [1:0] part_write;
     logic [1:0] part_select;
+    drawn_t     part_data [2];
+    logic [1:0] offset;
+    logic [6:0] line_part;
     logic       read_bank;
     logic [5:0] read_index;
     drawn_t     word [2*DEPTH];
@@ -178,19 +187,35 @@ module ras_edge_store
     logic       head_held;
     logic       next_held;
 
-    // Write selects, held off while scan_en shifts the chains
     for (genvar b = 0; b < 2; b++) begin : g_part
-      assign part_write[b]  = write && write_bank == 1'(b) && write_way == 2'(k);
-      assign part_select[b] = part_write[b] && !scan_en;
+      assign part_select[b] = write_bank == 1'(b) && write_way == 2'(k);
       assign unread[b][k]   = bank_unread[b];
     end
+
+    // Write data of each bank of the way. It loads on the edge that opens
+    // the entry's gate, so the latches close half a cycle later on stable
+    // data. A register for each part, not one for the store, toggles the
+    // data pins of 64 entries on a write instead of 512, which saves power.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        part_data <= '{default: '0};
+      else
+        for (int b = 0; b < 2; b++)
+          if (write && part_select[b])
+            part_data[b] <= write_entry;
+    end
+
+    // Entries of the line in this way: one for every four written, and one
+    // more where the way is among the first of the last round
+    assign offset    = 2'(k) - write_way + line_count[1:0];
+    assign line_part = 7'(line_count[7:2]) + 7'(offset <= line_count[1:0]);
 
     // Latch entries, {bank, index}
     for (genvar w = 0; w < 2 * DEPTH; w++) begin : g_entry
       logic select;
       logic entry_clk;
 
-      assign select = part_select[w / DEPTH] && count[w / DEPTH][5:0] == 6'(w % DEPTH);
+      assign select = part_select[w / DEPTH] && index_select[w % DEPTH];
 
       ras_store_gate u_gate (
         .clk       (clk),
@@ -202,7 +227,7 @@ module ras_edge_store
         .WIDTH (DRAWN_WIDTH)
       ) u_word (
         .gate (entry_clk),
-        .data (write_data),
+        .data (part_data[w / DEPTH]),
         .q    (word[w])
       );
     end
@@ -218,8 +243,9 @@ module ras_edge_store
     assign last      = 7'(read_index) + 7'd1 == count[read_bank];
     assign finish    = skip || (read && last);
 
-    // A count grows while its bank is written and clears as the way leaves
-    // the bank, so the two sides never change one count together.
+    // The write side sets a bank's count and flag at the hand-over and the
+    // read side clears the flag as it leaves the bank, so the two never
+    // meet on one bank.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count       <= '{default: '0};
@@ -228,14 +254,12 @@ module ras_edge_store
         read_index  <= '0;
       end else begin
         for (int b = 0; b < 2; b++) begin
-          if (part_write[b])
-            count[b] <= count[b] + 7'd1;
-          else if (finish && read_bank == 1'(b))
-            count[b] <= '0;
-          if (handover && write_bank == 1'(b))
+          if (handover && write_bank == 1'(b)) begin
+            count[b]       <= line_part;
             bank_unread[b] <= 1'b1;
-          else if (finish && read_bank == 1'(b))
+          end else if (finish && read_bank == 1'(b)) begin
             bank_unread[b] <= 1'b0;
+          end
         end
         if (finish) begin
           read_bank  <= !read_bank;
@@ -278,10 +302,8 @@ module ras_edge_store
     // Checks
     // ------------------------------------------------------------------------
     write_free: assert property (@(posedge clk) disable iff (!rst_n)
-      !(part_write[0] && unread[0] != '0) && !(part_write[1] && unread[1] != '0));
-
-    write_room: assert property (@(posedge clk) disable iff (!rst_n)
-      !(part_write[0] && count[0] == 7'(DEPTH)) && !(part_write[1] && count[1] == 7'(DEPTH)));
+      !(part_select[0] && index_select != '0 && unread[0] != '0)
+      && !(part_select[1] && index_select != '0 && unread[1] != '0));
 
     read_full: assert property (@(posedge clk) disable iff (!rst_n)
       !read || (bank_unread[read_bank] && 7'(read_index) < count[read_bank]));
@@ -295,6 +317,9 @@ module ras_edge_store
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  line_length: assert property (@(posedge clk) disable iff (!rst_n)
+    !(write && !write_entry.eol && line_count == 8'hff));
+
   fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
     fifo_used <= 4'(FIFO_DEPTH) && !(push && !write && fifo_used == 4'(FIFO_DEPTH)));
 

@@ -77,12 +77,19 @@ module ras_renderer
   // Each cycle the edges of the beat in the window are taken, up to four. The
   // beat is final once the entry behind them is seen beyond the beat, or the
   // line's last edge is taken; else the taken edges make a partial beat.
+  //
+  // A line's first beat waits until the look-ahead, or the line's last
+  // entry, is in the window. Every line of more than four entries then
+  // starts the same number of cycles after its hand-over, which lines of 512
+  // decisions need to follow each other without a gap.
 
   logic             inside_state;
   logic             line_done;
   logic             partial;
   logic             stall_seen;
 
+  logic             window_whole;
+  logic             start_hold;
   logic             advance;
   logic [WAYS-1:0]  in_beat;
   logic             more_in_beat;
@@ -97,7 +104,14 @@ module ras_renderer
 
   assign advance = ~beat_valid | beat_ready;
 
-  assign in_beat[0]   = ~line_done & slot_match[0];
+  assign window_whole = look_valid
+                      | (slot_valid[0] & slot_eol[0])
+                      | (&slot_valid[1:0] & slot_eol[1])
+                      | (&slot_valid[2:0] & slot_eol[2])
+                      | (&slot_valid[3:0] & slot_eol[3]);
+  assign start_hold   = beat == '0 & ~partial & ~window_whole;
+
+  assign in_beat[0]   = ~line_done & ~start_hold & slot_match[0];
   assign in_beat[1]   = in_beat[0] & ~slot_eol[0] & slot_match[1];
   assign in_beat[2]   = in_beat[1] & ~slot_eol[1] & slot_match[2];
   assign in_beat[3]   = in_beat[2] & ~slot_eol[2] & slot_match[3];
@@ -124,7 +138,7 @@ module ras_renderer
     end
   end
 
-  assign final_beat = line_done | eol_taken | follower_valid;
+  assign final_beat = line_done | eol_taken | (follower_valid & ~start_hold);
   assign issue      = final_beat | in_beat[0];
   assign line_end   = final_beat & beat == 9'd511;
   assign pop        = advance ? WAYS'({in_beat, in_beat} >> (WAYS - int'(first_way))) : '0;

@@ -15,8 +15,12 @@ module ras_store_word #(
   // on the edge that opens it would see the new value here and the old one
   // in the netlist, but no entry is read while its bank can be written: a
   // bank is written only when free and read only when full.
+  logic [WIDTH-1:0] held;
+
   always_latch
     if (gate)
-      q = data;
+      held = data;
+
+  assign q = held;
 
 endmodule
