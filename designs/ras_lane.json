@@ -38,16 +38,17 @@
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload +verilator+error+limit+1000",
-      "+test=dense +verilator+error+limit+1000",
-      "+test=random +verilator+error+limit+1000",
-      "+test=commit +verilator+error+limit+1000",
-      "+test=enable +verilator+error+limit+1000",
-      "+test=straight +verilator+error+limit+1000",
-      "+test=core_reset +verilator+error+limit+1000",
-      "+test=ctrl_reset +verilator+error+limit+1000",
-      "+test=resets +verilator+error+limit+1000",
-      "+test=regs +verilator+error+limit+1000",
-      "+test=limits +verilator+error+limit+1000"
+      "+test=dense,random +verilator+error+limit+1000",
+      "+test=commit,enable +verilator+error+limit+1000",
+      "+test=straight,limits +verilator+error+limit+1000",
+      "+test=core_reset,ctrl_reset +verilator+error+limit+1000",
+      "+test=resets,regs +verilator+error+limit+1000",
+      "+test=stall +verilator+error+limit+1000",
+      "+test=pitch +verilator+error+limit+1000",
+      "+test=store_resets +verilator+error+limit+1000",
+      "+test=backpressure +verilator+error+limit+1000",
+      "+test=store_disable +verilator+error+limit+1000",
+      "+test=store_commit +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,9 +70,10 @@ class Case:
                 if result.table not in next_tables:
                     next_tables.append(result.table)
             if flags is None:
-                part1, part2, slack = model.rate_condition(results[0], self.tables[lane][0])
-                flags = (model.LINE_PART1 if part1 else 0) | (model.LINE_PART2 if part2 else 0)
-                self.conditions.append((part1, part2, slack))
+                met, _ = model.rate_condition(records, params)
+                crowded = model.beat_load(results[0]) > 4
+                flags = (model.LINE_MEETS if met else 0) | (model.LINE_CROWDED if crowded else 0)
+                self.conditions.append((met, crowded, len(results[0].decisions)))
             variants.append({"rank": rank, "checksum": results[0].checksum, "drawn": results[0].drawn})
         self.tables[lane] = next_tables
         segment["lines"][lane].append({"records": list(records), "flags": flags, "variants": variants})
@@ -130,55 +131,6 @@ class Shape:
             moved.append(clamp(x))
         self.positions = sorted(moved)
         return alternating(self.positions, self.first)
-
-
-def limit_pattern(rng, rate=1.8):
-    """Base positions of 256 edges, four slots a beat, spread so that `rate` decisions an edge meet part 2."""
-    slots, base, i = (16, 136, 256, 376), [], 0
-    beat, slot = 0, 0
-    while i < 256:
-        position = beat * 512 + slots[slot]
-        needed = int(rate * (i + 1) + 0.999)
-        if 512 * needed <= position - 8 + 32768:
-            base.append(position)
-            i += 1
-        slot += 1
-        if slot == 4:
-            beat, slot = beat + 1, 0
-    return base
-
-
-def workload_lines(case, segment, lane, count):
-    """Lines of 256 edges near the limit of the rate condition: most edges jump beyond the window."""
-    rng = case.rng
-    base = limit_pattern(rng)
-    phase = [rng.randrange(2) for _ in base]
-    jitter = [rng.randrange(-8, 9) for _ in base]
-    for number in range(count):
-        jumps = [number > 0 and rng.random() < 0.8 for _ in base]
-        while True:
-            positions = []
-            for i, b in enumerate(base):
-                p = phase[i] ^ jumps[i]
-                j = jitter[i] if jumps[i] else min(max(jitter[i] + rng.randrange(-4, 5), -8), 8)
-                positions.append((b + 96 * p + j, p, j))
-            records = edge_records(alternating([p for p, _, _ in positions]))
-            result = model.process_line(case.tables[lane][0], records, RESET_SET)
-            part1, part2, slack = model.rate_condition(result, case.tables[lane][0])
-            if part1 and part2:
-                break
-            if not part1:
-                raise ValueError("workload line with more than four edges in a beat")
-            # turn the last jump before the first crowded position into a continue
-            positions_sorted = sorted(model.decision_positions(result, case.tables[lane][0]))
-            for count_le, q in enumerate(positions_sorted, 1):
-                if 512 * count_le > q + 32768:
-                    break
-            candidates = [i for i, b in enumerate(base) if jumps[i] and b <= q + 128]
-            jumps[candidates[-1]] = False
-        phase = [p for _, p, _ in positions]
-        jitter = [j for _, _, j in positions]
-        case.line(segment, lane, records)
 
 
 def dense_lines(rng):
@@ -288,23 +240,62 @@ def reset_and_probe(rng, grid, count):
 # Runs
 # -----------------------------------------------------------------------------
 
-def side_dense(first_pixel, shift):
-    """256 edges at a 4-pixel pitch from first_pixel; lines shifted by 2 pixels never match at a 1-pixel window."""
-    return alternating([(first_pixel + 4 * i + shift) * PX for i in range(256)])
+MIN_PITCH = 255
+
+
+def pitched(first, pitch=MIN_PITCH, count=256, polarity=1):
+    return alternating([first + pitch * i for i in range(count)], polarity)
+
+
+def left_dense(offset, pitch=MIN_PITCH):
+    return pitched(offset, pitch)
+
+
+def right_dense(offset, pitch=MIN_PITCH):
+    return pitched(MAX_X - offset - 255 * pitch, pitch)
+
+
+def spread(offset, pitch=16 * PX):
+    return pitched(offset, pitch)
+
+
+def workload_phases(lane):
+    """Edge lists of the four phases; the reset set and a window of 1 pixel give a minimum pitch of
+    255/64 pixels, which most dense lines use exactly."""
+    base = 3 * PX + 11 * lane
+    spread_lines = [spread(base), spread(base + 64), spread(base + 128), spread(base + 64),
+                    spread(base + 192), spread(base + 9, 16 * PX + 1)]
+    left_lines = [left_dense(base), left_dense(base + 64), left_dense(base + 192), left_dense(base + 128),
+                  left_dense(base + 100, 256), left_dense(base + 36)]
+    right_lines = [right_dense(lane), right_dense(lane + 64), right_dense(lane + 192), right_dense(lane + 128),
+                   right_dense(lane + 5, 257), right_dense(0)]
+    alternate_lines = []
+    for number in range(12):
+        pitch = MIN_PITCH if number % 3 else MIN_PITCH + 2
+        shift = 17 * number % 64
+        alternate_lines.append(left_dense(base + shift, pitch) if number % 2 else right_dense(lane + shift, pitch))
+    return [("spread", spread_lines), ("left", left_lines), ("right", right_lines),
+            ("alternating", alternate_lines)]
 
 
 def run_workload():
-    """aux: the lines of the first phase, which meet the rate condition; the second phase is dense on one side."""
+    """Every lane: spread, dense on the left, dense on the right and alternating between the two,
+    each lane starting at another phase; every line meets the rate condition."""
     case = Case("workload", 101)
-    limit_lines = 10
-    segment = case.segment([RESET_SET], fresh=True, aux=limit_lines)
+    segment = case.segment([RESET_SET], fresh=True)
     for lane in range(LANES):
-        workload_lines(case, segment, lane, limit_lines)
-    right, left = 3072, 0
-    sides = [(right, 0), (right, 2), (right, 0), (left, 2), (right, 0), (left, 2), (right, 0)]
-    for lane in range(LANES):
-        for first_pixel, shift in sides:
-            case.line(segment, lane, edge_records(side_dense(first_pixel, shift)))
+        phases = workload_phases(lane)
+        phases = phases[lane % 4:] + phases[:lane % 4]
+        for name, lines in phases:
+            for number, edges in enumerate(lines):
+                case.line(segment, lane, edge_records(edges))
+                met, crowded, decisions = case.conditions[-1]
+                if not met or crowded:
+                    raise ValueError("workload: lane %d %s line %d beyond the rate condition" % (lane, name, number))
+                if name == "alternating" and number > 0 and decisions != 512:
+                    raise ValueError("workload: lane %d alternating line %d has %d decisions"
+                                     % (lane, number, decisions))
+        case.line(segment, lane, edge_records(spread(5 * PX + lane)))
     return case
 
 
@@ -567,6 +558,8 @@ def run_regs():
         else:
             case.line(segment, lane, edge_records(shapes[lane].next()))
             case.line(segment, lane, edge_records(shapes[lane].next()))
+    if not any(line["flags"] & model.LINE_CROWDED for line in case.segments[1]["lines"][2]):
+        raise ValueError("regs: the dense lines of lane 2 hold no beat of more than four drawn edges")
     first = near_set(rng)
     second = Params((first.coefs[0] - 3000,) + first.coefs[1:], first.window)
     for aux, params in ((2, first), (3, second)):
@@ -644,27 +637,53 @@ def run_limits():
                 case.line(segment, lane, edge_records(alternating(points)))
                 points = sorted(set(clamp(x - 14 * PX) for x in points))
                 case.line(segment, lane, edge_records(alternating(points)))
+
+    # window bits 17 and 16: a pair of edges that jumps by 1,100, 2,100 and
+    # 3,100 pixels continues only with the windows that cover the jump
+    top_window = Params(full_window.coefs, MAX_X)
+    narrower = [Params(full_window.coefs, high | 0xFFFF) for high in (0x00000, 0x10000, 0x20000)]
+    segment = case.segment([top_window])
+    for lane in range(LANES):
+        for number, start in enumerate((100 + 3 * lane, 1200 + 3 * lane, 3300 + 3 * lane, 200 + 3 * lane)):
+            edges = [Edge(start * PX + 5, 1), Edge((start + 20) * PX + 9, 0)]
+            case.line(segment, lane, edge_records(edges), unlike=narrower[:number])
     return case
 
 
+def crowded_line(rng, beats=40, per_beat=6):
+    """Edges six to a beat, far enough inside each beat that smoothing keeps them there."""
+    chosen = sorted(rng.sample(range(512), beats))
+    positions = sorted(beat * 512 + rng.randrange(16, 496) for beat in chosen for _ in range(per_beat))
+    return alternating(positions)
+
+
 def run_stall():
-    """aux 0: pairs of a sparse line and a line beyond part 2; 2: one pair after a core reset;
-    1: beats of four edges."""
+    """aux 0: pairs of a sparse line and a dense one, crowded where pair and lane have the same parity;
+    2: a crowded pair after a core reset; 3: lines of 512 decisions with gaps in edge_valid before
+    lines 5 and 8; 4: the same lines with the pixel stream held back at random; 1: beats of four edges."""
     case = Case("stall", 1212)
     rng = case.rng
-    pairs = []
-    for lane in range(LANES):
-        sparse = Shape(rng, 64).next()
-        left = alternating(sorted(rng.randrange(0, 1000 * PX) for _ in range(256)))
-        pairs.append((sparse, left))
+    sparse = [Shape(rng, 64).next() for _ in range(LANES)]
+    crowded = [crowded_line(rng) for _ in range(LANES)]
+    pitched_line = [left_dense(7 * PX + 13 * lane) for lane in range(LANES)]
     for trial in range(7):
         segment = case.segment([RESET_SET], fresh=True, aux=0 if trial == 0 else 2)
         for lane in range(LANES):
-            for _ in range(6 if trial == 0 else 1):
-                for edges in pairs[lane]:
-                    case.line(segment, lane, edge_records(edges))
-                if case.conditions[-1][1]:
-                    raise ValueError("stall: dense line meets part 2 of the rate condition")
+            for pair in range(6 if trial == 0 else 1):
+                dense = crowded[lane] if trial > 0 or (pair + lane) % 2 == 0 else pitched_line[lane]
+                case.line(segment, lane, edge_records(sparse[lane]))
+                case.line(segment, lane, edge_records(dense))
+                if (dense is crowded[lane]) != case.conditions[-1][1]:
+                    raise ValueError("stall: lane %d pair %d is not crowded as planned" % (lane, pair))
+    for aux in (3, 4):
+        segment = case.segment([RESET_SET], aux=aux)
+        for lane in range(LANES):
+            for number in range(10):
+                shift = 23 * number % 64
+                edges = left_dense(3 * PX + shift) if number % 2 else right_dense(lane + shift)
+                case.line(segment, lane, edge_records(edges))
+                if number > 0 and case.conditions[-1] != (True, False, 512):
+                    raise ValueError("stall: sustained line %d is not of 512 decisions at the pitch" % number)
     segment = case.segment([RESET_SET], aux=1)
     for lane in range(LANES):
         for _ in range(3):
@@ -674,11 +693,116 @@ def run_stall():
     return case
 
 
+def second_round(lane, pitch, moved):
+    """Edges eight to a group of eight pitches; the fifth of each group is moved left by `moved`."""
+    base = 8 * PX * (13 * lane + 1)
+    return alternating([base + pitch * i - (moved if i % 8 == 4 else 0) for i in range(256)])
+
+
+def run_pitch():
+    """aux 0: at a 2-pixel pitch, the fifth edge of each group continuing from 1 pixel to its left on
+    the line before, so that five edges are drawn in one beat on every line; aux 1: the same at the
+    minimum pitch, where the lines with the moved edges miss the pitch by the window and the others
+    meet it, and no beat holds more than four drawn edges."""
+    case = Case("pitch", 1414)
+    for aux, pitch in ((0, 2 * PX), (1, MIN_PITCH)):
+        segment = case.segment([RESET_SET], fresh=aux == 0, aux=aux)
+        for lane in range(LANES):
+            for number in range(6):
+                moved = PX if number % 2 == 0 else 0
+                case.line(segment, lane, edge_records(second_round(lane, pitch, moved)))
+                met, crowded, _ = case.conditions[-1]
+                limit_line = number % 2 == 1
+                if aux == 0 and (met or (limit_line and not crowded)):
+                    raise ValueError("pitch: lane %d line %d at 2 pixels not as planned" % (lane, number))
+                if aux == 1 and (crowded or met != limit_line):
+                    raise ValueError("pitch: lane %d line %d at the minimum pitch not as planned" % (lane, number))
+    return case
+
+
+def long_lines(rng, count, lane_shapes):
+    return [[edge_records(shape.next(0.05)) for _ in range(count)] for shape in lane_shapes]
+
+
+def run_store_resets():
+    """aux 1: long lines held in the store and lost to a core reset; 2: short and empty lines after
+    it, drawn with the committed set; 3: long lines held through a control reset, the first three
+    decided with the committed set and the rest with the reset set."""
+    case = Case("store_resets", 1313)
+    rng = case.rng
+    own = Params((17000, 8600, 4300, 2100, 1900), 96)
+    shapes = [Shape(rng, 256, high=3800 * PX) for _ in range(LANES)]
+    segment = case.segment([own], fresh=True, aux=1)
+    for lane, lines in enumerate(long_lines(rng, 6, shapes)):
+        for records in lines:
+            case.line(segment, lane, records)
+    segment = case.segment([own], fresh=True, aux=2)
+    for lane in range(LANES):
+        for count in (3, 0, 1, 5, 40, 2):
+            edges = alternating(sorted(rng.randrange(0, 3800 * PX) for _ in range(count)))
+            case.line(segment, lane, edge_records(edges), unlike=(RESET_SET,) if count else ())
+    segment = case.segment([own, RESET_SET], aux=3)
+    for lane in range(LANES):
+        for number in range(7):
+            ranks, unlike = ((0,), (RESET_SET,)) if number < 3 else ((1,), (own,))
+            case.line(segment, lane, edge_records(shapes[lane].next(0.05)), ranks, unlike)
+    return case
+
+
+def run_backpressure():
+    """aux 1: long lines, the pixel stream held back until the lanes stop taking records;
+    2: short and empty lines followed by long ones, held back the same way."""
+    case = Case("backpressure", 1515)
+    rng = case.rng
+    shapes = [Shape(rng, 256) for _ in range(LANES)]
+    segment = case.segment([RESET_SET], fresh=True, aux=1)
+    for lane, lines in enumerate(long_lines(rng, 7, shapes)):
+        for records in lines:
+            case.line(segment, lane, records)
+    segment = case.segment([RESET_SET], aux=2)
+    for lane in range(LANES):
+        for count in (2, 0, 0, 4, 1, 3, 0, 6, 2, 5):
+            case.line(segment, lane, edge_records(alternating(sorted(rng.randrange(0, MAX_X) for _ in range(count)))))
+        for _ in range(3):
+            case.line(segment, lane, edge_records(shapes[lane].next(0.05)))
+    return case
+
+
+def run_store_disable():
+    """Long lines; lanes 0, 2 and 4 are disabled with the store full and enabled again once drained."""
+    case = Case("store_disable", 1616)
+    rng = case.rng
+    segment = case.segment([RESET_SET], fresh=True)
+    for lane, lines in enumerate(long_lines(rng, 9, [Shape(rng, 256) for _ in range(LANES)])):
+        for records in lines:
+            case.line(segment, lane, records)
+    return case
+
+
+def run_store_commit():
+    """aux 1: a commit with the store full from the first line, so lines 0 to 2 keep the old set;
+    aux 2: the same with the pixel stream held back from line 3, so lines 0 to 5 keep it."""
+    case = Case("store_commit", 1717)
+    rng = case.rng
+    shapes = [Shape(rng, 256) for _ in range(LANES)]
+    current = RESET_SET
+    for aux, kept, count in ((1, 3, 6), (2, 6, 9)):
+        following = near_set(rng, 96 if current.window == 64 else 64)
+        segment = case.segment([current, following], fresh=aux == 1, aux=aux)
+        for lane in range(LANES):
+            for number in range(count):
+                ranks, unlike = ((0,), (following,)) if number < kept else ((1,), (current,))
+                case.line(segment, lane, edge_records(shapes[lane].next(0.05)), ranks, unlike)
+        current = following
+    return case
+
+
 RUNS = {
     "workload": run_workload, "dense": run_dense, "random": run_random, "commit": run_commit,
     "enable": run_enable, "straight": run_straight, "core_reset": run_core_reset,
     "ctrl_reset": run_ctrl_reset, "resets": run_resets, "regs": run_regs, "limits": run_limits,
-    "stall": run_stall,
+    "stall": run_stall, "pitch": run_pitch, "store_resets": run_store_resets, "backpressure": run_backpressure,
+    "store_disable": run_store_disable, "store_commit": run_store_commit,
 }
 
 
@@ -694,10 +818,12 @@ def main():
         path, words = case.write(arguments.out)
         if words > 1 << 17:
             raise ValueError("%s: %d words, more than the testbench holds" % (name, words))
-        met = sum(1 for part1, part2, _ in case.conditions if part1 and part2)
+        met = sum(1 for line_met, _, _ in case.conditions if line_met)
+        crowded = sum(1 for _, line_crowded, _ in case.conditions if line_crowded)
         lines = len(case.conditions)
         total += os.path.getsize(path)
-        print("%-11s %6d words, %3d lines, %3d meet the rate condition" % (name, words, lines, met))
+        print("%-13s %6d words, %3d lines, %3d meet the rate condition, %3d crowded"
+              % (name, words, lines, met, crowded))
     print("%d bytes in all" % total)
     return 0
 

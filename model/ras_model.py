@@ -7,6 +7,7 @@
 import argparse
 import sys
 from collections import namedtuple
+from fractions import Fraction
 
 # -----------------------------------------------------------------------------
 # Formats
@@ -236,36 +237,43 @@ def decision_positions(result, table):
     return positions
 
 
-def rate_condition(result, table):
-    """(part 1 met, part 2 met, slack of part 2 in decisions) for a line and its old table."""
+def condition_terms(params):
+    """S and E of the rate condition, exact, E in pixels."""
+    c = [Fraction(value, 32768) for value in params.coefs]
+    w = Fraction(params.window, 1 << FRACTION_BITS)
+    s = sum(c)
+    e = (abs(c[1]) * w + abs(c[2]) * (2 * w + Fraction(1, 32)) + abs(c[3]) * (3 * w + Fraction(5, 32))
+         + abs(c[4]) * (4 * w + Fraction(21, 32)))
+    return s, e
+
+
+def minimum_pitch(params):
+    """(2 + 2E) / S in pixels, or None where S <= 0."""
+    s, e = condition_terms(params)
+    return (2 + 2 * e) / s if s > 0 else None
+
+
+def rate_condition(records, params):
+    """(met, narrowest pitch in pixels or None) of a line's records under the active set."""
+    s, e = condition_terms(params)
+    positions = [Fraction(word & X_MASK, 1 << FRACTION_BITS) for word in records if not word & NO_EDGE_BIT]
+    gaps = [b - a for a, b in zip(positions, positions[1:])]
+    narrowest = min(gaps) if gaps else None
+    met = s > 0 and len(positions) <= MAX_EDGES
+    if met and narrowest is not None:
+        met = narrowest >= (2 + 2 * e) / s
+    if met and s > 1 and positions:
+        met = positions[-1] <= (Fraction(POSITION_MAX, 1 << FRACTION_BITS) - e) / s
+    return met, narrowest
+
+
+def beat_load(result):
+    """Most drawn edges of the line in one beat."""
     per_beat = {}
     for position, _ in result.drawn:
         beat = position >> (FRACTION_BITS + 3)
         per_beat[beat] = per_beat.get(beat, 0) + 1
-    part1 = max(per_beat.values(), default=0) <= 4
-
-    # D(x) just above each decision position against x/8 + 64 (x in pixels)
-    positions = sorted(decision_positions(result, table))
-    slack = None
-    for count, q in enumerate(positions, 1):
-        margin = (q + 64 * 8 * 64) / 512.0 - count
-        slack = margin if slack is None else min(slack, margin)
-    part2 = slack is None or slack >= 0
-    return part1, part2, slack
-
-def rate_condition_part3(result, table):
-    """(part 3 met, worst count of drawn edges at or beyond x among the first x/8 + 64 decisions)."""
-    decisions = [(position, kind != "ended") for position, (kind, _, _) in
-                 zip(decision_positions(result, table), result.decisions)]
-    decisions.sort(key=lambda item: item[0])
-    worst = 0
-    for x, drawn in decisions:
-        if not drawn:
-            continue
-        first = int(x / 512.0 + 64)
-        ahead = sum(1 for position, is_drawn in decisions[:first] if is_drawn and position >= x)
-        worst = max(worst, ahead)
-    return worst <= 64, worst
+    return max(per_beat.values(), default=0)
 
 # -----------------------------------------------------------------------------
 # Case files
@@ -281,8 +289,8 @@ def rate_condition_part3(result, table):
 CASE_MAGIC     = 0x52415343
 CASE_VERSION   = 1
 SEGMENT_FRESH  = 1
-LINE_PART1     = 1
-LINE_PART2     = 2
+LINE_MEETS     = 1
+LINE_CROWDED   = 2
 
 
 def write_case(path, command, sets, segments, lanes):
@@ -442,6 +450,17 @@ def check_facts(verbose=True):
     exact_set = [e for per_x in straight_errors(EXACT_SET, 100 * 64) for e in per_x]
     report(all(e == 0 for e in exact_set), "specification 4.4: (16384, 16384, 0, 0, 0) passes a straight edge exactly")
 
+    # rate condition terms with the reset set and a window of 1 pixel
+    s, e = condition_terms(RESET_SET)
+    report(s == 1 and e == Fraction(127, 128),
+           "specification 7.2: S = %s and E = %s px with the reset set (stated 1 and 127/128)" % (s, e))
+    pitch = minimum_pitch(RESET_SET)
+    report(pitch == 3 + Fraction(63, 64), "specification 7.2: minimum pitch %s px (stated 3 + 63/64)" % pitch)
+    moved = [x for x in range(POSITION_MAX + 1)
+             if smooth(taps(Edge(x, 1), None), RESET_SET.coefs) != x]
+    report(not moved, "specification 7.2: edges new on every line drawn at S x exactly with the reset set "
+           "(%d of %d positions differ, first at x = %s)" % (len(moved), POSITION_MAX + 1, moved[:3]))
+
     # rendering examples
     report(gray(32) == 128 and gray(64) == 255 and gray(0) == 0, "specification 5.1: gray of 0, 32 and 64")
 
@@ -504,7 +523,7 @@ def command_render(arguments):
 
 
 def command_condition(arguments):
-    """Each line of a case file against the three parts of the rate condition, on the first set it may use."""
+    """Each line of a case file against the rate condition, on the first set it may use."""
     sets, segments = read_case(arguments.case)
     lanes = [Lane() for _ in segments[0]["lines"]] if segments else []
     for index, segment in enumerate(segments):
@@ -514,19 +533,18 @@ def command_condition(arguments):
                 lane.reset()
             for line_index, line in enumerate(lines):
                 params = sets[segment["ranks"][line["variants"][0]["rank"]]]
-                table = lane.table
                 result = lane.line(line["records"], params)
-                part1, part2, slack = rate_condition(result, table)
-                part3, ahead = rate_condition_part3(result, table)
+                met, narrowest = rate_condition(line["records"], params)
+                pitch = minimum_pitch(params)
                 show = (arguments.segment in (None, index) and arguments.lane in (None, lane_index)
                         and arguments.line in (None, line_index))
                 if show:
-                    print("segment %d lane %d line %2d: %3d edges, %3d decisions, part 1 %s, part 2 %s "
-                          "(slack %s decisions), part 3 %s (%d drawn edges ahead)"
+                    print("segment %d lane %d line %2d: %3d edges, %3d decisions, narrowest pitch %s px "
+                          "against %s px, condition %s, at most %d drawn edges a beat"
                           % (index, lane_index, line_index, len(result.edges), len(result.decisions),
-                             "met" if part1 else "missed", "met" if part2 else "missed",
-                             "-" if slack is None else "%.1f" % slack,
-                             "met" if part3 else "missed", ahead))
+                             "-" if narrowest is None else "%.4f" % narrowest,
+                             "-" if pitch is None else "%.4f" % pitch,
+                             "met" if met else "missed", beat_load(result)))
     return 0
 
 

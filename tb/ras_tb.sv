@@ -226,6 +226,10 @@ module ras_tb;
     return int'(words[at + 1][15:8]);
   endfunction
 
+  function automatic int line_flags(input int at);
+    return int'(words[at + 1][7:0]);
+  endfunction
+
   function automatic int line_edges(input int at);
     return int'(words[at + 2]);
   endfunction
@@ -250,6 +254,8 @@ module ras_tb;
   int     src_lines   [LANES];
   int     src_limit   [LANES];
   longint src_start_at[LANES];
+  int     src_taken   [LANES];
+  int     refused     [LANES];
   int     valid_gap   [LANES];
   longint first_accept[LANES][MAX_LINES];
 
@@ -262,6 +268,7 @@ module ras_tb;
   int     snk_rank    [LANES];
   int     ready_gap   [LANES];
   bit     ready_low   [LANES];
+  int     hold_after  [LANES];
   longint line_end    [LANES][MAX_LINES];
   int     line_rank   [LANES][MAX_LINES];
   int     lines_done  [LANES];
@@ -276,6 +283,7 @@ module ras_tb;
   int          exp_count [LANES];
   logic [63:0] got       [LANES][BEATS];
   int          bad_beats [LANES];
+  bit          early_seen[LANES];
   int          pixel_points [PIXELS];
 
   // Protocol and reset monitors
@@ -386,11 +394,17 @@ module ras_tb;
   function automatic void take_beat(input int lane, input logic [63:0] data);
     int  beat = snk_beat[lane];
     bit  match_any = 1'b0;
-    if (!snk_on[lane] || snk_line[lane] >= snk_lines[lane] || snk_line[lane] > src_line[lane]
-        || (snk_line[lane] == src_line[lane] && src_rec[lane] == 0)) begin
+    if (!snk_on[lane] || snk_line[lane] >= snk_lines[lane]) begin
       fail($sformatf("lane %0d: beat %016h with no line expected (segment %0d, %0d lines out, %0d lines in)",
                      lane, data, segment_now, snk_line[lane], src_line[lane]));
       return;
+    end
+
+    // the renderer draws a line only once the matcher has finished it
+    if (snk_line[lane] >= src_line[lane] && !early_seen[lane]) begin
+      fail($sformatf("lane %0d: beat %0d of line %0d before its last record was accepted (segment %0d, %0d records in)",
+                     lane, beat, snk_line[lane], segment_now, src_rec[lane]));
+      early_seen[lane] = 1'b1;
     end
     if (beat == 0)
       prepare_line(lane);
@@ -439,6 +453,7 @@ module ras_tb;
     snk_line[lane]++;
     snk_beat[lane] = 0;
     snk_at[lane]   = next_line(snk_at[lane]);
+    early_seen[lane] = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -566,15 +581,22 @@ module ras_tb;
           fail($sformatf("lane %0d: pix_data changed before the beat was taken (line %0d beat %0d)",
                          lane, snk_line[lane], snk_beat[lane]));
       end
-      if (rst_n && pix_valid[lane] && pix_ready[lane])
+      if (rst_n && pix_valid[lane] && pix_ready[lane]) begin
         take_beat(lane, pix_data[64*lane +: 64]);
+        if (snk_beat[lane] == 0 && snk_line[lane] == hold_after[lane])
+          ready_low[lane] = 1'b1;
+      end
       hold_pix[lane]  = rst_n && pix_valid[lane] && !pix_ready[lane];
       held_data[lane] = pix_data[64*lane +: 64];
       pix_ready_next[lane] = !ready_low[lane] && ($urandom_range(99) >= ready_gap[lane]);
 
       // edge stream
+      if (rst_n && edge_valid[lane] && !edge_ready[lane])
+        refused[lane]++;
       if (rst_n && edge_valid[lane] && edge_ready[lane]) begin
         taken = 1'b1;
+        src_taken[lane]++;
+        refused[lane] = 0;
         if (disable_armed[lane] && src_line[lane] >= disable_line[lane])
           fail($sformatf("lane %0d: record %0d of line %0d taken while the lane is disabled",
                          lane, src_rec[lane], src_line[lane]));
@@ -670,8 +692,10 @@ module ras_tb;
     endcase
   endfunction
 
+  // A positive `lead` offers the address that many ctrl_clk cycles before
+  // the data, a negative one the data before the address.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strb,
-                           output bit ok);
+                           output bit ok, input int lead = 0);
     bit     address_done  = 1'b0;
     bit     data_done     = 1'b0;
     bit     response_seen = 1'b0;
@@ -682,6 +706,20 @@ module ras_tb;
       return;
     if (s_axi_awready || s_axi_wready)
       fail($sformatf("write to %03h: AWREADY or WREADY high before the write is offered", address));
+    if (lead > 0) begin
+      s_axi_awaddr_next  = address;
+      s_axi_awvalid_next = 1'b1;
+    end else if (lead < 0) begin
+      s_axi_wdata_next   = data;
+      s_axi_wstrb_next   = strb;
+      s_axi_wvalid_next  = 1'b1;
+    end
+    repeat (lead < 0 ? -lead : lead) begin
+      @(ctrl_pre);
+      if (s_axi_awready || s_axi_wready)
+        fail($sformatf("write to %03h: AWREADY %0d and WREADY %0d with only one of AWVALID and WVALID offered",
+                       address, s_axi_awready, s_axi_wready));
+    end
     s_axi_awaddr_next  = address;
     s_axi_wdata_next   = data;
     s_axi_wstrb_next   = strb;
@@ -976,6 +1014,10 @@ module ras_tb;
       snk_rank[lane]     = 0;
       src_limit[lane]    = limit;
       src_start_at[lane] = 0;
+      src_taken[lane]    = 0;
+      refused[lane]      = 0;
+      hold_after[lane]   = -1;
+      early_seen[lane]   = 1'b0;
       disable_line[lane] = 0;
       src_on[lane]       = 1'b1;
       snk_on[lane]       = 1'b1;
@@ -1138,64 +1180,33 @@ module ras_tb;
     return worst;
   endfunction
 
-  function automatic bit lines_meet_condition(input int segment, input int lane, input int from_line = 0,
-                                              input int to_line = MAX_LINES);
-    int at = lane_lines_start(segment, lane);
-    int count = int'(words[at]);
-    at++;
-    for (int line = 0; line < count && line < to_line; line++) begin
-      if (line >= from_line && words[at + 1][1:0] != 2'b11)
-        return 1'b0;
-      at = next_line(at);
-    end
-    return 1'b1;
-  endfunction
-
-  // The first phase (aux lines) meets the rate condition; the second, dense
-  // on one side of the line, follows without a gap.
+  // Every lane holds lines spread evenly, dense on the left, dense on the
+  // right and alternating between the two, each at or above the minimum
+  // pitch, with both streams held ready throughout.
   task automatic run_workload();
     logic [31:0] data;
-    int          limit_lines = segment_aux(0);
-    int          both, first, second, first_lane, first_line, second_lane, second_line;
-    string       per_line = "";
+    int          worst, worst_lane, worst_line, over;
     set_gaps(0, 0);
-    start_segment(0);
-    wait_lines(1);
-    wait_cycles(20);
+    run_segment(0);
+
+    worst = worst_interval(1, MAX_LINES, worst_lane, worst_line);
+    over  = 0;
     for (int lane = 0; lane < LANES; lane++)
-      write_reg(ADDR_STATUS + 12'(4 * lane), 32'h0001_0000);
+      for (int line = 1; line < snk_lines[lane] && line < MAX_LINES; line++)
+        over += (line_end[lane][line] - line_end[lane][line - 1]) > BEATS;
+    $display("FIGURE line_cycles %0d", worst);
+    $display("workload: longest line %0d cycles (lane %0d line %0d), %0d lines over 512", worst, worst_lane,
+             worst_line, over);
+    if (worst > BEATS)
+      fail($sformatf("line_cycles %0d exceeds 512 on lines that meet the rate condition (lane %0d line %0d)",
+                     worst, worst_lane, worst_line));
 
-    // Stall bits of the first phase. No line of the second can stall before
-    // its beat 384, so each bit is read soon after the lane's first phase.
-    for (int lane = 0; lane < LANES; lane++) begin
-      longint started = cycle;
-      while (snk_line[lane] < limit_lines && cycle - started < 20000)
-        @(negedge clk);
-      while (cycle < line_end[lane][limit_lines - 1] + 12)
-        @(negedge clk);
-      read_reg(ADDR_STATUS + 12'(4 * lane), data);
-      if (snk_line[lane] < limit_lines || read_accept_cycle > line_end[lane][limit_lines - 1] + 300)
-        fail($sformatf("lane %0d: stall bit of the first phase not read before the second phase could stall", lane));
-      else if (data[16] && lines_meet_condition(0, lane, 0, limit_lines))
-        fail($sformatf("lane %0d: stall reported on lines that meet the rate condition", lane));
-    end
-    wait_done();
-
-    first  = worst_interval(1, limit_lines, first_lane, first_line);
-    second = worst_interval(limit_lines, MAX_LINES, second_lane, second_line);
-    both   = first > second ? first : second;
-    $display("FIGURE line_cycles %0d", both);
-    $display("FIGURE line_cycles_condition %0d", first);
-    $display("first phase, lines 1 to %0d: longest %0d cycles (lane %0d line %0d)", limit_lines - 1, first,
-             first_lane, first_line);
-    $display("second phase, lines %0d to %0d: longest %0d cycles (lane %0d line %0d)", limit_lines,
-             snk_lines[0] - 1, second, second_lane, second_line);
-    for (int line = limit_lines; line < snk_lines[0] && line < MAX_LINES; line++)
-      per_line = {per_line, $sformatf(" %0d", longest_interval(line, line + 1))};
-    $display("second phase, longest interval of each line:%s", per_line);
-    if (first > 512)
-      fail($sformatf("line_cycles %0d exceeds 512 on lines that meet the rate condition", first));
     wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_reg(ADDR_STATUS + 12'(4 * lane), data);
+      if (data[16])
+        fail($sformatf("lane %0d: stall reported on the sustained workload", lane));
+    end
     expect_status("");
   endtask
 
@@ -1717,6 +1728,12 @@ module ras_tb;
     write_reg(ADDR_ENABLE, 32'h0000_0000, 4'b0010);
     expect_reg(ADDR_ENABLE, 32'h0000_001F, " after a WSTRB 0010 write");
 
+    // address and data offered in different cycles
+    axi_write(ADDR_WINDOW, 32'h0001_2345, 4'hF, ok_write, 3);
+    expect_reg(ADDR_WINDOW, 32'h0001_2345, " after a write with AWVALID first");
+    axi_write(ADDR_WINDOW, 32'h0002_5432, 4'hF, ok_write, -3);
+    expect_reg(ADDR_WINDOW, 32'h0002_5432, " after a write with WVALID first");
+
     // unmapped writes change nothing
     write_reg(12'h030, 32'hFFFF_FFFF);
     write_reg(12'h07C, 32'hFFFF_FFFF);
@@ -1765,13 +1782,13 @@ module ras_tb;
     for (int a = 12'h054; a < 12'h080; a += 4)
       expect_reg(12'(a), 32'h0, " (unmapped, with lines counted)");
 
-    // stall on a dense line, sticky until written
+    // stall on a line with crowded beats, sticky until written
     start_segment(1);
     wait_done();
     wait_cycles(20);
     read_reg(ADDR_STATUS + 12'h8, data);
     if (!data[16])
-      fail("lane 2: no stall reported on a line beyond the rate condition");
+      fail("lane 2: no stall reported on a line with beats of more than four drawn edges");
     write_reg(ADDR_STATUS + 12'h8, 32'hFFFF_FFFF, 4'b1011);
     read_reg(ADDR_STATUS + 12'h8, held);
     if (!held[16])
@@ -1831,11 +1848,26 @@ module ras_tb;
     expect_status("");
   endtask
 
-  // Pairs of lines, the second beyond part 2 of the rate condition, each pair
-  // started on the other ctrl_clk phase and the stall bit cleared after it
-  task automatic stall_pairs(input int segment, input int phase);
+  task automatic clear_stall(input int lane);
     logic [31:0] data;
-    int          at [LANES];
+    write_reg(ADDR_STATUS + 12'(4 * lane), 32'h0001_0000, 4'b0100);
+    read_reg(ADDR_STATUS + 12'(4 * lane), data);
+    if (data[16])
+      fail($sformatf("lane %0d segment %0d: stall bit not cleared by a write of 1", lane, segment_now));
+  endtask
+
+  task automatic expect_stall(input int lane, input bit stalled, input string what);
+    logic [31:0] data;
+    read_reg(ADDR_STATUS + 12'(4 * lane), data);
+    if (data[16] != stalled)
+      fail($sformatf("lane %0d segment %0d: stall bit %0d %s", lane, segment_now, data[16], what));
+  endtask
+
+  // Pairs of a sparse line and a dense one, each pair started on the other
+  // ctrl_clk phase after the lanes are idle. The stall bit must be set
+  // exactly after the pairs with a crowded beat, and is cleared after each.
+  task automatic stall_pairs(input int segment, input int phase);
+    int at [LANES];
     for (int lane = 0; lane < LANES; lane++)
       at[lane] = lane_lines_start(segment, lane) + 1;
     for (int pair = 0; 2 * pair < snk_lines[0]; pair++) begin
@@ -1848,51 +1880,330 @@ module ras_tb;
       wait_lines(2 * pair + 2);
       wait_cycles(20);
       for (int lane = 0; lane < LANES; lane++) begin
-        bit beyond = words[at[lane] + 1][1] == 1'b0;
+        bit crowded = (line_flags(at[lane]) & LINE_CROWDED) != 0;
         at[lane] = next_line(at[lane]);
-        beyond |= words[at[lane] + 1][1] == 1'b0;
+        crowded |= (line_flags(at[lane]) & LINE_CROWDED) != 0;
         at[lane] = next_line(at[lane]);
-        read_reg(ADDR_STATUS + 12'(4 * lane), data);
-        if (!data[16] && beyond)
-          fail($sformatf("lane %0d segment %0d lines %0d and %0d: no stall reported on a line beyond part 2 of the rate condition",
-                         lane, segment, 2 * pair, 2 * pair + 1));
-        write_reg(ADDR_STATUS + 12'(4 * lane), 32'h0001_0000, 4'b0100);
-        read_reg(ADDR_STATUS + 12'(4 * lane), data);
-        if (data[16])
-          fail($sformatf("lane %0d segment %0d pair %0d: stall bit not cleared by a write of 1", lane, segment, pair));
+        if (crowded)
+          expect_stall(lane, 1'b1, $sformatf("after lines %0d and %0d, which hold a beat of more than four drawn edges",
+                                            2 * pair, 2 * pair + 1));
+        else
+          expect_stall(lane, 1'b0, $sformatf("after lines %0d and %0d, neither with a beat of more than four drawn edges",
+                                            2 * pair, 2 * pair + 1));
+        clear_stall(lane);
       end
     end
   endtask
 
-  // A stall is one event a line, so the same pair after a core reset gives
-  // a single event, here on each ctrl_clk phase in turn.
+  // Offers line `line` of every lane `delay` cycles after the lane's line
+  // before it has been accepted whole; `line_limit` limits the lines offered next.
+  task automatic gap_before(input int line, input int delay, input int line_limit);
+    bit waiting [LANES];
+    int left = LANES;
+    longint started = cycle;
+    foreach (waiting[lane])
+      waiting[lane] = 1'b1;
+    while (left > 0 && cycle - started < 20000) begin
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        if (waiting[lane] && src_line[lane] >= line) begin
+          src_start_at[lane] = cycle + delay;
+          src_limit[lane]    = line_limit;
+          waiting[lane]      = 1'b0;
+          left--;
+        end
+    end
+    if (left > 0)
+      fail($sformatf("segment %0d: line %0d not reached for a gap", segment_now, line));
+  endtask
+
   task automatic run_stall();
+    int segment;
     set_gaps(0, 0);
     start_segment(0, 0);
     stall_pairs(0, 0);
-    for (int segment = 1; segment < segment_count && segment_aux(segment) == 2; segment++) begin
+
+    // one event a line: the same crowded pair after a core reset, on each
+    // ctrl_clk phase in turn
+    for (segment = 1; segment < segment_count && segment_aux(segment) == 2; segment++) begin
       core_reset(4);
       wait_cycles(READY_AFTER_RESET + 20);
       start_segment(segment, 0, 1'b0);
       stall_pairs(segment, segment);
     end
 
+    // lines of 512 decisions, sustained but for a gap shorter than a line
+    // before line 5 and one longer than a line before line 8
+    start_segment(segment, 5);
+    gap_before(5, 200, 8);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_stall(lane, 1'b0, "on a sustained stream before its first gap");
+    gap_before(8, 3000, MAX_LINES);
+    wait_lines(8);
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_stall(lane, 1'b1, "after a gap of 200 cycles in edge_valid between two lines of a sustained stream");
+      clear_stall(lane);
+    end
+    wait_done();
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_stall(lane, 1'b0, "after a gap of 3000 cycles, longer than a line");
+    segment++;
+
+    // the same lines with the pixel stream held back at random
+    set_gaps(0, 30);
+    run_segment(segment);
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_stall(lane, 1'b0, "on lines at the minimum pitch with pix_ready low at random");
+    segment++;
+
     // beats of four edges with the pixel stream held back
     bready_gap = 20;
     rready_gap = 20;
     set_gaps(10, 40);
-    run_segment(segment_count - 1);
+    run_segment(segment);
     wait_cycles(20);
     expect_status("");
+  endtask
+
+  // ==========================================================================
+  // Runs on the smoothed-edge store
+  // ==========================================================================
+
+  // Waits until every lane in `lanes` has refused a record for `cycles`
+  // cycles in a row. With the pixel stream held back that is longer than a
+  // line's decisions, so both banks, the write FIFO and the intake are full
+  // and the matcher waits inside its line.
+  task automatic wait_store_full(input logic [LANES-1:0] lanes, input int cycles = 600, input int limit = 20000);
+    longint started = cycle;
+    bit     full;
+    do begin
+      @(negedge clk);
+      full = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && refused[lane] < cycles)
+          full = 1'b0;
+    end while (!full && cycle - started < limit);
+    if (!full)
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && refused[lane] < cycles)
+          fail($sformatf("lane %0d segment %0d: edge_ready did not fall with the pixel stream held back (%0d records in)",
+                         lane, segment_now, src_taken[lane]));
+  endtask
+
+  // With the pixel stream held back from the first beat, a lane stops with
+  // lines 0 and 1 whole in the store and the next begun, and the first beat
+  // is offered.
+  task automatic expect_store_full(input string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (src_line[lane] < 2 || (src_line[lane] == 2 && src_rec[lane] == 0))
+        fail($sformatf("lane %0d%s: edge_ready fell after %0d lines and %0d records, before two lines and a record of the third",
+                       lane, what, src_line[lane], src_rec[lane]));
+      if (!pix_valid[lane])
+        fail($sformatf("lane %0d%s: no beat offered with whole lines in the store", lane, what));
+    end
+  endtask
+
+  function automatic void hold_pixels(input bit held);
+    for (int lane = 0; lane < LANES; lane++)
+      ready_low[lane] = held;
+  endfunction
+
+  task automatic wait_held(input int limit = 20000);
+    longint started = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      while (!ready_low[lane] && cycle - started < limit)
+        @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (!ready_low[lane])
+        fail($sformatf("lane %0d segment %0d: line %0d not reached to hold the pixel stream", lane, segment_now,
+                       hold_after[lane]));
+  endtask
+
+  // The second-round pattern, at a 2-pixel pitch beyond the condition and
+  // at the minimum pitch within it
+  task automatic run_pitch();
+    int beyond, meeting;
+    set_gaps(0, 0);
+    run_segment(0);
+    beyond = longest_interval(1);
+    $display("FIGURE pitch_line_cycles %0d", beyond);
+    $display("pitch: lines at a 2-pixel pitch take up to %0d cycles", beyond);
+    wait_cycles(20);
+    run_segment(1);
+    meeting = longest_interval(1);
+    $display("pitch: lines at the minimum pitch take up to %0d cycles", meeting);
+    if (meeting > BEATS)
+      fail($sformatf("lines at the minimum pitch take up to %0d cycles, more than 512", meeting));
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // The pixel stream is held back until every lane stops taking records,
+  // from the first beat on long lines and in line 1 on short ones.
+  task automatic run_backpressure();
+    int taken [LANES];
+    set_gaps(0, 0);
+    hold_pixels(1'b1);
+    start_segment(0);
+    wait_store_full('1);
+    expect_store_full(" with the pixel stream held back");
+    foreach (taken[lane])
+      taken[lane] = src_taken[lane];
+    wait_cycles(300);
+    for (int lane = 0; lane < LANES; lane++)
+      if (src_taken[lane] != taken[lane])
+        fail($sformatf("lane %0d: %0d records taken after edge_ready had fallen, with no beat taken",
+                       lane, src_taken[lane] - taken[lane]));
+    $display("backpressure: records taken before edge_ready fell: %0d %0d %0d %0d %0d", taken[0], taken[1],
+             taken[2], taken[3], taken[4]);
+    hold_pixels(1'b0);
+    wait_done();
+
+    start_segment(1);
+    for (int lane = 0; lane < LANES; lane++)
+      hold_after[lane] = 1 + lane % 3;
+    wait_held();
+    wait_store_full('1);
+    $display("backpressure: short lines, lines accepted whole when edge_ready fell: %0d %0d %0d %0d %0d (%0d to %0d out)",
+             src_line[0], src_line[1], src_line[2], src_line[3], src_line[4], snk_line[0], snk_line[4]);
+    hold_pixels(1'b0);
+    wait_done();
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // Lanes 0, 2 and 4 are disabled with both banks full and the pixel stream
+  // held back, and enabled again once drained.
+  localparam logic [LANES-1:0] STORE_DISABLED = 5'b10101;
+
+  task automatic run_store_disable();
+    longint started;
+    int     in_flight [LANES];
+    set_gaps(0, 0);
+    hold_pixels(1'b1);
+    start_segment(0);
+    wait_store_full('1);
+    expect_store_full(" before the disable");
+    set_enable(~STORE_DISABLED);
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++)
+      in_flight[lane] = src_rec[lane];
+    $display("store_disable: records of the line in flight accepted at the disable: %0d %0d %0d %0d %0d",
+             in_flight[0], in_flight[1], in_flight[2], in_flight[3], in_flight[4]);
+    hold_pixels(1'b0);
+
+    // the line in flight is taken whole, every held line drains, and the
+    // lane then stays quiet
+    started = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      if (STORE_DISABLED[lane]) begin
+        while (!lane_drained(lane) && cycle - started < 20000)
+          @(negedge clk);
+        if (!lane_drained(lane))
+          fail($sformatf("lane %0d: held lines not drained after the disable (%0d lines in, %0d out, %0d records of the next)",
+                         lane, src_line[lane], snk_line[lane], src_rec[lane]));
+        else if (src_line[lane] != disable_line[lane])
+          fail($sformatf("lane %0d: drained after %0d lines, the line in flight at the disable was line %0d",
+                         lane, src_line[lane], disable_line[lane] - 1));
+      end
+    wait_cycles(300);
+    for (int lane = 0; lane < LANES; lane++)
+      if (STORE_DISABLED[lane] && (edge_ready[lane] || pix_valid[lane]))
+        fail($sformatf("lane %0d: edge_ready %0d and pix_valid %0d while disabled and drained", lane, edge_ready[lane],
+                       pix_valid[lane]));
+    set_enable('1);
+    wait_done();
+    $display("edge_ready rose at most %0d cycles after an enable was written", worst_enable_delay);
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // A commit while lines sit in the store, from the first beat (aux 1) and
+  // after line 2 (aux 2); the held lines keep the old set.
+  task automatic run_store_commit();
+    longint send_end;
+    set_gaps(0, 0);
+    for (int segment = 0; segment < segment_count; segment++) begin
+      if (segment_aux(segment) == 1)
+        hold_pixels(1'b1);
+      start_segment(segment);
+      if (segment_aux(segment) == 2) begin
+        for (int lane = 0; lane < LANES; lane++)
+          hold_after[lane] = 3;
+        wait_held();
+      end
+      wait_store_full('1);
+      if (segment_aux(segment) == 1)
+        expect_store_full(" before the commit");
+      write_pending(segment_set(segment, 1));
+      write_reg(ADDR_COMMIT, 32'h1);
+      committed_set = segment_set(segment, 1);
+      wait_send_end(send_end);
+      wait_cycles(50);
+      hold_pixels(1'b0);
+      wait_done();
+      wait_cycles(20);
+    end
+    expect_status("");
+  endtask
+
+  // Each reset alone with lines held in the store: a core reset loses them,
+  // a control reset keeps them with the set they were decided with.
+  task automatic run_store_resets();
+    bit          ok;
+    logic [31:0] data;
+    set_gaps(0, 0);
+    hold_pixels(1'b1);
+    start_segment(0);
+    wait_store_full('1);
+    expect_store_full(" before the core reset");
+    core_reset(4);
+    hold_pixels(1'b0);
+    start_segment(1, MAX_LINES, 1'b0);
+    fork
+      read_reg(ADDR_STATUS, data);
+      wait_done();
+    join
+    if (data[15:0] != 0)
+      fail($sformatf("STATUS0 read %08h at the core reset release, expected no line", data));
+    for (int lane = 0; lane < LANES; lane++)
+      if (ready_seen[lane] && first_accept[lane][0] != release_cycle + ready_delay[lane])
+        fail($sformatf("lane %0d: first record after the core reset taken %0d cycles after edge_ready rose",
+                       lane, first_accept[lane][0] - release_cycle - ready_delay[lane]));
+    wait_cycles(20);
+    expect_status(" after a core reset with lines in the store");
+
+    hold_pixels(1'b1);
+    start_segment(2);
+    wait_store_full('1);
+    fork
+      ctrl_reset(8);
+      begin
+        @(negedge ctrl_rst_n);
+        first_access_after_ctrl_reset();
+      end
+    join
+    expect_pending(" after a control reset with lines in the store");
+    wait_send_done();
+    wait_cycles(50);
+    hold_pixels(1'b0);
+    wait_done();
+    wait_cycles(20);
+    expect_status(" after a control reset with lines in the store");
   endtask
 
   // ==========================================================================
   // Main
   // ==========================================================================
 
-  initial begin
-    int    seed = 1;
-    string path;
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  longint test_start = 0;
+
+  task automatic init_state();
     for (int lane = 0; lane < LANES; lane++) begin
       src_on[lane] = 1'b0;
       snk_on[lane] = 1'b0;
@@ -1901,14 +2212,18 @@ module ras_tb;
       src_line[lane] = 0;
       snk_line[lane] = 0;
       src_rec[lane] = 0;
+      src_taken[lane] = 0;
+      refused[lane] = 0;
       snk_beat[lane] = 0;
       snk_rank[lane] = 0;
       valid_gap[lane] = 0;
       ready_gap[lane] = 0;
       ready_low[lane] = 1'b0;
+      hold_after[lane] = -1;
       lines_done[lane] = 0;
       last_line_end[lane] = -1000;
       hold_pix[lane] = 1'b0;
+      early_seen[lane] = 1'b0;
       disable_armed[lane] = 1'b0;
       disable_pending[lane] = 1'b0;
       enable_wait[lane] = 1'b0;
@@ -1917,46 +2232,126 @@ module ras_tb;
       status_loose[lane] = 1'b0;
       ready_seen[lane] = 1'b0;
     end
+    segment_now        = 0;
+    tables_empty       = 1'b1;
+    floor_rank         = 0;
+    floor_after        = 0;
+    enable_bits        = '1;
+    worst_enable_delay = 0;
+    worst_ready_delay  = 0;
+    straight_checked   = 0;
+    straight_worst     = 0;
+    double_count       = 0;
+    bready_gap         = 0;
+    rready_gap         = 0;
+    committed_set      = 0;
+    pending_window     = RESET_WINDOW[17:0];
     foreach (pending_coef[i])
       pending_coef[i] = RESET_COEF[i];
-    if (!$value$plusargs("test=%s", test_name)) begin
+  endtask
+
+  // A later test of the same simulation starts from both resets, as the
+  // first does from time zero.
+  task automatic restart();
+    @(negedge clk);
+    rst_n      = 1'b0;
+    ctrl_rst_n = 1'b0;
+    edge_valid_next    = '0;
+    s_axi_awvalid_next = 1'b0;
+    s_axi_wvalid_next  = 1'b0;
+    s_axi_bready_next  = 1'b0;
+    s_axi_arvalid_next = 1'b0;
+    s_axi_rready_next  = 1'b0;
+    init_state();
+    ready_check = 1'b0;
+  endtask
+
+  function automatic bit load_case(input string name);
+    string path = {"tests/cases/", name, ".hex"};
+    $readmemh(path, words);
+    if (words[0] != CASE_MAGIC || words[1] != CASE_VERSION || words[4] != LANES) begin
+      $display("%s is not a case file for %0d lanes", path, LANES);
+      return 1'b0;
+    end
+    set_count     = int'(words[2]);
+    segment_count = int'(words[3]);
+    return 1'b1;
+  endfunction
+
+  localparam string TESTS [17] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
+                                   "ctrl_reset", "resets", "regs", "limits", "stall", "pitch", "store_resets",
+                                   "backpressure", "store_disable", "store_commit"};
+
+  // Number of a test in TESTS from 1, or 0 for an unknown name
+  function automatic int test_number(input string name);
+    foreach (TESTS[i])
+      if (TESTS[i] == name)
+        return i + 1;
+    return 0;
+  endfunction
+
+  // Each run is a process of its own, started by its number, which keeps the
+  // simulator's code for every process small enough to build quickly.
+  int running = 0;
+
+  initial forever begin wait (running == 1);  run_workload();      running = 0; end
+  initial forever begin wait (running == 2);  run_dense();         running = 0; end
+  initial forever begin wait (running == 3);  run_random();        running = 0; end
+  initial forever begin wait (running == 4);  run_commit();        running = 0; end
+  initial forever begin wait (running == 5);  run_enable();        running = 0; end
+  initial forever begin wait (running == 6);  run_straight();      running = 0; end
+  initial forever begin wait (running == 7);  run_core_reset();    running = 0; end
+  initial forever begin wait (running == 8);  run_ctrl_reset();    running = 0; end
+  initial forever begin wait (running == 9);  run_resets();        running = 0; end
+  initial forever begin wait (running == 10); run_regs();          running = 0; end
+  initial forever begin wait (running == 11); run_limits();        running = 0; end
+  initial forever begin wait (running == 12); run_stall();         running = 0; end
+  initial forever begin wait (running == 13); run_pitch();         running = 0; end
+  initial forever begin wait (running == 14); run_store_resets();  running = 0; end
+  initial forever begin wait (running == 15); run_backpressure();  running = 0; end
+  initial forever begin wait (running == 16); run_store_disable(); running = 0; end
+  initial forever begin wait (running == 17); run_store_commit();  running = 0; end
+
+  // +test= names one test or several, separated by commas, which run one
+  // after the other in the same simulation
+  initial begin
+    int    seed = 1;
+    string tests, names [$];
+    int    from = 0;
+    init_state();
+    if (!$value$plusargs("test=%s", tests)) begin
       $display("no +test= given");
       $display("BENCH FAIL");
       $finish;
     end
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
 
-    path = {"tests/cases/", test_name, ".hex"};
-    $readmemh(path, words);
-    if (words[0] != CASE_MAGIC || words[1] != CASE_VERSION || words[4] != LANES) begin
-      $display("%s is not a case file for %0d lanes", path, LANES);
-      $display("BENCH FAIL");
-      $finish;
+    foreach (names[index]) begin
+      int lines;
+      test_name  = names[index];
+      test_start = cycle;
+      if (index > 0)
+        restart();
+      if (!load_case(test_name)) begin
+        $display("BENCH FAIL");
+        $finish;
+      end
+      void'($urandom(seed));
+      power_on();
+      running = test_number(test_name);
+      if (running == 0)
+        fail($sformatf("unknown test %s", test_name));
+      wait (running == 0);
+      wait_cycles(10);
+      lines = lines_done[0] + lines_done[1] + lines_done[2] + lines_done[3] + lines_done[4];
+      $display("%s: %0d cycles, %0d lines out, %0d errors so far", test_name, cycle - test_start, lines, errors);
     end
-    set_count     = int'(words[2]);
-    segment_count = int'(words[3]);
 
-    power_on();
-    case (test_name)
-      "workload":   run_workload();
-      "dense":      run_dense();
-      "random":     run_random();
-      "commit":     run_commit();
-      "enable":     run_enable();
-      "straight":   run_straight();
-      "core_reset": run_core_reset();
-      "ctrl_reset": run_ctrl_reset();
-      "resets":     run_resets();
-      "regs":       run_regs();
-      "limits":     run_limits();
-      "stall":      run_stall();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_cycles(10);
-
-    $display("%s: %0d cycles, %0d lines out, %0d errors", test_name, cycle,
-             lines_done[0] + lines_done[1] + lines_done[2] + lines_done[3] + lines_done[4], errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1964,12 +2359,14 @@ module ras_tb;
     $finish;
   end
 
-  // Watchdog
-  initial begin
-    #(period_ns * 400000.0);
-    fail($sformatf("watchdog: run still going after %0d cycles", cycle));
-    $display("BENCH FAIL");
-    $finish;
+  // Watchdog of each test
+  initial forever begin
+    #(period_ns * 1000.0);
+    if (cycle - test_start > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: %s still going after %0d cycles", test_name, cycle - test_start));
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
 endmodule

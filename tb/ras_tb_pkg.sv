@@ -32,6 +32,11 @@ package ras_tb_pkg;
   localparam int MAX_LINES  = 64;
   localparam int VARIANTS   = 3;
 
+  // Line flags: meets the rate condition, holds a beat of more than four
+  // drawn edges
+  localparam int LINE_MEETS   = 1;
+  localparam int LINE_CROWDED = 2;
+
   // --------------------------------------------------------------------------
   // Pixels
   // --------------------------------------------------------------------------
