@@ -51,7 +51,7 @@ The findings are listed below.
    * - R6
      - 256 edges at a 2-pixel pitch take 576 cycles at two edges a beat; 256 edges in the left quarter followed by a line shifted beyond the window put 512 decisions left of x = 1024 and take about 768 cycles.
      - serious
-     - The renderer takes four edges a beat; the specification states the exact rate condition; the workload runs at its limit. No fix within the size for lines dense in one part (a full line in flip-flops costs about 10,000 bits a lane); listed as a known miss of the line rate.
+     - The renderer takes four edges a beat; the specification states the exact rate condition; the workload runs at its limit. Lines dense in one part were first left as a known miss. Withdrawn: the smoothed-edge store keeps them at 512 cycles (section 4).
      - ``workload`` (``FIGURE line_cycles`` at most 512); ``dense`` (no loss, line cycles reported)
    * - R7
      - Truncating older positions draws an edge at x = 100 + 63/64 with coefficients (1/2, 1/4, 1/8, 1/16, 1/16) 5/64 pixel left, while one at x = 100 does not move, so feature widths change.
@@ -118,8 +118,8 @@ Each was tested on the design as it stood; the table gives the outcome.
    * - S1
      - Lines of 256 edges at a 4-pixel pitch from x = 3072, shifting by 2 pixels each line with a 1-pixel window, met the stated rate condition, but the renderer emitted 384 empty beats while the matcher waited on a full FIFO: 744 cycles a line.
      - serious
-     - The rate condition gains a third part that bounds the drawn edges the matcher may hold ahead of the renderer, and such lines are a known miss of the line rate (specification, section 7.2). Keeping the rate for them needs two lines of smoothed edges between matcher and renderer, about 20,000 cells a lane, which the block's size does not allow.
-     - ``workload`` second phase (``FIGURE line_cycles`` 744, a listed miss); ``FIGURE line_cycles_condition`` 512
+     - First left as a known miss. Withdrawn: the smoothed-edge store keeps such lines at 512 cycles (section 4).
+     - ``workload`` (``FIGURE line_cycles``)
    * - S2
      - A core reset alone could leave the lanes on the reset set while the registers show the committed one, and a control reset alone could leave the lanes without the reset set.
      - serious
@@ -140,3 +140,48 @@ Each was tested on the design as it stood; the table gives the outcome.
      - minor
      - Already handled: the specification starts every line outside (section 5.1), and the model and the RTL agree. A line ended inside is followed by an empty line of zeros.
      - ``limits``
+
+4 Review of the smoothed-edge store
+===================================
+
+The line rate was changed after the first full pass, when the bench measured
+744 cycles on lines dense on the right (S1 above). The lane now holds a
+smoothed-edge store of two banks between the filter and the renderer
+(specification, section 7), and R6 and S1 are withdrawn. The changed plan was
+read once more against the requirements and the specification, with the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - With a bank freed only when its line's last beat leaves, the filter's six cycles and the renderer's three to four add up, and alternating left- and right-dense lines of 512 decisions end 512 and about 521 cycles apart in turn.
+     - serious
+     - A bank is freed once the renderer has read its line's last entry, and an eight-entry write FIFO after the fix-up holds the next line's first entries meanwhile. A line's first beat also waits until the renderer can see the entry behind its first four, so that every line starts the same number of cycles after its bank is handed over.
+     - ``workload`` alternating phase (``FIGURE line_cycles``)
+   * - T2
+     - Counting 55% over the whole die puts the hardened lanes at 63 to 66%, since a lane cannot use the top's strips, and a 350 um band cannot hold the store with the filter, renderer and intake.
+     - serious
+     - Each region is sized from its own cells at 55%, and the store lies across the band and the north end of the west strip (specification, section 10).
+     - Floorplan sizes (``scripts/floorplan_sizes.py``), the placed lane's utilization per region and congestion map
+   * - T3
+     - With the reset set and a 1-pixel window an edge continuing from x = 7 to 8 is drawn at 7.5, so input edges at 16k + 0, 2, 4, 6, 8 (the last continuing from 16k + 7) put five drawn edges in every second beat, and the line takes 544 cycles.
+     - serious
+     - The rate condition is stated on the input records as a minimum pitch from the window and the coefficients, 3 + 63/64 pixels with the reset set and a 1-pixel window (specification, section 7.2).
+     - ``pitch`` (the case at a 2-pixel pitch, and scaled to the minimum pitch)
+   * - T4
+     - The stall flag meant that the renderer waited for the matcher inside a line, which no longer happens. A disable that dropped ``edge_ready`` at the matcher's next start of line, with both banks full and records of the next line in the intake, refused the rest of that line, so the lane never drained.
+     - serious
+     - The stall flag is set when ``pix_ready`` is high and the renderer has no beat to offer. A disable drops ``edge_ready`` once the intake has taken the last record of the line in flight, and the drain counts every line held, both banks included (interface document, sections 6 and 7).
+     - ``stall`` on lines slower than 512 cycles; ``store_disable`` under pixel back-pressure with both banks full
+   * - T5
+     - The block comes to about 150,000 to 170,000 instances and 7.9 mm2 against the estimate of about 90,000 instances and 4.5 mm2, and the old lane-count rule would pick three lanes.
+     - serious
+     - None to the size, which the line rate for every legal line needs. ``LANES`` stays five, because ten SRAMs and 40 pixels a cycle are firm, and the lane-count rule says so (specification, section 9).
+     - README size row and integration notes

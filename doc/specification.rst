@@ -305,7 +305,8 @@ adding up into a gap between two lines.
 
 A line's first beat leaves at most 12 cycles after its last decision when the
 renderer is idle, so its pixels leave up to one line later than the matcher
-finishes it. Besides the records in the intake, a lane holds two lines in the
+finishes it. Besides up to seven records in the intake (its port register, skid
+register, decode register and a four-entry FIFO), a lane holds two lines in the
 store and up to eight items in the filter and the write FIFO, which can be the
 start of one line or several short lines.
 
@@ -330,8 +331,10 @@ and W is the window in pixels:
    S = c0 + c1 + c2 + c3 + c4
    E = |c1| W + |c2| (2 W + 1/32) + |c3| (3 W + 5/32) + |c4| (4 W + 21/32)
 
-A line meets the condition when S > 0, when every two consecutive records of
-the line that carry edges are at least (2 + 2 E) / S pixels apart, and, where
+Here W is the largest window of the active sets of the line and of the four
+lines before it, since an edge's stored positions were matched with those. A
+line meets the condition when S > 0, when every two consecutive records of the
+line that carry edges are at least (2 + 2 E) / S pixels apart, and, where
 S > 1, when its last edge's x is at most (4095 + 63/64 - E) / S.
 
 Each stored position lies within k W of the edge's x plus its rounding error
@@ -339,15 +342,16 @@ Each stored position lies within k W of the edge's x plus its rounding error
 stated pitch are drawn at least 2 pixels apart. The third term keeps drawn
 edges below the saturation limit, where two of them would meet. The condition
 depends only on the records and the active set, so a user can check it on the
-input. With the reset set and a window of 1 pixel, E is 127/128 pixel and the
-minimum pitch is 3 + 63/64 pixels. Edges that are new on every line are drawn
-at S x exactly, but the condition does not depend on the matching.
+input and the sets committed. With the reset set and a window of 1 pixel, E
+is 127/128 pixel and the minimum pitch is 3 + 63/64 pixels. The condition does
+not depend on the matching.
 
 7.3 Lines beyond the condition
 ------------------------------
 
 A line that breaks the condition takes longer, and nothing is lost. A beat with
-more than four drawn edges takes one further cycle for each further four. When
+more than four drawn edges takes one further cycle for each further four, and
+those cycles count as a stall. When
 both banks are full and the write FIFO has no room, the matcher waits, the
 intake fills and ``edge_ready`` falls until the renderer frees a bank. The same
 happens while ``pix_ready`` is held low.
