@@ -60,8 +60,13 @@ equiv-$(1): $$(call equiv_input,$(1))
 
 	$(SYNTH_EXE) ref $$(equiv_ref_$(1)) --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
 		-o $(EQUIV_DIR)/$(1)/in/ref.v > $(EQUIV_DIR)/$(1)/out/ref.log 2>&1
+	@# The store's latches are never read on the edge that opens them (their
+	@# bank is written only when free and read only when full), so the
+	@# reference's warning on them is expected.
 	@awk -v kinds="$$(equiv_findings_$(1))" 'BEGIN { split(kinds, list, " "); for (k in list) known[list[k]] = 1 } \
 		$$$$0 == "warning the output scan_out is left out" { next } \
+		$$$$0 ~ /^warning .*\/rtl\/ras_store_word\.sv:[0-9]+: held is a latch that may open at the edge/ { next } \
+		$$$$1 == "latch" && $$$$2 ~ /^u_store\.g_way\[[0-3]\]\.g_entry\[[0-9]+\]\.u_word\.held$$$$/ { next } \
 		!($$$$1 in known) { print FILENAME ": unexpected finding: " $$$$0; bad = 1 } END { exit bad }' \
 		$(EQUIV_DIR)/$(1)/in/ref.findings
 
