@@ -226,7 +226,7 @@ LANE_SDC     := $(CURDIR)/constraints/ras_lane_func.sdc
 LANE_SDCS    := $(LANE_SDC) $(CURDIR)/constraints/ras_lane_ports.sdc
 LANE_CONFIG  := $(CURDIR)/flow/ras_lane/config.mk
 LANE_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,lane_pins.tcl scan_swap.tcl \
-                lane_macros.tcl tapcell.tcl lane_pdn.tcl)
+                lane_macros.tcl lane_regions.tcl tapcell.tcl lane_pdn.tcl)
 LANE_VIEWS   := $(addprefix $(LANE_RESULTS)/ras_lane,.lef _slow.lib _fast.lib _typical.lib)
 
 ras_lane-synth: $(LANE_DIR)/synth/stamp

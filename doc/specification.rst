@@ -465,9 +465,9 @@ recorded in the run table (``runs/``).
 ==========  ================  ======  ==========================================
 Level       Cells             SRAMs   Contents
 ==========  ================  ======  ==========================================
-ras_lane    LANE_CELLS        2       one lane with its smoothed-edge store
-ras         TOP_CELLS         0       register block, synchronizers, buffers
-block       BLOCK_CELLS       10      five lanes and the top
+ras_lane    29,818            2       one lane with its smoothed-edge store
+ras         1,443             0       register block, synchronizers, buffers
+block       150,533           10      five lanes and the top
 ==========  ================  ======  ==========================================
 
 10 Floorplan
@@ -476,31 +476,36 @@ block       BLOCK_CELLS       10      five lanes and the top
 10.1 Die
 --------
 
-Ten SRAMs of 683.1 x 416.5 um take 2.85 mm2 and set the die's shape. The die
-is about 3,400 x 1,580 um (2.15 to 1, 5.4 mm2 at five lanes). The lanes are
-columns of about 650 x 1,460 um, abutted west to east in lane order. A strip of
-120 um on the west holds the register block and the reset synchronizers, and a
-channel of 60 um along the south edge carries the parameter bus, clock, resets
-and scan chains to each lane's south edge. The die's width follows ``LANES``.
+The die is 4,158.4 x 1,898.56 um (7.895 mm2, 2.19 to 1) at five lanes. The
+lanes are columns of 801.78 x 1,811.52 um, abutted west to east in lane order.
+A strip of 119.6 um on the west holds the register block and the reset
+synchronizers, a channel of 59.84 um along the south edge carries the
+parameter bus, clock, resets and scan chains to each lane's south edge, and a
+strip of 27.2 um on the north holds the port buffers, since every stream wire
+runs straight down to its lane. A margin of 29.9 um on the east ends the grid.
+The die's width follows ``LANES``.
 
-The lane width follows from the SRAM turned on its side and the two logic
-strips beside it:
+Each region of a lane is sized from its own cells at the starting utilization
+of 55%, because a hardened lane cannot use the top's strips. The sizes come
+from ``scripts/floorplan_sizes.py`` on the lane's synthesized netlist (commit
+1ab9bde) and are listed below, with the scan flops' area counted.
 
-.. code-block:: text
+==========  ======  ==========  ==========  =========================================
+Region      Cells   Cells um2   Region um2  Place
+==========  ======  ==========  ==========  =========================================
+band         6,477      79,476     144,502  790.7 x 209.4 um at the north edge
+store       20,339     250,306     455,102  west strip, 302.7 um wide, and the band
+matcher      2,668      33,941      61,711  west strip beside the SRAMs' read faces
+aet             64       2,002       3,640  21.2 um column against ``dout1``
+east            64       2,002       3,640  beside ``din0``, 40.3 um wide
+==========  ======  ==========  ==========  =========================================
 
-   182.6 (west strip) + 416.5 (SRAM) + 50.9 (east strip) = 650.0 um
-
-and the lane height from the two SRAMs, the channel between them and the south
-margin:
-
-.. code-block:: text
-
-   21.9 (south margin) + 683.1 + 62.1 (channel) + 683.1 + 13.2 (north margin) = 1,463.4 um
-
-The free core area of a lane is about 0.36 mm2, which places the lane's
-standard cells (about 0.20 mm2 estimated) at about 55% utilization, the
-starting utilization. The placed lane's cells, with taps and repair buffers,
-take 0.22 mm2, or 61% (run R04 in ``runs/``).
+With the two SRAMs in their column at x = 334.42 um, the lane comes to
+801.78 um (1,743 sites) by 1,811.52 um (666 rows). The regions are placement
+regions built by query in ``lane_regions.tcl``, with channels between them
+for repair and clock buffers, so the whole lane places at about 48% while
+each sized region places at 54 to 61% (floorplan check in CI). The locked
+limit on the die area is 7,900,000 um2.
 
 10.2 Pins
 ---------
@@ -515,25 +520,29 @@ west to east:
    edge_valid[k] edge_ready[k] edge_data[32k] ... edge_data[32k+31]
    pix_data[64k] ... pix_data[64k+63] pix_valid[k] pix_ready[k]
 
-The 100 pins of a group stand on met2 at a pitch of 1.38 um (three tracks),
-about 138 um in all, above the west strip of the lane, where the intake and
-output registers are placed. The lane's own north pins are in the same order
-and at the same pitch directly under the die's, so the top joins them with
-straight wires. The west edge carries AXI4-Lite, the clocks, the resets,
-``test_mode``, ``scan_en`` and the scan ports.
+The 100 pins of a group stand on met2 tracks, spread at the widest whole-track
+pitch that the lane's core gives them and centred on the lane, over the logic
+band where the intake and the pixel port are placed. The lane's own north pins
+are in the same order and at the same places directly under the die's, so the
+top joins them with straight wires. The west edge carries AXI4-Lite, the
+clocks, the resets, ``test_mode``, ``scan_en`` and the scan ports.
 
 10.3 Inside a lane
 ------------------
 
-The two SRAMs are turned R90 and stacked in a column, the upper one at the
-north. Turned so, an SRAM's read data (``dout1``) faces west and its write data
-(``din0``, ``wmask0``) faces east. The lower one is mirrored north to south, so
-both SRAMs' port-0 address and control pins face the 62.1 um channel between
-them, and the lower one's read address pins face the 21.9 um margin at the lane's
-south edge. The west strip (180 um) holds the logic, with the intake and output
-registers at the north edge and the read capture registers against the SRAMs'
-west faces. The east strip holds the write registers beside the ``din0`` pins,
-fed through the channel. Soft blockages keep cells out of the channel.
+A logic band across the lane's north end holds the intake, the filter, the
+renderer, the pixel port and the lane control beside the stream pins. The
+smoothed-edge store lies in the west strip and the band's west end. Below the
+band the two SRAMs are turned R90 and stacked in a column, the upper one at
+the north. Turned so, an SRAM's read data (``dout1``) faces west and its write
+data (``din0``, ``wmask0``) faces east. The lower one is mirrored north to
+south, so both SRAMs' port-0 address and control pins face the 62.1 um channel
+between them, and the lower one's read address pins face the 21.9 um margin at
+the lane's south edge. The matcher and the table's pointers lie in the west
+strip beside the column, with the read capture registers in a column against
+the SRAMs' west faces. The east strip holds the write registers beside the
+``din0`` pins, in one region beside each SRAM, fed through the channel. Soft
+blockages keep cells out of the channel.
 
 10.4 Layers and power
 ---------------------

@@ -271,16 +271,49 @@ if {$level eq "ras_lane"} {
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 if {$level eq "ras_lane"} {
-    result utilization [expr {$utilization >= 50.0 && $utilization <= 62.0}] \
-        [format "%.1f%% of the free core, 55%% planned" $utilization]
+    # Each region is sized from its own cells at 55%, so each region is
+    # judged; the channels between them keep the whole lane lower.
+    puts [format "note  utilization: %.1f%% of the lane's free core" $utilization]
+    set regions 0
+    foreach region [$block getRegions] {
+        set region_area 0.0
+        foreach box [$region getBoundaries] {
+            set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
+        }
+        set region_cells 0.0
+        set members {}
+        foreach group [$region getGroups] {
+            lappend members {*}[$group getInsts]
+        }
+        foreach inst [concat [$region getRegionInsts] $members] {
+            set master [$inst getMaster]
+            if {[string match *fill* [$master getName]] || [string match *tap* [$master getName]]} continue
+            set region_cells [expr {$region_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+        if {$region_area <= 0.0} continue
+        incr regions
+        set share [expr {100.0 * $region_cells / $region_area}]
+        # The regions against the SRAMs' faces follow the pins' span, not
+        # their few registers
+        if {[regexp {^(east_|aet)} [$region getName]]} {
+            puts [format "note  utilization %s: %.1f%% of its %.0f um2, sized by the SRAM pins" \
+                [$region getName] $share $region_area]
+            continue
+        }
+        result "utilization [$region getName]" [expr {$share >= 45.0 && $share <= 70.0}] \
+            [format "%.1f%% of its %.0f um2, 55%% planned before repair and the tree" $share $region_area]
+    }
+    result regions [expr {$regions > 0}] "$regions placement regions"
 } else {
     # The ten SRAMs set the die, so the whole block's figure lies below the
     # lanes'. It is held to the plan's outline instead.
     set width  [um [$die dx]]
     set height [um [$die dy]]
-    set planned [expr {120.0 + 650.0 * $lanes + 30.0}]
-    result outline [expr {abs($width - $planned) <= 0.02 * $planned && abs($height - 1580.0) <= 32.0}] \
-        [format "die %.1f x %.1f um, %.0f x 1580 planned" $width $height $planned]
+    set planned [expr {120.0 + 800.0 * $lanes + 30.0}]
+    result outline [expr {abs($width - $planned) <= 0.02 * $planned && abs($height - 1900.0) <= 38.0}] \
+        [format "die %.1f x %.1f um, %.0f x 1900 planned" $width $height $planned]
+    result area [expr {$width * $height <= 7900000.0}] \
+        [format "die %.0f um2, at most 7,900,000" [expr {$width * $height}]]
     result aspect [expr {$width / $height >= 1.8 && $width / $height <= 2.5}] \
         [format "aspect %.2f to 1, about 2 to 1 planned" [expr {$width / $height}]]
     puts [format "note  utilization: %.1f%% of the block's free core" $utilization]

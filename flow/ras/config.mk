@@ -32,11 +32,13 @@ export FAST_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(L
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# A 119.6 um west strip, the lanes abutted, a 29.9 um east margin; a 59.84 um
-# south channel and north strip. Every edge lies on the site grid, so the
-# lanes' pins stay on the top's tracks.
-TOP_WIDTH  := $(shell awk 'BEGIN { print 119.6 + $(LANES) * 649.98 + 29.9 }')
-TOP_HEIGHT := 1583.04
+# A 119.6 um west strip, the lanes abutted and a 29.9 um east margin, which
+# only ends the grid (at 24.8 um the grid builder left out the power straps
+# there); a 59.84 um south channel and a 27.2 um north strip for the port
+# buffers, since every stream wire runs straight down to its lane. Every
+# edge lies on the site grid, so the lanes' pins stay on the top's tracks.
+TOP_WIDTH  := $(shell awk 'BEGIN { print 119.6 + $(LANES) * 801.78 + 29.9 }')
+TOP_HEIGHT := 1898.56
 export DIE_AREA            = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA           = 5.52 2.72 $(shell awk 'BEGIN { print $(TOP_WIDTH) - 5.52, $(TOP_HEIGHT) - 2.72 }')
 export FOOTPRINT_TCL       = $(SCRIPTS)/top_pins.tcl

@@ -32,10 +32,14 @@ export FAST_LIB_FILES      = $(SKY130_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(A
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Width 1413 sites, so that abutted lanes keep the top's met2 tracks; the
-# core keeps 12 sites and one row off the die edges
-export DIE_AREA            = 0 0 649.98 1463.36
-export CORE_AREA           = 5.52 2.72 644.46 1460.64
+# Width 1743 sites, so that abutted lanes keep the top's met2 tracks, and
+# 666 rows; the core keeps 12 sites and one row off the die edges. The
+# regions come from scripts/floorplan_sizes.py on the synthesized netlist.
+export DIE_AREA            = 0 0 801.78 1811.52
+export CORE_AREA           = 5.52 2.72 796.26 1808.80
+export LANE_COLUMN_X       = 334.42
+export LANE_FACE_COLUMN    = 21.16
+export LANE_BAND           = 209.44
 export FOOTPRINT_TCL       = $(SCRIPTS)/lane_pins.tcl
 export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/lane_macros.tcl
@@ -59,6 +63,8 @@ export PLACE_DENSITY       = 0.65
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The tree takes clock buffers and inverters only, from the clock-cell list
+export CTS_BUF_LIST        = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 0.15

@@ -62,8 +62,10 @@ global_route -start_incremental
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
+# Hold buffers may not take setup slack: with that allowed, the top's ECO
+# took setup from -1.56 to -3.13 ns after extraction
 if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin
 }
 
 # Only new and resized cells move in legalization

@@ -13,8 +13,9 @@
 #
 # Both top edges (704.95 and 1450.15 um) lie 1.15 um above a multiple of
 # 6.9 um, where SRAM pins were seen to route. The SRAM is 99 steps of 6.9 um
-# tall, so a channel of 62.1 um keeps the upper top on the same step.
-set column_x  182.62
+# tall, so a channel of 62.1 um keeps the upper top on the same step. The
+# column's x (LANE_COLUMN_X) moves only by whole steps of 6.9 um.
+set column_x  $::env(LANE_COLUMN_X)
 set lower_y   21.85
 set channel   62.1
 
@@ -64,31 +65,53 @@ $margin setSoft
 # Turned R90, the SRAMs block met1 to met3 over their whole area, so a net
 # can cross the SRAM column only in the channel and the two margins. Filled
 # with ordinary logic, the east strip needed 160 such nets and overflowed
-# over both SRAMs. An exclusive region keeps it for the write-data registers
-# that drive din0, whose inputs cross in the channel.
-set region [odb::dbRegion_create $block east_strip]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {[$box_lower xMax] + [ord::microns_to_dbu 5.0]}] [$core yMin] \
-    [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region east_write]
-
+# over both SRAMs. Exclusive regions keep it for the write-data registers
+# that drive din0, one beside each SRAM's write pins (din0 and wmask0) and
+# 20 um beyond them. In one region over the whole strip, the placer drew
+# the registers up to the band, where their inputs come from, and their 64
+# outputs overflowed the strip on the way down.
+set reach [ord::microns_to_dbu 20.0]
+set row   [ord::microns_to_dbu 2.72]
 set members 0
-foreach sram [list $lower $upper] {
+foreach sram [list $lower $upper] name {east_low east_high} {
+    set low ""
+    set high ""
+    set drivers {}
     foreach iterm [$sram getITerms] {
-        if {![string match din0* [[$iterm getMTerm] getName]]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {![string match din0* $pin] && ![string match wmask0* $pin]} continue
+        set box [$iterm getBBox]
+        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+        if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {![string match din0* $pin] || $net eq "NULL"} continue
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
             set inst [$driver getInst]
             if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
                 error "din0 of [$sram getName] is driven by [$inst getName], not a register"
             }
-            if {[$inst getGroup] eq "NULL"} {
-                $group addInst $inst
-                incr members
-            }
+            lappend drivers $inst
+        }
+    }
+
+    set bottom [expr {[$core yMin] + (($low - $reach - [$core yMin]) / $row) * $row}]
+    set top    [expr {[$core yMin] + (($high + $reach - [$core yMin]) / $row + 1) * $row}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {[$box_lower xMax] + [ord::microns_to_dbu 5.0]}] $bottom \
+        [$core xMax] $top
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $drivers {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr members
         }
     }
 }
 puts "East strip: $members write-data registers"
+
+# ----------------------------------------------------------------------------
+# Regions of the other units
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] lane_regions.tcl]

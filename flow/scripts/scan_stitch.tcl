@@ -4,10 +4,12 @@
 # ============================================================================
 
 # Every scan flop of the level joins one of the chains in SCAN_CHAINS, all on
-# the clock port SCAN_CLOCK. The flops are ordered along a serpentine of
-# vertical columns (up one, down the next), which follows the SRAM column of
-# the lane, and the order is cut into chains of equal length. The tie that
-# holds each scan_out low in the RTL gives way to the chain's last flop.
+# the clock port SCAN_CLOCK. The flops are sorted into vertical columns of
+# 20 um from west to east and cut into chains of equal length. Each chain
+# runs out east on every second of its columns and back west on the others,
+# up one column and down the next, so that it starts and ends at the south
+# end of its west column, near the scan pins. The tie that holds each
+# scan_out low in the RTL gives way to the chain's last flop.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set column_width [ord::microns_to_dbu 20.0]
@@ -102,6 +104,34 @@ foreach chain $chains {
     set last [expr {($index + 1) * $count / [llength $chains] - 1}]
     set members [lrange $flops $first $last]
     set first [expr {$last + 1}]
+
+    # Out on the first, third, ... column and back on the others; the way
+    # back ends going down
+    set columns [lsort -integer -unique [lmap member $members { lindex $member 1 }]]
+    set out  {}
+    set back {}
+    foreach {even odd} $columns {
+        lappend out $even
+        if {$odd ne ""} { set back [linsert $back 0 $odd] }
+    }
+    set step 0
+    foreach column $out {
+        set place($column) [list $step [expr {$step % 2 ? -1 : 1}]]
+        incr step
+    }
+    foreach column $back {
+        set place($column) [list $step [expr {($step - [llength $out] - [llength $back]) % 2 ? -1 : 1}]]
+        incr step
+    }
+    set walk {}
+    foreach member $members {
+        lassign $member inst column key x
+        lassign $place($column) step sign
+        set y [expr {abs($key)}]
+        lappend walk [list $inst $step [expr {$sign * $y}] $x]
+    }
+    set members [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $walk]]]
+    array unset place
 
     # Chain input, behind the port buffer if there is one
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

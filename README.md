@@ -15,47 +15,48 @@ The picture is the routed lane (run R08, signed off in R19), one of five
 placed side by side at the top; the routed top is in
 `doc/images/ras_routed.png` (R21).
 
-**Status: not signed off.** Both levels are routed to GDS with no router DRC,
-and a whole sign-off run has been made at each level in both modes and at
-every corner. The lane's run (R19) passes every check but the line-rate goal,
-and the top's (R22) every check but that goal, the sdc check in shift mode
-(a fault of the check) and `levels`, which follows the lane: SIGNOFF OPEN at
-both levels (`runs/r10_signoff.rst`).
+**Status: not signed off.** The lane now holds a smoothed-edge store of two
+banks between its filter and renderer, so every line that meets the one input
+condition keeps 512 cycles (specification, section 7). The bench passes every
+run on this RTL with `line_cycles` 512, and coverage and mutants pass. Both
+levels are placed and routed at the new outline (4,158.4 x 1,898.56 um) with
+the stock clock trees (R25, R26), and miss setup: the lane by 0.96 ns on
+`scan_en` into its data-path clock gate, which sits near the root of a
+4.2 ns tree, and the top with it. No whole sign-off run has been made on this
+RTL and layout; the figures of the last whole runs (R19, R22) are of the
+previous RTL and floorplan, without the store, and are marked so below.
 What is open stands in `signoff/pending` and below.
 
-**RTL freeze.** The RTL is frozen at commit d3b70d4, its last change, and the
-freeze is declared with this text. A later RTL change needs a reason from a
-report, a review or a failing test.
+**RTL.** The RTL changed after the freeze declared at d3b70d4, for the failing
+line-rate goal (744 cycles on lines dense on the right) and the second review
+of the plan (`doc/design_review.rst`, section 4). Its last change is commit
+1ab9bde; freeze is not declared again until the layout closes on it.
 
-Figures come from the runs named in the table (`runs/index.rst`): the lane's
-layout of R08 at commit 08673a4, unchanged since, and the top's layout of R21;
-their whole sign-off runs R19 and R22 and the own checks ran on the tree of
-commit c5c0555 (figures in `runs/signoff.csv`).
+Figures come from the runs named in the table (`runs/index.rst`). The new
+figures are of the tree of this commit: bench and synthesis of commit 1ab9bde,
+layout runs R25 (lane) and R26 (top).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.451 ns, top +0.212 ns (sign-off, both modes); flat across both levels +0.211 ns | R19, R22, flat timing |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.144 ns, top +0.082 ns; flat +0.082 ns | R19, R22 |
-| Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains | R22 |
-| Port budgets | edges 4.0 ns, pixels 4.5 ns, AXI4-Lite 10 ns, from the mean clock arrival | met; the top's tree delays ctrl_clk to the lanes' registers (4.40 against 4.17 to 4.24 ns at ss after extraction) | R21, R22 |
-| Line rate | one line per 512 cycles a lane | 512 on lines that meet the rate condition; 744 on lines dense on the right and 757 on dense lines (known miss) | R19 bench |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane -0.962 ns (routed checks, 11 endpoints, all `scan_en` into the data-path gate); top see `runs/r11_store.rst`; before the store: lane +0.451, top +0.212 ns | R25, R26; R19, R22 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.121 ns (ff, extracted); before the store: lane +0.144, top +0.082 ns | R25; R19, R22 |
+| Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes; shift mode now defines ctrl_clk as clk divided by one | constraints |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly (744 before the store); 544 on the review's line at a 2-pixel pitch, beyond the input condition | bench of 1ab9bde |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 75,585 synthesized cells (lane 14,831, top 1,430), ten SRAMs | R01, R19, R22 |
-| Total area | about 4.5 mm2 | die 3,399 x 1,583 um, 5.38 mm2 (set by the SRAMs) | R05 |
-| Floorplan | about 2:1, starting utilization 55% | 2.15 to 1; lane 67.2% routed | R05, layout figures |
-| Routing, antennas, DRC, LVS | met1 to met4, no DRC | both levels routed with no router DRC; lane and top pass antenna, DRC and LVS | R19, R22 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane passes its 2.0%; top 0.015% against its 1.0% | R19, R22 |
-| Power | at the signed-off period | lane 49.2 mW, block 248.3 mW on the workload (typical corner) | R19, R22 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass (`make check-cells`) | R19, R21 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | fitted values within 3.4% per layer; flow's global-route WNS within 0.093 ns (lane) and 0.184 ns (top) of sign-off's; the top's flow uses its fitted values, the lane's keeps the platform's (listed) | `make check-rc`, R22 |
-| Setup margin per stage | set from this block's runs | `make stage-margins` (table in `runs/r10_signoff.rst`); top after the tree 0.30 ns | R19, R21 |
-| Scan | every chain shifts | lane 2 chains of 1,800; top 10 of 1,800 and one of 343 (`make scan-shift`) | R21 |
-| Reset | no control output unknown after reset | RTL and netlists of both levels, idle and with traffic (`make reset-sim`) | R21 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | all pass at both levels, gate-level runs from three random starts and all ones | R19, R22 |
-| Mutants | 26 of 30 and 14 of 20 caught | pass at both levels | R19, R22 |
-| Equivalence | last netlist equal to the RTL | routed netlists of both levels proved equal | R19, R22, CI |
+| Size | about 90,000 cells and ten SRAMs | 150,533 synthesized cells (lane 29,818 with 10,240 store latches, top 1,443), ten SRAMs; the estimate had no room for the store (specification, section 9) | synthesis of 1ab9bde |
+| Total area | about 4.5 mm2; outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7.895 mm2, 2.19 to 1; north edge 4,158 um (3,399 um before) | R26 |
+| Floorplan | about 2:1, starting utilization 55% of each region | band 57.5%, store 60.6%, matcher 53.8% placed; whole lane 46.3% with channels | R25, floorplan check |
+| Routing, DRC | met1 to met4, no DRC | lane routed with no router DRC (routed checks pass but slack); top see `runs/r11_store.rst` | R25, R26 |
+| Static IR drop, power, antennas, DRC and LVS by sign-off | 3% a rail (2.0% lane, 1.0% top) | not run on the new layout; before the store: lane passes, top 0.015%, 248.3 mW | R19, R22 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | lane tree now takes clock cells only; not run on R25's final netlist | R19, R21 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | lane values fitted again on the layout before the store (`lane_old_slack`), not yet checked on the new layout; the lane's flow still uses the platform's values (listed) | `make fit-rc` |
+| Setup margin per stage | set from this block's runs | not set again for the new layout | |
+| Scan | every chain shifts | not run on the new layout; before: lane 2 chains of 1,800, top 10 of 1,800 and one of 343 | R21 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | bench 12 of 12 runs, coverage 100% of lines and 99.2% of branches; gate level not run on the new netlists | bench of 1ab9bde |
+| Mutants | 26 of 30 and 14 of 20 caught | pass at the top's configuration | bench of 1ab9bde |
+| Equivalence | last netlist equal to the RTL | the lane's routed netlist with the store proved equal (latches included); top in CI | R25 |
 
 ## Documents
 
@@ -89,19 +90,27 @@ CI runs `.ci/run`, which installs what it needs and calls `make test`.
 
 ## Open items
 
-Closed: specification, interface, integration notes and both review tables;
-reference model, cases and benches; the RTL, now frozen; constraints of
-both levels and modes; both levels routed to GDS; the whole sign-off run of
-each level; the project's own checks; hand-off views.
+Closed: the smoothed-edge store in the specification, the model, the RTL and
+the bench; the second review of the plan (section 4 of the review table); the
+lane's floorplan from its data flow (logic band at the north end, store in
+the west strip, regions sized at 55% of their own cells, north pins spread
+over the band) and the top's outline; the timing ECO stage on the routed
+database of each level (`flow/scripts/eco_timing.tcl`, run by make and CI).
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` where sign-off judges it:
 
-* Line rate: lines dense on the right take 744 cycles and dense lines 757,
-  against 512 (specification, section 7.2). A fix needs two lines of smoothed
-  edges between matcher and renderer, about 20,000 cells a lane.
-* The top's sdc check in shift mode counts the clk ports from the port's edge
-  (a fault of the check: `tool:` row); flat timing stands in and passes.
-* The lane's flow keeps the platform's wire RC, since with the lane's fitted
-  values its global-route WNS fell 0.65 ns below the extracted figure (row
-  `layer_rc`); the top uses its fitted values.
-* The top's `levels` check stays open while the lane's goal is open.
+* Setup of both levels (`ras_lane:slack`, `ras:slack`). The lane's stock tree
+  is 4.2 ns deep with the store's 512 entry gates, and its data-path gate sees
+  the clock at 0.73 ns, so `scan_en` misses it by 0.96 ns. A lane tree built
+  from the floorplan, with the gate behind the root, and a balanced top tree
+  along the south channel are the next change.
+* The top's sdc check in shift mode (`tool:` row), to be run again on the new
+  shift SDC.
+* The lane's flow keeps the platform's wire RC (row `layer_rc`); the cause of
+  its global-route wire length (1.46 times the routed length on the old
+  floorplan) is not yet fixed.
+* No whole sign-off run, hand-off or own-check run on the new RTL and layout;
+  release 1.0 is not started.
+* The bench's runs take 85 s together, over the 40 s that keeps gate-level
+  runs and mutants short; the store's latches in the netlists simulate
+  slowly as cells.
