@@ -75,8 +75,9 @@ set_input_delay  {*}$core -max [expr {5.0 + $late}] [get_ports -filter "directio
 set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports -filter "direction == input" $lane_chains]
 
 # scan_en fans out to every lane and every control register through a tree
-# of about 1.4 ns at the slow corner, so it keeps 4.0 ns outside
-set_input_delay  {*}$core -max [expr {4.0 + $late}] [get_ports scan_en]
+# of about 1.4 ns at the slow corner, and the lanes take it at 5.0 ns, so it
+# keeps 3.5 ns outside
+set_input_delay  {*}$core -max [expr {3.5 + $late}] [get_ports scan_en]
 set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports scan_en]
 set_output_delay {*}$core -max [expr {5.0 - $late}] [get_ports -filter "direction == output" $lane_chains]
 set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports -filter "direction == output" $lane_chains]

@@ -572,6 +572,8 @@ Ports                               Clock         Budget
 ``edge_*``                          ``clk``       4.0 ns
 ``pix_*``                           ``clk``       4.5 ns
 ``s_axi_*``                         ``ctrl_clk``  10.0 ns
+``scan_in``, ``scan_out``           both          5.0 ns
+``scan_en``                         ``clk``       3.5 ns
 ==================================  ============  ==========
 
 A lane's ports are registered inside the lane. Its own budgets leave 1.0 ns of
@@ -587,7 +589,8 @@ Lane ports                                          Direction   Budget
 ``pix_data``, ``pix_valid``                         output      5.5 ns
 ``par_*``, ``lane_enable``                          input       6.0 ns
 ``stat_line_done``, ``stat_stall``                  output      6.0 ns
-``scan_en``, ``scan_in``                            input       6.0 ns
+``scan_in``                                         input       6.0 ns
+``scan_en``                                         input       5.0 ns
 ``scan_out``                                        output      6.0 ns
 ==================================================  ==========  ==========
 
@@ -596,6 +599,15 @@ timed in the lane as a ``clk`` path. Its 6.0 ns cover the register's output
 and up to 3.3 mm of buffered wire along the south channel to the fifth lane.
 The status outputs are captured by ``ctrl_clk`` registers, which leaves the
 lane's output 4.0 ns before the next ``clk`` edge at the worst phase.
+
+``scan_en`` is the test enable of the lane's data-path clock gate, which
+stands at the root of the lane's tree and sees the clock about 3.4 ns at the
+slow corner before the mean arrival at the lane's registers and store
+latches, from which the budget counts. Its gating check there leaves it
+5.0 ns. At the die it fans out to five lanes and the control registers
+through a tree of about 1.4 ns, so the die's budget is 3.5 ns. In the
+functional mode the pin is held low; these budgets time its change into
+and out of shift at the core clock.
 
 Each flow stage gets a setup margin, set from this block's runs, so that no
 endpoint meeting it fails at sign-off. The margin table is kept in

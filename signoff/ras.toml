@@ -30,7 +30,7 @@ lib  = { slow = "build/flow/ras_lane/results/ras_lane_slow.lib", fast = "build/f
 [[timing.port]]
 name      = "scan_en"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.0, 3.5]
 
 [[timing.port]]
 name      = "scan_*"

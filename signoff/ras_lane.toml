@@ -51,6 +51,13 @@ name      = "stat_*"
 modes     = ["func", "shift"]
 output_ns = [0.0, 6.0]
 
+# scan_en reaches the data-path clock gate at the root of the lane's tree;
+# the first entry that matches a port binds
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.0]
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "shift"]
