@@ -157,7 +157,8 @@ view = VIEW_LIBS="$(5)" VIEW_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb LEVEL_SDC=$(3
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBRARY=$(1)_$(4) \
 	VIEW_PARASITICS=$(if $(filter 6_final,$(2)),extract,placement) \
 	VIEW_SPEF=$(FLOW_DIR)/$(1)/results/6_final_$(4).spef \
-	VIEW_LIB=$(FLOW_DIR)/$(1)/results/$(1)_$(4).lib.new $(6) \
+	VIEW_LIB=$(FLOW_DIR)/$(1)/results/$(1)_$(4).lib.new \
+	VIEW_ARRIVAL=$(FLOW_DIR)/$(1)/results/$(1)_$(4).arrival.new $(6) \
 	$(call pnr_script,$(CURDIR)/flow/scripts/write_views.tcl,$(FLOW_DIR)/$(1)/logs/views_$(4).log,$(NUM_CORES))
 
 # $(call routed_timing,LEVEL,SDC,CORNER,LIBS): setup and hold of a routed
@@ -184,6 +185,7 @@ eco = if [ ! $(FLOW_DIR)/$(1)/eco/stamp -nt $(FLOW_DIR)/$(1)/results/5_route.odb
 	ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" LEVEL_SDC=$(2) \
 	ECO_SLOW_SPEF=$(ECO_DIR)/5_route_slow.spef ECO_FAST_SPEF=$(ECO_DIR)/5_route_fast.spef \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_CORNER_MODES=$(ECO_CORNER_MODES_$(1)) \
 	ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	FILL_CELLS="$(FILL_CELLS)" \
@@ -197,6 +199,11 @@ eco = if [ ! $(FLOW_DIR)/$(1)/eco/stamp -nt $(FLOW_DIR)/$(1)/results/5_route.odb
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.03
 FILL_CELLS       := $(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)
+
+# The top's clk ports count from the control registers' mean, a number of
+# each corner, so its ECO times each corner in a mode of its own
+ECO_CORNER_MODES_ras_lane := 0
+ECO_CORNER_MODES_ras      := 1
 
 LEFS_ras_lane = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 LEFS_ras      = $(TECH_LEF) $(SC_LEF) $(LANE_RESULTS)/ras_lane.lef
@@ -227,7 +234,8 @@ LANE_SDCS    := $(LANE_SDC) $(CURDIR)/constraints/ras_lane_ports.sdc
 LANE_CONFIG  := $(CURDIR)/flow/ras_lane/config.mk
 LANE_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,lane_pins.tcl scan_swap.tcl \
                 lane_macros.tcl lane_regions.tcl tapcell.tcl lane_pdn.tcl)
-LANE_VIEWS   := $(addprefix $(LANE_RESULTS)/ras_lane,.lef _slow.lib _fast.lib _typical.lib)
+LANE_VIEWS   := $(addprefix $(LANE_RESULTS)/ras_lane,.lef _slow.lib _fast.lib _typical.lib \
+                _slow.arrival _fast.arrival _typical.arrival)
 
 ras_lane-synth: $(LANE_DIR)/synth/stamp
 
@@ -324,7 +332,8 @@ ras-place: ras-synth
 		$(TOP_HOOKS) $(PLACE_HOOKS) $(LANE_VIEWS)) place
 	@$(call outputs,ras,$(LANE_RESULTS)/ras_lane.lef,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,$(TOP_SDC))
 
-TOP_CTS_HOOKS   := $(CTS_HOOKS) $(CURDIR)/flow/scripts/top_clock_balance.tcl
+TOP_CTS_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,top_clock_tree.tcl top_clock_balance.tcl \
+                   corner_modes.tcl)
 TOP_GRT_HOOKS   := $(GRT_HOOKS) $(CURDIR)/flow/scripts/top_lane_diodes.tcl
 TOP_ORFS_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 	$(TOP_HOOKS) $(PLACE_HOOKS) $(TOP_CTS_HOOKS) $(TOP_GRT_HOOKS) $(LANE_VIEWS)
@@ -361,7 +370,8 @@ ras-final: ras-eco ras_lane-final
 # The block as the chip receives it: GDS, abstract LEF, one timing view a
 # corner, netlists and parasitics of both levels, and the constraints
 HANDOFF_DIR := $(CURDIR)/build/handoff
-TOP_VIEWS   := $(addprefix $(TOP_RESULTS)/ras,.lef _slow.lib _fast.lib _typical.lib)
+TOP_VIEWS   := $(addprefix $(TOP_RESULTS)/ras,.lef _slow.lib _fast.lib _typical.lib \
+               _slow.arrival _fast.arrival _typical.arrival)
 
 .PHONY: ras-views handoff
 

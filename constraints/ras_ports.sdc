@@ -34,7 +34,13 @@ set control [at_mean_arrival ctrl_clk]
 # mean arrival, in shift too, where the tester drives ctrl_clk in phase with
 # clk. Before the tree both are 0. With several corners loaded, the late
 # budgets take the slow corner's mean and the early ones the fast one's.
+# A session that times each corner in a mode of its own names the mode's
+# corner in ::port_scene before reading this file, since one number for
+# both corners put the hold checks at ss 3.7 ns short of sign-off's.
 proc control_mean {corner} {
+    if {[info exists ::port_scene]} {
+        return [mean_clock_arrival ctrl_clk $::port_scene]
+    }
     if {[catch {mean_clock_arrival ctrl_clk} mean]} {
         set mean [mean_clock_arrival ctrl_clk $corner]
     }

@@ -67,16 +67,20 @@ export PLACE_DENSITY       = 0.60
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The trees take clock buffers and inverters only. ctrl_clk is then delayed
-# at its root until the control registers see the lanes' registers' mean
-# arrival.
+# The lanes' clock comes along the south channel from a trunk that the
+# first hook builds by query, with a tap for each side of lanes. The tree
+# builder builds only the control registers' tree, of clock buffers and
+# inverters, below taps that the same hook places. ctrl_clk is then delayed
+# at its root until the control registers see the lanes' mean arrival,
+# which the lane's view writing records.
+export PRE_CTS_TCL         = $(SCRIPTS)/top_clock_tree.tcl
 export CTS_BUF_LIST        = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
-export CLOCK_DELAY_CELLS   = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_1
+export LANE_ARRIVAL        = $(LANE_VIEWS)/ras_lane_slow.arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SCRIPTS)/top_clock_balance.tcl
-# Hold delay on the lanes' inputs costs about three times as much at the slow
-# corner as it gains at the fast one. Margins of 0.5 and then 0.2 ns left
-# lane inputs 0.6 and 0.2 ns short of setup after routing.
+# The repair times each corner in a mode of its own. In one mode, hold at
+# ss was timed 3.7 ns short, and the hold delay that the repair put on the
+# lanes' inputs cost them up to 1.7 ns of setup after routing.
 export HOLD_SLACK_MARGIN   = 0.10
 export SETUP_SLACK_MARGIN  = 0.30
 

@@ -5,7 +5,9 @@
 
 # Both corners in one session, each with its extracted parasitics, so that
 # a hold fix at ff is judged against setup at ss. The level's clocks are
-# all on ports, so no divided clock mixes the corners' latencies.
+# all on ports, so no divided clock mixes the corners' latencies. With
+# ECO_CORNER_MODES set, each corner is timed in a mode of its own, for port
+# budgets whose numbers differ by corner.
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
     read_liberty -corner slow $lib
@@ -19,12 +21,18 @@ if {$::env(LAYER_PARASITICS_FILE) ne ""} {
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
 
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_CORNER_MODES)] && $::env(ECO_CORNER_MODES)} {
+    set corner_libs  [dict create slow $::env(ECO_SLOW_LIBS) fast $::env(ECO_FAST_LIBS)]
+    set corner_spefs [dict create slow $::env(ECO_SLOW_SPEF) fast $::env(ECO_FAST_SPEF)]
+    source [file join [file dirname [info script]] corner_modes.tcl]
+} else {
+    read_spef -corner slow $::env(ECO_SLOW_SPEF)
+    read_spef -corner fast $::env(ECO_FAST_SPEF)
+    read_sdc $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 proc report_slack {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

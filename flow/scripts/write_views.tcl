@@ -33,6 +33,28 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 
+# Mean clock arrival at the registers and latches, midway between early and
+# late, from which the level's port budgets count. The view gives only
+# their range, so the top's tree balances on this number. With no driver
+# on the clock port it holds for a pin edge of no slew.
+if {[info exists ::env(VIEW_ARRIVAL)]} {
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $times]} {
+        error "no register with a clock arrival"
+    }
+    set file [open $::env(VIEW_ARRIVAL) w]
+    puts $file [format %.4f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    close $file
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
