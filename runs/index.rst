@@ -36,13 +36,18 @@ R19  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,4
 R20  ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    ``r10_signoff.rst``
 R21  ras       routed        +0.213    0         +0.082     0         0    flow, extracted   ``r10_signoff.rst``
 R22  ras       sign-off      +0.212    0         +0.082     0         0    23,890 (cells)    ``r10_signoff.rst``
+R26  ras       sign-off      -1.047    -19.87    -0.043     n/a       0    4,271 (cells)     ``r12_top_clock.rst``
+R27  ras_lane  sign-off      0.000     0         +0.068     n/a       n/a  sign-off slack    ``r12_top_clock.rst``
+R28  ras       sign-off      +0.028    0         +0.085     6         0    2,598 (netlist)   ``r12_top_clock.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
 with the platform's extraction rules, which, as R14 to R17 found, reached
 the timer without wire parasitics; R11 is the sign-off's slack check on the
 routed lane of R08, with its own extraction, in both modes and at every
-corner. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
+corner. R23 to R25 have no row here. R26 to R28 give sign-off's slack
+check; R26 is the routed layout of commit 65ff382, and R28's overflow is
+that left after global routing. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
 over its core less the lanes; the whole block's is 43.8% (R04 and R05 with
 the floorplan check).
 

@@ -20,10 +20,12 @@ banks between its filter and renderer, so every line that meets the one input
 condition keeps 512 cycles (specification, section 7). The bench passes every
 run on this RTL with `line_cycles` 512, and coverage and mutants pass. Both
 levels are placed and routed at the new outline (4,158.4 x 1,898.56 um) with
-the stock clock trees (R25, R26), and miss setup: the lane by 0.96 ns on
-`scan_en` into its data-path clock gate, which sits near the root of a
-4.2 ns tree, and the top with it. No whole sign-off run has been made on this
-RTL and layout; the figures of the last whole runs (R19, R22) are of the
+the stock clock trees (R25, R26). With the `scan_en` budgets of commit
+1c0946a the lane meets setup and hold (R27), and the top, with its own clock
+trunk along the south channel and its repair timing each corner in a mode
+of its own, meets both at every corner and in both modes (R28). The lane's
+clock-pin slew is still over its limit (R27). No whole sign-off run has been
+made on this RTL and layout; the figures of the last whole runs (R19, R22) are of the
 previous RTL and floorplan, without the store, and are marked so below.
 What is open stands in `signoff/pending` and below.
 
@@ -40,8 +42,8 @@ layout runs R25 (lane) and R26 (top).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane -0.962 ns (routed checks, 11 endpoints, all `scan_en` into the data-path gate); top see `runs/r11_store.rst`; before the store: lane +0.451, top +0.212 ns | R25, R26; R19, R22 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.121 ns (ff, extracted); before the store: lane +0.144, top +0.082 ns | R25; R19, R22 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane 0 ns, top +0.028 ns (sign-off's slack check; R25 and R26 missed by 0.962 and 1.047 ns); before the store: lane +0.451, top +0.212 ns | R27, R28; R19, R22 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.068 ns, top +0.085 ns (ff, sign-off's slack check); before the store: lane +0.144, top +0.082 ns | R27, R28; R19, R22 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes; shift mode now defines ctrl_clk as clk divided by one | constraints |
 | Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly (744 before the store); 544 on the review's line at a 2-pixel pitch, beyond the input condition | bench of 1ab9bde |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
@@ -99,11 +101,13 @@ database of each level (`flow/scripts/eco_timing.tcl`, run by make and CI).
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
-* Setup of both levels (`ras_lane:slack`, `ras:slack`). The lane's stock tree
-  is 4.2 ns deep with the store's 512 entry gates, and its data-path gate sees
-  the clock at 0.73 ns, so `scan_en` misses it by 0.96 ns. A lane tree built
-  from the floorplan, with the gate behind the root, and a balanced top tree
-  along the south channel are the next change.
+* The lane's clock-pin slew (`ras_lane:clocks`), 194 ps at tt against
+  150 ps with the stock lane tree (R27).
+* `make check-cells` fails on the lane of R27: the router's antenna repair
+  after detailed routing put a `buf_1` load on the lane's clock net. The top
+  passes.
+* The top's setup at ss keeps only +0.028 ns, on the far lanes' scan
+  outputs (R28).
 * The top's sdc check in shift mode (`tool:` row), to be run again on the new
   shift SDC.
 * The lane's flow keeps the platform's wire RC (row `layer_rc`); the cause of
