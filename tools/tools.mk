@@ -12,6 +12,9 @@ VIEWER_EXE  ?= openroad
 
 SYNTH_SCRIPT := $(CURDIR)/tools/synth.tcl
 
+# Fitted wire RC for the layout's estimates, with the router's own settings
+FITTED_RC_SCRIPT := $(CURDIR)/tools/fitted_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis of one level
 # ----------------------------------------------------------------------------
