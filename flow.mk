@@ -26,11 +26,12 @@ RCX_slow     := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 RCX_fast     := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 RCX_typical  := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 
-# Wire RC of the estimates: the top takes the values fitted to its
-# extraction; the lane keeps the platform's, since with its fitted values
-# the global-route estimate came out 0.65 ns below the extracted slack
-LAYER_RC_ras      := $(CURDIR)/flow/scripts/layer_rc.tcl
-LAYER_RC_ras_lane :=
+# Wire RC of the estimates, fitted to each level's extraction. The lane's
+# script holds the router's crowding factors at 1, since the fitted values
+# hold the coupling of its crowded wires already.
+FITTED_RC         := $(CURDIR)/flow/scripts/layer_rc.tcl
+LAYER_RC_ras      := $(FITTED_RC)
+LAYER_RC_ras_lane := $(FITTED_RC_SCRIPT)
 
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -89,7 +90,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(FLOW_DIR)/$(1)/results LOG_DIR=$(FLOW_DIR)/$(1)/logs \
 	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LANES=$(LANES) RCX_RULES=$(RCX_slow) \
-	$(foreach file,$(2),-o $(file))
+	LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) $(foreach file,$(2),-o $(file))
 
 # $(call install_synth,LEVEL,SDC): the netlist and SDC where the flow's own
 # synthesis would leave them
@@ -245,14 +246,15 @@ ras_lane-place: ras_lane-synth
 	$(call install_synth,ras_lane,$(LANE_SDC))
 	@$(call stage_key,ras_lane,synth,$(LANE_RESULTS)/1_synth.odb,$(LANE_DIR)/synth/ras_lane.v $(LANE_SDCS) $(SRAM_LIB) $(SRAM_LEF))
 	@$(call stage_key,ras_lane,floorplan,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_HOOKS),$(call section_key,$(LANE_CONFIG),$(FLOORPLAN_SECTIONS)))
-	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS),$(call section_key,$(LANE_CONFIG),Placement))
+	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS) $(LAYER_RC_ras_lane) $(FITTED_RC),$(call section_key,$(LANE_CONFIG),Placement))
 	$(call orfs,ras_lane,$(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
 		$(LANE_HOOKS) $(PLACE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)) place
 	@$(call outputs,ras_lane,$(SRAM_LEF),$(SLOW_LIB) $(SRAM_LIB),$(LANE_SDC))
 
 # Clock tree, global route, detailed route and fill, final DEF and GDS
+LANE_GRT_HOOKS   := $(GRT_HOOKS) $(CURDIR)/flow/scripts/lane_route.tcl
 LANE_ORFS_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
-	$(LANE_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
+	$(LANE_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(LANE_GRT_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
 
 ras_lane-cts: ras_lane-place
 	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(CTS_HOOKS),$(call section_key,$(LANE_CONFIG),Clock tree))
@@ -260,7 +262,7 @@ ras_lane-cts: ras_lane-place
 	@$(call stage_def,ras_lane,4_cts)
 
 ras_lane-grt: ras_lane-cts
-	@$(call stage_key,ras_lane,grt,$(LANE_RESULTS)/5_1_grt.odb,$(GRT_HOOKS),$(call section_key,$(LANE_CONFIG),Global route))
+	@$(call stage_key,ras_lane,grt,$(LANE_RESULTS)/5_1_grt.odb,$(LANE_GRT_HOOKS),$(call section_key,$(LANE_CONFIG),Global route))
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) grt
 	@$(call stage_def,ras_lane,5_1_grt)
 	@$(call timing,ras_lane,5_1_grt,global,$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB))

@@ -59,6 +59,8 @@ export SCAN_CHAINS         = 0 1
 export SCAN_CLOCK          = clk
 export POST_RESIZE_TCL     = $(SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY       = 0.65
+# Estimates from the wire RC fitted to this level's extraction, which
+# flow.mk passes as LAYER_PARASITICS_FILE
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -73,6 +75,7 @@ export HOLD_SLACK_MARGIN   = 0.15
 # Global route
 # ----------------------------------------------------------------------------
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(SCRIPTS)/lane_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_antennas.tcl
 
 # ----------------------------------------------------------------------------
