@@ -36,6 +36,13 @@ R19  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,4
 R20  ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    ``r10_signoff.rst``
 R21  ras       routed        +0.213    0         +0.082     0         0    flow, extracted   ``r10_signoff.rst``
 R22  ras       sign-off      +0.212    0         +0.082     0         0    23,890 (cells)    ``r10_signoff.rst``
+R27  ras_lane  routed        0.000     0         +0.068     0         0    sign-off slack    ``r13_layer_rc.rst``
+R28  ras_lane  global route  -0.059    -0.286    n/a        842       n/a  R27's placement   ``r13_layer_rc.rst``
+R29  ras_lane  global route  -0.000    0         n/a        974       n/a  R27's placement   ``r13_layer_rc.rst``
+R30  ras_lane  global route  -1.426    -33.656   n/a        78        n/a  R27's placement   ``r13_layer_rc.rst``
+R31  ras_lane  global route  -0.000    0         n/a        40        n/a  R27's placement   ``r13_layer_rc.rst``
+R32  ras_lane  routed        0.000     0         +0.137     0         0    414,797 (48.3%)   ``r13_layer_rc.rst``
+R33  ras       routed        -1.273    -55.52    +0.083     0         0    sign-off slack    ``r13_layer_rc.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -45,6 +52,11 @@ routed lane of R08, with its own extraction, in both modes and at every
 corner. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
 over its core less the lanes; the whole block's is 43.8% (R04 and R05 with
 the floorplan check).
+
+R27, R32 and R33 give the sign-off's slack check: R27 with the platform's
+wire RC on commit 1c0946a, R32 and R33 with each level's fitted wire RC. R28
+to R31 redo the global route of R27's tree with the lane's fitted wire RC
+and are timed with it.
 
 2 Cell counts
 =============

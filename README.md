@@ -34,14 +34,15 @@ of the plan (`doc/design_review.rst`, section 4). Its last change is commit
 
 Figures come from the runs named in the table (`runs/index.rst`). The new
 figures are of the tree of this commit: bench and synthesis of commit 1ab9bde,
-layout runs R25 (lane) and R26 (top).
+layout runs R25 (lane) and R26 (top), and the slack and layer RC of R32
+(lane) and R33 (top).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane -0.962 ns (routed checks, 11 endpoints, all `scan_en` into the data-path gate); top see `runs/r11_store.rst`; before the store: lane +0.451, top +0.212 ns | R25, R26; R19, R22 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.121 ns (ff, extracted); before the store: lane +0.144, top +0.082 ns | R25; R19, R22 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane 0.000 ns (slack check, latches of the store borrow; no failing path); top -1.273 ns (319 endpoints, `scan_en` into the lanes); before the store: lane +0.451, top +0.212 ns | R32, R33; R19, R22 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.137 ns, top +0.083 ns (ff, sign-off); before the store: lane +0.144, top +0.082 ns | R32, R33; R19, R22 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes; shift mode now defines ctrl_clk as clk divided by one | constraints |
 | Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly (744 before the store); 544 on the review's line at a 2-pixel pitch, beyond the input condition | bench of 1ab9bde |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
@@ -51,7 +52,7 @@ layout runs R25 (lane) and R26 (top).
 | Routing, DRC | met1 to met4, no DRC | lane routed with no router DRC (routed checks pass but slack); top see `runs/r11_store.rst` | R25, R26 |
 | Static IR drop, power, antennas, DRC and LVS by sign-off | 3% a rail (2.0% lane, 1.0% top) | not run on the new layout; before the store: lane passes, top 0.015%, 248.3 mW | R19, R22 |
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | lane tree now takes clock cells only; not run on R25's final netlist | R19, R21 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | lane values fitted again on the layout before the store (`lane_old_slack`), not yet checked on the new layout; the lane's flow still uses the platform's values (listed) | `make fit-rc` |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | both flows use their fitted values; lane fitted on R27 and checked on R32: -0.81 to +0.35% a layer, WNS gap 0.000 ns, but `make check-rc` stops on one net whose extraction differs from sign-off's by 0.097 fF; top on R33: -4.44 to -0.04%, WNS gap +0.355 ns after its ECO (listed) | R27, R32, R33 |
 | Setup margin per stage | set from this block's runs | not set again for the new layout | |
 | Scan | every chain shifts | not run on the new layout; before: lane 2 chains of 1,800, top 10 of 1,800 and one of 343 | R21 |
 | Bench, coverage, gate level | every run passes, 90% lines and branches | bench 12 of 12 runs, coverage 100% of lines and 99.2% of branches; gate level not run on the new netlists | bench of 1ab9bde |
@@ -99,16 +100,18 @@ database of each level (`flow/scripts/eco_timing.tcl`, run by make and CI).
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
-* Setup of both levels (`ras_lane:slack`, `ras:slack`). The lane's stock tree
-  is 4.2 ns deep with the store's 512 entry gates, and its data-path gate sees
-  the clock at 0.73 ns, so `scan_en` misses it by 0.96 ns. A lane tree built
-  from the floorplan, with the gate behind the root, and a balanced top tree
-  along the south channel are the next change.
+* Setup of the top (`ras:slack`), -1.273 ns on `scan_en` into the lanes in
+  R33. A balanced top tree along the south channel is the next change. The
+  lane meets setup since the `scan_en` budget counts from its data-path gate
+  (R32).
 * The top's sdc check in shift mode (`tool:` row), to be run again on the new
   shift SDC.
-* The lane's flow keeps the platform's wire RC (row `layer_rc`); the cause of
-  its global-route wire length (1.46 times the routed length on the old
-  floorplan) is not yet fixed.
+* Layer RC (row `layer_rc`). The lane now estimates with its fitted values;
+  its global routes were never long, but the router's estimate counted the
+  crowded wires' coupling twice and sent nets round the SRAM column
+  (`runs/r13_layer_rc.rst`). `make check-rc` still fails: on the lane for one
+  net whose own extraction differs from sign-off's by 0.097 fF, and on the
+  top for a WNS gap of 0.355 ns, which its timing ECO makes.
 * No whole sign-off run, hand-off or own-check run on the new RTL and layout;
   release 1.0 is not started.
 * The bench's runs take 85 s together, over the 40 s that keeps gate-level
