@@ -39,6 +39,12 @@ R22  ras       sign-off      +0.212    0         +0.082     0         0    23,89
 R26  ras       sign-off      -1.047    -19.87    -0.043     n/a       0    4,271 (cells)     ``r12_top_clock.rst``
 R27  ras_lane  sign-off      0.000     0         +0.068     n/a       n/a  sign-off slack    ``r12_top_clock.rst``
 R28  ras       sign-off      +0.028    0         +0.085     6         0    2,598 (netlist)   ``r12_top_clock.rst``
+R29  ras_lane  global route  -0.059    -0.286    n/a        842       n/a  R27's placement   ``r13_layer_rc.rst``
+R30  ras_lane  global route  -0.000    0         n/a        974       n/a  R27's placement   ``r13_layer_rc.rst``
+R31  ras_lane  global route  -1.426    -33.656   n/a        78        n/a  R27's placement   ``r13_layer_rc.rst``
+R32  ras_lane  global route  -0.000    0         n/a        40        n/a  R27's placement   ``r13_layer_rc.rst``
+R33  ras_lane  routed        0.000     0         +0.137     0         0    414,797 (48.3%)   ``r13_layer_rc.rst``
+R34  ras       routed        -1.273    -55.52    +0.083     0         0    sign-off slack    ``r13_layer_rc.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -50,6 +56,11 @@ check; R26 is the routed layout of commit 65ff382, and R28's overflow is
 that left after global routing. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
 over its core less the lanes; the whole block's is 43.8% (R04 and R05 with
 the floorplan check).
+
+R27, R32 and R33 give the sign-off's slack check: R27 with the platform's
+wire RC on commit 1c0946a, R32 and R33 with each level's fitted wire RC. R28
+to R31 redo the global route of R27's tree with the lane's fitted wire RC
+and are timed with it.
 
 2 Cell counts
 =============
