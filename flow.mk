@@ -39,6 +39,7 @@ SRAM_LEF     := $(KIT_DIR)/$(SRAM).lef
 PLACE_HOOKS  := $(addprefix $(CURDIR)/flow/scripts/,scan_stitch.tcl place_repair.tcl)
 CTS_HOOKS    := $(CURDIR)/flow/scripts/post_cts.tcl
 GRT_HOOKS    := $(CURDIR)/flow/scripts/route_antennas.tcl
+ROUTE_HOOKS  := $(CURDIR)/flow/scripts/route_antennas_final.tcl
 FLOORPLAN_SECTIONS := preamble,Design,Views,Floorplan
 SRAM_LIB     := $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
@@ -90,6 +91,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(FLOW_DIR)/$(1)/results LOG_DIR=$(FLOW_DIR)/$(1)/logs \
 	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LANES=$(LANES) RCX_RULES=$(RCX_slow) \
+	DETAILED_ROUTE_ARGS="$(PNR_ROUTE_ARGS)" \
 	LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) $(foreach file,$(2),-o $(file))
 
 # $(call install_synth,LEVEL,SDC): the netlist and SDC where the flow's own
@@ -189,7 +191,7 @@ eco = if [ ! $(FLOW_DIR)/$(1)/eco/stamp -nt $(FLOW_DIR)/$(1)/results/5_route.odb
 	ECO_CORNER_MODES=$(ECO_CORNER_MODES_$(1)) \
 	ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
-	FILL_CELLS="$(FILL_CELLS)" \
+	FILL_CELLS="$(FILL_CELLS)" ECO_ROUTE_ARGS="$(PNR_ANTENNA_ARGS)" \
 	$(call pnr_script,$(CURDIR)/flow/scripts/eco_timing.tcl,$(ECO_DIR)/eco.log,$(NUM_CORES)) && \
 	grep '^eco' $(ECO_DIR)/eco.log && \
 	if [ -f $(ECO_DIR)/5_route_eco.odb ]; then mv $(ECO_DIR)/5_route_eco.odb $(FLOW_DIR)/$(1)/results/5_route.odb; fi && \
@@ -262,7 +264,7 @@ ras_lane-place: ras_lane-synth
 # Clock tree, global route, detailed route and fill, final DEF and GDS
 LANE_GRT_HOOKS   := $(GRT_HOOKS) $(CURDIR)/flow/scripts/lane_route.tcl
 LANE_ORFS_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
-	$(LANE_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(LANE_GRT_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
+	$(LANE_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(LANE_GRT_HOOKS) $(ROUTE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
 
 ras_lane-cts: ras_lane-place
 	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(CTS_HOOKS),$(call section_key,$(LANE_CONFIG),Clock tree))
@@ -277,7 +279,7 @@ ras_lane-grt: ras_lane-cts
 	@$(call timing,ras_lane,5_1_grt,global,$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB))
 
 ras_lane-route: ras_lane-grt
-	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,,$(call section_key,$(LANE_CONFIG),Detailed route and finish))
+	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,$(ROUTE_HOOKS),$(call section_key,$(LANE_CONFIG),Detailed route and finish))
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) route
 
 ras_lane-eco: ras_lane-route
@@ -338,7 +340,7 @@ TOP_CTS_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,top_clock_tree.tcl top_cl
                    corner_modes.tcl)
 TOP_GRT_HOOKS   := $(GRT_HOOKS) $(CURDIR)/flow/scripts/top_lane_diodes.tcl
 TOP_ORFS_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-	$(TOP_HOOKS) $(PLACE_HOOKS) $(TOP_CTS_HOOKS) $(TOP_GRT_HOOKS) $(LANE_VIEWS)
+	$(TOP_HOOKS) $(PLACE_HOOKS) $(TOP_CTS_HOOKS) $(TOP_GRT_HOOKS) $(ROUTE_HOOKS) $(LANE_VIEWS)
 
 ras-cts: ras-place
 	@$(call stage_key,ras,cts,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS),$(call section_key,$(TOP_CONFIG),Clock tree))
@@ -353,7 +355,7 @@ ras-grt: ras-cts
 	@$(call timing,ras,5_1_grt,global,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib)
 
 ras-route: ras-grt
-	@$(call stage_key,ras,route,$(TOP_RESULTS)/5_2_route.odb,,$(call section_key,$(TOP_CONFIG),Detailed route and finish))
+	@$(call stage_key,ras,route,$(TOP_RESULTS)/5_2_route.odb,$(ROUTE_HOOKS),$(call section_key,$(TOP_CONFIG),Detailed route and finish))
 	$(call orfs,ras,$(TOP_ORFS_INPUTS)) route
 
 # The top's GDS takes in the lane's final GDS

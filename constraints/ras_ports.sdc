@@ -70,14 +70,16 @@ set_input_delay  {*}$control -min 0.0  $axi_inputs
 set_output_delay {*}$control -max 10.0 $axi_outputs
 set_output_delay {*}$control -min 0.0  $axi_outputs
 
-# Scan, the lanes' 6.0 ns less 1.0 ns of top wiring. Chains 2k and 2k+1 are
-# lane k's, on clk; the last chain is the control domain's, on ctrl_clk.
+# Scan. Chains 2k and 2k+1 are lane k's, on clk; the last chain is the
+# control domain's, on ctrl_clk. A lane chain runs up to 3.3 mm of the south
+# channel between the west pins and its lane's south pins, about 1.6 ns at
+# the slow corner, so the die keeps 4.0 ns of the lanes' 6.0 ns.
 set last [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set lane_chains {}
 for {set chain 0} {$chain < $last} {incr chain} {
     lappend lane_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core -max [expr {5.0 + $late}] [get_ports -filter "direction == input" $lane_chains]
+set_input_delay  {*}$core -max [expr {4.0 + $late}] [get_ports -filter "direction == input" $lane_chains]
 set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports -filter "direction == input" $lane_chains]
 
 # scan_en fans out to every lane and every control register through a tree
@@ -85,7 +87,7 @@ set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports -filter "directi
 # keeps 3.5 ns outside
 set_input_delay  {*}$core -max [expr {3.5 + $late}] [get_ports scan_en]
 set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports scan_en]
-set_output_delay {*}$core -max [expr {5.0 - $late}] [get_ports -filter "direction == output" $lane_chains]
+set_output_delay {*}$core -max [expr {4.0 - $late}] [get_ports -filter "direction == output" $lane_chains]
 set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports -filter "direction == output" $lane_chains]
 set_input_delay  {*}$control -max 5.0 [get_ports "scan_in\[$last\]"]
 set_input_delay  {*}$control -min 0.0 [get_ports "scan_in\[$last\]"]

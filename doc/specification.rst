@@ -572,7 +572,7 @@ Ports                               Clock         Budget
 ``edge_*``                          ``clk``       4.0 ns
 ``pix_*``                           ``clk``       4.5 ns
 ``s_axi_*``                         ``ctrl_clk``  10.0 ns
-``scan_in``, ``scan_out``           both          5.0 ns
+``scan_in``, ``scan_out``           both          4.0 ns
 ``scan_en``                         ``clk``       3.5 ns
 ==================================  ============  ==========
 
@@ -605,7 +605,10 @@ stands at the root of the lane's tree and sees the clock about 3.4 ns at the
 slow corner before the mean arrival at the lane's registers and store
 latches, from which the budget counts. Its gating check there leaves it
 5.0 ns. At the die it fans out to five lanes and the control registers
-through a tree of about 1.4 ns, so the die's budget is 3.5 ns. In the
+through a tree of about 1.4 ns, so the die's budget is 3.5 ns. A lane's
+scan chains run up to 3.3 mm along the south channel between the die's west
+pins and the lane's south pins, about 1.6 ns at the slow corner, so the die's
+scan inputs and outputs keep 4.0 ns of the lanes' 6.0 ns. In the
 functional mode the pin is held low; these budgets time its change into
 and out of shift at the core clock.
 

@@ -35,8 +35,8 @@ input_ns  = [0.0, 3.5]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name      = "edge_*"

@@ -98,4 +98,6 @@ export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_antennas.tcl
 # ----------------------------------------------------------------------------
 # Detailed route and finish
 # ----------------------------------------------------------------------------
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_antennas_final.tcl
 export SKIP_REPORT_METRICS = 1

@@ -124,10 +124,12 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(ECO_DRC_REPORT) \
+set ::all_args [list -output_drc $::env(ECO_DRC_REPORT) \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+    -verbose 1 {*}$::env(ECO_ROUTE_ARGS)]
+detailed_route {*}$::all_args
+source [file join [file dirname [info script]] route_antennas_final.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
