@@ -28,5 +28,11 @@ synthesize = $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1) 2>&1
 # $(call pnr_script,SCRIPT,LOG,THREADS)
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(3) $(1) > $(2) 2>&1
 
+# The router's detailed route cures antennas with load gates and repeaters
+# too, also on clock nets. It gets bridges alone, and the flow's hook adds
+# diodes for what is left.
+PNR_ANTENNA_ARGS := -bridge_antennas
+PNR_ROUTE_ARGS   := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 $(PNR_ANTENNA_ARGS)
+
 # $(call viewer_script,SCRIPT,LOG): pictures, which the router does not draw
 viewer_script = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1
