@@ -49,7 +49,7 @@ time. The routed lane of R33 has no router DRC and no antenna violation.
 2 Cause
 =======
 
-The global routes themselves are not long. laypnr's estimate runs its wires
+The global routes themselves are not long. The router's estimate runs its wires
 from pin to pin along the global routes, and on R27 their length (read from
 an estimate with 1 ohm/um on every layer) was 0.998 times the routed length.
 The figure of 1.37 (1.46 on the floorplan before the store) is the router's
@@ -69,7 +69,7 @@ timing R27's global routes again with each set of values:
   class of net. The fitted values are means over all routed wires and hold
   that coupling already, so it was counted twice. Held at 1, the factors
   leave 1.10 times, mostly on short wires, which is the capacitance that
-  laypnr adds at the ends of each segment.
+  the router adds at the ends of each segment.
 * The SRAMs block met1 to met4 over nearly all of the column (met4 by 143
   obstructions of the macro), so every wire to the write registers runs in
   the 45 um east strip. About 150 of them pass the upper SRAM's north-east
