@@ -36,6 +36,7 @@ R19  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,4
 R20  ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    ``r10_signoff.rst``
 R21  ras       routed        +0.213    0         +0.082     0         0    flow, extracted   ``r10_signoff.rst``
 R22  ras       sign-off      +0.212    0         +0.082     0         0    23,890 (cells)    ``r10_signoff.rst``
+R25  ras_lane  routed        -0.962    -1.884    +0.121     0         0    sign-off slack    ``r11_store.rst``
 R26  ras       sign-off      -1.047    -19.87    -0.043     n/a       0    4,271 (cells)     ``r12_top_clock.rst``
 R27  ras_lane  sign-off      0.000     0         +0.068     n/a       n/a  sign-off slack    ``r12_top_clock.rst``
 R28  ras       sign-off      +0.028    0         +0.085     6         0    2,598 (netlist)   ``r12_top_clock.rst``
@@ -45,6 +46,11 @@ R31  ras_lane  global route  -1.426    -33.656   n/a        78        n/a  R27's
 R32  ras_lane  global route  -0.000    0         n/a        40        n/a  R27's placement   ``r13_layer_rc.rst``
 R33  ras_lane  routed        0.000     0         +0.137     0         0    414,797 (48.3%)   ``r13_layer_rc.rst``
 R34  ras       routed        -1.273    -55.52    +0.083     0         0    sign-off slack    ``r13_layer_rc.rst``
+R35  ras       routed        -0.541    -6.742    +0.084     0         0    sign-off slack    ``r11_store.rst``
+R36  ras_lane  routed        -1.588    -55.02    n/a        0         0    flow, extracted   ``r11_store.rst``
+R37  ras_lane  routed        0.000     0         +0.134     0         0    sign-off slack    ``r11_store.rst``
+R38  ras       routed        -0.421    -0.540    +0.068     0         0    sign-off slack    ``r11_store.rst``
+R39  ras       routed        +0.403    0         +0.075     0         0    sign-off slack    ``r11_store.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

@@ -1,0 +1,114 @@
+=====================================================================
+R25 to R39: the lane with the smoothed-edge store, budgets and antennas
+=====================================================================
+
+1 Lane with the store (R25)
+===========================
+
+R25 is the lane of commit 65ff382: the smoothed-edge store of 512 entries of
+20 latches behind 512 clock gates, on the floorplan of 801.78 by 1,811.52 um
+(specification, section 10), with the flow's stock tree. It routed with no
+router DRC and met hold (+0.121 ns at ff), and missed setup on one path
+class only:
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60 -0.96158 ns, scan_en to u_core_gate.u_gate/SCE;
+   11 of 18509 endpoints miss, by 1.884 ns in all
+
+The port budgets count from the mean clock arrival at the registers, which
+now takes in the 10,240 latches. Each latch sees the clock behind the
+data-path gate, the gate's tree, its entry gate and that gate's own tree, so
+the mean came to 4.16 ns at ss while the data-path gate itself sees the clock
+at 0.73 ns. The gating check at that gate therefore had 10.0 - 6.0 - 3.4 ns
+for the buffers of ``scan_en`` and the gate's 0.45 ns of setup.
+
+2 Budgets of scan_en and the scan chains (R27, R35)
+===================================================
+
+The lane's ``scan_en`` budget is now 5.0 ns and the die's 3.5 ns, which leaves
+the top's ``scan_en`` tree about 1.5 ns (specification, section 11). The
+lane then met setup and hold at every corner in both modes (R27: setup
+0 ns, the store's latches borrowing; hold +0.068 ns at ff). R35 is the top
+of that commit with its stock tree: -0.541 ns of setup on ``scan_in[4]`` to
+lane 2, and the shift mode's sdc check still counted the clk ports from the
+port's edge (section 4).
+
+On the merged flow (R38, below) the top's only misses were the lane chains'
+outputs to the die's west pins, up to 3.3 mm of the south channel:
+
+.. code-block:: text
+
+   output_setup/func/ss_100C_1v60 -0.42143 ns, g_lane[4].u_lane/scan_out[1]
+   to scan_out[9]; 2 of 368 endpoints miss
+
+The die's budget of 5.0 ns for the lane chains assumed 1.0 ns of top wiring,
+as for the north-edge streams, while the buffered wire across the channel
+takes about 1.6 ns at ss. The die's lane-chain scan inputs and outputs now
+keep 4.0 ns (R39).
+
+3 Antenna cells on clock nets (R27, R37)
+========================================
+
+CI's cell-list check failed the top of commit 65ff382:
+
+.. code-block:: text
+
+   FAIL      clock: antload17 (inv_4) on clock net clknet_0_clk is no clock cell
+
+The antenna repair after global routing, and again the cure inside detailed
+routing, replace many diodes on one net by a load gate with an open output
+or a repeater, and did so on clock nets at both levels (12 to 37 such cells
+in the lane). Both now cure with diodes and metal bridges alone: the repair
+after global routing takes diodes only, detailed routing bridges only, and a
+hook after it (``flow/scripts/route_antennas_final.tcl``) adds diodes and
+routes again while violations are left; the timing ECO does the same after
+its incremental route. ``make check-cells`` passed at both levels on R37 and
+R38.
+
+4 Shift-mode constraint check (R35)
+===================================
+
+With ``ctrl_clk`` a generated clock of ``clk`` (divided by one on its port)
+in shift, the sign-off sdc check still failed in shift only, with the same
+port constraints that pass in func:
+
+.. code-block:: text
+
+   fail input_delay/shift: edge_data[0], ... [5.42, 9.42] ns against the mean
+   clock arrival at ss_100C_1v60 (min at most 0, max at least 4)
+
+The check took the clk registers' mean arrival as 0 in shift and as the
+lanes' 5.42 ns in func, on one layout and one set of views. The ``ras:sdc``
+row stays pending as a fault of the command.
+
+5 Clock slew aim (R36, left out)
+================================
+
+The lane's clock-pin slew at tt was 194 ps on 3,510 of 12,785 pins in R27
+(at most 150). R36 gave the tree builder a clock slew aim of 0.19 ns at ss
+(``set_max_transition -clock_path`` before the tree). The builder found too
+little room in the rows (CTS-0907: built for 162 ps), the tree grew by
+0.5 ns, and timing fell to -1.588 ns at the data-path gate and -1.171 ns of
+recovery on the reset's 30-buffer tree. The aim was taken out again.
+
+6 Runs
+======
+
+The runs are listed below. Slack is sign-off's slack check at ss (setup)
+and ff (hold), in ns.
+
+=====  ========  ====================================================  =========  =========  =============================
+Run    Level     Change                                                Setup      Hold       Other checks
+=====  ========  ====================================================  =========  =========  =============================
+R25    ras_lane  store and floorplan, stock tree (65ff382)             -0.962     +0.121     routed checks pass
+R27    ras_lane  ``scan_en`` budget 5.0 ns (1c0946a)                   0.000      +0.068     clock slew 194 ps, antload
+R35    ras       stock tree on R27                                     -0.541     +0.084     sdc fails in shift
+R36    ras_lane  clock slew aim (left out)                             -1.588     n/a        flow's figures
+R37    ras_lane  merged flow: fitted RC, east strip, antennas          0.000      +0.134     clock slew 203 ps
+R38    ras       merged flow: trunk, repair by corner, on R37          -0.421     +0.068     clocks pass
+R39    ras       die's lane-chain scan budgets 4.0 ns, on R37          +0.403     +0.075     clocks pass, sdc shift
+=====  ========  ====================================================  =========  =========  =============================
+
+R37's clock-pin slew is over its limit on 1,192 of 12,785 pins; the row
+``ras_lane:clocks`` stays pending until the lane's own tree is in the flow.
