@@ -532,15 +532,18 @@ clocks, the resets, ``test_mode``, ``scan_en`` and the scan ports.
 
 A logic band across the lane's north end holds the intake, the filter, the
 renderer, the pixel port and the lane control beside the stream pins. The
-smoothed-edge store lies in the west strip and the band's west end. Below the
+smoothed-edge store fills the west strip from the south edge up to the band,
+since its 10,240 latches need more area than the band and the strip's north
+end leave. Below the
 band the two SRAMs are turned R90 and stacked in a column, the upper one at
 the north. Turned so, an SRAM's read data (``dout1``) faces west and its write
 data (``din0``, ``wmask0``) faces east. The lower one is mirrored north to
 south, so both SRAMs' port-0 address and control pins face the 62.1 um channel
 between them, and the lower one's read address pins face the 21.9 um margin at
-the lane's south edge. The matcher and the table's pointers lie in the west
-strip beside the column, with the read capture registers in a column against
-the SRAMs' west faces. The east strip holds the write registers beside the
+the lane's south edge. The matcher, with the table's prefetch FIFO, pointers
+and addresses, lies between the band and the top of the column, east of the
+store. The read capture registers stand in a column against the SRAMs' west
+faces. The east strip holds the write registers beside the
 ``din0`` pins, in one region beside each SRAM, fed through the channel. Soft
 blockages keep cells out of the channel.
 

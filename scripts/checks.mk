@@ -3,7 +3,7 @@
 # Cell lists, cell check, layer RC fit and RC check
 # ============================================================================
 
-.PHONY: cell-lists check-cells fit-rc check-rc
+.PHONY: cell-lists check-cells fit-rc check-rc pictures
 
 CELLS_DIR      ?= $(CURDIR)/build/cells
 CHECK_THREADS  ?= 4
@@ -90,3 +90,14 @@ check-rc:
 		--work $(CELLS_DIR)/rc --threads $(CHECK_THREADS) > $(CELLS_DIR)/check_rc_$(level).log 2>&1 || status=1; \
 	cat $(CELLS_DIR)/check_rc_$(level).log;) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# The committed pictures: each level routed, and the placed lane by unit
+pictures:
+	mkdir -p doc/images
+	cp $(FLOW_DIR)/ras_lane/ras_lane_final.png doc/images/ras_lane_routed.png
+	cp $(FLOW_DIR)/ras/ras_final.png doc/images/ras_routed.png
+	python3 scripts/unit_picture.py --def $(FLOW_DIR)/ras_lane/results/3_place.def \
+		--lef $(SC_LEF) $(SRAM_LEF) --png doc/images/ras_lane_units.png --width 400

@@ -72,6 +72,11 @@ files    = ["tb/ras_lane_tb.sv"]
 plusargs = ["+test=bus", "+test=bank_reset", "+test=disable", "+test=window_edge"]
 
 [[allow]]
+what   = "latch"
+names  = ["u_store.*.u_word.held*"]
+reason = "the smoothed-edge store is a latch array of 512 entries of 20 bits, each entry behind its own clock gate (specification, section 7)"
+
+[[allow]]
 what   = "unread_input"
 names  = ["edge_data[21]", "edge_data[22]", "edge_data[23]", "edge_data[24]", "edge_data[25]", "edge_data[26]", "edge_data[27]", "edge_data[28]", "edge_data[29]", "edge_data[30]", "edge_data[31]"]
 reason = "bits 31:21 of an edge record are reserved and ignored (specification, section 2.1)"
