@@ -27,3 +27,15 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(3) $(1) > $(2) 2>&1
 
 # $(call viewer_script,SCRIPT,LOG): pictures, which the router does not draw
 viewer_script = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Options of laypnr's own
+# ----------------------------------------------------------------------------
+# The tree builder takes the slew to aim at on register clock pins, which the
+# lane's CTS_ARGS give with LANE_TREE_SLEW
+export TREE_SLEW_OPTION := -max_slew
+
+# The detailed router cures antenna violations with load gates and repeaters
+# where many diodes would be needed, on clock nets too. The lane takes bridges
+# only in the route and diodes after it.
+export ROUTE_ANTENNA_OPTION := -bridge_antennas
