@@ -228,6 +228,8 @@ LANE_CONFIG  := $(CURDIR)/flow/ras_lane/config.mk
 LANE_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,lane_pins.tcl scan_swap.tcl \
                 lane_macros.tcl lane_regions.tcl tapcell.tcl lane_pdn.tcl)
 LANE_VIEWS   := $(addprefix $(LANE_RESULTS)/ras_lane,.lef _slow.lib _fast.lib _typical.lib)
+LANE_PLACE_HOOKS := $(CURDIR)/flow/scripts/store_entries.tcl $(PLACE_HOOKS)
+LANE_ROUTE_HOOKS := $(CURDIR)/flow/scripts/detail_antennas.tcl
 
 ras_lane-synth: $(LANE_DIR)/synth/stamp
 
@@ -245,14 +247,15 @@ ras_lane-place: ras_lane-synth
 	$(call install_synth,ras_lane,$(LANE_SDC))
 	@$(call stage_key,ras_lane,synth,$(LANE_RESULTS)/1_synth.odb,$(LANE_DIR)/synth/ras_lane.v $(LANE_SDCS) $(SRAM_LIB) $(SRAM_LEF))
 	@$(call stage_key,ras_lane,floorplan,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_HOOKS),$(call section_key,$(LANE_CONFIG),$(FLOORPLAN_SECTIONS)))
-	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS),$(call section_key,$(LANE_CONFIG),Placement))
+	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(LANE_PLACE_HOOKS),$(call section_key,$(LANE_CONFIG),Placement))
 	$(call orfs,ras_lane,$(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
-		$(LANE_HOOKS) $(PLACE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)) place
+		$(LANE_HOOKS) $(LANE_PLACE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)) place
 	@$(call outputs,ras_lane,$(SRAM_LEF),$(SLOW_LIB) $(SRAM_LIB),$(LANE_SDC))
 
 # Clock tree, global route, detailed route and fill, final DEF and GDS
 LANE_ORFS_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
-	$(LANE_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
+	$(LANE_HOOKS) $(LANE_PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(LANE_ROUTE_HOOKS) \
+	$(SRAM_LIB) $(SRAM_LEF)
 
 ras_lane-cts: ras_lane-place
 	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(CTS_HOOKS),$(call section_key,$(LANE_CONFIG),Clock tree))
@@ -267,7 +270,7 @@ ras_lane-grt: ras_lane-cts
 	@$(call timing,ras_lane,5_1_grt,global,$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB))
 
 ras_lane-route: ras_lane-grt
-	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,,$(call section_key,$(LANE_CONFIG),Detailed route and finish))
+	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,$(LANE_ROUTE_HOOKS),$(call section_key,$(LANE_CONFIG),Detailed route and finish))
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) route
 
 ras_lane-eco: ras_lane-route

@@ -54,6 +54,7 @@ export GND_NETS_VOLTAGES   = VGND 0.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_TCL = $(SCRIPTS)/store_entries.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS         = 0 1
 export SCAN_CLOCK          = clk
@@ -63,8 +64,14 @@ export PLACE_DENSITY       = 0.65
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree takes clock buffers and inverters only, from the clock-cell list
+# The tree takes clock buffers and inverters only, from the clock-cell list.
+# Sign-off allows 150 ps of clock-pin slew at typical, about 240 ps at ss.
+# The builder's own aim of 163 ps at ss left up to 320 ps after routing, so
+# it aims at 120 ps at ss, which also made every stage faster. The router
+# names its own option for the aim (TREE_SLEW_OPTION).
 export CTS_BUF_LIST        = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
+export LANE_TREE_SLEW      = 0.12
+export CTS_ARGS            = -buf_list {$(CTS_BUF_LIST)} $(if $(TREE_SLEW_OPTION),$(TREE_SLEW_OPTION) $(LANE_TREE_SLEW))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 0.15
@@ -78,4 +85,9 @@ export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_antennas.tcl
 # ----------------------------------------------------------------------------
 # Detailed route and finish
 # ----------------------------------------------------------------------------
+# Antenna violations are cured in the route by bridges and after it by
+# diodes, so that no load gate lands on a clock net
 export SKIP_REPORT_METRICS = 1
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 $(ROUTE_ANTENNA_OPTION)
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/detail_antennas.tcl
