@@ -36,13 +36,20 @@ R19  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,4
 R20  ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    ``r10_signoff.rst``
 R21  ras       routed        +0.213    0         +0.082     0         0    flow, extracted   ``r10_signoff.rst``
 R22  ras       sign-off      +0.212    0         +0.082     0         0    23,890 (cells)    ``r10_signoff.rst``
+R41  ras_lane  sign-off      +0.075    0         +0.068     n/a       0    431,778 (52.3%)   lane tree, R41 to R45
+R42  ras_lane  routed        n/a       n/a       +0.116     n/a       0    428,936 (52.0%)   lane tree, R41 to R45
+R43  ras_lane  sign-off      +0.111    0         +0.076     n/a       0    447,016 (54.2%)   lane tree, R41 to R45
+R44  ras_lane  routed        n/a       n/a       +0.119     n/a       n/a  n/a               lane tree, R41 to R45
+R45  ras_lane  sign-off      +0.112    0         +0.075     n/a       0    446,157 (54.1%)   lane tree, R41 to R45
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
 with the platform's extraction rules, which, as R14 to R17 found, reached
 the timer without wire parasitics; R11 is the sign-off's slack check on the
 routed lane of R08, with its own extraction, in both modes and at every
-corner. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
+corner. R41 to R45 give sign-off's worst setup endpoint, since its setup
+figure reads 0 where the store's latches borrow time, and their area is the
+routed cell area. The area of R06 to R10 is that of the placement before the tree. The top's utilization counts only the top's own cells
 over its core less the lanes; the whole block's is 43.8% (R04 and R05 with
 the floorplan check).
 
