@@ -51,6 +51,11 @@ R36  ras_lane  routed        -1.588    -55.02    n/a        0         0    flow,
 R37  ras_lane  routed        0.000     0         +0.134     0         0    sign-off slack    ``r11_store.rst``
 R38  ras       routed        -0.421    -0.540    +0.068     0         0    sign-off slack    ``r11_store.rst``
 R39  ras       routed        +0.403    0         +0.075     0         0    sign-off slack    ``r11_store.rst``
+R41  ras_lane  sign-off      +0.075    0         +0.068     n/a       0    431,778 (52.3%)   ``r14_lane_clock.rst``
+R42  ras_lane  routed        n/a       n/a       +0.116     n/a       0    428,936 (52.0%)   ``r14_lane_clock.rst``
+R43  ras_lane  sign-off      +0.111    0         +0.076     n/a       0    447,016 (54.2%)   ``r14_lane_clock.rst``
+R44  ras_lane  routed        n/a       n/a       +0.119     n/a       n/a  n/a               ``r14_lane_clock.rst``
+R45  ras_lane  sign-off      +0.112    0         +0.075     n/a       0    446,157 (54.1%)   ``r14_lane_clock.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
