@@ -43,8 +43,3 @@ viewer_script = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -exi
 # The tree builder takes the slew to aim at on register clock pins, which the
 # lane's CTS_ARGS give with LANE_TREE_SLEW
 export TREE_SLEW_OPTION := -max_slew
-
-# The detailed router cures antenna violations with load gates and repeaters
-# where many diodes would be needed, on clock nets too. The lane takes bridges
-# only in the route and diodes after it.
-export ROUTE_ANTENNA_OPTION := -bridge_antennas
