@@ -62,7 +62,7 @@ against 731 in R41, and 141 mm of clock wire by its estimate against
 the west strip, beside the store's middle.
 
 The detailed router cures antennas by metal bridges alone, and diodes are
-added after the route where any violation is left (``detail_antennas.tcl``).
+added after the route where any violation is left (``route_antennas_final.tcl`` in the merged flow).
 In R45 the router's bridges (160 over 392 nets) cleared every violation,
 and no diode was needed.
 
