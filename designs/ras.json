@@ -45,10 +45,10 @@
       "+test=core_reset,ctrl_reset +verilator+error+limit+1000",
       "+test=resets,regs +verilator+error+limit+1000",
       "+test=stall +verilator+error+limit+1000",
-      "+test=pitch +verilator+error+limit+1000",
+      "+test=pitch,disable_line +verilator+error+limit+1000",
       "+test=store_resets +verilator+error+limit+1000",
       "+test=backpressure +verilator+error+limit+1000",
-      "+test=store_disable +verilator+error+limit+1000",
+      "+test=store_disable,window_edge +verilator+error+limit+1000",
       "+test=store_commit +verilator+error+limit+1000"
     ]
   },

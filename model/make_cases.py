@@ -797,12 +797,66 @@ def run_store_commit():
     return case
 
 
+def moving_pairs(offset, line=0, step=0, jump_line=None):
+    """Eight pairs of a rising and a falling edge, moved by `step` (1/64 pixel) each line; from
+    `jump_line` on, every third pair jumps 40 pixels to the right."""
+    edges = []
+    for pair in range(8):
+        left = (100 + 300 * pair) * PX + 7 * pair + line * step + offset
+        if jump_line is not None and line >= jump_line and pair % 3 == 1:
+            left += 40 * PX
+        edges += [Edge(left, 1), Edge(left + (20 + 3 * pair) * PX + 19, 0)]
+    return edges
+
+
+def run_window_edge():
+    """Pairs of equal lines, each pair moved from the last by the window (64), then by the window
+    and 1/64 pixel; aux 1 offers each line only once the lane has drained, aux 2 offers them with
+    gaps in both streams after a core reset."""
+    case = Case("window_edge", 1818)
+    narrower = Params(RESET_SET.coefs, RESET_SET.window - 1)
+    wider = Params(RESET_SET.coefs, RESET_SET.window + 1)
+    for aux in (1, 2):
+        segment = case.segment([RESET_SET], fresh=True, aux=aux)
+        for lane in range(LANES):
+            offset, unlike = 0, ()
+            for number in range(8):
+                if number > 0 and number % 2 == 0:
+                    by_window = number % 4 == 2
+                    offset += 64 if by_window else 65
+                    unlike = (narrower,) if by_window else (wider,)
+                else:
+                    unlike = ()
+                case.line(segment, lane, edge_records(moving_pairs(offset + 5 * lane)), unlike=unlike)
+    return case
+
+
+def run_disable_line():
+    """Lines whose pairs move 2.5 pixels a line. Lanes are disabled inside line 2 (lane 0 at its
+    start), a set with a 4-pixel window is committed while they are drained, and the lines after
+    the enable continue the edges of the last line before the disable."""
+    case = Case("disable_line", 1919)
+    wide = Params((13000, 9000, 5500, 3000, 2268), 4 * PX)
+    segment = case.segment([RESET_SET, wide], fresh=True)
+    for lane in range(LANES):
+        for number in range(6):
+            records = edge_records(moving_pairs(11 * lane, number, 160, jump_line=4))
+            later = number > 2 or (number == 2 and lane == 0)
+            if number == 3:
+                table = case.tables[lane][0]
+                if model.process_line([], records, wide).checksum == model.process_line(table, records, wide).checksum:
+                    raise ValueError("disable_line: lane %d line 3 draws alike without the table" % lane)
+            case.line(segment, lane, records, (1,) if later else (0,), unlike=(RESET_SET,) if later else ())
+    return case
+
+
 RUNS = {
     "workload": run_workload, "dense": run_dense, "random": run_random, "commit": run_commit,
     "enable": run_enable, "straight": run_straight, "core_reset": run_core_reset,
     "ctrl_reset": run_ctrl_reset, "resets": run_resets, "regs": run_regs, "limits": run_limits,
     "stall": run_stall, "pitch": run_pitch, "store_resets": run_store_resets, "backpressure": run_backpressure,
-    "store_disable": run_store_disable, "store_commit": run_store_commit,
+    "store_disable": run_store_disable, "store_commit": run_store_commit, "window_edge": run_window_edge,
+    "disable_line": run_disable_line,
 }
 
 

@@ -254,6 +254,8 @@ module ras_tb;
   int     src_lines   [LANES];
   int     src_limit   [LANES];
   longint src_start_at[LANES];
+  int     pause_line  [LANES];
+  int     pause_record[LANES];
   int     src_taken   [LANES];
   int     refused     [LANES];
   int     valid_gap   [LANES];
@@ -504,7 +506,8 @@ module ras_tb;
 
   function automatic bit source_may_offer(input int lane);
     return src_on[lane] && rst_n && src_line[lane] < src_lines[lane] && src_line[lane] < src_limit[lane]
-           && (src_rec[lane] > 0 || cycle >= src_start_at[lane]);
+           && (src_rec[lane] > 0 || cycle >= src_start_at[lane])
+           && !(src_line[lane] == pause_line[lane] && src_rec[lane] >= pause_record[lane]);
   endfunction
 
   function automatic bit lane_at_boundary(input int lane);
@@ -1014,6 +1017,8 @@ module ras_tb;
       snk_rank[lane]     = 0;
       src_limit[lane]    = limit;
       src_start_at[lane] = 0;
+      pause_line[lane]   = -1;
+      pause_record[lane] = 0;
       src_taken[lane]    = 0;
       refused[lane]      = 0;
       hold_after[lane]   = -1;
@@ -2196,6 +2201,91 @@ module ras_tb;
   endtask
 
   // ==========================================================================
+  // Window edge and disable inside a line
+  // ==========================================================================
+
+  // Lines moved by exactly the window continue and lines moved 1/64 pixel
+  // further do not. Each line is first offered alone to a drained lane, so
+  // that every start of line takes its window from the pending bank, then
+  // all of them with gaps in both streams.
+  task automatic run_window_edge();
+    set_gaps(0, 0);
+    start_segment(0, 0);
+    for (int line = 0; line < snk_lines[0]; line++) begin
+      wait_cycles(20);
+      for (int lane = 0; lane < LANES; lane++)
+        src_limit[lane] = line + 1;
+      wait_lines(line + 1);
+    end
+
+    core_reset(4);
+    set_gaps(30, 30);
+    start_segment(1, MAX_LINES, 1'b0);
+    wait_done();
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // Each lane is held inside line 2 at its own record (lane 0 before the
+  // first) and disabled there. It must take the rest of that line and
+  // nothing more, drain and stay quiet. A set committed while the lanes are
+  // disabled applies from the first line after the enable, which continues
+  // the edges of the last line before the disable.
+  localparam int DISABLE_AT_RECORD [LANES] = '{0, 1, 6, 11, 15};
+
+  task automatic run_disable_line();
+    longint started;
+    set_gaps(0, 0);
+    start_segment(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      pause_line[lane]   = 2;
+      pause_record[lane] = DISABLE_AT_RECORD[lane];
+    end
+    started = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      while ((src_line[lane] < 2 || src_rec[lane] < DISABLE_AT_RECORD[lane]) && cycle - started < 20000)
+        @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (src_line[lane] != 2 || src_rec[lane] != DISABLE_AT_RECORD[lane])
+        fail($sformatf("lane %0d: held at line %0d record %0d, not at record %0d of line 2", lane, src_line[lane],
+                       src_rec[lane], DISABLE_AT_RECORD[lane]));
+
+    set_enable('0);
+    wait_cycles(DISABLE_SEEN_CYCLES + 10);
+    for (int lane = 0; lane < LANES; lane++)
+      pause_line[lane] = -1;
+
+    started = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int expected_lines = DISABLE_AT_RECORD[lane] > 0 ? 3 : 2;
+      while (!(lane_drained(lane) && snk_line[lane] == expected_lines) && cycle - started < 20000)
+        @(negedge clk);
+      if (src_line[lane] != expected_lines || snk_line[lane] != expected_lines)
+        fail($sformatf("lane %0d: disabled at record %0d of line 2, drained with %0d lines in and %0d out, expected %0d",
+                       lane, DISABLE_AT_RECORD[lane], src_line[lane], snk_line[lane], expected_lines));
+    end
+
+    // quiet while disabled, with the pixel stream ready at random
+    set_gaps(0, 30);
+    wait_cycles(200);
+    write_pending(segment_set(0, 1));
+    write_reg(ADDR_COMMIT, 32'h1);
+    committed_set = segment_set(0, 1);
+    wait_send_done();
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++)
+      if (edge_ready[lane] || pix_valid[lane])
+        fail($sformatf("lane %0d: edge_ready %0d and pix_valid %0d while disabled and drained", lane, edge_ready[lane],
+                       pix_valid[lane]));
+
+    set_enable('1);
+    wait_done();
+    $display("edge_ready rose at most %0d cycles after an enable was written", worst_enable_delay);
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2213,6 +2303,8 @@ module ras_tb;
       snk_line[lane] = 0;
       src_rec[lane] = 0;
       src_taken[lane] = 0;
+      pause_line[lane] = -1;
+      pause_record[lane] = 0;
       refused[lane] = 0;
       snk_beat[lane] = 0;
       snk_rank[lane] = 0;
@@ -2278,9 +2370,10 @@ module ras_tb;
     return 1'b1;
   endfunction
 
-  localparam string TESTS [17] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
+  localparam string TESTS [19] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
                                    "ctrl_reset", "resets", "regs", "limits", "stall", "pitch", "store_resets",
-                                   "backpressure", "store_disable", "store_commit"};
+                                   "backpressure", "store_disable", "store_commit", "window_edge",
+                                   "disable_line"};
 
   // Number of a test in TESTS from 1, or 0 for an unknown name
   function automatic int test_number(input string name);
@@ -2311,6 +2404,8 @@ module ras_tb;
   initial forever begin wait (running == 15); run_backpressure();  running = 0; end
   initial forever begin wait (running == 16); run_store_disable(); running = 0; end
   initial forever begin wait (running == 17); run_store_commit();  running = 0; end
+  initial forever begin wait (running == 18); run_window_edge();   running = 0; end
+  initial forever begin wait (running == 19); run_disable_line();  running = 0; end
 
   // +test= names one test or several, separated by commas, which run one
   // after the other in the same simulation
