@@ -22,7 +22,7 @@ synchronizers and the pin plan. Both levels run from the core clock ``clk`` at
 
 Ports and registers are specified in the interface document
 (``doc/interface.rst``). This document gives the function, the line rate, the
-clocking and the physical plan.
+clocking, the physical plan and the tests.
 
 2 Data formats
 ==============
@@ -612,3 +612,54 @@ and out of shift at the core clock.
 Each flow stage gets a setup margin, set from this block's runs, so that no
 endpoint meeting it fails at sign-off. The margin table is kept in
 ``runs/``.
+
+12 Verification
+===============
+
+The testbench drives the top through its ports and checks every pixel beat
+against the reference model, which also gives a checksum of every line. A
+line may be drawn with each set that it is allowed to take, and the bench
+accepts exactly those. Its tests are chosen with ``+test=NAME``, and several
+names separated by commas run one after the other in one simulation. The
+tests are listed below.
+
+=================  ==========================================================
+Test               Behaviour checked
+=================  ==========================================================
+``workload``       the sustained workload of section 7.4, with no stall
+``dense``          lines dense in one part, beyond the rate condition
+``random``         random lines, sets and gaps in both streams
+``commit``         commits at every cycle around a start of line, and two
+                   commits close together
+``enable``         lanes disabled and enabled again, also under pixel
+                   back-pressure
+``straight``       straight edges at every fraction against section 4.3
+``core_reset``     core resets at random points, inside a send and at a line
+                   end
+``ctrl_reset``     control resets in mid-traffic, inside a send and at a line
+                   end
+``resets``         both resets in six orders
+``regs``           the register map, byte strobes, requests that meet, writes
+                   during a send and the stall bit
+``limits``         more than 256 edges, records without edges, the ends of the
+                   position range, ties and extreme windows
+``stall``          stall events on crowded lines and on gaps in the edge
+                   stream
+``pitch``          lines at a 2-pixel pitch and at the minimum pitch
+``store_resets``   each reset alone with lines held in the store
+``backpressure``   the pixel stream held back until every lane stops taking
+                   records
+``store_disable``  lanes disabled with both banks of the store full
+``store_commit``   a commit while lines sit in the store
+``window_edge``    lines moved by exactly the window continue and lines moved
+                   1/64 pixel further do not, each line offered alone to a
+                   drained lane and then with gaps in both streams
+``disable_line``   a lane disabled inside a line takes the rest of it and
+                   nothing more, and the set committed while it is disabled
+                   applies to the next line, which continues the edges of the
+                   last line before the disable
+=================  ==========================================================
+
+A second testbench of the lane alone drives the parameter bus with sequences
+that ``ras_regs`` never sends: bus data and index that change between the
+last word and the commit, and a commit with no words after a core reset.
