@@ -31,4 +31,10 @@ lane testbench                         each of mutants 1, 9, 99, 100 and 101 of 
 (``tb/ras_lane_tb.sv``)                the lane's first draw
 scan stitching check                   a chain given a flop on another clock       the stitching step stops the flow
 (``flow/scripts/scan_stitch.tcl``)
+top testbench, ``window_edge``         a copy of the bench that forces bit 0 of    lane 2 fails from line 4 of the lines with
+                                       the window that lane 2's matcher uses when  gaps ("expected ffd3000000000000 got
+                                       both heads move to 1 (a window of 65)       ffff740000000000")
+top testbench, ``disable_line``        a copy of the bench that forces lane 3's    "edge_ready high while disabled at a line
+                                       end-of-line flag in the lane control to 0,  boundary" and "record 0 of line 3 taken
+                                       as mutant 99 of the lane's first draw       while the lane is disabled"
 =====================================  ==========================================  ==============================================
