@@ -20,9 +20,9 @@ signal, and the whole bench of the draw had already passed with each mutant.
 =====  ==============================================  ==================================================
 Draw   Mutant                                          Why the ports cannot show it
 =====  ==============================================  ==================================================
-11     lane 1's idle condition stuck at 0              Both keep the data-path clock gate open while the
+11,    lane 1's idle condition stuck at 0 (11), and    Both keep the data-path clock gate open while the
 13     lane 3's data-path gate, test enable inverted   lane is disabled and drained, which costs power
-                                                       only. Every register of the data path is then idle
+       (13)                                            only. Every register of the data path is then idle
                                                        or written only under a valid flag, and the
                                                        matcher's comparison flops are recomputed before
                                                        the first decision after the enable. With the
