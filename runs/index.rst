@@ -56,6 +56,9 @@ R42  ras_lane  routed        n/a       n/a       +0.116     n/a       0    428,9
 R43  ras_lane  sign-off      +0.111    0         +0.076     n/a       0    447,016 (54.2%)   ``r14_lane_clock.rst``
 R44  ras_lane  routed        n/a       n/a       +0.119     n/a       n/a  n/a               ``r14_lane_clock.rst``
 R45  ras_lane  sign-off      +0.112    0         +0.075     n/a       0    446,157 (54.1%)   ``r14_lane_clock.rst``
+R46  ras_lane  routed        0.000     0         +0.126     0         0    sign-off slack    ``r11_store.rst``
+R47  ras       routed        +0.609    0         +0.087     0         0    sign-off slack    ``r11_store.rst``
+R48  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    ``r11_store.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

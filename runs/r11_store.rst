@@ -1,5 +1,5 @@
 =====================================================================
-R25 to R39: the lane with the smoothed-edge store, budgets and antennas
+R25 to R48: the lane with the smoothed-edge store, budgets and antennas
 =====================================================================
 
 1 Lane with the store (R25)
@@ -108,7 +108,28 @@ R36    ras_lane  clock slew aim (left out)                             -1.588   
 R37    ras_lane  merged flow: fitted RC, east strip, antennas          0.000      +0.134     clock slew 203 ps
 R38    ras       merged flow: trunk, repair by corner, on R37          -0.421     +0.068     clocks pass
 R39    ras       die's lane-chain scan budgets 4.0 ns, on R37          +0.403     +0.075     clocks pass, sdc shift
+R46    ras_lane  merged flow with the lane's tree (entries, 120 ps)    0.000      +0.126     slew 118 ps, port skew 0.543
+R47    ras       merged flow on R46                                    +0.609     +0.087     clocks pass
+R48    ras_lane  R46 with a limit of 0.35 ns on the tree's skew        0.000      n/a        tree unchanged
 =====  ========  ====================================================  =========  =========  =============================
 
-R37's clock-pin slew is over its limit on 1,192 of 12,785 pins; the row
-``ras_lane:clocks`` stays pending until the lane's own tree is in the flow.
+R37's clock-pin slew is over its limit on 1,192 of 12,785 pins. R46 merges
+the lane's tree of ``r14_lane_clock.rst`` (store entries drawn to their
+gates, a 120 ps slew aim at ss) with the fitted wire RC and the antenna cures
+above. Its clock-pin slew passes (117.9 ps at tt), but the port skew does
+not:
+
+.. code-block:: text
+
+   fail port_skew/func/ss_100C_1v60/clk 0.54322 ns (at most 0.5),
+   u_matcher.old_head[56]$_DFFE_PP0P_/CLK at 4.119, mean 3.575;
+   38 of 2544 port registers over
+
+With ``scan_en`` free in the functional mode every scan flop is on a port
+path, so the limit binds the spread of all 2,544 flops around a mean that
+the store's latches set. With the platform's wire RC (R45) the same tree kept
+0.375 ns; with the fitted values the builder placed the matcher's flops
+about 0.5 ns after the latches. R48 gave the builder a limit of 0.35 ns on
+its skew, which it reported as met with 645 ps of skew (CTS-0912), and the
+tree came out unchanged. The row ``ras_lane:clocks`` stays pending with
+these figures.
