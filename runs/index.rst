@@ -59,6 +59,8 @@ R45  ras_lane  sign-off      +0.112    0         +0.075     n/a       0    446,1
 R46  ras_lane  routed        0.000     0         +0.126     0         0    sign-off slack    ``r11_store.rst``
 R47  ras       routed        +0.609    0         +0.087     0         0    sign-off slack    ``r11_store.rst``
 R48  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    ``r11_store.rst``
+R49  ras_lane  sign-off      0.000     0         +0.126     0         0    437,571 (cells)   ``r11_store.rst``
+R50  ras       sign-off      +0.609    0         +0.087     0         0    22,035 (cells)    ``r11_store.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
