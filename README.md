@@ -18,8 +18,8 @@ and the routed top are in `doc/images/ras_lane_routed.png` and
 `doc/images/ras_routed.png`.
 
 **Status: not signed off.** Both levels are placed, routed and
-signed off in one whole run of commit ffdc797 from a clean checkout (R49
-lane, R50 top), and most checks pass, but not all. The lane holds a
+checked by one whole sign-off run of commit ffdc797 from a clean checkout
+(R49 lane, R50 top). Most checks pass, but not all. The lane holds a
 smoothed-edge store of two banks between its filter and renderer, so every
 line that meets the one input condition keeps 512 cycles (specification,
 section 7). Setup and hold pass at every corner and in both modes at both
@@ -39,8 +39,8 @@ Figures come from the runs named in the table (`runs/index.rst`). R49 and
 R50 are the whole sign-off of commit ffdc797 from a clean checkout: `make
 signoff` built both levels and the hand-off views and ran the lane's whole
 sign-off (R49); the top's whole sign-off (R50) was run by hand beside it with
-the same command and configuration, so that both ended within the session,
-and `make own-checks` followed. Commits after ffdc797 change documents,
+the same command and configuration, to shorten the run, and `make
+own-checks` followed. Commits after ffdc797 change documents,
 records and the RC check's tolerance only.
 
 ## Targets and results
