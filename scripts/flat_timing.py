@@ -112,6 +112,7 @@ def run_session(args, mode, sdc, corner, libs):
 def judge(result, text):
     figures = {}
     arrivals = []
+    unreached = []
     blocks = {}
     absent = 0
     problems = result["problems"]
@@ -120,6 +121,8 @@ def judge(result, text):
         if line.startswith("flat arrival "):
             clock, group, count = words[2], words[3], int(words[4])
             arrivals.append((clock, group, count, *map(float, words[5:9])))
+        elif line.startswith("flat unreached "):
+            unreached.append((words[2], words[3], int(words[4])))
         elif line.startswith("flat block "):
             blocks[words[2]] = words[3]
         elif line.startswith("flat unannotated "):
@@ -136,7 +139,7 @@ def judge(result, text):
                 problems.append(line.strip())
         elif line.startswith("Error") or "[ERROR" in line:
             problems.append(line.strip())
-    result.update(figures=figures, arrivals=arrivals, absent=absent)
+    result.update(figures=figures, arrivals=arrivals, unreached=unreached, absent=absent)
 
     if "flat done" not in text.splitlines():
         problems.append("session did not finish")
@@ -234,19 +237,27 @@ def main():
 
     # Clock arrival
     print("\nClock arrival at register clock pins, midway between early and late, ns "
-          "(offset: against the mean of the top's own registers)\n")
+          "(offset: against the mean of the top's own registers; unreached: clock pins "
+          "that the clock never reaches)\n")
     print(f"{'mode':>6} {'corner':>6} {'clock':>9} {'registers':<24} {'count':>6} "
-          f"{'mean':>7} {'min':>7} {'max':>7} {'spread':>7} {'offset':>7}")
+          f"{'mean':>7} {'min':>7} {'max':>7} {'spread':>7} {'offset':>7} {'unreached':>9}")
     for result in results:
         own = [row for row in result["arrivals"] if row[1] == "top"]
         total = sum(row[2] for row in own)
         reference = sum(row[2] * row[3] for row in own) / total if total else None
         if reference is None:
             result["problems"].append("no register of the top's own")
+        missed = {(clock, group): count for clock, group, count in result["unreached"]}
         for clock, group, count, mean, low, high, spread in result["arrivals"]:
-            offset = f"{mean - reference:7.3f}" if reference is not None else "      -"
+            offset = f"{mean - reference:7.3f}" if reference is not None else "-"
             print(f"{result['mode']:>6} {result['corner']:>6} {clock:>9} {group:<24} "
-                  f"{count:6d} {mean:7.3f} {low:7.3f} {high:7.3f} {spread:7.3f} {offset}")
+                  f"{count:6d} {mean:7.3f} {low:7.3f} {high:7.3f} {spread:7.3f} {offset:>7} "
+                  f"{missed.pop((clock, group), 0):9d}")
+        for (clock, group), count in missed.items():
+            print(f"{result['mode']:>6} {result['corner']:>6} {clock:>9} {group:<24} "
+                  f"{0:6d} {'-':>7} {'-':>7} {'-':>7} {'-':>7} {'-':>7} {count:9d}  empty")
+            result["problems"].append(f"{clock} reaches none of the {count} registers "
+                                      f"of {group}")
 
     # Against the level-by-level figures
     print("\nFunctional mode, flat against the flow's level-by-level reports (ns)\n")
@@ -274,6 +285,11 @@ def main():
     for result in results:
         for finding in result.get("check_setup", []):
             print(f"note: {result['mode']} {result['corner']}: check_setup: {finding}")
+        timed = {(row[0], row[1]) for row in result["arrivals"]}
+        for clock, group, count in result["unreached"]:
+            if (clock, group) in timed:
+                print(f"note: {result['mode']} {result['corner']}: {clock} never reaches "
+                      f"{count} register clock pins of {group}")
         if result["absent"]:
             print(f"note: {result['mode']} {result['corner']}: {result['absent']} antenna "
                   f"diode pins in the SPEF are not in the netlists and are left out")

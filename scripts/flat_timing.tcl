@@ -144,7 +144,10 @@ puts "flat check_setup_findings $findings"
 # ----------------------------------------------------------------------------
 # Arrival of the rising edge midway between early and late, as the port
 # budgets take it, grouped into the top's own registers, each block's
-# registers, and macros (the SRAMs), which the tree does not balance
+# registers, and macros (the SRAMs), which the tree does not balance.
+# A clock pin that its clock never reaches reads INF and -INF, as the store's
+# latches do in shift with their gates held shut. Such pins are counted
+# apart and never averaged, and a group of them alone is reported as empty.
 proc owner {pin blocks} {
     set name [get_full_name $pin]
     set group top
@@ -160,14 +163,23 @@ proc owner {pin blocks} {
     return $group
 }
 
+proc finite {value} {
+    regexp {^-?[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?$} $value
+}
+
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set arrivals {}
+    set unreached {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+        set group [owner $pin $blocks]
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} continue
-        dict lappend arrivals [owner $pin $blocks] [expr {($early + $late) / 2}]
+        if {[finite $early] && [finite $late]} {
+            dict lappend arrivals $group [expr {($early + $late) / 2}]
+        } else {
+            dict incr unreached $group
+        }
     }
     dict for {group times} $arrivals {
         set sorted [lsort -real $times]
@@ -177,6 +189,9 @@ foreach clock [all_clocks] {
         set high [lindex $sorted end]
         puts [format "flat arrival %s %s %d %.3f %.3f %.3f %.3f" $clock_name $group \
             $count $mean $low $high [expr {$high - $low}]]
+    }
+    dict for {group count} $unreached {
+        puts "flat unreached $clock_name $group $count"
     }
 }
 
