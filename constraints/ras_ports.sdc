@@ -99,6 +99,9 @@ set_output_delay {*}$control -min 0.0 [get_ports "scan_out\[$last\]"]
 # ----------------------------------------------------------------------------
 # rst_n and ctrl_rst_n are asynchronous. They clear the synchronizers (the
 # lanes' own among them) at once, and registers see their release only from
-# a sync_second, so the wires are bounded and have no hold check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+# a sync_second, so the wires are bounded and have no hold check. rst_n runs
+# the south channel to every lane, so its bound is the lanes' 4.0 ns and
+# 2.5 ns for the channel. ctrl_rst_n stays in the west strip.
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

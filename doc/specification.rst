@@ -615,6 +615,31 @@ scan inputs and outputs keep 4.0 ns of the lanes' 6.0 ns. In the
 functional mode the pin is held low; these budgets time its change into
 and out of shift at the core clock.
 
+The resets are asynchronous and have no hold check. Each clears its
+synchronizers at once, and registers see its release only from a
+synchronizer's second stage, so a reset's wire is bounded by a maximum delay
+from its pin that keeps it buffered. It is not a limit of the function.
+After a core reset the register block's first parameter word reaches a lane at
+least two ``clk`` cycles after the lane has left reset, if the reset reaches
+the lane within one ``clk`` cycle of the top's own synchronizer. The bounds
+are listed below.
+
+==============  =====  =======
+Reset           Level  Bound
+==============  =====  =======
+``rst_n``       lane   4.0 ns
+``rst_n``       die    6.5 ns
+``ctrl_rst_n``  die    5.0 ns
+==============  =====  =======
+
+At the die ``rst_n`` runs about 3.8 mm to lane 4, 0.45 mm down the west strip
+and 3.37 mm along the south channel. Buffered wires over the same route
+reach lane 4 in 1.7 ns (``scan_en``, which fans out to the five lanes as the
+reset does) to 2.0 ns (the scan inputs) at the slow corner. The die's bound
+on ``rst_n`` is therefore the lane's 4.0 ns, 2.0 ns for the channel and a
+margin of 0.5 ns, a quarter of the channel's delay, for changes of the top's
+layout. ``ctrl_rst_n`` reaches only the top's synchronizer in the west strip.
+
 Each flow stage gets a setup margin, set from this block's runs, so that no
 endpoint meeting it fails at sign-off. The margin table is kept in
 ``runs/``.
