@@ -76,6 +76,14 @@ stage_key = mkdir -p $(FLOW_DIR)/$(1)/keys; \
 		echo $$key > $(FLOW_DIR)/$(1)/keys/$(2); \
 	fi
 
+# $(call when_changed,LEVEL,NAME,INPUTS,COMMANDS): COMMANDS run unless
+# INPUTS hold the content that they last succeeded on. A missing input fails.
+when_changed = ( mkdir -p $(FLOW_DIR)/$(1)/keys && \
+	key=$$(cat $(3) | sha256sum | cut -d' ' -f1) && \
+	if [ "$$key" != "$$(cat $(FLOW_DIR)/$(1)/keys/$(2) 2>/dev/null)" ]; then \
+		rm -f $(FLOW_DIR)/$(1)/keys/$(2) && { $(4); } && echo $$key > $(FLOW_DIR)/$(1)/keys/$(2); \
+	fi )
+
 # $(call section_key,CONFIG,SECTIONS): hash of the named sections of a
 # config.mk (its lines ahead of the first section are named "preamble"), so
 # that a setting restarts the flow only at its own stage
@@ -103,8 +111,8 @@ install_synth = mkdir -p $(FLOW_DIR)/$(1)/results && \
 
 # $(call outputs,LEVEL,LEFS,SLOW_LIBS,SDC): DEF, picture and summary of the
 # placed level
-outputs = \
-	if [ ! $(FLOW_DIR)/$(1)/results/3_place.def -nt $(FLOW_DIR)/$(1)/results/3_place.odb ]; then \
+outputs = $(call when_changed,$(1),place_outputs,$(FLOW_DIR)/$(1)/results/3_place.odb $(4) \
+		$(addprefix $(CURDIR)/flow/scripts/,write_def.tcl report_place.tcl save_image.tcl), \
 		STAGE_ODB=$(FLOW_DIR)/$(1)/results/3_place.odb STAGE_DEF=$(FLOW_DIR)/$(1)/results/3_place.def \
 		$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(FLOW_DIR)/$(1)/logs/write_def.log,$(NUM_CORES)) && \
 		STAGE_ODB=$(FLOW_DIR)/$(1)/results/3_place.odb REPORT_LIBS="$(3)" LEVEL_SDC=$(4) \
@@ -114,28 +122,24 @@ outputs = \
 		grep '^summary' $(FLOW_DIR)/$(1)/reports/place_slow.rpt && \
 		IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(2)" IMAGE_DEF=$(FLOW_DIR)/$(1)/results/3_place.def \
 		IMAGE_PNG=$(FLOW_DIR)/$(1)/$(1)_place.png \
-		$(call viewer_script,$(CURDIR)/flow/scripts/save_image.tcl,$(FLOW_DIR)/$(1)/logs/save_image.log); \
-	fi
+		$(call viewer_script,$(CURDIR)/flow/scripts/save_image.tcl,$(FLOW_DIR)/$(1)/logs/save_image.log))
 
 # $(call finals,LEVEL,LEFS): final.def and final.gds, whose pin shapes
 # are copied from datatype 16 to 20, and a picture of the routed level
-finals = \
-	if [ ! $(FLOW_DIR)/$(1)/results/final.gds -nt $(FLOW_DIR)/$(1)/results/6_final.gds ]; then \
+finals = $(call when_changed,$(1),finals,$(addprefix $(FLOW_DIR)/$(1)/results/,6_final.gds 6_final.def) \
+		$(addprefix $(CURDIR)/flow/scripts/,gds_pins.py save_image.tcl), \
 		cp $(FLOW_DIR)/$(1)/results/6_final.def $(FLOW_DIR)/$(1)/results/final.def && \
 		$(PYTHON_EXE) $(CURDIR)/flow/scripts/gds_pins.py $(FLOW_DIR)/$(1)/results/6_final.gds \
 			$(FLOW_DIR)/$(1)/results/final.gds.new && \
 		mv $(FLOW_DIR)/$(1)/results/final.gds.new $(FLOW_DIR)/$(1)/results/final.gds && \
 		IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(2)" IMAGE_DEF=$(FLOW_DIR)/$(1)/results/final.def \
 		IMAGE_PNG=$(FLOW_DIR)/$(1)/$(1)_final.png \
-		$(call viewer_script,$(CURDIR)/flow/scripts/save_image.tcl,$(FLOW_DIR)/$(1)/logs/save_image_final.log); \
-	fi
+		$(call viewer_script,$(CURDIR)/flow/scripts/save_image.tcl,$(FLOW_DIR)/$(1)/logs/save_image_final.log))
 
 # $(call stage_def,LEVEL,STAGE): DEF of a saved stage, for pictures and checks
-stage_def = \
-	if [ ! $(FLOW_DIR)/$(1)/results/$(2).def -nt $(FLOW_DIR)/$(1)/results/$(2).odb ]; then \
+stage_def = $(call when_changed,$(1),def_$(2),$(FLOW_DIR)/$(1)/results/$(2).odb $(CURDIR)/flow/scripts/write_def.tcl, \
 		STAGE_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb STAGE_DEF=$(FLOW_DIR)/$(1)/results/$(2).def \
-		$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(FLOW_DIR)/$(1)/logs/write_def_$(2).log,$(NUM_CORES)); \
-	fi
+		$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(FLOW_DIR)/$(1)/logs/write_def_$(2).log,$(NUM_CORES)))
 
 # $(call timing,LEVEL,STAGE,PARASITICS,SDC,CORNER,LIBS): setup and hold of a
 # saved stage at one corner, in reports/STAGE_CORNER.rpt
@@ -149,10 +153,11 @@ timing = STAGE_ODB=$(FLOW_DIR)/$(1)/results/$(2).odb STAGE_PARASITICS=$(3) LEVEL
 # $(call extract,LEVEL,CORNER): parasitics of a routed level at one corner,
 # 6_final_CORNER.spef, extracted from its DEF as sign-off extracts. The
 # router's own extraction left the wires out of the timer.
-extract = if [ ! $(FLOW_DIR)/$(1)/results/6_final_$(2).spef -nt $(FLOW_DIR)/$(1)/results/final.def ]; then \
+extract = $(call when_changed,$(1),extract_$(2),$(FLOW_DIR)/$(1)/results/final.def $(LEFS_$(1)) $(RCX_$(2)) \
+	$(CURDIR)/flow/scripts/extract.tcl, \
 	EXTRACT_DEF=$(FLOW_DIR)/$(1)/results/final.def EXTRACT_LEFS="$(LEFS_$(1))" \
 	EXTRACT_RULES=$(RCX_$(2)) EXTRACT_SPEF=$(FLOW_DIR)/$(1)/results/6_final_$(2).spef \
-	$(call viewer_script,$(CURDIR)/flow/scripts/extract.tcl,$(FLOW_DIR)/$(1)/logs/extract_$(2).log); fi
+	$(call viewer_script,$(CURDIR)/flow/scripts/extract.tcl,$(FLOW_DIR)/$(1)/logs/extract_$(2).log))
 
 # $(call view,LEVEL,STAGE,SDC,CORNER,LIBS,EXTRA): one timing view of a level,
 # in a session of its own, with the corner's extracted parasitics once routed
@@ -175,10 +180,15 @@ routed_timing = $(call extract,$(1),$(3)) && \
 
 # $(call eco,LEVEL,SDC,SLOW_LIBS,FAST_LIBS): the timing ECO on the routed
 # database. 5_route.odb is extracted at both corners as sign-off extracts
-# and replaced only where the ECO changed it; eco.stamp marks it done.
+# and replaced only where the ECO changed it. The key holds the content of
+# the database that the ECO left, and the ECO's own inputs are in the key of
+# the route stage, so that a change to them routes again from clean.
 ECO_DIR = $(FLOW_DIR)/$(1)/eco
-eco = if [ ! $(FLOW_DIR)/$(1)/eco/stamp -nt $(FLOW_DIR)/$(1)/results/5_route.odb ]; then \
-	mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/5_route_eco.odb && \
+ECO_HOOKS := $(addprefix $(CURDIR)/flow/scripts/,eco_timing.tcl corner_modes.tcl write_def.tcl extract.tcl)
+eco = ( mkdir -p $(FLOW_DIR)/$(1)/keys && \
+	key=$$(sha256sum < $(FLOW_DIR)/$(1)/results/5_route.odb | cut -d' ' -f1) && \
+	if [ "$$key" != "$$(cat $(FLOW_DIR)/$(1)/keys/eco 2>/dev/null)" ]; then \
+	rm -f $(FLOW_DIR)/$(1)/keys/eco && mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/5_route_eco.odb && \
 	STAGE_ODB=$(FLOW_DIR)/$(1)/results/5_route.odb STAGE_DEF=$(ECO_DIR)/5_route.def \
 	$(call pnr_script,$(CURDIR)/flow/scripts/write_def.tcl,$(ECO_DIR)/write_def.log,$(NUM_CORES)) && \
 	$(foreach corner,slow fast,EXTRACT_DEF=$(ECO_DIR)/5_route.def EXTRACT_LEFS="$(LEFS_$(1))" \
@@ -195,8 +205,8 @@ eco = if [ ! $(FLOW_DIR)/$(1)/eco/stamp -nt $(FLOW_DIR)/$(1)/results/5_route.odb
 	$(call pnr_script,$(CURDIR)/flow/scripts/eco_timing.tcl,$(ECO_DIR)/eco.log,$(NUM_CORES)) && \
 	grep '^eco' $(ECO_DIR)/eco.log && \
 	if [ -f $(ECO_DIR)/5_route_eco.odb ]; then mv $(ECO_DIR)/5_route_eco.odb $(FLOW_DIR)/$(1)/results/5_route.odb; fi && \
-	touch $(ECO_DIR)/stamp; \
-	fi
+	sha256sum < $(FLOW_DIR)/$(1)/results/5_route.odb | cut -d' ' -f1 > $(FLOW_DIR)/$(1)/keys/eco; \
+	fi )
 
 # Margins that the ECO mends to, at the sign-off corners and extraction
 ECO_SETUP_MARGIN ?= 0.05
@@ -241,17 +251,18 @@ LANE_VIEWS   := $(addprefix $(LANE_RESULTS)/ras_lane,.lef _slow.lib _fast.lib _t
                 _slow.arrival _fast.arrival _typical.arrival)
 LANE_PLACE_HOOKS := $(CURDIR)/flow/scripts/store_entries.tcl $(PLACE_HOOKS)
 
-ras_lane-synth: $(LANE_DIR)/synth/stamp
-
-$(LANE_DIR)/synth/stamp: $(LANE_RTL) $(LANE_SDCS) $(SYNTH_SCRIPT) $(SRAM_LIB) $(SRAM_LEF)
-	mkdir -p $(@D)
-	DESIGN_NAME=ras_lane VERILOG_FILES="$(LANE_RTL)" \
-	LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	ADDITIONAL_LEFS=$(SRAM_LEF) DONT_USE_CELLS="$(DONT_USE)" SDC_FILE=$(LANE_SDC) \
-	NUM_CORES=$(NUM_CORES) SYNTH_OUTPUT=$(@D)/ras_lane.v.new \
-	$(call synthesize,$(@D)/synth.log)
-	$(call update,$(@D)/ras_lane.v)
-	touch $@
+# The settings of synthesis are in flow.mk and the tools' make include,
+# which are part of its key.
+ras_lane-synth:
+	@$(call when_changed,ras_lane,synthesis,$(LANE_RTL) $(LANE_SDCS) $(SYNTH_SCRIPT) $(SRAM_LIB) $(SRAM_LEF) \
+		$(CURDIR)/flow.mk $(CURDIR)/tools/tools.mk, \
+		mkdir -p $(LANE_DIR)/synth && \
+		DESIGN_NAME=ras_lane VERILOG_FILES="$(LANE_RTL)" \
+		LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+		ADDITIONAL_LEFS=$(SRAM_LEF) DONT_USE_CELLS="$(DONT_USE)" SDC_FILE=$(LANE_SDC) \
+		NUM_CORES=$(NUM_CORES) SYNTH_OUTPUT=$(LANE_DIR)/synth/ras_lane.v.new \
+		$(call synthesize,$(LANE_DIR)/synth/synth.log) && \
+		$(call update,$(LANE_DIR)/synth/ras_lane.v))
 
 ras_lane-place: ras_lane-synth
 	$(call install_synth,ras_lane,$(LANE_SDC))
@@ -280,7 +291,7 @@ ras_lane-grt: ras_lane-cts
 	@$(call timing,ras_lane,5_1_grt,global,$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB))
 
 ras_lane-route: ras_lane-grt
-	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,$(ROUTE_HOOKS),$(call section_key,$(LANE_CONFIG),Detailed route and finish))
+	@$(call stage_key,ras_lane,route,$(LANE_RESULTS)/5_2_route.odb,$(ROUTE_HOOKS) $(ECO_HOOKS),$(call section_key,$(LANE_CONFIG),Detailed route and finish) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CORNER_MODES_ras_lane))
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) route
 
 ras_lane-eco: ras_lane-route
@@ -295,14 +306,14 @@ ras_lane-final: ras_lane-eco
 # The top reads the lane through its abstract and one timing view a
 # corner, each written in a session of its own.
 ras_lane-views: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),ras_lane-final,ras_lane-cts)
-	if [ ! $(LANE_DIR)/views.stamp -nt $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb ]; then \
-		$(foreach corner,slow fast typical,$(call extract,ras_lane,$(corner)) && ) \
+	$(foreach corner,slow fast typical,$(call extract,ras_lane,$(corner)) && ) \
+	$(call when_changed,ras_lane,views,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb \
+		$(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final_*.spef) \
+		$(LANE_SDCS) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) $(CURDIR)/flow/scripts/write_views.tcl, \
 		$(call view,ras_lane,$(LANE_VIEW_STAGE),$(LANE_SDC),slow,$(SLOW_LIB) $(SRAM_LIB),VIEW_LEF=$(LANE_RESULTS)/ras_lane.lef.new) && \
 		$(call view,ras_lane,$(LANE_VIEW_STAGE),$(LANE_SDC),fast,$(FAST_LIB) $(SRAM_LIB)) && \
 		$(call view,ras_lane,$(LANE_VIEW_STAGE),$(LANE_SDC),typical,$(TYPICAL_LIB) $(SRAM_LIB)) && \
-		for file in $(LANE_VIEWS); do $(call update,$$file); done && \
-		touch $(LANE_DIR)/views.stamp; \
-	fi
+		for file in $(LANE_VIEWS); do $(call update,$$file); done)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -356,7 +367,7 @@ ras-grt: ras-cts
 	@$(call timing,ras,5_1_grt,global,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib)
 
 ras-route: ras-grt
-	@$(call stage_key,ras,route,$(TOP_RESULTS)/5_2_route.odb,$(ROUTE_HOOKS),$(call section_key,$(TOP_CONFIG),Detailed route and finish))
+	@$(call stage_key,ras,route,$(TOP_RESULTS)/5_2_route.odb,$(ROUTE_HOOKS) $(ECO_HOOKS),$(call section_key,$(TOP_CONFIG),Detailed route and finish) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CORNER_MODES_ras))
 	$(call orfs,ras,$(TOP_ORFS_INPUTS)) route
 
 # The top's GDS takes in the lane's final GDS
@@ -381,14 +392,13 @@ TOP_VIEWS   := $(addprefix $(TOP_RESULTS)/ras,.lef _slow.lib _fast.lib _typical.
 .PHONY: ras-views handoff
 
 ras-views: ras-final
-	if [ ! $(TOP_DIR)/views.stamp -nt $(TOP_RESULTS)/6_final.odb ]; then \
-		$(foreach corner,slow fast typical,$(call extract,ras,$(corner)) && ) \
+	$(foreach corner,slow fast typical,$(call extract,ras,$(corner)) && ) \
+	$(call when_changed,ras,views,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_*.spef $(TOP_SDCS) \
+		$(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(LANE_VIEWS) $(CURDIR)/flow/scripts/write_views.tcl, \
 		$(call view,ras,6_final,$(TOP_SDC),slow,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,VIEW_LEF=$(TOP_RESULTS)/ras.lef.new) && \
 		$(call view,ras,6_final,$(TOP_SDC),fast,$(FAST_LIB) $(LANE_RESULTS)/ras_lane_fast.lib) && \
 		$(call view,ras,6_final,$(TOP_SDC),typical,$(TYPICAL_LIB) $(LANE_RESULTS)/ras_lane_typical.lib) && \
-		for file in $(TOP_VIEWS); do $(call update,$$file); done && \
-		touch $(TOP_DIR)/views.stamp; \
-	fi
+		for file in $(TOP_VIEWS); do $(call update,$$file); done)
 
 handoff: ras-views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef \
