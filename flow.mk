@@ -274,12 +274,13 @@ ras_lane-place: ras_lane-synth
 	@$(call outputs,ras_lane,$(SRAM_LEF),$(SLOW_LIB) $(SRAM_LIB),$(LANE_SDC))
 
 # Clock tree, global route, detailed route and fill, final DEF and GDS
+LANE_CTS_HOOKS   := $(CTS_HOOKS) $(CURDIR)/flow/scripts/lane_clock_balance.tcl
 LANE_GRT_HOOKS   := $(GRT_HOOKS) $(CURDIR)/flow/scripts/lane_route.tcl
 LANE_ORFS_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
-	$(LANE_HOOKS) $(LANE_PLACE_HOOKS) $(CTS_HOOKS) $(LANE_GRT_HOOKS) $(ROUTE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
+	$(LANE_HOOKS) $(LANE_PLACE_HOOKS) $(LANE_CTS_HOOKS) $(LANE_GRT_HOOKS) $(ROUTE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
 
 ras_lane-cts: ras_lane-place
-	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(CTS_HOOKS),$(call section_key,$(LANE_CONFIG),Clock tree))
+	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(LANE_CTS_HOOKS),$(call section_key,$(LANE_CONFIG),Clock tree))
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) cts
 	@$(call stage_def,ras_lane,4_cts)
 

@@ -75,7 +75,8 @@ export CTS_BUF_LIST        = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$
 export LANE_TREE_SLEW      = 0.12
 export CTS_ARGS            = -buf_list {$(CTS_BUF_LIST)} $(if $(TREE_SLEW_OPTION),$(TREE_SLEW_OPTION) $(LANE_TREE_SLEW))
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL        = $(SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL        = $(SCRIPTS)/lane_clock_balance.tcl
+export LANE_CLOCK_LATE     = 0.30
 export HOLD_SLACK_MARGIN   = 0.15
 
 # ----------------------------------------------------------------------------
