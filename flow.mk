@@ -414,5 +414,6 @@ handoff: ras-views
 		cp $(LANE_RESULTS)/6_final_$$corner.spef $(HANDOFF_DIR)/spef/ras_lane_$$corner.spef; \
 	done
 	cp $(TOP_SDCS) $(CURDIR)/constraints/ras_shift.sdc $(HANDOFF_DIR)/sdc/
+	cp $(LANE_SDCS) $(CURDIR)/constraints/ras_lane_shift.sdc $(HANDOFF_DIR)/sdc/
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	cat $(HANDOFF_DIR)/MANIFEST
