@@ -146,8 +146,9 @@ puts "flat check_setup_findings $findings"
 # budgets take it, grouped into the top's own registers, each block's
 # registers, and macros (the SRAMs), which the tree does not balance.
 # A clock pin that its clock never reaches reads INF and -INF, as the store's
-# latches do in shift with their gates held shut. Such pins are counted
-# apart and never averaged, and a group of them alone is reported as empty.
+# latches do in shift with their gates held shut, or 0 where a constant
+# holds it. Such pins are counted apart and never averaged, and a group of
+# them alone is reported as empty.
 proc owner {pin blocks} {
     set name [get_full_name $pin]
     set group top
@@ -167,6 +168,15 @@ proc finite {value} {
     regexp {^-?[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?$} $value
 }
 
+proc reaches {clock pin} {
+    foreach reaching [get_property $pin clocks] {
+        if {[get_name $reaching] eq [get_name $clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set arrivals {}
@@ -175,7 +185,7 @@ foreach clock [all_clocks] {
         set group [owner $pin $blocks]
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {[finite $early] && [finite $late]} {
+        if {[reaches $clock $pin] && [finite $early] && [finite $late]} {
             dict lappend arrivals $group [expr {($early + $late) / 2}]
         } else {
             dict incr unreached $group
