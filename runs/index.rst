@@ -61,6 +61,9 @@ R47  ras       routed        +0.609    0         +0.087     0         0    sign-
 R48  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    ``r11_store.rst``
 R49  ras_lane  sign-off      0.000     0         +0.126     0         0    437,571 (cells)   ``r11_store.rst``
 R50  ras       sign-off      +0.609    0         +0.087     0         0    22,035 (cells)    ``r11_store.rst``
+R55  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
+R56  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
+R57  ras       flat timing   0.000     0         +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -77,6 +80,10 @@ R27, R32 and R33 give the sign-off's slack check: R27 with the platform's
 wire RC on commit 1c0946a, R32 and R33 with each level's fitted wire RC. R28
 to R31 redo the global route of R27's tree with the lane's fitted wire RC
 and are timed with it.
+
+R55 to R57 time both netlists flat (``make flat-timing``) on the routed
+levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,
+broken so that the check must fail.
 
 2 Cell counts
 =============
