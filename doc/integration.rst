@@ -7,74 +7,110 @@ Bergelmir-RAS edge-smoothing rasterizer: integration notes
 
 The block ``ras`` is a hard macro for the data path of the mask writer. It
 takes ``LANES`` = 5 edge streams from the data-path spine and returns five
-pixel streams to it, 40 pixels per core cycle in all. It is configured over one
-AXI4-Lite port. The function, floorplan and clocking are given in the
-specification (``doc/specification.rst``), and every port and register in the
-interface document (``doc/interface.rst``).
+pixel streams to it, 40 pixels per core cycle in all, and it is configured
+over one AXI4-Lite port. The function, floorplan and clocking are given in
+the specification, and every port and register in the interface document.
+
+Figures measured on a layout name their run in the run records. They are
+those of the last runs before release and will be replaced by the release
+run's.
 
 2 Views
 =======
 
-``make handoff`` builds both levels and gathers the views listed below into
-``build/handoff``, with a ``MANIFEST`` of their SHA-256 sums.
+``make handoff`` builds both levels and writes the views below to
+``build/handoff``.
 
-=====================================  ======================================================
-View                                   Contents
-=====================================  ======================================================
-``gds/ras.gds``                        layout of the block, the five lanes merged
-``lef/ras.lef``, ``lef/ras_lane.lef``  abstracts of the block and of the lane
-``lib/ras_{slow,fast,typical}.lib``    timing views of the block, one corner a session
-``lib/ras_lane_*.lib``                 timing views of the lane, which the top reads
-``verilog/ras.v``, ``ras_lane.v``      final netlists, the top with the lanes as instances
-``spef/*_{slow,fast,typical}.spef``    parasitics of each level at each corner
-``sdc/*.sdc``                          constraints of the functional and shift modes
-=====================================  ======================================================
+=================================================  ========================================================
+View                                               Contents
+=================================================  ========================================================
+``gds/ras.gds``                                    layout of the block, the five lanes and ten SRAMs merged
+``lef/ras.lef``, ``lef/ras_lane.lef``              abstracts of the block and of the lane
+``lib/ras_{slow,typical,fast}.lib``                timing views of the block at ss, tt and ff
+``lib/ras_lane_{slow,typical,fast}.lib``           timing views of the lane, as the top reads it
+``verilog/ras.v``, ``verilog/ras_lane.v``          final netlists, the top with the lanes as instances
+``spef/ras_{slow,typical,fast}.spef``              parasitics of the top at each corner
+``spef/ras_lane_{slow,typical,fast}.spef``         parasitics of the lane at each corner
+``sdc/ras_func.sdc``, ``sdc/ras_shift.sdc``        constraints of the top in each mode, with ``ras_ports.sdc``
+``sdc/ras_lane_func.sdc``, ``ras_lane_shift.sdc``  constraints of the lane in each mode, with
+                                                   ``ras_lane_ports.sdc``
+``MANIFEST``                                       SHA-256 sum of every other file
+=================================================  ========================================================
 
-The SRAM macros have only a typical timing view, so every figure through an
-SRAM is an estimate, and the constraints derate the SRAMs by 10%.
+The corners are ss at 1.60 V and 100 C, tt at 1.80 V and 25 C, and ff at
+1.95 V and -40 C, extracted with the kit's maximum, nominal and minimum
+rules. The SRAM macros have only a typical timing view, so every figure
+through an SRAM is an estimate, and the constraints derate the SRAMs by 10%.
 
-3 Placement in the chip
-=======================
+3 Outline and pins
+==================
 
-The block is a rectangle of 4,158.4 x 1,898.56 um (7.895 mm2). Its long
-north edge must face the data-path spine, because all ten streams leave on
-that edge in the spine's order: lane 0 at the west end, each lane's edge
-input beside its pixel output (specification, section 10.2). The west edge
-carries AXI4-Lite, the clocks, the resets and the test ports. No pin lies on
-the south or east edge.
+The block is a rectangle of 4,158.4 x 1,898.56 um (7.895 mm2). Its long north
+edge must face the data-path spine, because all ten streams leave on that
+edge. The west edge carries AXI4-Lite, the clocks, the resets and the test
+ports, and no pin lies on the south or east edge.
 
-Signals use met1 to met4 inside the block. The chip may route over the block
-on met5 only where its straps allow, since the block's grid uses met5.
+The 500 north pins are on met2 in groups of 100, one group over each lane,
+lane 0 at the west end. Pins of a group are 7.82 um apart, the first pin of
+group 0 is centred 133.17 um from the west edge, and group k is group 0 shifted
+east by k x 801.78 um. Each group runs from west to east in the order below.
+
+.. code-block:: text
+
+   edge_valid[k] edge_ready[k] edge_data[32k] ... edge_data[32k+31]
+   pix_data[64k] ... pix_data[64k+63] pix_valid[k] pix_ready[k]
+
+The 134 west pins are on met3, 4.08 um apart, from 400 um above the south
+edge northwards, in the order below. Within a group the pins are sorted by
+name, with bus bits ascending.
+
+.. code-block:: text
+
+   scan_out scan_in scan_en test_mode rst_n ctrl_rst_n clk ctrl_clk
+   s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*
+
+Signals use met1 to met4 inside the block. The block's grid uses met5, so
+the chip can route over the block on met5 only between its straps.
 
 4 Power
 =======
 
-The block's supplies are ``VPWR`` and ``VGND`` (the SRAMs' ``vccd1`` and
-``vssd1`` are joined to them). The block's grid ends in met5 horizontal straps
-that reach the west and east edges. The chip's grid must feed every met5 strap
-at both ends. The static drop limit of 3% per rail is shared as 2.0% inside a
+The block's supplies are ``VPWR`` and ``VGND``, to which the SRAMs' ``vccd1``
+and ``vssd1`` are joined. The block's grid ends in met5 horizontal straps at
+the west and east edges, and the chip's grid must feed every met5 strap at
+both ends. The static drop limit of 3% per rail is shared as 2.0% inside a
 lane and 1.0% at the top, so the chip's grid keeps its own budget up to the
-block's edge. Power and drop from the last whole sign-off run are given in
-the README's table.
+block's edge.
 
-5 Clocks and resets
-===================
+Power on the sustained workload, in the functional mode at the typical
+corner, and the static drop are given below. Each SRAM is taken at 5 mW
+(specification, section 10.4).
+
+=========  =====================================  ===========  ========
+Level      Power                                  Static drop  Run
+=========  =====================================  ===========  ========
+lane       50.4 mW, of which 21.1 mW in SRAMs     0.031%       R49
+top        2.0 mW of its own                      0.011%       R50
+block      about 254 mW, five lanes and the top                R49, R50
+=========  =====================================  ===========  ========
+
+5 Clocks
+========
 
 ``clk`` is 100 MHz. ``ctrl_clk`` must be ``clk`` divided by two, in phase with
-it, and derived from the same source with matched delay to the block's two
-clock pins, because every transfer between the two domains is a timed
-single-cycle path. The rising edge of ``ctrl_clk`` must reach its pin within
-0.25 ns of the coincident rising edge of ``clk`` at its pin, early or late, in
-every mode and corner. The block's constraints add this offset to the
-uncertainty of every transfer between the domains, so a chip that keeps to it
-needs no timing of its own across the two pins.
+it, and derived from the same source, because every transfer between the two
+domains is a timed single-cycle path. The rising edge of ``ctrl_clk`` must
+reach its pin within 0.25 ns of the coincident rising edge of ``clk`` at its
+pin, early or late, in every mode and corner. The block's constraints add
+this offset to the uncertainty of every transfer between the domains, so a
+chip that keeps to it needs no timing of its own across the two pins.
 
-The block's own trees take the clock from each pin to the registers. The
-mean arrival at the registers, which the port budgets count from, is given
-below from sign-off's slack check of run R47. The chip's tree must feed both
-pins so that the chip's registers on the block's streams see their clock
-this much after the block's pins, within the port budgets of the
-specification (section 11).
+The block's own trees take the clock from each pin to the registers, and its
+port budgets count from the mean arrival at those registers. The chip's tree
+must therefore be balanced to the block's registers, not to its pins. It
+must deliver the clock at each pin earlier than at the chip's own registers
+on the block's ports by the latency below, from sign-off's slack check of
+R47. The port budgets of the specification (section 11) then hold as given.
 
 ============  ================  ================  ================
 Clock pin     ss, 1.60 V, 100C  tt, 1.80 V, 25C   ff, 1.95 V, -40C
@@ -86,31 +122,119 @@ Clock pin     ss, 1.60 V, 100C  tt, 1.80 V, 25C   ff, 1.95 V, -40C
 The block's registers on port paths lie within 0.035 ns of that mean at the
 slow corner (R47).
 
-``rst_n`` and ``ctrl_rst_n`` are asynchronous. Their minimum lengths and what
-each does alone are given in the interface document (section 5). They may be
-released in any order. After ``rst_n`` the lanes wait for their parameter set
-from the register block, so the control domain must be running.
+6 Resets
+========
 
-6 Test
+``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
+are asynchronous and active low, and each is released inside the block
+through a synchronizer of its own domain, so the chip needs no timing of the
+release against the clocks. The minimum lengths are given below.
+
+==============  ==============================  ==============================
+Reset           Minimum length                  Clock running
+==============  ==============================  ==============================
+``rst_n``       4 ``clk`` cycles (40 ns)        ``clk``
+``ctrl_rst_n``  4 ``ctrl_clk`` cycles (80 ns)   ``ctrl_clk``
+==============  ==============================  ==============================
+
+The resets may be asserted and released in any order. After ``rst_n`` the
+lanes wait for their parameter set from the register block, so a lane keeps
+``edge_ready`` low until the control domain is running and out of reset.
+What each reset does alone is given in the interface document (section 5).
+
+7 Test
 ======
 
 ``test_mode`` must be held low in functional operation and high during scan.
-``scan_en`` selects shift. In shift both clocks are driven in phase at 25 MHz
-(40 ns), and ``rst_n`` and ``ctrl_rst_n`` must be held high, because
-``test_mode`` bypasses the reset synchronizers. The chains are listed below.
-The synchronizers' first stages are on no chain, and the store's latches and
-the SRAMs are memories for test, outside the chains (specification,
-section 8.4).
+``scan_en`` selects shift. In shift both clocks are driven in phase at
+25 MHz (40 ns), and ``rst_n`` and ``ctrl_rst_n`` must be held high, because
+``test_mode`` bypasses the reset synchronizers. The synchronizers' first
+stages are on no chain, and the store's latches and the SRAMs are memories
+for test, outside the chains (specification, section 8.4). The chains are
+listed below, with the lengths of R49 and R50 as the scan shift simulation
+counted them.
 
-==================  ============  ==========  ==============
+==================  ============  ==========  ==========================
 Chains              Clock         Length      Ports
-==================  ============  ==========  ==============
+==================  ============  ==========  ==========================
 2k and 2k + 1       ``clk``       1,272 each  lane k's
 2 ``LANES``         ``ctrl_clk``  343         the control domain's
-==================  ============  ==========  ==============
+==================  ============  ==========  ==========================
 
-7 Known limits
-==============
+8 Timing ECO stage
+==================
+
+The flow mends the last setup and hold misses of each level on its routed
+database, after detailed routing and before the finish stage
+(``flow/scripts/eco_timing.tcl``, run by the targets ``ras_lane-eco`` and
+``ras-eco`` on the way to each level's final stage). The stage works as
+follows.
+
+1. The routed database is written as DEF and extracted at the slow and fast
+   corners with the rules that sign-off uses.
+2. Both corners are timed in one session with the level's functional
+   constraints. The top is timed in one mode for each corner, because its
+   ``clk`` ports count from a mean arrival that differs by corner.
+3. Where the worst setup slack is at least 0.05 ns and the worst hold slack
+   at least 0.03 ns (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``), the database
+   is left unchanged.
+4. Otherwise fill is removed, setup is repaired by sizing and buffering, and
+   hold is repaired without taking setup slack. Only new and resized cells
+   are legalized, only the nets on changed or moved cells are routed again,
+   antennas are cured by diodes, and fill is placed again. The stage fails
+   if a net is left without wires.
+
+The result replaces the routed database. The stage runs again only when the
+routed database changes, and its scripts and margins are part of the route
+stage's key, so a change to them routes the level again from clean. The
+shift mode is not repaired here. In the lane the worst setup slack reads
+0 ns because the store's latches borrow time (R49), so the stage runs its
+repair and its incremental route on every build of the lane.
+
+9 Functional ECO
+================
+
+A functional change after release is applied as an ECO on the released
+layout, so that the outline, the pins, the grid and the clock tree stay as
+the chip has them. No make target applies one yet, and the steps are as
+follows.
+
+1. The change is kept as a patch in ``eco/``, a layout script that edits the
+   database, beside the netlist of the changed RTL that it was drawn from.
+   The changed registers' input cones are taken from the new netlist, where
+   register names match, and the gates that no longer drive anything are
+   removed.
+2. The patch is applied to a copy of the level's routed database from the
+   release build, never to the flow's own. The copy is kept unpatched as
+   the start of the comparison.
+3. The patched database is routed incrementally and then goes through the
+   timing ECO stage, the finish stage, the views and the hand-off as usual.
+4. It is signed off with a sign-off configuration of its own, which repeats
+   the level's and adds a ``[frozen]`` table. Its synthesis netlist is the
+   one of the changed RTL, so that equivalence compares the layout with the
+   new RTL.
+
+The keys of the ``[frozen]`` table are set as below.
+
+==========  ====================================================================
+Key         Value for a functional ECO
+==========  ====================================================================
+``start``   the unpatched copy of the routed database
+``keep``    ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and
+            ``placement``, and ``base_layers`` for a metal-only change on spares
+``except``  the cells that the patch removes and the flops that it adds, as the
+            check prints them, since placement counts a removed cell and the
+            clock tree an added sink
+``layers``  for a metal-only change, the layers whose wires must stay unchanged
+``reason``  the change and why it is made as an ECO
+==========  ====================================================================
+
+An ECO of the lane keeps the lane's pins and outline, so the top needs new
+lane views and GDS, a new timing of its own and the merge, and the top's
+whole sign-off follows the lane's.
+
+10 Known limits
+===============
 
 The known limits of the block are listed below.
 
@@ -118,4 +242,12 @@ The known limits of the block are listed below.
   specification (section 7). Lines denser than it take longer, up to 544
   cycles on the review's line at a 2-pixel pitch. Nothing is lost, but
   ``edge_ready`` falls for them.
-* Timing through the SRAMs rests on their typical view.
+* Timing through the SRAMs rests on their typical view. The kit's SRAM
+  Liberty limits the address and mask inputs to a 0.04 ns slew that no cell
+  of the kit meets, so a flat timing of the chip with that view reports
+  these pins, which the block's constraints hold to 1.0 ns.
+* The SDC files read the sign-off command's Tcl procedures for the mean
+  clock arrival, from its installation, and their ports file by a path
+  relative to the project's root. A chip timing session must read them from
+  the project's root with the sign-off command installed, or replace the
+  budgets with its own.
