@@ -55,8 +55,8 @@ use protection types. The scan chain on ``scan_in[2 LANES]`` is clocked by
 1.2 Lane
 --------
 
-The lane ``ras_lane`` has the ports below. Every port is registered inside the
-lane.
+The lane ``ras_lane`` has the ports below. Every stream, parameter and status
+port is registered inside the lane.
 
 ======================  =========  =====  ====================================
 Port                    Direction  Width  Edge
@@ -100,7 +100,8 @@ its ``pix_valid`` depend on ``pix_ready`` in the same cycle, and never makes
 The record format and the rules for lines are given in the specification
 (section 2.1). A lane accepts one record per cycle while ``edge_ready`` is
 high. ``edge_ready`` is low while the lane is in reset, until the lane has
-received its first parameter set after a reset (section 5.3), while the lane
+received its first commit on the parameter bus after a reset (section 5.1),
+while the lane
 is disabled at a line boundary (section 6), and while its intake FIFO is full,
 which happens when both banks of the smoothed-edge store are full and the
 matcher waits (specification, section 7.1).
@@ -132,21 +133,24 @@ Address    Name            Access  Reset         Fields
 0x004      ``ENABLE``      RW      all ones      bit k enables lane k; bits above LANES - 1
                                                  read zero
 0x008      ``COMMIT``      RW      0 (note)      write 1 to bit 0 to commit the pending set;
-                                                 reads bit 0 = a send is in progress, bit 1 = a
-                                                 send is queued
+                                                 reads bit 0 = a send is requested or in
+                                                 progress, bit 1 = a send is queued behind the
+                                                 one in progress
 0x00C      ``WINDOW``      RW      0x0_0040      bits 17:0, match window, u12.6
 0x010      ``COEF0``       RW      0x4000        bits 15:0, c0, signed Q15
 0x014      ``COEF1``       RW      0x2000        c1
 0x018      ``COEF2``       RW      0x1000        c2
 0x01C      ``COEF3``       RW      0x0800        c3
 0x020      ``COEF4``       RW      0x0800        c4
-0x040+4k   ``STATUS`` k    RW      0             bits 15:0, lines rendered by lane k, wrapping;
+0x040+4k   ``STATUS`` k    RO/W1C  0             bits 15:0, lines rendered by lane k, wrapping;
                                                  bit 16, stall seen (sticky, write 1 to clear);
                                                  other bits read zero and ignore writes
 =========  ==============  ======  ============  ================================================
 
 ``COMMIT`` reads 1 in bit 0 for the first nine ``ctrl_clk`` cycles after the
-control domain leaves reset, because the reset set is then being sent.
+control domain leaves reset, because the reset set is then being sent. While
+the core domain is in reset, a requested send waits, and bit 0 stays 1 until
+the lanes have left reset and the send has ended.
 ``WINDOW`` and ``COEF0`` to ``COEF4`` form the pending set, which software
 reads back as written. Unused bits of these registers read zero. Byte lanes
 whose ``WSTRB`` bit is low are left unchanged. A write of ``STATUS`` k clears
@@ -163,8 +167,10 @@ accepted until the response has been taken. A read is accepted when
 ``ARVALID`` is high and no read response is waiting. ``RVALID`` follows in the
 next cycle and stays high until ``RREADY``.
 
-While a parameter send is in progress (section 4), every write waits:
-``AWREADY`` and ``WREADY`` stay low until the send ends. Reads continue.
+While a parameter send is requested or in progress (section 4), every write
+waits, and ``AWREADY`` and ``WREADY`` stay low until the send ends. A send
+requested while the core domain is in reset waits until the lanes leave
+reset, so writes wait with it. Reads continue.
 
 3.3 Requests that meet
 ----------------------
@@ -258,7 +264,8 @@ ends any AXI4-Lite transaction in flight without a response. ``AWREADY``,
 of ``ctrl_rst_n`` until the block leaves reset. The lanes go on with their
 lines. A send cut short leaves a lane's shadow bank partly written without a
 commit, which has no effect. When the reset ends, ``ras_regs`` sends the reset
-set, which each lane makes active at its next start of line. Lines already
+set, once the core domain is out of reset, and each lane makes it active at
+its next start of line. Lines already
 decided, in the filter or in the store, keep the set they were decided with,
 and are drawn unchanged. The lane enables
 return to all ones.
@@ -277,11 +284,14 @@ Reset           Minimum length        Release
                                       within 40 ``clk`` cycles of release if the
                                       control domain is out of reset
 ``ctrl_rst_n``  4 ``ctrl_clk``        ``ras_regs`` leaves reset on the second
-                cycles (80 ns)        ``ctrl_clk`` edge after release and accepts
-                                      an access in the next cycle
+                cycles (80 ns)        ``ctrl_clk`` edge after release, accepts a
+                                      read in the next cycle, and accepts a write
+                                      once the reset set has been sent, nine
+                                      cycles later if the core domain is out of
+                                      reset
 ==============  ====================  ==========================================
 
-An access in the first cycle after the block leaves reset is taken normally.
+A read in the first cycle after the block leaves reset is taken normally.
 Both resets may be asserted and released in any order and at any time. While
 the control domain is in reset, lanes that left a core reset wait with
 ``edge_ready`` low for their first set.
