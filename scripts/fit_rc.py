@@ -233,9 +233,10 @@ def read_spef(path):
 
 def agreement(nets, signoff):
     """Nets on which the split extraction and sign-off's SPEF differ, by more
-    than 0.1% and 0.1 fF, and the largest difference in pF. The extractor
-    drops couplings under 0.1 fF, and one run may keep a coupling that the
-    other grounds."""
+    than 0.1% and 0.2 fF, and the largest difference in pF. The extractor
+    drops couplings under 0.1 fF, and the unmerged extraction, which splits a
+    wire's coupling over more nodes, may keep one that the merged extraction
+    drops, on each side of a wire."""
     faults, largest = [], 0.0
     for name, total in signoff.items():
         if name not in nets:
@@ -244,7 +245,7 @@ def agreement(nets, signoff):
             continue
         difference = abs(nets[name].total() - total)
         largest = max(largest, difference)
-        if difference > max(1e-3 * total, 1e-4):
+        if difference > max(1e-3 * total, 2e-4):
             faults.append(f'{name} {nets[name].total():.6f} pF, sign-off {total:.6f} pF')
     return faults, largest
 
