@@ -11,9 +11,9 @@ pixel streams to it, 40 pixels per core cycle in all, and it is configured
 over one AXI4-Lite port. The function, floorplan and clocking are given in
 the specification, and every port and register in the interface document.
 
-Figures measured on a layout name their run in the run records. They are
-those of the last runs before release and will be replaced by the release
-run's.
+Every figure measured on a layout names its run, as listed in the run
+records. The figures are those of the last runs before release, and the
+release run will replace them.
 
 2 Views
 =======
@@ -106,11 +106,11 @@ this offset to the uncertainty of every transfer between the domains, so a
 chip that keeps to it needs no timing of its own across the two pins.
 
 The block's own trees take the clock from each pin to the registers, and its
-port budgets count from the mean arrival at those registers. The chip's tree
-must therefore be balanced to the block's registers, not to its pins. It
-must deliver the clock at each pin earlier than at the chip's own registers
-on the block's ports by the latency below, from sign-off's slack check of
-R47. The port budgets of the specification (section 11) then hold as given.
+port budgets (specification, section 11) count from the mean arrival at
+those registers. The chip's tree must therefore be balanced to the block's
+registers, not to its pins, and deliver the clock at each pin earlier than
+at the chip's registers on the block's ports by the latency given below,
+from sign-off's slack check of R47.
 
 ============  ================  ================  ================
 Clock pin     ss, 1.60 V, 100C  tt, 1.80 V, 25C   ff, 1.95 V, -40C
@@ -128,14 +128,16 @@ slow corner (R47).
 ``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
 are asynchronous and active low, and each is released inside the block
 through a synchronizer of its own domain, so the chip needs no timing of the
-release against the clocks. The minimum lengths are given below.
+release against the clocks. Each domain's clock must run during its reset,
+because the flops whose outputs cross between the domains take the reset
+synchronously. The minimum lengths are given below.
 
-==============  ==============================  ==============================
-Reset           Minimum length                  Clock running
-==============  ==============================  ==============================
-``rst_n``       4 ``clk`` cycles (40 ns)        ``clk``
-``ctrl_rst_n``  4 ``ctrl_clk`` cycles (80 ns)   ``ctrl_clk``
-==============  ==============================  ==============================
+==============  ==============================
+Reset           Minimum length
+==============  ==============================
+``rst_n``       4 ``clk`` cycles (40 ns)
+``ctrl_rst_n``  4 ``ctrl_clk`` cycles (80 ns)
+==============  ==============================
 
 The resets may be asserted and released in any order. After ``rst_n`` the
 lanes wait for their parameter set from the register block, so a lane keeps

@@ -8,8 +8,8 @@ Bergelmir-RAS edge-smoothing rasterizer: interface
 1.1 Top
 -------
 
-The top ``ras`` has the ports below. Lane ports are packed vectors: lane k
-uses bits 32k + 31 to 32k of ``edge_data``, bits 64k + 63 to 64k of
+The top ``ras`` has the ports below. Lane ports are packed vectors, in which
+lane k uses bits 32k + 31 to 32k of ``edge_data``, bits 64k + 63 to 64k of
 ``pix_data`` and bit k of each one-bit stream signal.
 
 =========================  =========  ==================  ============  ========
@@ -101,10 +101,9 @@ The record format and the rules for lines are given in the specification
 (section 2.1). A lane accepts one record per cycle while ``edge_ready`` is
 high. ``edge_ready`` is low while the lane is in reset, until the lane has
 received its first commit on the parameter bus after a reset (section 5.1),
-while the lane
-is disabled at a line boundary (section 6), and while its intake FIFO is full,
-which happens when both banks of the smoothed-edge store are full and the
-matcher waits (specification, section 7.1).
+while the lane is disabled at a line boundary (section 6), and while its
+intake FIFO is full. The FIFO fills when both banks of the smoothed-edge
+store are full and the matcher waits (specification, section 7.1).
 
 2.3 Pixel stream
 ----------------
@@ -130,27 +129,29 @@ Address    Name            Access  Reset         Fields
 =========  ==============  ======  ============  ================================================
 0x000      ``ID``          RO      0x5241_01LL   ``LL`` (bits 7:0) is ``LANES``, bits 15:8 the
                                                  version (1), bits 31:16 0x5241
-0x004      ``ENABLE``      RW      all ones      bit k enables lane k; bits above LANES - 1
+0x004      ``ENABLE``      RW      all ones      bit k enables lane k, and bits above LANES - 1
                                                  read zero
-0x008      ``COMMIT``      RW      0 (note)      write 1 to bit 0 to commit the pending set;
-                                                 reads bit 0 = a send is requested or in
-                                                 progress, bit 1 = a send is queued behind the
-                                                 one in progress
+0x008      ``COMMIT``      RW      0 (note)      a write of 1 to bit 0 commits the pending set,
+                                                 bit 0 reads 1 while a send is requested or in
+                                                 progress, and bit 1 while a send is queued
+                                                 behind the one in progress
 0x00C      ``WINDOW``      RW      0x0_0040      bits 17:0, match window, u12.6
 0x010      ``COEF0``       RW      0x4000        bits 15:0, c0, signed Q15
 0x014      ``COEF1``       RW      0x2000        c1
 0x018      ``COEF2``       RW      0x1000        c2
 0x01C      ``COEF3``       RW      0x0800        c3
 0x020      ``COEF4``       RW      0x0800        c4
-0x040+4k   ``STATUS`` k    RO/W1C  0             bits 15:0, lines rendered by lane k, wrapping;
-                                                 bit 16, stall seen (sticky, write 1 to clear);
-                                                 other bits read zero and ignore writes
+0x040+4k   ``STATUS`` k    RO/W1C  0             bits 15:0 count the lines rendered by lane k
+                                                 and wrap, bit 16 is set by a stall and cleared
+                                                 by a write of 1, and the other bits read zero
+                                                 and ignore writes
 =========  ==============  ======  ============  ================================================
 
 ``COMMIT`` reads 1 in bit 0 for the first nine ``ctrl_clk`` cycles after the
 control domain leaves reset, because the reset set is then being sent. While
 the core domain is in reset, a requested send waits, and bit 0 stays 1 until
 the lanes have left reset and the send has ended.
+
 ``WINDOW`` and ``COEF0`` to ``COEF4`` form the pending set, which software
 reads back as written. Unused bits of these registers read zero. Byte lanes
 whose ``WSTRB`` bit is low are left unchanged. A write of ``STATUS`` k clears
@@ -160,9 +161,9 @@ line count.
 3.2 Transactions
 ----------------
 
-A write is accepted when ``AWVALID`` and ``WVALID`` are both high:
-``AWREADY`` and ``WREADY`` rise together for one cycle, and ``BVALID`` follows
-in the next cycle and stays high until ``BREADY``. No further write is
+A write is accepted when ``AWVALID`` and ``WVALID`` are both high.
+``AWREADY`` and ``WREADY`` then rise together for one cycle, and ``BVALID``
+follows in the next cycle and stays high until ``BREADY``. No further write is
 accepted until the response has been taken. A read is accepted when
 ``ARVALID`` is high and no read response is waiting. ``RVALID`` follows in the
 next cycle and stays high until ``RREADY``.
@@ -187,7 +188,7 @@ progress                                        send always carries one whole se
 A commit while a send is in progress            The commit waits, as every write does, and
                                                 then starts a new send.
 A lane's line event and a write of its          The count is incremented and the stall bit
-``STATUS`` register in the same cycle           is cleared or set as the event says; an
+``STATUS`` register in the same cycle           is cleared or set as the event says. An
                                                 event in the clearing cycle sets the bit
                                                 again.
 Two lanes' events in the same cycle             Each lane's register is updated.
@@ -196,7 +197,7 @@ A commit against a lane's start of line         The lane uses the old set for th
                                                 pending bank, and the new set for the next.
                                                 Every line uses exactly one set.
 A commit while lines sit in the smoothed-edge   Lines already decided keep their set and
-store                                           are drawn unchanged; the new set applies
+store                                           are drawn unchanged. The new set applies
                                                 from the next start of line.
 A core reset against a send in progress         The send is abandoned and repeated once the
                                                 lanes leave reset (section 5.3).
@@ -207,27 +208,31 @@ A core reset against a send in progress         The send is abandoned and repeat
 
 ``ras_regs`` sends a set to every lane over the parameter bus. Every signal is
 driven by a ``ctrl_clk`` register and held for one ``ctrl_clk`` cycle, so a
-lane sees it in two consecutive ``clk`` cycles. Every action below is
-idempotent, so the second sighting changes nothing.
+lane sees it in two consecutive ``clk`` cycles. Every action is idempotent,
+so the second sighting changes nothing. The signals are listed below.
 
 ===============  ======================================================================
 Signal           Meaning
 ===============  ======================================================================
 ``par_we``       write ``par_data`` to word ``par_index`` of the lane's shadow bank
-``par_index``    0 to 4: coefficient c0 to c4; 5: window bits 15:0; 6: window bits 17:16
-                 in ``par_data[1:0]``
+``par_index``    0 to 4 for coefficients c0 to c4, 5 for window bits 15:0, and 6 for
+                 window bits 17:16 in ``par_data[1:0]``
 ``par_commit``   copy the shadow bank to the pending bank and mark it pending
 ``lane_enable``  one lane's enable bit, a level, not part of a send
 ===============  ======================================================================
 
 A send is seven word writes (index 0 to 6) followed by one commit, one per
 ``ctrl_clk`` cycle, eight cycles in all. ``ras_regs`` sends its committed set
+on the triggers below.
 
-1. after software writes 1 to ``COMMIT``: the pending registers are copied to
-   the committed set, which is sent,
-2. after ``ctrl_rst_n`` is released: the reset set,
-3. after ``rst_n`` is released, as seen through its control-domain
-   synchronizer: the committed set again, because the lanes' banks were reset.
+===========================================  =================================================
+Trigger                                      Set sent
+===========================================  =================================================
+software writes 1 to ``COMMIT``              the pending registers, copied to the committed set
+``ctrl_rst_n`` is released                   the reset set
+``rst_n`` is released, as seen through its   the committed set again, because the lanes' banks
+control-domain synchronizer                  were reset
+===========================================  =================================================
 
 A trigger that arrives during a send is queued, and one queued send follows the
 current one.
@@ -241,7 +246,7 @@ mark. The specification (section 6) says how the active set follows its line.
 5.1 Core reset alone
 --------------------
 
-A core reset empties every lane: the table's entry counts, the intake, the
+A core reset empties every lane. The table's entry counts, the intake, the
 matcher, the filter, the write FIFO, both banks of the smoothed-edge store and
 the renderer return to their reset state, and every line in flight, including
 lines whole in the store and not yet drawn, is lost. The store's latches keep
@@ -265,10 +270,9 @@ of ``ctrl_rst_n`` until the block leaves reset. The lanes go on with their
 lines. A send cut short leaves a lane's shadow bank partly written without a
 commit, which has no effect. When the reset ends, ``ras_regs`` sends the reset
 set, once the core domain is out of reset, and each lane makes it active at
-its next start of line. Lines already
-decided, in the filter or in the store, keep the set they were decided with,
-and are drawn unchanged. The lane enables
-return to all ones.
+its next start of line. Lines already decided, in the filter or in the
+store, keep the set they were decided with, and are drawn unchanged. The
+lane enables return to all ones.
 
 5.3 Lengths and release
 -----------------------
@@ -280,7 +284,7 @@ that each reset must clear.
 Reset           Minimum length        Release
 ==============  ====================  ==========================================
 ``rst_n``       4 ``clk`` cycles      lanes leave reset on the second ``clk``
-                (40 ns)               edge after release; ``edge_ready`` rises
+                (40 ns)               edge after release, and ``edge_ready`` rises
                                       within 40 ``clk`` cycles of release if the
                                       control domain is out of reset
 ``ctrl_rst_n``  4 ``ctrl_clk``        ``ras_regs`` leaves reset on the second
@@ -300,16 +304,17 @@ the control domain is in reset, lanes that left a core reset wait with
 ====================
 
 A lane is enabled while its bit in ``ENABLE`` is set. When the bit is cleared,
-the lane stops accepting records at its next line boundary: ``edge_ready``
+the lane stops accepting records at its next line boundary, and ``edge_ready``
 falls once the last record of the current line has been accepted (at once, if
 no record of a new line has been accepted). The rest of that line is still
 accepted while the intake has room, so a lane disabled with both banks of its
 store full takes the line's last records once a bank frees. Every line the lane
 holds (in the intake, the matcher, the filter, the write FIFO and both banks of
 the store) is finished, and the last beat of the last line leaves on the pixel
-stream. The lane then closes its clock gate. A disabled lane holds ``edge_ready`` and ``pix_valid``
-low and keeps its table, so the first line after it is enabled again is
-matched against the last line before it was disabled.
+stream. The lane then closes its clock gate. A disabled lane holds
+``edge_ready`` and ``pix_valid`` low and keeps its table, so the first line
+after it is enabled again is matched against the last line before it was
+disabled.
 
 When the bit is set again, the lane opens its clock gate and raises
 ``edge_ready`` within four cycles, and takes the next record as the first of
@@ -320,7 +325,7 @@ Disabling a lane changes no other lane.
 ========
 
 A lane signals two events to ``ras_regs``, each as a pulse of two ``clk``
-cycles:
+cycles. The events are listed below.
 
 ============================  =================================================
 Signal                        Event
@@ -330,8 +335,8 @@ Signal                        Event
 ``stat_stall``                ``pix_ready`` was high and the renderer had no
                               beat to offer, inside a line or before the first
                               beat of a line that the matcher had begun before
-                              the previous line's last beat was transferred; at most
-                              one event a line
+                              the previous line's last beat was transferred,
+                              at most once a line
 ============================  =================================================
 
 ``ras_regs`` counts each ``stat_line_done`` pulse once in the lane's
