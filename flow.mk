@@ -406,7 +406,7 @@ handoff: ras-views
 		$(HANDOFF_DIR)/lib $(HANDOFF_DIR)/verilog $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
 	cp $(TOP_RESULTS)/final.gds $(HANDOFF_DIR)/gds/ras.gds
 	cp $(TOP_RESULTS)/ras.lef $(LANE_RESULTS)/ras_lane.lef $(HANDOFF_DIR)/lef/
-	cp $(filter %.lib,$(TOP_VIEWS) $(LANE_VIEWS)) $(HANDOFF_DIR)/lib/
+	cp $(filter %.lib %.arrival,$(TOP_VIEWS) $(LANE_VIEWS)) $(HANDOFF_DIR)/lib/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/verilog/ras.v
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF_DIR)/verilog/ras_lane.v
 	for corner in slow fast typical; do \
