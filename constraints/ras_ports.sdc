@@ -105,3 +105,11 @@ set_output_delay {*}$control -min 0.0 [get_ports "scan_out\[$last\]"]
 set_max_delay 6.5 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+
+# Where the lanes are hardened, their views time rst_n as a setup arc with
+# slack to spare, so the channel's 2.5 ns is bounded at the lanes' pins to
+# keep the wire buffered. Read flat, the 6.5 ns above covers the whole path.
+set lane_reset_pins [get_pins -quiet {g_lane[*].u_lane/rst_n}]
+if {[llength $lane_reset_pins] && ![get_property [lindex $lane_reset_pins 0] is_hierarchical]} {
+    set_max_delay 2.5 -ignore_clock_latency -from [get_ports rst_n] -to $lane_reset_pins
+}
