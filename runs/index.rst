@@ -64,6 +64,10 @@ R50  ras       sign-off      +0.609    0         +0.087     0         0    22,03
 R55  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
 R56  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
 R57  ras       flat timing   0.000     0         +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
+R58  ras       routed        +0.609    0         n/a        0         0    sign-off sdc      ``r18_port_skew_rc_reset.rst``
+R59  ras_lane  routed        0.000     0         +0.129     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
+R60  ras       routed        +0.411    0         +0.080     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
+R61  ras       routed        +0.544    0         +0.073     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
