@@ -41,14 +41,21 @@ proc report_slack {label} {
     return [list $setup $hold]
 }
 
+proc design_faults {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+          [sta::max_fanout_violation_count]}
+}
+
 lassign [report_slack before] setup hold
+set faults [design_faults]
+puts "eco before $faults slew, capacitance and fanout violations"
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Nothing to mend
 # ----------------------------------------------------------------------------
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $faults == 0} {
     puts "eco: no endpoint below the margins, database unchanged"
     exit
 }
@@ -67,6 +74,14 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
+
+# Routed wires can be longer than the estimate that the repairs before the
+# route had, so slew is mended on the extraction. The margin keeps the
+# mended nets clear of the limit once they are routed again.
+if {$faults} {
+    repair_design -slew_margin 10 -cap_margin 10
+    puts "eco after design repair [design_faults] violations"
+}
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
