@@ -76,11 +76,67 @@ remove_fillers
 global_route -start_incremental
 
 # Routed wires can be longer than the estimate that the repairs before the
-# route had, so slew is mended on the extraction. The margin keeps the
-# mended nets clear of the limit once they are routed again.
-if {$faults} {
-    repair_design -slew_margin 10 -cap_margin 10
-    puts "eco after design repair [design_faults] violations"
+# route had, so slew and load are mended on the extraction, by sizing up the
+# driver of each net over its limit. Buffers are not inserted here: the new
+# nets of a buffered repair were routed again round the east strip, one at
+# 2.3 mm for 0.38 mm of distance, and broke the limit by twice as much.
+proc driver_of {pin_name} {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] eq "output"} {
+        return [get_cells -of_objects $pin]
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+proc larger_master {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        return ""
+    }
+    set best ""
+    foreach lib_cell [get_lib_cells ${family}_*] {
+        set name [get_property $lib_cell name]
+        if {[regexp {_([0-9]+)$} $name -> other] && $other > $size &&
+            ($best eq "" || $other < [lindex $best 0])} {
+            set best [list $other $name]
+        }
+    }
+    return [lindex $best 1]
+}
+
+proc size_up_drivers {} {
+    set sized 0
+    foreach check {max_slew max_capacitance} {
+        with_output_to_variable text { report_check_types -$check -violators }
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set cell [driver_of $pin_name]
+            if {$cell eq ""} {
+                continue
+            }
+            set master [larger_master $cell]
+            if {$master ne ""} {
+                replace_cell $cell $master
+                incr sized
+            }
+        }
+    }
+    return $sized
+}
+
+for {set round 1} {$faults && $round <= 3} {incr round} {
+    set sized [size_up_drivers]
+    set faults [design_faults]
+    puts "eco sizing round $round: $sized drivers sized up, $faults violations left"
+    if {!$sized} {
+        break
+    }
 }
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
