@@ -68,6 +68,10 @@ R58  ras       routed        +0.609    0         n/a        0         0    sign-
 R59  ras_lane  routed        0.000     0         +0.129     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
 R60  ras       routed        +0.411    0         +0.080     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
 R61  ras       routed        +0.544    0         +0.073     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
+R62  ras_lane  sign-off      0.000     0         +0.129     0         0    433,430 (cells)   ``r18_port_skew_rc_reset.rst``
+R63  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
+R64  ras_lane  routed        0.000     0         +0.129     0         0    433,440 (cells)   ``r18_port_skew_rc_reset.rst``
+R64  ras       routed        +0.304    0         +0.063     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

@@ -1,6 +1,6 @@
-=====================================================================
-R58 to R62: lane port skew, the top's wire RC and the die reset wire
-=====================================================================
+=========================================================================
+R58 to R64: lane port skew, the top's wire RC, the die reset wire and slew
+=========================================================================
 
 1 Starting point
 ================
@@ -120,9 +120,34 @@ Hold, top (sign-off, ff)                   +0.080     +0.073
 ``slack``, ``clocks``, ``constrained`` and ``exceptions`` checks passed on
 R61, and ``sdc`` is open on the shift mode's ``tool:`` row alone.
 
-5 What was not run
+5 Slew on the routed lane (R62 to R64)
+======================================
+
+R62 is the lane's sign-off of R59's layout without the bench, coverage,
+mutants, gate-level and record checks, run to find faults of the layout
+ahead of the whole run. Every check passed but two. ``goals`` needs the
+bench's ``line_cycles``, which the run left out, and ``electrical`` found
+two pins over the slew limit at ss:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 2 pins over; worst rebuffer5917/A 1.13 ns
+   (at most 1), _29133_/Y 1.13 ns (at most 1)
+
+The flow's estimate before the route had not shown them, and the timing ECO
+on the routed database looked only at setup and hold. It now also counts
+slew, capacitance and fanout violations on the extraction. R63 mended them
+by buffering (``repair_design``). The new buffer's net was routed again
+round the east strip, 2.3 mm of wire for 0.38 mm of distance, and the
+lane then failed by more (2.23 ns of slew, 445 fF on the buffer). R64
+sizes up the driver of each net over its limit instead. One ``o21ai_2``
+became an ``o21ai_4``, four nets were routed again, and sign-off's
+``electrical``, ``slack``, ``clocks``, ``routing``, ``antenna`` and
+``placement`` checks passed on the lane. The top built on R64's lane passed
+``electrical``, ``slack`` and ``clocks``, at +0.304 ns of setup and
++0.063 ns of hold.
+
+6 What was not run
 ==================
 
-R59 to R61 ran the checks named above, not whole sign-off runs. R62 is the
-lane's sign-off without the bench, coverage, mutants and gate-level checks,
-run to find faults of the new layout ahead of the whole run.
+R58 to R64 ran the checks named above, not whole sign-off runs.
