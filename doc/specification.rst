@@ -604,13 +604,13 @@ The status outputs are captured by ``ctrl_clk`` registers, which leaves the
 lane's output 4.0 ns before the next ``clk`` edge at the worst phase.
 
 ``scan_en`` is the test enable of the lane's data-path clock gate, which
-stands at the root of the lane's tree and sees the clock about 3.4 ns at the
-slow corner before the mean arrival at the lane's registers and store
+stands at the root of the lane's tree and sees the clock 2.2 to 2.4 ns at
+the slow corner (R45, R59) before the mean arrival at the lane's registers and store
 latches, from which the budget counts. Its gating check there leaves it
 5.0 ns. At the die it fans out to five lanes and the control registers
 through a tree of about 1.4 ns, so the die's budget is 3.5 ns. A lane's
 scan chains run up to 3.3 mm along the south channel between the die's west
-pins and the lane's south pins, about 1.6 ns at the slow corner, so the die's
+pins and the lane's south pins, 1.6 to 2.0 ns at the slow corner (R57), so the die's
 scan inputs and outputs keep 4.0 ns of the lanes' 6.0 ns. In the
 functional mode the pin is held low; these budgets time its change into
 and out of shift at the core clock.
@@ -638,7 +638,10 @@ reach lane 4 in 1.7 ns (``scan_en``, which fans out to the five lanes as the
 reset does) to 2.0 ns (the scan inputs) at the slow corner. The die's bound
 on ``rst_n`` is therefore the lane's 4.0 ns, 2.0 ns for the channel and a
 margin of 0.5 ns, a quarter of the channel's delay, for changes of the top's
-layout. ``ctrl_rst_n`` reaches only the top's synchronizer in the west strip.
+layout. The top's layout sees a hardened lane's ``rst_n`` only as a setup arc
+of its view, with slack to spare, so the channel's 2.5 ns is also set as a
+bound from the die pin to the lanes' pins. ``ctrl_rst_n`` reaches only the
+top's synchronizer in the west strip.
 
 Each flow stage gets a setup margin, set from this block's runs, so that no
 endpoint meeting it fails at sign-off. The margin table is kept in
