@@ -966,8 +966,17 @@ module ras_tb;
     return 1'b1;
   endfunction
 
-  task automatic wait_done(input int limit = 200000);
+  // A wait for lines fails after LINE_LIMIT cycles for every line still to
+  // come in the slowest lane, about twice a line with both streams held back
+  // at random, so that a hung lane ends a gate-level run within minutes.
+  localparam int LINE_LIMIT = 2000;
+
+  task automatic wait_done();
     longint started = cycle;
+    int     limit   = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (snk_on[lane] && LINE_LIMIT * (snk_lines[lane] - snk_line[lane] + 1) > limit)
+        limit = LINE_LIMIT * (snk_lines[lane] - snk_line[lane] + 1);
     while (!all_lanes_done()) begin
       @(negedge clk);
       if (cycle - started > limit) begin
@@ -980,8 +989,12 @@ module ras_tb;
     end
   endtask
 
-  task automatic wait_lines(input int count, input int limit = 100000);
+  task automatic wait_lines(input int count);
     longint started = cycle;
+    int     limit   = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (LINE_LIMIT * (count - snk_line[lane] + 1) > limit)
+        limit = LINE_LIMIT * (count - snk_line[lane] + 1);
     for (int lane = 0; lane < LANES; lane++)
       while (snk_line[lane] < count) begin
         @(negedge clk);
@@ -991,6 +1004,17 @@ module ras_tb;
           return;
         end
       end
+  endtask
+
+  // Returns at the first falling edge after lane 0 has sent beat `beat` of
+  // line 0
+  task automatic wait_first_line_beat(input int beat);
+    longint started = cycle;
+    while (!(snk_line[0] == 0 && snk_beat[0] >= beat) && cycle - started < LINE_LIMIT)
+      @(negedge clk);
+    if (snk_line[0] != 0 || snk_beat[0] < beat)
+      fail($sformatf("lane 0 segment %0d: beat %0d of line 0 not reached (line %0d beat %0d)", segment_now, beat,
+                     snk_line[0], snk_beat[0]));
   endtask
 
   // Lanes must be idle whenever the committed set changes outside a trial.
@@ -1481,8 +1505,7 @@ module ras_tb;
           int offset = segment - 29;
           set_gaps(0, 0);
           start_segment(segment);
-          wait (snk_line[0] == 0 && snk_beat[0] >= 504);
-          @(negedge clk);
+          wait_first_line_beat(504);
           repeat (8 + offset - 1) @(negedge clk);
           core_reset(4);
           wait_cycles(8);
@@ -1587,8 +1610,8 @@ module ras_tb;
           logic [31:0] data;
           set_gaps(0, 0);
           start_segment(segment);
-          wait (snk_line[0] == 0 && snk_beat[0] >= 504);
-          repeat (8 + offset) @(negedge clk);
+          wait_first_line_beat(504);
+          repeat (8 + offset - 1) @(negedge clk);
           ctrl_reset(8);
           wait_cycles(8);
           for (int lane = 0; lane < LANES; lane++) begin
@@ -2289,7 +2312,7 @@ module ras_tb;
   // Main
   // ==========================================================================
 
-  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam longint WATCHDOG_CYCLES = 100000;
 
   longint test_start = 0;
 
