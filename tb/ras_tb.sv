@@ -916,19 +916,6 @@ module ras_tb;
     write_reg(ADDR_WINDOW, words[set_start(set) + 5]);
   endtask
 
-  task automatic wait_send_done();
-    logic [31:0] data;
-    longint started = cycle;
-    repeat (24) @(ctrl_pre);
-    do begin
-      read_reg(ADDR_COMMIT, data);
-      if (cycle - started > 2000) begin
-        fail("parameter send does not end");
-        break;
-      end
-    end while (data[1:0] != 2'b00);
-  endtask
-
   // Polls COMMIT from at once until no send is in progress or queued; `at`
   // is the cycle of the read that saw it, by which the send has ended
   task automatic wait_send_end(output longint at);
@@ -942,6 +929,11 @@ module ras_tb;
       end
     end while (data[1:0] != 2'b00);
     at = read_accept_cycle;
+  endtask
+
+  task automatic wait_send_done();
+    longint at;
+    wait_send_end(at);
   endtask
 
   task automatic commit_set(input int set);
@@ -1402,6 +1394,22 @@ module ras_tb;
     write_reg(ADDR_ENABLE, {27'h0, bits});
   endtask
 
+  localparam int QUIET_CYCLES = 100;
+
+  // Waits until every lane in `lanes` is disabled and drained, then `quiet`
+  // cycles more, in which the monitor sees them stay quiet
+  task automatic wait_drained(input logic [LANES-1:0] lanes, input int quiet);
+    longint started = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      while (lanes[lane] && !(disable_armed[lane] && lane_drained(lane)) && cycle - started < 4 * LINE_LIMIT)
+        @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane] && !(disable_armed[lane] && lane_drained(lane)))
+        fail($sformatf("lane %0d: not drained %0d cycles after the disable (%0d lines in, %0d out, %0d records of the next)",
+                       lane, cycle - disable_cycle[lane], src_line[lane], snk_line[lane], src_rec[lane]));
+    wait_cycles(quiet);
+  endtask
+
   task automatic run_enable();
     set_gaps(10, 30);
     bready_gap = 20;
@@ -1410,7 +1418,7 @@ module ras_tb;
 
     // one lane, held off until drained
     set_enable(5'b11101);
-    wait_cycles(2500);
+    wait_drained(5'b00010, QUIET_CYCLES);
     set_enable(5'b11111);
     wait_cycles(300);
 
@@ -1418,7 +1426,7 @@ module ras_tb;
     set_enable(5'b10110);
     wait_cycles(150);
     set_enable(5'b10111);
-    wait_cycles(2000);
+    wait_drained(5'b01000, QUIET_CYCLES);
     set_enable(5'b11111);
     wait_cycles(300);
 
@@ -1428,13 +1436,13 @@ module ras_tb;
     set_enable(5'b01111);
     wait_cycles(600);
     ready_low[4] = 1'b0;
-    wait_cycles(1500);
+    wait_drained(5'b10000, QUIET_CYCLES);
     set_enable(5'b11111);
     wait_cycles(200);
 
     // every lane, then a disable undone at once
     set_enable(5'b00000);
-    wait_cycles(2000);
+    wait_drained(5'b11111, QUIET_CYCLES);
     set_enable(5'b11111);
     wait_cycles(400);
     set_enable(5'b11011);
@@ -1461,6 +1469,16 @@ module ras_tb;
       write_reg(ADDR_COEF0 + 12'(4 * i), $urandom());
   endtask
 
+  // Waits for the lines in flight while the pending set of the next segment
+  // is written, where that segment is another trial of the same kind
+  task automatic wait_done_writing_next(input int segment, input int rank);
+    fork
+      wait_done();
+      if (segment + 1 < segment_count && segment_aux(segment + 1) == segment_aux(segment))
+        write_pending(segment_set(segment + 1, rank));
+    join
+  endtask
+
   task automatic run_core_reset();
     bit started_early = 1'b0;
     int held = 0;
@@ -1480,9 +1498,11 @@ module ras_tb;
           expect_status(" after a core reset");
         end
         2: begin
-          int offset = segment - 7;
+          int     offset = segment - 7;
+          longint commit_accept;
           set_gaps(0, 0);
-          write_pending(segment_set(segment, 0));
+          if (segment_aux(segment - 1) != 2)
+            write_pending(segment_set(segment, 0));
           fork
             write_reg(ADDR_COMMIT, 32'h1);
             begin
@@ -1495,11 +1515,12 @@ module ras_tb;
               core_reset(4);
             end
           join
+          commit_accept = write_accept_cycle;
           committed_set = segment_set(segment, 0);
           start_segment(segment, MAX_LINES, 1'b0);
-          wait_done();
+          wait_done_writing_next(segment, 0);
           $display("segment %0d: core reset %0d cycles after the commit was accepted, %0d errors so far",
-                   segment, reset_cycle - write_accept_cycle, errors);
+                   segment, reset_cycle - commit_accept, errors);
         end
         3: begin
           int offset = segment - 29;
@@ -1585,7 +1606,8 @@ module ras_tb;
           int offset = segment - 4;
           bit ok;
           set_gaps(0, 0);
-          write_pending(segment_set(segment, 1));
+          if (segment_aux(segment - 1) != 2)
+            write_pending(segment_set(segment, 1));
           start_segment(segment, 1, 1'b0);
           fork
             axi_write(ADDR_COMMIT, 32'h1, 4'hF, ok);
@@ -1603,7 +1625,7 @@ module ras_tb;
           expect_reset_registers(" after a control reset in a send");
           for (int lane = 0; lane < LANES; lane++)
             src_limit[lane] = MAX_LINES;
-          wait_done();
+          wait_done_writing_next(segment, 1);
         end
         3: begin
           int offset = segment - 26;
@@ -1961,22 +1983,26 @@ module ras_tb;
     end
 
     // lines of 512 decisions, sustained but for a gap shorter than a line
-    // before line 5 and one longer than a line before line 8
+    // before line 5 and one before line 8 that lasts until every line ahead
+    // of it has been sent and the stall bit cleared
     start_segment(segment, 5);
     gap_before(5, 200, 8);
     for (int lane = 0; lane < LANES; lane++)
       expect_stall(lane, 1'b0, "on a sustained stream before its first gap");
-    gap_before(8, 3000, MAX_LINES);
     wait_lines(8);
     wait_cycles(20);
     for (int lane = 0; lane < LANES; lane++) begin
       expect_stall(lane, 1'b1, "after a gap of 200 cycles in edge_valid between two lines of a sustained stream");
       clear_stall(lane);
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      src_start_at[lane] = cycle;
+      src_limit[lane]    = MAX_LINES;
+    end
     wait_done();
     wait_cycles(20);
     for (int lane = 0; lane < LANES; lane++)
-      expect_stall(lane, 1'b0, "after a gap of 3000 cycles, longer than a line");
+      expect_stall(lane, 1'b0, "after a gap in edge_valid that outlasts the lines ahead of it");
     segment++;
 
     // the same lines with the pixel stream held back at random
