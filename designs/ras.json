@@ -40,16 +40,16 @@
     "plusargs": [
       "+test=workload +verilator+error+limit+1000",
       "+test=dense,random +verilator+error+limit+1000",
-      "+test=commit,enable +verilator+error+limit+1000",
-      "+test=straight,limits +verilator+error+limit+1000",
-      "+test=core_reset,ctrl_reset +verilator+error+limit+1000",
       "+test=resets,regs +verilator+error+limit+1000",
+      "+test=enable,straight +verilator+error+limit+1000",
+      "+test=pitch,backpressure +verilator+error+limit+1000",
+      "+test=store_resets,store_commit +verilator+error+limit+1000",
+      "+test=store_disable,window_edge,disable_line +verilator+error+limit+1000",
+      "+test=limits +verilator+error+limit+1000",
+      "+test=core_reset +verilator+error+limit+1000",
       "+test=stall +verilator+error+limit+1000",
-      "+test=pitch,disable_line +verilator+error+limit+1000",
-      "+test=store_resets +verilator+error+limit+1000",
-      "+test=backpressure +verilator+error+limit+1000",
-      "+test=store_disable,window_edge +verilator+error+limit+1000",
-      "+test=store_commit +verilator+error+limit+1000"
+      "+test=ctrl_reset +verilator+error+limit+1000",
+      "+test=commit +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/specification.rst",
