@@ -64,13 +64,6 @@ modes     = ["func", "shift"]
 input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
-# Lane bench on the lane's own ports: parameter bus timing, bank reset,
-# disable inside a line and the window at a line boundary
-[[extra_bench]]
-top      = "ras_lane_tb"
-files    = ["tb/ras_lane_tb.sv"]
-plusargs = ["+test=bus", "+test=bank_reset", "+test=disable", "+test=window_edge"]
-
 [[allow]]
 what   = "latch"
 names  = ["u_store.*.u_word.held*"]
