@@ -650,6 +650,9 @@ endpoint meeting it fails at sign-off. The margin table is kept in
 12 Verification
 ===============
 
+12.1 Tests
+----------
+
 The testbench drives the top through its ports and checks every pixel beat
 against the reference model, which also gives a checksum of every line. A
 line may be drawn with each set that it is allowed to take, and the bench
@@ -665,7 +668,8 @@ Test               Behaviour checked
 ``random``         random lines, sets and gaps in both streams
 ``commit``         commits at every cycle around a start of line, and two
                    commits close together
-``enable``         lanes disabled and enabled again, also under pixel
+``enable``         lanes disabled, drained and enabled again, and a lane
+                   enabled again while it drains, also under pixel
                    back-pressure
 ``straight``       straight edges at every fraction against section 4.3
 ``core_reset``     core resets at random points, inside a send and at a line
@@ -677,8 +681,9 @@ Test               Behaviour checked
                    during a send and the stall bit
 ``limits``         more than 256 edges, records without edges, the ends of the
                    position range, ties and extreme windows
-``stall``          stall events on crowded lines and on gaps in the edge
-                   stream
+``stall``          stall events on crowded lines and on a short gap in the
+                   edge stream, and none after a gap that outlasts the lines
+                   ahead of it
 ``pitch``          lines at a 2-pixel pitch and at the minimum pitch
 ``store_resets``   each reset alone with lines held in the store
 ``backpressure``   the pixel stream held back until every lane stops taking
@@ -694,6 +699,42 @@ Test               Behaviour checked
                    last line before the disable
 =================  ==========================================================
 
-A second testbench of the lane alone drives the parameter bus with sequences
-that ``ras_regs`` never sends: bus data and index that change between the
-last word and the commit, and a commit with no words after a core reset.
+12.2 Runs
+---------
+
+Every test starts from both resets. A wait for lines fails after 2,000
+cycles for every line still to come in the slowest lane, and a test fails
+after 100,000 cycles, so that a hung lane also ends a gate-level run well
+inside its time limit.
+
+The sign-off makes twelve runs of the bench, which are given below with
+their simulated time at 100 MHz and the lines drawn by all five lanes. Every
+line takes at least 512 cycles to render, so the tests with the most lines
+run alone. The same runs are made on the lane's synthesized and final
+netlists.
+
+==========================================  ==============  =========
+Run                                         Simulated (us)  Lines
+==========================================  ==============  =========
+``workload``                                163             155
+``dense,random``                            232             140
+``resets,regs``                             215             124
+``enable,straight``                         189             130
+``pitch,backpressure``                      204             160
+``store_resets,store_commit``               198             140
+``store_disable,window_edge,disable_line``  223             155
+``limits``                                  292             210
+``core_reset``                              319             243
+``stall``                                   347             235
+``ctrl_reset``                              514             445
+``commit``                                  531             505
+==========================================  ==============  =========
+
+12.3 Reach
+----------
+
+Every check is made through the top's ports. A lane's parameter bus is
+driven only by ``ras_regs``, which changes its data and index only while it
+sends and sends all seven words before every commit. Bus sequences beyond
+that, such as data that changes between the last word and the commit or a
+commit with no words after a core reset, are not simulated.
