@@ -72,6 +72,9 @@ R62  ras_lane  sign-off      0.000     0         +0.129     0         0    433,4
 R63  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
 R64  ras_lane  routed        0.000     0         +0.129     0         0    433,440 (cells)   ``r18_port_skew_rc_reset.rst``
 R64  ras       routed        +0.304    0         +0.063     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
+R65  ras       sign-off      +0.304    0         +0.063     0         0    22,517 (cells)    ``r18_port_skew_rc_reset.rst``
+R66  ras       routed        +0.364    0         +0.065     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
+R67  ras       routed        +0.390    0         +0.064     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

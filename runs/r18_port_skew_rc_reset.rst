@@ -1,6 +1,6 @@
-=========================================================================
-R58 to R64: lane port skew, the top's wire RC, the die reset wire and slew
-=========================================================================
+=============================================================================
+R58 to R67: lane port skew, the top's wire RC, the die reset wire and its pins
+=============================================================================
 
 1 Starting point
 ================
@@ -147,7 +147,29 @@ became an ``o21ai_4``, four nets were routed again, and sign-off's
 ``electrical``, ``slack`` and ``clocks``, at +0.304 ns of setup and
 +0.063 ns of hold.
 
-6 What was not run
+6 Antenna at the lanes' reset pins (R65 to R67)
+===============================================
+
+R65 is the top's sign-off on R64's layout without the bench, coverage,
+mutants, gate-level, LVS, level and record checks. The buffered reset of
+section 4 reached lane 4's pin over a long met3 wire, which broke the
+side-area rule:
+
+.. code-block:: text
+
+   fail nets: 1 nets break an antenna rule: net903 on met3 at
+   g_lane[4].u_lane/rst_n (ratio 5857.95, at most 3843.08)
+
+The lane's abstract gives the pin's gate area for met4 alone, so the
+router's own check passed the wire. A diode beside each lane's reset pin, as
+the clock pins have, left it at 5572 against 2948 (R66). R67 puts a buffer
+beside each lane's reset pin instead, so that the channel's wire ends on a
+cell input that the router sees, and the top then passed ``antenna``,
+``slack``, ``clocks``, ``electrical``, ``routing`` and ``constrained``, at
++0.390 ns of setup and +0.064 ns of hold. Every other check of R65 passed,
+but ``goals`` (no bench in the run) and ``sdc`` (the ``tool:`` row).
+
+7 What was not run
 ==================
 
-R58 to R64 ran the checks named above, not whole sign-off runs.
+R58 to R67 ran the checks named above, not whole sign-off runs.
