@@ -1,6 +1,6 @@
-=============================================================================
+==============================================================================
 R58 to R67: lane port skew, the top's wire RC, the die reset wire and its pins
-=============================================================================
+==============================================================================
 
 1 Starting point
 ================
