@@ -1,33 +1,33 @@
 name,figure,value
-ras,bench_dense_line_cycles,757
-ras,bench_line_cycles,744
-ras,bench_line_cycles_condition,512
-ras,cell_area_um2,23890.4
-ras,core_area_um2,5.34548e+06
-ras,die_area_um2,5.38139e+06
-ras,excepted_endpoints,22
-ras,exceptions,6
-ras,hold_slack_ns,0.081779
-ras,max_delays_ns,5
+ras,bench_dense_line_cycles,575
+ras,bench_line_cycles,512
+ras,bench_pitch_line_cycles,544
+ras,cell_area_um2,22559.1
+ras,core_area_um2,7.85145e+06
+ras,die_area_um2,7.89497e+06
+ras,excepted_endpoints,31
+ras,exceptions,8
+ras,hold_slack_ns,0.064156
+ras,max_delays_ns,14
 ras,period_ns,10
-ras,power_mw,248.262
-ras,setup_slack_ns,0.212489
-ras,synth_cells,1430
-ras,timed_endpoints,2936
-ras,wire_length_um,236588
-ras_lane,bench_dense_line_cycles,757
-ras_lane,bench_line_cycles,744
-ras_lane,bench_line_cycles_condition,512
-ras_lane,cell_area_um2,215488
-ras_lane,core_area_um2,931523
-ras_lane,die_area_um2,951155
-ras_lane,excepted_endpoints,6
+ras,power_mw,2.08711
+ras,setup_slack_ns,0.389929
+ras,synth_cells,1432
+ras,timed_endpoints,2938
+ras,wire_length_um,250447
+ras_lane,bench_dense_line_cycles,575
+ras_lane,bench_line_cycles,512
+ras_lane,bench_pitch_line_cycles,544
+ras_lane,cell_area_um2,433439
+ras_lane,core_area_um2,1.42814e+06
+ras_lane,die_area_um2,1.45244e+06
+ras_lane,excepted_endpoints,8
 ras_lane,exceptions,6
-ras_lane,hold_slack_ns,0.143624
+ras_lane,hold_slack_ns,0.128825
 ras_lane,max_delays_ns,4
 ras_lane,period_ns,10
-ras_lane,power_mw,49.2223
-ras_lane,setup_slack_ns,0.450808
-ras_lane,synth_cells,14831
-ras_lane,timed_endpoints,21681
-ras_lane,wire_length_um,788440
+ras_lane,power_mw,50.378
+ras_lane,setup_slack_ns,0
+ras_lane,synth_cells,29851
+ras_lane,timed_endpoints,26098
+ras_lane,wire_length_um,2.1048e+06
