@@ -253,7 +253,7 @@ LANE_PLACE_HOOKS := $(CURDIR)/flow/scripts/store_entries.tcl $(PLACE_HOOKS)
 
 # The settings of synthesis are in flow.mk and the tools' make include,
 # which are part of its key.
-ras_lane-synth:
+ras_lane-synth: $(SRAM_LIB) $(SRAM_LEF)
 	@$(call when_changed,ras_lane,synthesis,$(LANE_RTL) $(LANE_SDCS) $(SYNTH_SCRIPT) $(SRAM_LIB) $(SRAM_LEF) \
 		$(CURDIR)/flow.mk $(CURDIR)/tools/tools.mk, \
 		mkdir -p $(LANE_DIR)/synth && \
