@@ -271,6 +271,7 @@ module ras_tb;
   int     ready_gap   [LANES];
   bit     ready_low   [LANES];
   int     hold_after  [LANES];
+  longint last_beat   [LANES];
   longint line_end    [LANES][MAX_LINES];
   int     line_rank   [LANES][MAX_LINES];
   int     lines_done  [LANES];
@@ -585,6 +586,7 @@ module ras_tb;
                          lane, snk_line[lane], snk_beat[lane]));
       end
       if (rst_n && pix_valid[lane] && pix_ready[lane]) begin
+        last_beat[lane] = cycle;
         take_beat(lane, pix_data[64*lane +: 64]);
         if (snk_beat[lane] == 0 && snk_line[lane] == hold_after[lane])
           ready_low[lane] = 1'b1;
@@ -958,39 +960,37 @@ module ras_tb;
     return 1'b1;
   endfunction
 
-  // A wait for lines fails after LINE_LIMIT cycles for every line still to
-  // come in the slowest lane, about twice a line with both streams held back
-  // at random, so that a hung lane ends a gate-level run within minutes.
-  localparam int LINE_LIMIT = 2000;
+  // A wait for lines fails once a lane with lines to come has taken no beat
+  // for IDLE_LIMIT cycles, a few times the longest pause of a passing run, so
+  // that a hung lane ends even a gate-level run within minutes.
+  localparam int IDLE_LIMIT = 2000;
+
+  function automatic bit lane_stuck(input int lane, input longint since);
+    return cycle - (last_beat[lane] > since ? last_beat[lane] : since) > IDLE_LIMIT;
+  endfunction
 
   task automatic wait_done();
     longint started = cycle;
-    int     limit   = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (snk_on[lane] && LINE_LIMIT * (snk_lines[lane] - snk_line[lane] + 1) > limit)
-        limit = LINE_LIMIT * (snk_lines[lane] - snk_line[lane] + 1);
-    while (!all_lanes_done()) begin
+    bit     stuck   = 1'b0;
+    while (!all_lanes_done() && !stuck) begin
       @(negedge clk);
-      if (cycle - started > limit) begin
-        for (int lane = 0; lane < LANES; lane++)
-          if (snk_line[lane] < snk_lines[lane])
-            fail($sformatf("lane %0d segment %0d: stuck at line %0d beat %0d with %0d lines and %0d records in",
-                           lane, segment_now, snk_line[lane], snk_beat[lane], src_line[lane], src_rec[lane]));
-        break;
-      end
+      for (int lane = 0; lane < LANES; lane++)
+        if (snk_on[lane] && snk_line[lane] < snk_lines[lane] && lane_stuck(lane, started))
+          stuck = 1'b1;
     end
+    if (stuck)
+      for (int lane = 0; lane < LANES; lane++)
+        if (snk_on[lane] && snk_line[lane] < snk_lines[lane] && lane_stuck(lane, started))
+          fail($sformatf("lane %0d segment %0d: stuck at line %0d beat %0d with %0d lines and %0d records in",
+                         lane, segment_now, snk_line[lane], snk_beat[lane], src_line[lane], src_rec[lane]));
   endtask
 
   task automatic wait_lines(input int count);
     longint started = cycle;
-    int     limit   = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (LINE_LIMIT * (count - snk_line[lane] + 1) > limit)
-        limit = LINE_LIMIT * (count - snk_line[lane] + 1);
     for (int lane = 0; lane < LANES; lane++)
       while (snk_line[lane] < count) begin
         @(negedge clk);
-        if (cycle - started > limit) begin
+        if (lane_stuck(lane, started)) begin
           fail($sformatf("lane %0d segment %0d: stuck at line %0d beat %0d", lane, segment_now,
                          snk_line[lane], snk_beat[lane]));
           return;
@@ -1002,7 +1002,7 @@ module ras_tb;
   // line 0
   task automatic wait_first_line_beat(input int beat);
     longint started = cycle;
-    while (!(snk_line[0] == 0 && snk_beat[0] >= beat) && cycle - started < LINE_LIMIT)
+    while (!(snk_line[0] == 0 && snk_beat[0] >= beat) && !lane_stuck(0, started))
       @(negedge clk);
     if (snk_line[0] != 0 || snk_beat[0] < beat)
       fail($sformatf("lane 0 segment %0d: beat %0d of line 0 not reached (line %0d beat %0d)", segment_now, beat,
@@ -1401,7 +1401,7 @@ module ras_tb;
   task automatic wait_drained(input logic [LANES-1:0] lanes, input int quiet);
     longint started = cycle;
     for (int lane = 0; lane < LANES; lane++)
-      while (lanes[lane] && !(disable_armed[lane] && lane_drained(lane)) && cycle - started < 4 * LINE_LIMIT)
+      while (lanes[lane] && !(disable_armed[lane] && lane_drained(lane)) && !lane_stuck(lane, started))
         @(negedge clk);
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane] && !(disable_armed[lane] && lane_drained(lane)))
@@ -2361,6 +2361,7 @@ module ras_tb;
       ready_gap[lane] = 0;
       ready_low[lane] = 1'b0;
       hold_after[lane] = -1;
+      last_beat[lane] = 0;
       lines_done[lane] = 0;
       last_line_end[lane] = -1000;
       hold_pix[lane] = 1'b0;
