@@ -702,10 +702,11 @@ Test               Behaviour checked
 12.2 Runs
 ---------
 
-Every test starts from both resets. A wait for lines fails after 2,000
-cycles for every line still to come in the slowest lane, and a test fails
-after 100,000 cycles, so that a hung lane also ends a gate-level run well
-inside its time limit.
+Every test starts from both resets. A wait for lines fails once a lane with
+lines to come has taken no beat for 2,000 cycles, and a test fails after
+100,000 cycles, so that a hung lane also ends a gate-level run well inside
+its time limit. The longest pause between beats in a passing run is 539
+cycles.
 
 The sign-off makes twelve runs of the bench, which are given below with
 their simulated time at 100 MHz and the lines drawn by all five lanes. Every
