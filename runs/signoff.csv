@@ -10,7 +10,7 @@ ras,exceptions,8
 ras,hold_slack_ns,0.064156
 ras,max_delays_ns,14
 ras,period_ns,10
-ras,power_mw,2.08711
+ras,power_mw,253.977
 ras,setup_slack_ns,0.389929
 ras,synth_cells,1432
 ras,timed_endpoints,2938
