@@ -26,11 +26,13 @@ RCX_slow     := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 RCX_fast     := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 RCX_typical  := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 
-# Wire RC of the estimates, fitted to each level's extraction. The lane's
+# Wire RC of the estimates, fitted to each level's extraction. Both levels'
 # script holds the router's crowding factors at 1, since the fitted values
-# hold the coupling of its crowded wires already.
+# hold the coupling of crowded wires already. With the factors, the top's
+# estimate at global route read the parameter bus along the south channel
+# 0.8 ns slower than extracted (R71).
 FITTED_RC         := $(CURDIR)/flow/scripts/layer_rc.tcl
-LAYER_RC_ras      := $(FITTED_RC)
+LAYER_RC_ras      := $(FITTED_RC_SCRIPT)
 LAYER_RC_ras_lane := $(FITTED_RC_SCRIPT)
 
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -344,7 +346,7 @@ ras-place: ras-synth
 	$(call install_synth,ras,$(TOP_SDC))
 	@$(call stage_key,ras,synth,$(TOP_RESULTS)/1_synth.odb,$(TOP_DIR)/synth/ras.v $(TOP_SDCS) $(LANE_VIEWS))
 	@$(call stage_key,ras,floorplan,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_HOOKS),LANES=$(LANES) $(call section_key,$(TOP_CONFIG),$(FLOORPLAN_SECTIONS)))
-	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS) $(LAYER_RC_ras),$(call section_key,$(TOP_CONFIG),Placement))
+	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS) $(LAYER_RC_ras) $(FITTED_RC),$(call section_key,$(TOP_CONFIG),Placement))
 	$(call orfs,ras,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 		$(TOP_HOOKS) $(PLACE_HOOKS) $(LANE_VIEWS)) place
 	@$(call outputs,ras,$(LANE_RESULTS)/ras_lane.lef,$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib,$(TOP_SDC))
