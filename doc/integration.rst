@@ -12,8 +12,8 @@ over one AXI4-Lite port. The function, floorplan and clocking are given in
 the specification, and every port and register in the interface document.
 
 Every figure measured on a layout names its run, as listed in the run
-records. The figures are those of the last runs before release, and the
-release run will replace them.
+records. The figures are those of the whole sign-off from a clean checkout
+(R70 for the lane, R71 for the top).
 
 2 Views
 =======
@@ -89,9 +89,9 @@ corner, and the static drop are given below. Each SRAM is taken at 5 mW
 =========  =====================================  ===========  ========
 Level      Power                                  Static drop  Run
 =========  =====================================  ===========  ========
-lane       50.4 mW, of which 21.1 mW in SRAMs     0.031%       R49
-top        2.0 mW of its own                      0.011%       R50
-block      about 254 mW, five lanes and the top                R49, R50
+lane       50.4 mW                                0.026%       R70
+top        2.1 mW of its own                      0.016%       R71
+block      254.0 mW, five lanes and the top                    R70, R71
 =========  =====================================  ===========  ========
 
 5 Clocks
@@ -109,18 +109,24 @@ The block's own trees take the clock from each pin to the registers, and its
 port budgets (specification, section 11) count from the mean arrival at
 those registers. The chip's tree must therefore be balanced to the block's
 registers, not to its pins, and deliver the clock at each pin earlier than
-at the chip's registers on the block's ports by the latency given below,
-from sign-off's slack check of R47.
+at the chip's registers on the block's ports by the latency given below.
+The ``clk`` figures are the mean arrival at the lanes' registers through the
+top's trunk and each lane's extracted tree (``make layout-figures`` on R70
+and R71, 5.19 to 5.24 ns over the five lanes at ss). The ``ctrl_clk``
+figures are sign-off's mean arrival at the control registers (R71). The
+layout figures are not made at the typical corner, so ``clk`` has no typical
+figure.
 
 ============  ================  ================  ================
 Clock pin     ss, 1.60 V, 100C  tt, 1.80 V, 25C   ff, 1.95 V, -40C
 ============  ================  ================  ================
-``clk``       5.06 ns           2.82 ns           1.91 ns
-``ctrl_clk``  5.06 ns           2.82 ns           1.91 ns
+``clk``       5.22 ns           n/a               1.96 ns
+``ctrl_clk``  5.03 ns           2.81 ns           1.90 ns
 ============  ================  ================  ================
 
-The block's registers on port paths lie within 0.035 ns of that mean at the
-slow corner (R47).
+The control registers lie within 0.041 ns of their mean at the slow corner,
+and each lane's port registers within 0.421 ns of the lane's mean (R70,
+R71).
 
 6 Resets
 ========
@@ -153,7 +159,7 @@ What each reset does alone is given in the interface document (section 5).
 ``test_mode`` bypasses the reset synchronizers. The synchronizers' first
 stages are on no chain, and the store's latches and the SRAMs are memories
 for test, outside the chains (specification, section 8.4). The chains are
-listed below, with the lengths of R49 and R50 as the scan shift simulation
+listed below, with the lengths of R70 and R71 as the scan shift simulation
 counted them.
 
 ==================  ============  ==========  ==========================
@@ -190,7 +196,7 @@ The result replaces the routed database. The stage runs again only when the
 routed database changes, and its scripts and margins are part of the route
 stage's key, so a change to them routes the level again from clean. The
 shift mode is not repaired here. In the lane the worst setup slack reads
-0 ns because the store's latches borrow time (R49), so the stage runs its
+0 ns because the store's latches borrow time (R70), so the stage runs its
 repair and its incremental route on every build of the lane.
 
 9 Functional ECO
