@@ -61,6 +61,10 @@ R47  ras       routed        +0.609    0         +0.087     0         0    sign-
 R48  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    ``r11_store.rst``
 R49  ras_lane  sign-off      0.000     0         +0.126     0         0    437,571 (cells)   ``r11_store.rst``
 R50  ras       sign-off      +0.609    0         +0.087     0         0    22,035 (cells)    ``r11_store.rst``
+R51  ras_lane  gate level    n/a       n/a       n/a        n/a       n/a  n/a               ``r16_gate_runs.rst``
+R52  ras_lane  bench         n/a       n/a       n/a        n/a       n/a  n/a               ``r16_gate_runs.rst``
+R53  ras       bench         n/a       n/a       n/a        n/a       n/a  n/a               ``r16_gate_runs.rst``
+R54  ras_lane  gate level    n/a       n/a       n/a        n/a       n/a  n/a               ``r16_gate_runs.rst``
 R55  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
 R56  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
 R57  ras       flat timing   0.000     0         +0.086     n/a       n/a  R49, R50 levels   ``r17_flat_timing.rst``
@@ -75,6 +79,13 @@ R64  ras       routed        +0.304    0         +0.063     0         0    sign-
 R65  ras       sign-off      +0.304    0         +0.063     0         0    22,517 (cells)    ``r18_port_skew_rc_reset.rst``
 R66  ras       routed        +0.364    0         +0.065     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
 R67  ras       routed        +0.390    0         +0.064     0         0    sign-off slack    ``r18_port_skew_rc_reset.rst``
+R68  ras_lane  record        0.000     0         +0.129     0         0    433,440 (cells)   ``r19_signoff.rst``
+R69  ras       record        +0.390    0         +0.064     0         0    22,559 (cells)    ``r19_signoff.rst``
+R70  ras_lane  sign-off      0.000     0         +0.129     0         0    433,440 (cells)   ``r19_signoff.rst``
+R71  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    ``r19_signoff.rst``
+R72  ras       routed        +0.390    0         +0.064     0         0    sign-off slack    ``r19_signoff.rst``
+R73  ras_lane  release       0.000     0         +0.129     0         0    433,440 (cells)   ``r19_signoff.rst``
+R76  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    ``r19_signoff.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -91,6 +102,9 @@ R27, R32 and R33 give the sign-off's slack check: R27 with the platform's
 wire RC on commit 1c0946a, R32 and R33 with each level's fitted wire RC. R28
 to R31 redo the global route of R27's tree with the lane's fitted wire RC
 and are timed with it.
+
+R51 to R54 are the bench's runs and the lane's gate-level runs, before and
+after the runs were regrouped, on the layouts of the same flow build.
 
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,
