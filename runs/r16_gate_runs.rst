@@ -110,34 +110,38 @@ ones.
 =============  =========================  ==========  =======================  ==========
 Netlist        Before: run                Before (s)  After: run               After (s)
 =============  =========================  ==========  =======================  ==========
-synthesized    ``core_reset,ctrl_reset``  348 to 353  ``core_reset``           95 to 103
-                                                      ``ctrl_reset``           162 to 204
-synthesized    ``commit,enable``          219 to 259  ``commit``               160 to 217
-                                                      ``enable,straight``      71 to 89
-final          ``core_reset,ctrl_reset``  329 to 346  ``core_reset``           100 to 144
-                                                      ``ctrl_reset``           154 to 181
-final          ``commit,enable``          213 to 308  ``commit``               163 to 198
-                                                      ``enable,straight``      75 to 95
+synthesized    ``core_reset,ctrl_reset``  348 to 353  ``core_reset``           96 to 202
+                                                      ``ctrl_reset``           258 to 313
+synthesized    ``commit,enable``          219 to 259  ``commit``               212 to 295
+                                                      ``enable,straight``      66 to 121
+final          ``core_reset,ctrl_reset``  329 to 346  ``core_reset``           114 to 180
+                                                      ``ctrl_reset``           222 to 297
+final          ``commit,enable``          213 to 308  ``commit``               203 to 242
+                                                      ``enable,straight``      60 to 98
 =============  =========================  ==========  =======================  ==========
 
-R54 is the whole check, all 96 runs, which took 58 minutes with four jobs.
-Every run passed from every start:
+R54 is the whole check on the bench of commit 8a44b9a, all 96 runs, with
+four jobs while other sign-off runs loaded the machine (a load average of
+13 to 17). Every run passed from every start:
 
 .. code-block:: text
 
-   FAIL  gatesim      24 of 25 items passed, 3506 s
-           fail pending/*: nothing fails under the pending row ras_lane:gatesim: remove the row
+   PASS  gatesim      24 of 24 items passed, 4365 s
 
-The longest run on the final netlist took 198 s, and the 12 runs of one
-start took 1,280 to 1,400 s together. The machine was busier than in R51
-(the workload ran at 1.3 to 1.7 us a second on the final netlist, against
-2.2 to 2.8), so the times before and after are comparable only in their
-ratio to simulated time. At R49's 0.74 us a second, ``commit`` would take
-12 minutes.
+The longest run on the final netlist took 297 s (``ctrl_reset``), and the 12
+runs of one start took 1,464 to 1,727 s together. The workload ran at 1.1
+to 1.8 us a second there, against 2.2 to 2.8 in R51, so the times before and
+after compare only through their simulated time. An earlier pass of the
+same check on a lighter machine, with the bench before its per-lane limit
+(no run differs by a cycle), passed the same 96 runs in 3,506 s, the longest
+run on the final netlist taking 198 s. At R49's 0.74 us a second,
+``commit`` would take 12 minutes. The top's gate-level check passed 24 of 24
+items in 155 s on the same bench.
 
 Coverage and mutants were run with no extra bench on both levels (``--only
-bench,coverage,mutants``), R52 on the lane and R53 on the top. Their figures
-are given below.
+bench,coverage,mutants``), R52 on the lane and R53 on the top, on the bench
+of commit 8a44b9a. Their figures are given below, and an earlier pass on the
+bench before its per-lane limit gave the same.
 
 ==========  ====================  =========================  ========================
 Level       Check                 R49, R50 (lane bench in)   R52, R53 (main bench)
@@ -179,8 +183,8 @@ other two cases are the main bench's ``disable_line`` and ``window_edge``.
 4 What failed and what is open
 ==============================
 
-The RTL total is still 46 s on this machine, against the 40 s that the
-bench check advises. The regrouping moves lines between runs without
+The RTL total is still 46 s on a quiet machine (53 s and 56 s in R52 and
+R53, beside other runs), against the 40 s that the bench check advises. The regrouping moves lines between runs without
 removing any, and the cuts of idle cycles saved only 27 us of 3,454, since
 most cycles with no beat in any lane hold a check (status reads, resets,
 the store held full) and ``enable`` now waits for every drain. The lines'
@@ -190,10 +194,6 @@ files, which the model writes.
 ``commit`` and ``ctrl_reset`` remain the longest runs, near 530 us each,
 since their segments continue the edge table from one to the next and
 cannot start a run of their own.
-
-The pending row ``ras_lane:gatesim`` now fails the check, as the report
-says, and must be removed. The README's status, targets and open items
-still describe the time-outs of R49.
 
 The lane's draw over all modules has no margin left: 26 of 30 is exactly
 the bar, and the three survivors that the lane bench caught cannot be
