@@ -12,62 +12,57 @@ once, and the top `ras`.
 
 ![Placed lane by unit: store (red) in the west strip, band at the north end with renderer (violet), intake (cyan), filter (yellow), matcher (blue), control (grey); table registers (green) by the SRAMs (dark)](doc/images/ras_lane_units.png)
 
-The picture is the placed lane of run R49, coloured by unit without the
+The picture is the placed lane of run R70, coloured by unit without the
 power grid (`make pictures`, from `scripts/unit_picture.py`). The routed lane
 and the routed top are in `doc/images/ras_lane_routed.png` and
 `doc/images/ras_routed.png`.
 
-**Status: not signed off.** Both levels are placed, routed and
-checked by one whole sign-off run of commit ffdc797 from a clean checkout
-(R49 lane, R50 top). Most checks pass, but not all. The lane holds a
-smoothed-edge store of two banks between its filter and renderer, so every
-line that meets the one input condition keeps 512 cycles (specification,
-section 7). Setup and hold pass at every corner and in both modes at both
-levels, as do DRC, LVS of the lane, antennas, IR drop, equivalence, coverage
-and mutants. What fails is listed under "Closed and open" and in
-`signoff/pending`: the lane's port skew (0.543 ns against 0.5), gate-level
-runs that time out on the store's latches, the top's LVS and level check,
-which wait for a lane run that passes, the stale recorded figures, the
-shift-mode constraint check (a fault of the command), and two of the
-project's own checks.
+**Status: the lane is signed off; the top is not, on one check that is a
+fault of the sign-off command.** The release runs (`signoff run --release`)
+gave SIGNOFF PASS for the lane on commit 8a44b9a (R73, 30 checks) and SIGNOFF
+FAIL for the top on commit 0557f03 (R76) with 30 checks passed and one failed: the shift
+mode's port budgets in the constraint check, which the command reads from
+the port's edge (`ras:sdc` in `signoff/pending`, a `tool:` row, which a
+release does not allow). Flat timing of both netlists in both modes (`make
+flat-timing`) stands in for that check and passes. The whole `make signoff`
+from a clean checkout ran on commit 11065e4 (R70 lane, SIGNOFF PASS; R71 top,
+failed only on the recorded top power and the same open `sdc` row), and the
+later commits change the bench's watchdog, the recorded top power and the
+top's estimates before routing; the GDS of both levels at 0557f03 is equal
+byte for byte to that of R70 and R71, and no later commit changes the lane. A second
+whole `make signoff` from a clean checkout of 0557f03 passed the lane (R74);
+its top part (R75) had not ended when these figures were written. Release 1.0 is not tagged while the top's
+release run fails.
 
-**RTL freeze** is declared again at commit 1ab9bde, the last change of the
-RTL (the smoothed-edge store, for the failing line-rate goal and the second
-review of the plan). Every layout and sign-off figure below is of that RTL.
-
-Figures come from the runs named in the table (`runs/index.rst`). R49 and
-R50 are the whole sign-off of commit ffdc797 from a clean checkout: `make
-signoff` built both levels and the hand-off views and ran the lane's whole
-sign-off (R49); the top's whole sign-off (R50) was run by hand beside it with
-the same command and configuration, to shorten the run, and `make
-own-checks` followed. Commits after ffdc797 change documents,
-records and the RC check's tolerance only.
+**RTL freeze** is declared at commit 1ab9bde, the last change of the RTL (the
+smoothed-edge store). Every layout and sign-off figure below is of that RTL.
 
 ## Targets and results
 
-The targets are given below with the measured figures and the run of each.
+The targets are given below with the measured figures and the run of each
+(`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.609 ns | R49, R50 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.126 ns, top +0.087 ns (ff) | R49, R50 |
-| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 117.9 ps, port skew 0.543 ns (fails, listed); top 105.0 ps, 0.035 ns | R49, R50 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.390 ns | R70, R71 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R70, R71 |
+| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps, port skew 0.421 ns; top 110.7 ps, 0.020 ns | R70, R71 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
-| Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly; 544 on the review's line at a 2-pixel pitch, beyond the input condition; 575 on the densest lines | R49, R50 (bench) |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly; 544 on the review's line at a 2-pixel pitch, beyond the input condition; 575 on the densest lines | R70, R71 (bench) |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 150,689 synthesized cells (lane 29,851 with 10,240 store latches, top 1,434), ten SRAMs; the estimate had no room for the store (specification, section 9) | R49, R50 |
-| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R50 |
+| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432), ten SRAMs; the estimate had no room for the store (specification, section 9) | R70, R71 |
+| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R71 |
 | Floorplan | about 2:1, starting utilization 55% of each region | band 57.6%, store 63.1%, matcher 54.0% placed; whole lane 47.8% of its free core | floorplan check on R46 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean; DRC passes at both levels; LVS passes in the lane (187 items), the top's 102 own items pass and it fails on the lane not yet signed off | R49, R50 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.031%, top 0.011% | R49, R50 |
-| Power | on the workload | 50.4 mW a lane (21.1 mW in its SRAMs), 2.0 mW at the top, about 254 mW for the block | R49, R50 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R49, R50 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | both flows use their fitted values; lane (fitted on R27) passes on R49, every layer within 5% and a WNS gap of -0.098 ns; top WNS gap -0.267 ns, but met4 capacitance -5.17% (fails, listed) | own checks on R49, R50 |
-| Setup margin per stage | set from this block's runs | margin table from `make stage-margins` on R49 and R50 (0.100 to 0.474 ns a stage) | own checks |
-| Scan | every chain shifts | lane 2 chains of 1,272; top 10 of 1,272 and one of 343, all shift | own checks on R49, R50 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | bench 15 and 16 runs pass, coverage 100% of lines, 99.0 and 99.2% of branches; gate level passes at the top (24 items), in the lane 8 of 24 runs pass and the rest time out (listed) | R49, R50 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95% | R49, R50 |
-| Equivalence | last netlist equal to the RTL | passes at both levels | R49, R50 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean; DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R70, R71 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.015% | R70, R71 |
+| Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R70, R71 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R70, R71 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels; WNS gap lane 0.000 ns, top +0.068 ns | own checks on R73, R76 |
+| Setup margin per stage | set from this block's runs | margin table from `make stage-margins` (0.100 to 0.422 ns a stage, `runs/r19_signoff.rst`) | own checks on R73, R76 |
+| Scan | every chain shifts | lane 2 chains of 1,272; top 10 of 1,272 and one of 343, all shift | own checks on R70, R71 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level; lines 100%, branches 99.0% (lane) and 99.2% (top); gate level 24 of 24 items at each level | R70, R71 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 86.7% and 90%, top 93.3% and 95%, on the main bench alone | R70, R71 |
+| Equivalence | last netlist equal to the RTL | passes at both levels | R70, R71 |
 
 ## Documents
 
@@ -75,7 +70,7 @@ The targets are given below with the measured figures and the run of each.
 |---|---|
 | `doc/specification.rst` | function, line rate, clocking, floorplan, budgets, verification |
 | `doc/interface.rst` | ports, registers, parameter bus, resets, requests that meet |
-| `doc/integration.rst` | views, placement in the chip, power, clocks, test |
+| `doc/integration.rst` | views, placement in the chip, power, clocks, test, ECOs |
 | `doc/design_review.rst` | both reviews of the plan, findings and covering tests |
 | `runs/index.rst` | table of runs and their records |
 | `flow/README.rst` | the flow's set-up, its hooks and its run-time copies of kit files |
@@ -87,13 +82,14 @@ The project needs the machine's EDA image: the sign-off command `signoff`
 (required: it judges every result), the synthesis, layout, simulation and
 equivalence programs named in `tools/README.rst`, OpenROAD and OpenSTA,
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the sky130A kit in `$PDK_ROOT`.
-`build/` may be a link to a cache folder; it starts empty.
+`build/` may be a link to a cache folder; it starts empty. Every stage is
+redone when the content of its inputs changes.
 
 | Command | Does |
 |---|---|
 | `make test` | the test command: sign-off lock, design, bench, coverage and mutants at both levels; both levels synthesized, placed and routed at full size with the timing ECO; pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check |
 | `make signoff` | every level from the RTL to GDS and hand-off views, the whole sign-off of both levels, then the project's own checks |
-| `make handoff` | GDS, LEF, Liberty a corner, netlists, SPEF a corner and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty and mean clock arrival a corner, netlists, SPEF a corner and SDC of each mode of both levels in `build/handoff`, with a manifest |
 | `make own-checks` | scan shift, reset simulation, cell check, RC check, flat timing, layout figures and stage margins |
 | `make pictures` | the committed layout pictures from the last layouts |
 | `make record` | whole sign-off runs that write `runs/signoff.csv` |
@@ -103,36 +99,41 @@ CI runs `.ci/run`, which installs what it needs and calls `make test`.
 
 ## Closed and open
 
-Closed: the smoothed-edge store in the specification, the model, the RTL and
-the bench, with the line rate of 512 cycles on the sustained workload; the
-second review of the plan (`doc/design_review.rst`, section 4); the lane's
-floorplan from its data flow and the top's outline within 7,900,000 um2; the
-lane's clock tree (store entries drawn to their gates, a slew aim, R41 to
-R45) and the top's clock trunk along the south channel with the control tree
-matched to it (R26 to R28); the `scan_en` and scan-chain budgets; antenna
-cures that leave clock nets to clock cells; the timing ECO stage on the
-routed database of each level (`flow/scripts/eco_timing.tcl`, run by make and
-CI); setup and hold of both levels at every corner and in both modes.
+Closed: the smoothed-edge store with the line rate of 512 cycles on the
+sustained workload; the second review of the plan (`doc/design_review.rst`,
+section 4); the lane's floorplan from its data flow and the top's outline
+within 7,900,000 um2; the lane's clock tree with its late branches sized up
+after the tree (port skew 0.421 ns, R59); the top's clock trunk with the
+control tree matched to it; the die's reset bounded at the lanes' pins, with
+a buffer beside each lane's reset pin; the timing ECO stage on the routed
+database of each level, which also mends slew by sizing
+(`flow/scripts/eco_timing.tcl`, run by make and CI); the bench's gate-level
+runs, each under 3 minutes, and the lane's cases in the main bench; fitted
+wire RC at both levels within the correlation targets on layouts that the
+values were not fitted on; the recorded figures; the hand-off views, the
+integration notes and the flow notes.
 
-Open, each with its row in `signoff/pending` where sign-off judges it:
+Open:
 
-* The lane's port skew (`ras_lane:clocks`): 0.543 ns at ss against 0.5 ns on
-  38 of 2,544 flops. With the fitted wire RC the tree builder placed the
-  matcher's flops about 0.5 ns after the store's latches.
-* The lane's gate-level runs (`ras_lane:gatesim`): runs with the store's
-  latches as cells gave no verdict within 20 minutes (core_reset,ctrl_reset,
-  and commit,enable on the final netlist), so the later runs were not made.
-  The bench's runs take 62 to 66 s together at RTL, over the 40 s that keeps
-  gate-level runs short.
-* The top's level and LVS checks (`ras:levels`, `ras:lvs`) wait for a lane
-  run that passes; the top's own LVS items pass.
-* The recorded figures in `runs/signoff.csv` (`ras_lane:record`,
-  `ras:record`) are of the RTL before the store; `make record` was not run.
-* The top's shift-mode constraint check (`ras:sdc`, a fault of the command).
-* The top's met4 capacitance estimate is 5.17% above extraction (`layer_rc`).
-* Flat timing (`make flat-timing`) finds the die's `rst_n` to lane 4's reset
-  bypass mux at 5.336 ns against the die's 5.0 ns bound, since the lane's own
-  4.0 ns bound leaves the 3.3 mm of south channel 1.0 ns; its shift-mode
-  session stops on a group with no register of the top's own.
-* The release run, the hand-off's correlation figures and the style pass of
-  every document are not started.
+* The top's shift-mode constraint check (`ras:sdc`, a `tool:` row, tried
+  again on signoff 1.6d in R58): with `ctrl_clk` a generated clock of `clk`
+  divided by one, the check counts the edge and pixel ports' budgets from the
+  port's edge in shift, and from the lanes' mean arrival in the functional
+  mode. It keeps the top's release run from passing, so `v1.0` is not tagged.
+* The flow reads hand-typed cell lists (`DONT_USE`, `CTS_BUF_LIST` and the
+  clock hooks' cell names). Every cell named there is on the lists generated
+  from the installed Liberty, and `make check-cells` checks the final
+  netlists against them, but a change of the kit would show only there
+  (`flow/README.rst`, section 3).
+* The lane's mutant score is 26 of 30, at the bar (R70, R73), on the main
+  bench alone. The lane's own bench is retired, and its parameter-bus and
+  bank-reset sequences, which the register block never sends through the
+  top's ports, are no longer simulated; mutants 12, 105 and 107, which only
+  those sequences caught, now survive (`runs/r16_gate_runs.rst`).
+* The bench's 12 runs take about 46 s together at RTL, over the 40 s that the
+  sign-off advises; the lines of the case files set most of it. Every
+  gate-level run ends within 5 minutes (R54, R70).
+* The hand-off constraints source the sign-off command's helper for the mean
+  clock arrival (`doc/integration.rst`).
+* A later functional ECO is written down (`doc/integration.rst`) but has no
+  make target.
