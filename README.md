@@ -108,7 +108,7 @@ control tree matched to it; the die's reset bounded at the lanes' pins, with
 a buffer beside each lane's reset pin; the timing ECO stage on the routed
 database of each level, which also mends slew by sizing
 (`flow/scripts/eco_timing.tcl`, run by make and CI); the bench's gate-level
-runs, each under 3 minutes, and the lane's cases in the main bench; fitted
+runs, each within 5 minutes, and the lane's cases in the main bench; fitted
 wire RC at both levels within the correlation targets on layouts that the
 values were not fitted on; the recorded figures; the hand-off views, the
 integration notes and the flow notes.
