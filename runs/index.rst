@@ -86,6 +86,7 @@ R71  ras       sign-off      +0.390    0         +0.064     0         0    22,55
 R72  ras       routed        +0.390    0         +0.064     0         0    sign-off slack    ``r19_signoff.rst``
 R73  ras_lane  release       0.000     0         +0.129     0         0    433,440 (cells)   ``r19_signoff.rst``
 R74  ras_lane  sign-off      0.000     0         +0.129     0         0    433,440 (cells)   ``r19_signoff.rst``
+R75  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    ``r19_signoff.rst``
 R76  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    ``r19_signoff.rst``
 ===  ========  ============  ========  ========  =========  ========  ===  ================  =======================
 

@@ -113,15 +113,16 @@ modes, the layout figures and the stage margins below.
    routed        -0.000        -0.000         0.390    -0.202    0.100
    extracted     0.000                        0.592              0.100
 
-``make signoff`` was started once more from a clean checkout of 0557f03
-(R74, R75), to give the whole run of the release commit. Its lane part passed:
+``make signoff`` ran once more from a clean checkout of 0557f03, with an
+empty build folder, as the whole run of the release commit (R74, R75). It
+gave the verdicts below, with every figure equal to R70's and R71's, and
+every one of the project's own checks passed after it.
 
 .. code-block:: text
 
    SIGNOFF PASS ras_lane: 30 passed; not applicable: frozen, rebuilt,
    levels, faults
-
-The top's part (R75) and the own checks that follow it had not ended when
-this record was written, so R75 has no verdict here.
+   SIGNOFF OPEN ras (not signed off): 30 passed; open: sdc; not applicable:
+   frozen, rebuilt, faults
 
 Release 1.0 is not tagged, since the top's release run fails.

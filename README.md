@@ -12,27 +12,24 @@ once, and the top `ras`.
 
 ![Placed lane by unit: store (red) in the west strip, band at the north end with renderer (violet), intake (cyan), filter (yellow), matcher (blue), control (grey); table registers (green) by the SRAMs (dark)](doc/images/ras_lane_units.png)
 
-The picture is the placed lane of run R70, coloured by unit without the
+The picture is the placed lane of runs R70 and R74, coloured by unit without the
 power grid (`make pictures`, from `scripts/unit_picture.py`). The routed lane
 and the routed top are in `doc/images/ras_lane_routed.png` and
 `doc/images/ras_routed.png`.
 
-**Status: the lane is signed off; the top is not, on one check that is a
-fault of the sign-off command.** The release runs (`signoff run --release`)
-gave SIGNOFF PASS for the lane on commit 8a44b9a (R73, 30 checks) and SIGNOFF
-FAIL for the top on commit 0557f03 (R76) with 30 checks passed and one failed: the shift
-mode's port budgets in the constraint check, which the command reads from
-the port's edge (`ras:sdc` in `signoff/pending`, a `tool:` row, which a
-release does not allow). Flat timing of both netlists in both modes (`make
-flat-timing`) stands in for that check and passes. The whole `make signoff`
-from a clean checkout ran on commit 11065e4 (R70 lane, SIGNOFF PASS; R71 top,
-failed only on the recorded top power and the same open `sdc` row), and the
-later commits change the bench's watchdog, the recorded top power and the
-top's estimates before routing; the GDS of both levels at 0557f03 is equal
-byte for byte to that of R70 and R71, and no later commit changes the lane. A second
-whole `make signoff` from a clean checkout of 0557f03 passed the lane (R74);
-its top part (R75) had not ended when these figures were written. Release 1.0 is not tagged while the top's
-release run fails.
+**Status: the lane is signed off; the top is open on one check that is a
+fault of the sign-off command.** The whole `make signoff` of commit 0557f03
+from a clean checkout gave SIGNOFF PASS for the lane (R74, 30 checks) and
+SIGNOFF OPEN for the top (R75, 30 checks passed), and every one of the
+project's own checks passed. The top's one open item is the shift mode's
+port budgets in the constraint check, which the command reads from the
+port's edge (`ras:sdc` in `signoff/pending`, a `tool:` row). Flat timing of
+both netlists in both modes (`make flat-timing`) stands in for it and
+passes. A release allows no open item, so the release runs (`signoff run
+--release`) gave SIGNOFF PASS for the lane (R73, on 8a44b9a, the same lane)
+and SIGNOFF FAIL for the top on that check alone (R76, on 0557f03). Release
+1.0 is not tagged while the top's release run fails. Later commits change
+documents and records only.
 
 **RTL freeze** is declared at commit 1ab9bde, the last change of the RTL (the
 smoothed-edge store). Every layout and sign-off figure below is of that RTL.
@@ -44,25 +41,25 @@ The targets are given below with the measured figures and the run of each
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.390 ns | R70, R71 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R70, R71 |
-| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps, port skew 0.421 ns; top 110.7 ps, 0.020 ns | R70, R71 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.390 ns | R74, R75 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R74, R75 |
+| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps, port skew 0.421 ns; top 110.7 ps, 0.020 ns | R74, R75 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
-| Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly; 544 on the review's line at a 2-pixel pitch, beyond the input condition; 575 on the densest lines | R70, R71 (bench) |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly; 544 on the review's line at a 2-pixel pitch, beyond the input condition; 575 on the densest lines | R74, R75 (bench) |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432), ten SRAMs; the estimate had no room for the store (specification, section 9) | R70, R71 |
-| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R71 |
+| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432), ten SRAMs; the estimate had no room for the store (specification, section 9) | R74, R75 |
+| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R75 |
 | Floorplan | about 2:1, starting utilization 55% of each region | band 57.6%, store 63.1%, matcher 54.0% placed; whole lane 47.8% of its free core | floorplan check on R46 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean; DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R70, R71 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.015% | R70, R71 |
-| Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R70, R71 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R70, R71 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels; WNS gap lane 0.000 ns, top +0.068 ns | own checks on R73, R76 |
-| Setup margin per stage | set from this block's runs | margin table from `make stage-margins` (0.100 to 0.422 ns a stage, `runs/r19_signoff.rst`) | own checks on R73, R76 |
-| Scan | every chain shifts | lane 2 chains of 1,272; top 10 of 1,272 and one of 343, all shift | own checks on R70, R71 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level; lines 100%, branches 99.0% (lane) and 99.2% (top); gate level 24 of 24 items at each level | R70, R71 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 86.7% and 90%, top 93.3% and 95%, on the main bench alone | R70, R71 |
-| Equivalence | last netlist equal to the RTL | passes at both levels | R70, R71 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean; DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R74, R75 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.015% | R74, R75 |
+| Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R74, R75 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R74, R75 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels; WNS gap lane 0.000 ns, top +0.068 ns | own checks on R74, R75 |
+| Setup margin per stage | set from this block's runs | margin table from `make stage-margins` (0.100 to 0.422 ns a stage, `runs/r19_signoff.rst`) | own checks on R74, R75 |
+| Scan | every chain shifts | lane 2 chains of 1,272; top 10 of 1,272 and one of 343, all shift | own checks on R74, R75 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level; lines 100%, branches 99.0% (lane) and 99.2% (top); gate level 24 of 24 items at each level | R74, R75 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 86.7% and 90%, top 93.3% and 95%, on the main bench alone | R74, R75 |
+| Equivalence | last netlist equal to the RTL | passes at both levels | R74, R75 |
 
 ## Documents
 
@@ -125,14 +122,14 @@ Open:
   from the installed Liberty, and `make check-cells` checks the final
   netlists against them, but a change of the kit would show only there
   (`flow/README.rst`, section 3).
-* The lane's mutant score is 26 of 30, at the bar (R70, R73), on the main
+* The lane's mutant score is 26 of 30, at the bar (R74, R73), on the main
   bench alone. The lane's own bench is retired, and its parameter-bus and
   bank-reset sequences, which the register block never sends through the
   top's ports, are no longer simulated; mutants 12, 105 and 107, which only
   those sequences caught, now survive (`runs/r16_gate_runs.rst`).
 * The bench's 12 runs take about 46 s together at RTL, over the 40 s that the
   sign-off advises; the lines of the case files set most of it. Every
-  gate-level run ends within 5 minutes (R54, R70).
+  gate-level run ends within 5 minutes (R54, R74).
 * The hand-off constraints source the sign-off command's helper for the mean
   clock arrival (`doc/integration.rst`).
 * A later functional ECO is written down (`doc/integration.rst`) but has no
