@@ -18,7 +18,6 @@ SC_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB     := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_LIB  := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-DONT_USE     := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # Extraction rules of each corner, as sign-off extracts
 RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -94,14 +93,16 @@ section_key = $(shell awk -v want='$(2)' 'BEGIN { section = "preamble" } \
 	header { sub(/^\# /, ""); section = $$0; next } \
 	index("," want ",", "," section ",") { print }' $(1) | sha256sum | cut -c1-16)
 
-# $(call orfs,LEVEL,FILES): the stock flow on one level. Its inputs are
-# given with -o, since stage_key decides on them by content.
+# $(call orfs,LEVEL,FILES): the stock flow on one level, with the generated
+# cell lists. Its inputs are given with -o, since stage_key decides on them
+# by content.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_DIR)/$(1) \
 	RESULTS_DIR=$(FLOW_DIR)/$(1)/results LOG_DIR=$(FLOW_DIR)/$(1)/logs \
 	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LANES=$(LANES) RCX_RULES=$(RCX_slow) \
 	DETAILED_ROUTE_ARGS="$(PNR_ROUTE_ARGS)" \
+	DONT_USE_CELLS="$(call cell_list,dont_use)" CTS_BUF_LIST="$(call cell_list,tree)" \
 	LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) $(foreach file,$(2),-o $(file))
 
 # $(call install_synth,LEVEL,SDC): the netlist and SDC where the flow's own
@@ -203,7 +204,7 @@ eco = ( mkdir -p $(FLOW_DIR)/$(1)/keys && \
 	ECO_CORNER_MODES=$(ECO_CORNER_MODES_$(1)) \
 	ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
-	FILL_CELLS="$(FILL_CELLS)" ECO_ROUTE_ARGS="$(PNR_ANTENNA_ARGS)" \
+	FILL_CELLS="$(FILL_CELLS)" ECO_ROUTE_ARGS="$(PNR_ANTENNA_ARGS)" DONT_USE_CELLS="$(call cell_list,dont_use)" \
 	$(call pnr_script,$(CURDIR)/flow/scripts/eco_timing.tcl,$(ECO_DIR)/eco.log,$(NUM_CORES)) && \
 	grep '^eco' $(ECO_DIR)/eco.log && \
 	if [ -f $(ECO_DIR)/5_route_eco.odb ]; then mv $(ECO_DIR)/5_route_eco.odb $(FLOW_DIR)/$(1)/results/5_route.odb; fi && \
@@ -222,6 +223,25 @@ ECO_CORNER_MODES_ras      := 1
 
 LEFS_ras_lane = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 LEFS_ras      = $(TECH_LEF) $(SC_LEF) $(LANE_RESULTS)/ras_lane.lef
+
+# ----------------------------------------------------------------------------
+# Cell lists
+# ----------------------------------------------------------------------------
+# Don't-use, clock, tree and hold-fix cells, generated from the installed
+# slow Liberty at build time. DONT_USE adds to the platform's own list and
+# never takes a cell off it. Synthesis and the flow read the lists, not
+# these patterns, so that a cell the kit drops stops the build.
+DONT_USE      := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+CELL_LIST_DIR := $(KIT_DIR)/lists
+CELL_LISTS    := $(addprefix $(CELL_LIST_DIR)/,dont_use.txt clock.txt tree.txt hold.txt)
+
+# $(call cell_list,NAME): the cells of one list, read when a recipe runs
+cell_list = $(or $(shell sed '/^\#/d' $(CELL_LIST_DIR)/$(1).txt 2>/dev/null),\
+	$(error no $(1) cell list in $(CELL_LIST_DIR)))
+
+$(CELL_LISTS) &: $(CURDIR)/scripts/cell_lists.py $(SLOW_LIB) $(PLATFORM_DIR)/config.mk $(CURDIR)/flow.mk
+	python3 $(CURDIR)/scripts/cell_lists.py --liberty $(SLOW_LIB) --platform-config $(PLATFORM_DIR)/config.mk \
+		--project-make $(CURDIR)/flow.mk --out $(CELL_LIST_DIR)
 
 # ----------------------------------------------------------------------------
 # Run copies of the SRAM views
@@ -255,13 +275,13 @@ LANE_PLACE_HOOKS := $(CURDIR)/flow/scripts/store_entries.tcl $(PLACE_HOOKS)
 
 # The settings of synthesis are in flow.mk and the tools' make include,
 # which are part of its key.
-ras_lane-synth: $(SRAM_LIB) $(SRAM_LEF)
+ras_lane-synth: $(SRAM_LIB) $(SRAM_LEF) $(CELL_LISTS)
 	@$(call when_changed,ras_lane,synthesis,$(LANE_RTL) $(LANE_SDCS) $(SYNTH_SCRIPT) $(SRAM_LIB) $(SRAM_LEF) \
-		$(CURDIR)/flow.mk $(CURDIR)/tools/tools.mk, \
+		$(CELL_LIST_DIR)/dont_use.txt $(CURDIR)/flow.mk $(CURDIR)/tools/tools.mk, \
 		mkdir -p $(LANE_DIR)/synth && \
 		DESIGN_NAME=ras_lane VERILOG_FILES="$(LANE_RTL)" \
 		LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-		ADDITIONAL_LEFS=$(SRAM_LEF) DONT_USE_CELLS="$(DONT_USE)" SDC_FILE=$(LANE_SDC) \
+		ADDITIONAL_LEFS=$(SRAM_LEF) DONT_USE_CELLS="$(call cell_list,dont_use)" SDC_FILE=$(LANE_SDC) \
 		NUM_CORES=$(NUM_CORES) SYNTH_OUTPUT=$(LANE_DIR)/synth/ras_lane.v.new \
 		$(call synthesize,$(LANE_DIR)/synth/synth.log) && \
 		$(call update,$(LANE_DIR)/synth/ras_lane.v))
@@ -269,7 +289,7 @@ ras_lane-synth: $(SRAM_LIB) $(SRAM_LEF)
 ras_lane-place: ras_lane-synth
 	$(call install_synth,ras_lane,$(LANE_SDC))
 	@$(call stage_key,ras_lane,synth,$(LANE_RESULTS)/1_synth.odb,$(LANE_DIR)/synth/ras_lane.v $(LANE_SDCS) $(SRAM_LIB) $(SRAM_LEF))
-	@$(call stage_key,ras_lane,floorplan,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_HOOKS),$(call section_key,$(LANE_CONFIG),$(FLOORPLAN_SECTIONS)))
+	@$(call stage_key,ras_lane,floorplan,$(LANE_RESULTS)/2_1_floorplan.odb,$(LANE_HOOKS) $(CELL_LIST_DIR)/dont_use.txt,$(call section_key,$(LANE_CONFIG),$(FLOORPLAN_SECTIONS)))
 	@$(call stage_key,ras_lane,place,$(LANE_RESULTS)/3_1_place_gp_skip_io.odb,$(LANE_PLACE_HOOKS) $(LAYER_RC_ras_lane) $(FITTED_RC),$(call section_key,$(LANE_CONFIG),Placement))
 	$(call orfs,ras_lane,$(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
 		$(LANE_HOOKS) $(LANE_PLACE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)) place
@@ -282,7 +302,7 @@ LANE_ORFS_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
 	$(LANE_HOOKS) $(LANE_PLACE_HOOKS) $(LANE_CTS_HOOKS) $(LANE_GRT_HOOKS) $(ROUTE_HOOKS) $(SRAM_LIB) $(SRAM_LEF)
 
 ras_lane-cts: ras_lane-place
-	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(LANE_CTS_HOOKS),$(call section_key,$(LANE_CONFIG),Clock tree))
+	@$(call stage_key,ras_lane,cts,$(LANE_RESULTS)/4_1_cts.odb,$(LANE_CTS_HOOKS) $(CELL_LIST_DIR)/tree.txt,$(call section_key,$(LANE_CONFIG),Clock tree))
 	$(call orfs,ras_lane,$(LANE_ORFS_INPUTS)) cts
 	@$(call stage_def,ras_lane,4_cts)
 
@@ -332,12 +352,12 @@ TOP_HOOKS   := $(addprefix $(CURDIR)/flow/scripts/,top_pins.tcl scan_swap.tcl \
 
 # Synthesis of the top takes seconds, so it runs each time; the netlist is
 # replaced only where it changed.
-ras-synth: ras_lane-views
+ras-synth: ras_lane-views $(CELL_LISTS)
 	mkdir -p $(TOP_DIR)/synth
 	DESIGN_NAME=ras VERILOG_FILES="$(TOP_RTL)" VERILOG_TOP_PARAMS="LANES $(LANES)" \
 	SYNTH_BLACKBOXES=ras_lane LIB_FILES="$(SLOW_LIB) $(LANE_RESULTS)/ras_lane_slow.lib" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS=$(LANE_RESULTS)/ras_lane.lef \
-	DONT_USE_CELLS="$(DONT_USE)" SDC_FILE=$(TOP_SDC) \
+	DONT_USE_CELLS="$(call cell_list,dont_use)" SDC_FILE=$(TOP_SDC) \
 	NUM_CORES=$(NUM_CORES) SYNTH_OUTPUT=$(TOP_DIR)/synth/ras.v.new \
 	$(call synthesize,$(TOP_DIR)/synth/synth.log)
 	$(call update,$(TOP_DIR)/synth/ras.v)
@@ -345,7 +365,7 @@ ras-synth: ras_lane-views
 ras-place: ras-synth
 	$(call install_synth,ras,$(TOP_SDC))
 	@$(call stage_key,ras,synth,$(TOP_RESULTS)/1_synth.odb,$(TOP_DIR)/synth/ras.v $(TOP_SDCS) $(LANE_VIEWS))
-	@$(call stage_key,ras,floorplan,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_HOOKS),LANES=$(LANES) $(call section_key,$(TOP_CONFIG),$(FLOORPLAN_SECTIONS)))
+	@$(call stage_key,ras,floorplan,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_HOOKS) $(CELL_LIST_DIR)/dont_use.txt,LANES=$(LANES) $(call section_key,$(TOP_CONFIG),$(FLOORPLAN_SECTIONS)))
 	@$(call stage_key,ras,place,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,$(PLACE_HOOKS) $(LAYER_RC_ras) $(FITTED_RC),$(call section_key,$(TOP_CONFIG),Placement))
 	$(call orfs,ras,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 		$(TOP_HOOKS) $(PLACE_HOOKS) $(LANE_VIEWS)) place
@@ -358,7 +378,7 @@ TOP_ORFS_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 	$(TOP_HOOKS) $(PLACE_HOOKS) $(TOP_CTS_HOOKS) $(TOP_GRT_HOOKS) $(ROUTE_HOOKS) $(LANE_VIEWS)
 
 ras-cts: ras-place
-	@$(call stage_key,ras,cts,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS),$(call section_key,$(TOP_CONFIG),Clock tree))
+	@$(call stage_key,ras,cts,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS) $(CELL_LIST_DIR)/tree.txt,$(call section_key,$(TOP_CONFIG),Clock tree))
 	$(call orfs,ras,$(TOP_ORFS_INPUTS)) cts
 	@$(call stage_def,ras,4_cts)
 

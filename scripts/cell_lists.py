@@ -212,6 +212,18 @@ def clock_cells(cells, dont_use):
     return sorted(chosen)
 
 
+def tree_cells(clock):
+    # The kit's plain clock buffers and inverters, by drive. Its delay
+    # (clkdlybuf) and low-power (clkinvlp) variants are slow per stage and
+    # are left to hold repair.
+    chosen = []
+    for name in clock:
+        match = re.fullmatch(r'clk(buf|inv)_(\d+)', base_name(name))
+        if match:
+            chosen.append((int(match.group(2)), match.group(1) != 'buf', name))
+    return [name for _, _, name in sorted(chosen)]
+
+
 def hold_cells(cells, dont_use):
     # Hold repair takes any buffer, the clock buffers and delay cells too
     return sorted(name for name, cell in cells.items() if name not in dont_use and cell.is_buffer())
@@ -251,8 +263,9 @@ def main():
 
     dont_use, unmatched = dont_use_cells(cells, patterns)
     clock = clock_cells(cells, set(dont_use))
+    tree = tree_cells(clock)
     hold = hold_cells(cells, set(dont_use))
-    for name, members in (('clock', clock), ('hold', hold)):
+    for name, members in (('clock', clock), ('tree', tree), ('hold', hold)):
         if not members:
             sys.exit(f'no {name} cells found in {args.liberty}')
 
@@ -260,6 +273,7 @@ def main():
     source = os.path.basename(args.liberty)
     write_list(os.path.join(args.out, 'dont_use.txt'), "don't-use cells", source, dont_use)
     write_list(os.path.join(args.out, 'clock.txt'), 'clock buffers, inverters and gates', source, clock)
+    write_list(os.path.join(args.out, 'tree.txt'), 'clock-tree buffers and inverters by drive', source, tree)
     write_list(os.path.join(args.out, 'hold.txt'), 'hold-fix buffers and delay cells', source, hold)
 
     print(f'liberty   {args.liberty}: {len(cells)} cells')
@@ -267,6 +281,7 @@ def main():
     for pattern in unmatched:
         print(f'note      pattern {pattern} matches no cell')
     print(f'clock     {len(clock)}: {" ".join(base_name(name) for name in clock)}')
+    print(f'tree      {len(tree)}: {" ".join(base_name(name) for name in tree)}')
     print(f'hold      {len(hold)}: {" ".join(base_name(name) for name in hold)}')
 
 

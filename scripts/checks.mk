@@ -41,20 +41,15 @@ CHECK_LEFS := $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/s
 # ----------------------------------------------------------------------------
 # Cell lists and the final netlists
 # ----------------------------------------------------------------------------
-CELL_LISTS := $(addprefix $(CELLS_DIR)/lists/,dont_use.txt clock.txt hold.txt)
-
+# The lists that the flow read, generated in flow.mk
 cell-lists: $(CELL_LISTS)
-
-$(CELL_LISTS) &: $(CURDIR)/scripts/cell_lists.py $(CHECK_LIBERTY) $(CHECK_PLATFORM)/config.mk $(CURDIR)/flow.mk
-	python3 $(CURDIR)/scripts/cell_lists.py --liberty $(CHECK_LIBERTY) --platform-config $(CHECK_PLATFORM)/config.mk \
-		--project-make $(CURDIR)/flow.mk --out $(CELLS_DIR)/lists
 
 # Each level is checked before the target fails
 check-cells: $(CELL_LISTS)
 	mkdir -p $(CELLS_DIR)
 	status=0; \
 	$(foreach level,$(CHECK_LEVELS), \
-	python3 $(CURDIR)/scripts/check_cells.py --lists $(CELLS_DIR)/lists --liberty $(CHECK_LIBERTY) \
+	python3 $(CURDIR)/scripts/check_cells.py --lists $(CELL_LIST_DIR) --liberty $(CHECK_LIBERTY) \
 		--macro-liberty $(MACRO_LIBS_$(level)) --netlist $(NETLIST_$(level)) --top $(level) \
 		--sdc $(SDC_$(level)) > $(CELLS_DIR)/check_cells_$(level).log 2>&1 || status=1; \
 	cat $(CELLS_DIR)/check_cells_$(level).log;) \

@@ -69,12 +69,12 @@ export PLACE_DENSITY       = 0.60
 # ----------------------------------------------------------------------------
 # The lanes' clock comes along the south channel from a trunk that the
 # first hook builds by query, with a tap for each side of lanes. The tree
-# builder builds only the control registers' tree, of clock buffers and
-# inverters, below taps that the same hook places. ctrl_clk is then delayed
+# builder builds only the control registers' tree, of the generated tree
+# list's cells (CTS_BUF_LIST from flow.mk), below taps that the same hook
+# places. ctrl_clk is then delayed
 # at its root until the control registers see the lanes' mean arrival,
 # which the lane's view writing records.
 export PRE_CTS_TCL         = $(SCRIPTS)/top_clock_tree.tcl
-export CTS_BUF_LIST        = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
 export LANE_ARRIVAL        = $(LANE_VIEWS)/ras_lane_slow.arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SCRIPTS)/top_clock_balance.tcl

@@ -66,12 +66,12 @@ export PLACE_DENSITY       = 0.65
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree takes clock buffers and inverters only, from the clock-cell list.
+# The tree takes the plain clock buffers and inverters of the generated
+# tree list, which flow.mk passes as CTS_BUF_LIST.
 # Sign-off allows 150 ps of clock-pin slew at typical, about 240 ps at ss.
 # The builder's own aim of 163 ps at ss left up to 320 ps after routing, so
 # it aims at 120 ps at ss, which also made every stage faster. The router
 # names its own option for the aim (TREE_SLEW_OPTION).
-export CTS_BUF_LIST        = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
 export LANE_TREE_SLEW      = 0.12
 export CTS_ARGS            = -buf_list {$(CTS_BUF_LIST)} $(if $(TREE_SLEW_OPTION),$(TREE_SLEW_OPTION) $(LANE_TREE_SLEW))
 export SKIP_CTS_REPAIR_TIMING = 1

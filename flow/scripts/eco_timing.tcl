@@ -16,6 +16,7 @@ foreach lib $::env(ECO_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(ECO_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
 if {$::env(LAYER_PARASITICS_FILE) ne ""} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -100,6 +101,9 @@ proc larger_master {cell} {
     set best ""
     foreach lib_cell [get_lib_cells ${family}_*] {
         set name [get_property $lib_cell name]
+        if {$name in $::env(DONT_USE_CELLS)} {
+            continue
+        }
         if {[regexp {_([0-9]+)$} $name -> other] && $other > $size &&
             ($best eq "" || $other < [lindex $best 0])} {
             set best [list $other $name]

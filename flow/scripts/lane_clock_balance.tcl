@@ -18,7 +18,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set late_limit $::env(LANE_CLOCK_LATE)
-set tree_sizes {1 2 4 8 16}
+
+# Next drive of each tree cell, from the generated tree list, which holds
+# each kind in drive order
+set ::next_drive [dict create]
+set last [dict create]
+foreach name $::env(CTS_BUF_LIST) {
+    if {![regexp {^(.*)_[0-9]+$} $name -> kind]} {
+        error "tree cell $name has no drive suffix"
+    }
+    if {[dict exists $last $kind]} {
+        dict set ::next_drive [dict get $last $kind] $name
+    }
+    dict set ::next_drive $name ""
+    dict set last $kind $name
+}
 
 # ----------------------------------------------------------------------------
 # Measures
@@ -62,12 +76,13 @@ proc tree_stages {pin} {
             break
         }
         set cell [get_cells -of_objects $driver]
-        if {![regexp {__clk(buf|inv)_([0-9]+)$} [get_property $cell ref_name] -> kind size]} {
+        set master [get_property $cell ref_name]
+        if {![dict exists $::next_drive $master]} {
             break
         }
         set input [get_pins -of_objects $cell -filter "direction==input"]
         set delay [expr {[worst_transition_arrival $driver] - [worst_transition_arrival $input]}]
-        lappend stages [list $cell $kind $size $delay]
+        lappend stages [list $cell [dict get $::next_drive $master] $delay]
         set pin $input
     }
     return $stages
@@ -103,11 +118,11 @@ for {set round 1} {$round <= 8} {incr round} {
     foreach pin $late {
         set best {}
         foreach stage [tree_stages $pin] {
-            lassign $stage cell kind size delay
-            if {$size >= [lindex $tree_sizes end]} {
+            lassign $stage cell next delay
+            if {$next eq ""} {
                 continue
             }
-            if {$best eq "" || $delay > [lindex $best 3]} {
+            if {$best eq "" || $delay > [lindex $best 2]} {
                 set best $stage
             }
         }
@@ -121,9 +136,8 @@ for {set round 1} {$round <= 8} {incr round} {
     }
 
     dict for {name stage} $chosen {
-        lassign $stage cell kind size delay
-        set next [lindex $tree_sizes [expr {[lsearch $tree_sizes $size] + 1}]]
-        replace_cell $cell sky130_fd_sc_hd__clk${kind}_$next
+        lassign $stage cell next delay
+        replace_cell $cell $next
     }
     puts "balance round $round: [llength $late] late registers, [dict size $chosen] stages sized up"
 

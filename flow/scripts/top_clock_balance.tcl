@@ -18,6 +18,14 @@ set pad_cell sky130_fd_sc_hd__clkbuf_8
 set root_pad sky130_fd_sc_hd__clkbuf_16
 set side_sizes        [lmap size {8 16} { string cat sky130_fd_sc_hd__clkinv_ $size }]
 set control_tap_sizes [lmap size {2 4 8 16} { string cat sky130_fd_sc_hd__clkbuf_ $size }]
+set pair_cells        [lmap size {2 4 8} { string cat sky130_fd_sc_hd__clkinv_ $size }]
+
+# Every cell named here must be on the generated tree list
+foreach cell [concat $pad_cell $root_pad $side_sizes $control_tap_sizes $pair_cells] {
+    if {$cell ni $::env(CTS_BUF_LIST)} {
+        error "$cell is not on the tree cell list"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Measures
@@ -240,7 +248,6 @@ unset_dont_touch [get_cells ctrl_clk_root]
 set measure {arrival $control_pins}
 set root_pads [pad ctrl_clk_root $root_pad $measure $target 40]
 
-set pair_cells [lmap size {2 4 8} { string cat sky130_fd_sc_hd__clkinv_ $size }]
 set best [list [expr {abs($target - [uplevel 0 $measure])}] 1 ""]
 foreach keep [expr {[llength $root_pads] ? {1 0} : {1}}] {
     if {!$keep} {

@@ -65,7 +65,16 @@ set lanes_south [tcl::mathfunc::min {*}[lmap lane $lanes { [[[lindex $lane 1] ge
 set feed_y [expr {[$core yMin] + [dbu 6]}]
 set tap_y  [expr {$lanes_south - [dbu 12]}]
 set middle_x [expr {([lindex $lanes 0 0] + [lindex $lanes end 0]) / 2}]
-set inverter sky130_fd_sc_hd__clkinv_16
+set inverter          sky130_fd_sc_hd__clkinv_16
+set control_tap_cell  sky130_fd_sc_hd__clkbuf_8
+set control_root_cell sky130_fd_sc_hd__clkbuf_16
+
+# Every cell named here must be on the generated tree list
+foreach cell [list $inverter $control_tap_cell $control_root_cell] {
+    if {$cell ni $::env(CTS_BUF_LIST)} {
+        error "$cell is not on the tree cell list"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Lane clock
@@ -142,11 +151,11 @@ dict for {section members} $sections {
     set count [llength $members]
     set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $count}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $count}]
-    lappend control_taps [place_stage sky130_fd_sc_hd__clkbuf_8 ctrl_clk_tap_$section $x $y \
+    lappend control_taps [place_stage $control_tap_cell ctrl_clk_tap_$section $x $y \
         $control_net [lmap member $members { lindex $member 0 }]]
 }
 lassign $control_pin port_x port_y
-set control_root [place_stage sky130_fd_sc_hd__clkbuf_16 ctrl_clk_root [expr {$port_x + [dbu 10]}] \
+set control_root [place_stage $control_root_cell ctrl_clk_root [expr {$port_x + [dbu 10]}] \
     $port_y $control_net [lmap inst $control_taps { $inst findITerm A }]]
 global_connect
 
