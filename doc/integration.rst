@@ -8,12 +8,13 @@ Bergelmir-RAS edge-smoothing rasterizer: integration notes
 The block ``ras`` is a hard macro for the data path of the mask writer. It
 takes ``LANES`` = 5 edge streams from the data-path spine and returns five
 pixel streams to it, 40 pixels per core cycle in all, and it is configured
-over one AXI4-Lite port. The function, floorplan and clocking are given in
-the specification, and every port and register in the interface document.
+over one AXI4-Lite port. The function, clocking and floorplan are given in
+the specification (sections 2 to 8 and 10), and every port and register in
+the interface document (sections 1 and 3).
 
 Every figure measured on a layout names its run, as listed in the run
-records. The figures are those of the whole sign-off from a clean checkout
-(R70 for the lane, R71 for the top).
+records (section 1). The figures are those of the whole sign-off from a
+clean checkout (R70 for the lane, R71 for the top).
 
 2 Views
 =======
@@ -90,7 +91,7 @@ corner, and the static drop are given below. Each SRAM is taken at 5 mW
 Level      Power                                  Static drop  Run
 =========  =====================================  ===========  ========
 lane       50.4 mW                                0.026%       R70
-top        2.1 mW of its own                      0.016%       R71
+top        2.1 mW of its own                      0.0155%      R71
 block      254.0 mW, five lanes and the top                    R70, R71
 =========  =====================================  ===========  ========
 

@@ -20,9 +20,8 @@ synchronizers and the pin plan. Both levels run from the core clock ``clk`` at
 100 MHz and are signed off at ss, 1.60 V, 100 C. The register block runs from
 ``ctrl_clk`` at 50 MHz, which is ``clk`` divided by two outside the block.
 
-Ports and registers are specified in the interface document
-(``doc/interface.rst``). This document gives the function, the line rate, the
-clocking, the physical plan and the tests.
+Ports and registers are specified in the interface document (sections 1
+and 3).
 
 2 Data formats
 ==============
@@ -42,7 +41,7 @@ Bits    Name        Meaning
 17:0    x           edge position, u12.6, 0 to 4095 + 63/64
 18      polarity    1: the region right of the edge is inside, 0: outside
 19      eol         last record of the line
-20      no_edge     the record carries no edge; x and polarity are ignored
+20      no_edge     the record carries no edge, and x and polarity are ignored
 31:21   reserved    ignored
 ======  ==========  ==============================================================
 
@@ -52,7 +51,7 @@ An empty line is one record with ``eol`` and ``no_edge`` set. A record with
 ``no_edge`` set and ``eol`` clear is accepted and has no effect.
 
 A line must hold at most 256 edges, in non-decreasing x. Edges beyond the
-256th of a line are accepted and dropped: they are neither drawn nor stored.
+256th of a line are accepted and dropped, and are neither drawn nor stored.
 Records out of x order are outside this specification. The lane still counts
 lines correctly and never hangs on them, but its pixels are not specified.
 
@@ -187,7 +186,7 @@ y is the smoothed position, u12.6.
 -------------------
 
 Smoothing can move two close edges past each other. The smoothed positions of
-a line are made non-decreasing before rendering: the first drawn edge of a line
+a line are made non-decreasing before rendering. The first drawn edge of a line
 keeps y, and each later one is drawn at max(y, previous drawn position). The
 fix-up restarts at every line.
 
@@ -370,7 +369,7 @@ workload. The specification's limit is 512.
 The lane's status reports a stall when, with ``pix_ready`` high, the renderer
 has no beat to offer inside a line or before the first beat of a line that the
 matcher had begun before the previous line's last beat was transferred
-(interface document, section Status).
+(interface document, section 7).
 
 8 Clocking and reset
 ====================
@@ -385,7 +384,7 @@ Name          Definition
 ============  =====================================================================
 ``clk``       core clock, 10 ns in ``func``, 40 ns in ``shift``
 ``ctrl_clk``  ``clk`` divided by two outside the block, in phase with it, 20 ns in
-              ``func``; in ``shift`` the tester drives it in phase with ``clk`` at
+              ``func``. In ``shift`` the tester drives it in phase with ``clk`` at
               40 ns
 ``func``      ``test_mode`` = 0, ``scan_en`` free
 ``shift``     ``test_mode`` = 1, ``scan_en`` = 1, 25 MHz
@@ -420,7 +419,7 @@ every change seen by the other domain is a timed path. All other flops are
 reset asynchronously, except the table RAM, which needs no reset.
 
 What each reset does alone, and its minimum length, is given in the interface
-document (section Resets).
+document (section 5).
 
 8.3 Clock gating
 ----------------
@@ -460,14 +459,14 @@ The customer's estimate was about 90,000 cells, 0.99 mm2 of standard cells and
 4.5 mm2 as placed. It had no room for a line rate that holds wherever a line's
 edges lie, which the smoothed-edge store provides at about 15,000 cells and
 0.24 mm2 a lane. The sizes by level are given below, from the synthesis figures
-recorded in the run table (``runs/``).
+recorded at sign-off in R74 and R75.
 
 ==========  ================  ======  ==========================================
 Level       Cells             SRAMs   Contents
 ==========  ================  ======  ==========================================
-ras_lane    29,818            2       one lane with its smoothed-edge store
-ras         1,443             0       register block, synchronizers, buffers
-block       150,533           10      five lanes and the top
+ras_lane    29,851            2       one lane with its smoothed-edge store
+ras         1,432             0       register block, synchronizers, buffers
+block       150,687           10      five lanes and the top
 ==========  ================  ======  ==========================================
 
 10 Floorplan
@@ -612,7 +611,7 @@ through a tree of about 1.4 ns, so the die's budget is 3.5 ns. A lane's
 scan chains run up to 3.3 mm along the south channel between the die's west
 pins and the lane's south pins, 1.6 to 2.0 ns at the slow corner (R57), so the die's
 scan inputs and outputs keep 4.0 ns of the lanes' 6.0 ns. In the
-functional mode the pin is held low; these budgets time its change into
+functional mode the pin is held low, and these budgets time its change into
 and out of shift at the core clock.
 
 The resets are asynchronous and have no hold check. Each clears its
@@ -644,8 +643,8 @@ bound from the die pin to the lanes' pins. ``ctrl_rst_n`` reaches only the
 top's synchronizer in the west strip.
 
 Each flow stage gets a setup margin, set from this block's runs, so that no
-endpoint meeting it fails at sign-off. The margin table is kept in
-``runs/``.
+endpoint meeting it fails at sign-off. The margin table is given in the
+record of R68 to R76 (section 3).
 
 12 Verification
 ===============

@@ -2,6 +2,9 @@
 R02, R03: lane placement and setup repair
 =========================================
 
+1 Cause
+=======
+
 The first placement of the whole lane (R02) missed the 10 ns clock at the
 slow corner:
 
@@ -17,6 +20,9 @@ full-adder cells that synthesis had sized for its own wire estimate. The
 stock flow repairs only electrical rules after global placement, so nothing
 resized the chain once real distances were known.
 
+2 Fix
+=====
+
 A hook after placement sizing now runs a setup repair at the slow corner
 before detailed placement (``flow/scripts/place_repair.tcl``). R03, the same
 netlist with the hook, met the clock:
@@ -27,6 +33,8 @@ netlist with the hook, met the clock:
    summary utilization  59.8
    summary wns_slow     0.492
    summary tns_slow     0.000
+
+The two runs are compared below.
 
 ====  ==========  ========  ===========
 Run   WNS (ns)    TNS (ns)  Utilization

@@ -2,6 +2,9 @@
 R04, R05: lane grid over the SRAMs, top
 ========================================
 
+1 Lane grid
+===========
+
 The plan's review had dismissed the concern that, turned R90, an SRAM's met4
 supply bars run parallel to the met5 straps. Writing the lane grid showed
 that the SRAM's long ring bars are met3 under a met4 obstruction, so a met5
@@ -10,12 +13,18 @@ strap that only crosses the SRAM joins neither ``vccd1`` nor ``vssd1``.
 The lane grid now places its met5 straps in pairs (ground and power, 3.4 um
 apart, every 27.2 um) on the SRAMs' east-west met4 bars, found by query from
 the SRAM's pins, and each SRAM joins each supply along its whole bar. The
-review table records the finding as R2.
+review records the finding as R2 (section 1).
+
+2 Top grid
+==========
 
 At the top, the router's grid generator stops a core strap 3.2 um short of a
 hard block, which left every lane's met5 pins unjoined. A hook after the grid
 carries each top strap across the lanes onto their pin shapes, and the grid
 check then found every supply net in one piece.
+
+3 Runs and checks
+=================
 
 The placed figures of this floorplan are given below.
 

@@ -2,8 +2,8 @@
 R06 to R11: clock trees and routing
 =======================================
 
-Lane
-====
+1 Lane
+======
 
 The first global route of the lane (R06) overflowed by 10,709 tracks, mostly
 over both SRAMs, with 20% of the die over capacity. Turned R90, each SRAM
@@ -19,9 +19,9 @@ Two changes followed, each from the congestion map:
 * A soft blockage over the south margin left 8 tracks of overflow at the SRAM
   corners (R07), which detailed routing closed.
 
-The west strip now places at 77%. The routed lane (R08) has no router DRC and
-no antenna violation. Its tree has 2.5 to 2.6 ns of latency and 163 ps of
-skew, and the hold repair added 106 buffers.
+The west strip now places at 77%. The routed lane (R08) has no router DRC
+and no antenna violation. Its tree has 2.5 to 2.6 ns of latency and 163 ps
+of skew, and the hold repair added 106 buffers. The runs are listed below.
 
 ====  ============  ========  =========  ========  =====
 Run   Stage         WNS (ns)  Hold (ns)  Overflow  DRC
@@ -49,8 +49,8 @@ passed (R11):
    PASS  slack        42 of 42 items passed, 70 s
    figures: period_ns=10 setup_slack_ns=0.45081 hold_slack_ns=0.14362
 
-Top
-===
+2 Top
+=====
 
 The top routes with no router DRC or antenna violation and one track of
 global overflow by the west-edge pins, none in the south channel (R09, R10).
@@ -69,7 +69,7 @@ corners and the nine inputs miss setup behind their hold buffers. A tree of
 larger clock buffers was tried and raised the top's latency from 1.74 to
 2.75 ns, so it was taken back.
 
-The fix is open: the top's budgets must count from the lanes' register
+The fix is open. The top's budgets must count from the lanes' register
 arrival, and the control-domain tree at the top must be balanced to it, so
 that the parameter bus and status paths between the domains see no skew of
 several nanoseconds. The miss is listed in ``signoff/pending``.

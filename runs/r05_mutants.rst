@@ -13,13 +13,14 @@ first draws left survivors at both levels:
 Both control draws passed. Each survivor was worked through against the
 specification. No RTL was changed for them.
 
-Lane
-====
+1 Lane
+======
 
 The lane's survivors that the ports can show are caught by a lane-level
 testbench (``tb/ras_lane_tb.sv``, a second bench of ``ras_lane``), which drives
 the parameter bus and the enable in ways the register block never does, and
-by two more cases in the top bench.
+by two more cases in the top bench. Each survivor and its answer are listed
+below.
 
 =====  ============================================  ==============================================
 Draw   Mutant                                        Answer
@@ -46,17 +47,19 @@ Draw   Mutant                                        Answer
                                                      the held last entry with its own value
 =====  ============================================  ==============================================
 
-After these tests the lane's draws pass: 3 survivors (10, 13, 16) in the draw
-over all modules and 1 (110) in the control draw. Mutant 10 is a weakness of
-the check, not only of the bench: in silicon a read of the rewritten address
-could meet the rewrite, which the SRAM's simulation model does not show.
+After these tests the lane's draws pass, with 3 survivors (10, 13, 16) in
+the draw over all modules and 1 (110) in the control draw. Mutant 10 is a
+weakness of the check, not only of the bench. In silicon a read of the
+rewritten address could meet the rewrite, which the SRAM's simulation model
+does not show.
 
-Top
-===
+2 Top
+=====
 
 At the top the same two cases catch 6 (a status read decode), 16 and 105 (the
 write handshake), which left 24 of 30 in the draw over all modules. A twelfth
-bench run, ``stall``, answers the three survivors that the ports can show:
+bench run, ``stall``, answers the three survivors that the ports can show.
+The survivors and their answers are listed below.
 
 =====  ============================================  ==============================================
 Draw   Mutant                                        Answer
@@ -85,6 +88,6 @@ Both draws then pass at both levels:
    ras       all: 93.3%, 28 of 30 caught; control: 90%, 18 of 20
    ras_lane  all: 90%, 27 of 30 caught; control: 95%, 19 of 20
 
-A dense line sent alone, after the lane has drained, raised no stall: the
+A dense line sent alone, after the lane has drained, raised no stall. The
 renderer keeps up because it has nothing else to do. A stall shows only when
 the dense line follows another line, so the ``stall`` run checks pairs.

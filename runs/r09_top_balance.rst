@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 R14 to R18: the top's tree balanced to the lanes' registers
-=========================================================
+===========================================================
 
 1 Cause
 =======
@@ -23,7 +23,8 @@ Three further faults came out while this was mended:
   where sign-off's extraction has 1.48 ns.
 * The router's own extraction, read back, gave the lane a setup WNS of
   0.24 ns where sign-off's extractor gives 0.45 ns, so routed levels are now
-  extracted by the open tool that sign-off uses (``tools/README.rst``).
+  extracted by the open tool that sign-off uses (Tools of the flow,
+  section 3).
 * The top's leaf nets to the lanes' clock pins carried several hundred
   microns of met3, which broke the side-area antenna ratio (1158 against 400)
   while the router's own antenna check passed.
@@ -43,12 +44,12 @@ the lane's views and every routed report read them.
 The balance as the flow measured it on R17 is listed below (mean of the
 middle of early and late arrival, ns).
 
-======  ===============  ==================
+======  ================  =================
 Corner  Lanes' registers  Control registers
-======  ===============  ==================
-slow    4.355            4.350
-fast    1.690            1.720
-======  ===============  ==================
+======  ================  =================
+slow    4.355             4.350
+fast    1.690             1.720
+======  ================  =================
 
 Flat timing of the routed R17 (``make flat-timing``) gives the lanes'
 registers 4.34 to 4.39 ns at the slow corner against 4.53 ns for the control
@@ -65,17 +66,19 @@ unless noted.
 =====  ===================================  ==========  ==========  ===============================================
 Run    Change                               Setup (ns)  Hold (ns)   Other
 =====  ===================================  ==========  ==========  ===============================================
-R13    before                               -1.271      +0.448      sdc 0.59 ns short; antenna 1 net
-R14    balance, budgets from the mean,      -0.056      +0.433      antenna clean; sdc shift fails; scan_en into
-       diodes, hold margin 0.5                                      control registers through 2.2 ns of hold delay
-R15    hold margin 0.2, lane views with     -0.0155     -0.694      shift hold: budgets in shift from the port edge
-       the router's wire-less extraction               (shift)
+R13    before                               -1.271      +0.448      sdc 0.59 ns short, antenna on 1 net
+R14    balance, budgets from the mean,      -0.056      +0.433      antenna clean, sdc shift fails, and scan_en
+       diodes, hold margin 0.5                                      goes into control registers through 2.2 ns of
+                                                                    hold delay
+R15    hold margin 0.2, lane views with     -0.0155     -0.694      shift hold, with budgets in shift from the port
+       the router's wire-less extraction                (shift)     edge
 R16    shift budgets from the mean, lane    -0.087      +0.088      scan_en tree 1.4 ns against 1.0 ns of budget
-       views extracted, hold 0.1, setup 0.3            (flow)       (flow's extracted report)
-R17    scan_en keeps 4.0 ns outside         -0.0015     +0.082      sdc shift fails (tool row); electrical,
-                                                                    clocks, constrained, exceptions pass
-R18    no timing repair at global route     +0.202      +0.079      266 hold cells against 1,078; flat timing
-                                                       (flow)       +0.201 and +0.079 ns
+       views extracted, hold 0.1, setup                 (flow)      (flow's extracted report)
+       0.3
+R17    scan_en keeps 4.0 ns outside         -0.0015     +0.082      sdc shift fails (tool row), while electrical,
+                                                                    clocks, constrained and exceptions pass
+R18    no timing repair at global route     +0.202      +0.079      266 hold cells against 1,078, flat timing
+                                                        (flow)      +0.201 and +0.079 ns
 =====  ===================================  ==========  ==========  ===============================================
 
 4 Last fix
@@ -91,4 +94,4 @@ repairs timing after the tree only (``SKIP_INCREMENTAL_REPAIR``): setup
 The sdc check in shift mode counts the clk ports from the port's edge,
 because ctrl_clk is a clock of its own there and the check finds no clk
 register outside the lanes. That is a fault of the check, listed with a
-``tool:`` reason; flat timing of both netlists stands in.
+``tool:`` reason. Flat timing of both netlists stands in.

@@ -6,14 +6,15 @@ R19, R20 and R22: whole sign-off runs of the lane and top
 ======
 
 The whole sign-off ran on each level, the lane first, with ``--record`` so
-that ``runs/signoff.csv`` holds the figures: the lane's layout of R08 with
-the bench of commit 2ae57bc (R19, ``signoff run signoff/ras_lane.toml``) and
-the top's layout of R18 (R20, ``signoff run signoff/ras.toml``). Every mode
+that ``runs/signoff.csv`` holds the figures. It ran on the lane's layout of
+R08 with the bench of commit 2ae57bc (R19, ``signoff run
+signoff/ras_lane.toml``) and on the top's layout of R18 (R20, ``signoff run
+signoff/ras.toml``). Every mode
 (func, shift) was timed at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with
 sign-off's own extraction. The top was then routed again with the wire RC
 fitted to its extraction (R21), and both levels were signed off again on the
-tree of commit c5c0555: the lane with the same figures, the top as R22,
-whose figures replace R20's in ``runs/signoff.csv``.
+tree of commit c5c0555. The lane gave the same figures, and the top, as R22,
+gave figures that replace R20's in ``runs/signoff.csv``.
 
 The verdicts of the last runs are listed below.
 
@@ -70,10 +71,10 @@ stage-margins       pass    table below
 
 After extraction the control registers see ``ctrl_clk`` 0.16 to 0.23 ns
 later than the lanes' registers see ``clk`` at the slow corner (0.14 ns at
-the fast one): the delay chain at the root runs longer than its estimate
-after the tree. The port budgets count from the control registers, so the
-lanes' port registers have that much less than the budget gives; sign-off's
-slack includes it.
+the fast one), because the delay chain at the root runs longer than its
+estimate after the tree. The port budgets count from the control registers,
+so the lanes' port registers have that much less than the budget gives, and
+sign-off's slack includes it.
 
 The lane's flow keeps the platform's wire RC. With the lane's fitted values
 the global-route estimate fell 0.65 ns below the extracted slack, because
@@ -85,7 +86,7 @@ global-route wires run 1.46 times the routed length there. This stands in
 
 The table below is the output of ``make -s stage-margins`` on these
 layouts. The top's extracted figure in its last row is that of the
-layout-figures session, which reads the lanes' views; sign-off and flat
+layout-figures session, which reads the lanes' views. Sign-off and flat
 timing give +0.212 and +0.211 ns.
 
 ============  ===========================================  ============  =============  =======  ========  ============  ======

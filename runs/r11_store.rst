@@ -1,15 +1,15 @@
-=====================================================================
+=======================================================================
 R25 to R50: the lane with the smoothed-edge store, budgets and antennas
-=====================================================================
+=======================================================================
 
 1 Lane with the store (R25)
 ===========================
 
-R25 is the lane of commit 65ff382: the smoothed-edge store of 512 entries of
-20 latches behind 512 clock gates, on the floorplan of 801.78 by 1,811.52 um
-(specification, section 10), with the flow's stock tree. It routed with no
-router DRC and met hold (+0.121 ns at ff), and missed setup on one path
-class only:
+R25 is the lane of commit 65ff382, with the smoothed-edge store of 512
+entries of 20 latches behind 512 clock gates, on the floorplan of 801.78 by
+1,811.52 um (specification, section 10), with the flow's stock tree. It
+routed with no router DRC and met hold (+0.121 ns at ff), and missed setup
+on one path class only:
 
 .. code-block:: text
 
@@ -26,13 +26,13 @@ for the buffers of ``scan_en`` and the gate's 0.45 ns of setup.
 2 Budgets of scan_en and the scan chains (R27, R35)
 ===================================================
 
-The lane's ``scan_en`` budget is now 5.0 ns and the die's 3.5 ns, which leaves
-the top's ``scan_en`` tree about 1.5 ns (specification, section 11). The
-lane then met setup and hold at every corner in both modes (R27: setup
-0 ns, the store's latches borrowing; hold +0.068 ns at ff). R35 is the top
-of that commit with its stock tree: -0.541 ns of setup on ``scan_in[4]`` to
-lane 2, and the shift mode's sdc check still counted the clk ports from the
-port's edge (section 4).
+The lane's ``scan_en`` budget is now 5.0 ns and the die's 3.5 ns, which
+leaves the top's ``scan_en`` tree about 1.5 ns (specification, section 11).
+The lane then met setup and hold at every corner in both modes (R27, with
+setup 0 ns as the store's latches borrow, and hold +0.068 ns at ff). R35 is
+the top of that commit with its stock tree. It had -0.541 ns of setup on
+``scan_in[4]`` to lane 2, and the shift mode's sdc check still counted the
+clk ports from the port's edge (section 4).
 
 On the merged flow (R38, below) the top's only misses were the lane chains'
 outputs to the die's west pins, up to 3.3 mm of the south channel:
@@ -59,10 +59,10 @@ CI's cell-list check failed the top of commit 65ff382:
 The antenna repair after global routing, and again the cure inside detailed
 routing, replace many diodes on one net by a load gate with an open output
 or a repeater, and did so on clock nets at both levels (12 to 37 such cells
-in the lane). Both now cure with diodes and metal bridges alone: the repair
+in the lane). Both now cure with diodes and metal bridges alone. The repair
 after global routing takes diodes only, detailed routing bridges only, and a
 hook after it (``flow/scripts/route_antennas_final.tcl``) adds diodes and
-routes again while violations are left; the timing ECO does the same after
+routes again while violations are left. The timing ECO does the same after
 its incremental route. ``make check-cells`` passed at both levels on R37 and
 R38.
 
@@ -114,10 +114,10 @@ R48    ras_lane  R46 with a limit of 0.35 ns on the tree's skew        0.000    
 =====  ========  ====================================================  =========  =========  =============================
 
 R37's clock-pin slew is over its limit on 1,192 of 12,785 pins. R46 merges
-the lane's tree of ``r14_lane_clock.rst`` (store entries drawn to their
-gates, a 120 ps slew aim at ss) with the fitted wire RC and the antenna cures
-above. Its clock-pin slew passes (117.9 ps at tt), but the port skew does
-not:
+the lane's tree of record R41 to R45 (section 2) with the fitted wire RC and
+the antenna cures above. That tree draws the store entries to their gates
+and aims at 120 ps of slew at ss. R46's clock-pin slew passes (117.9 ps at
+tt), but the port skew does not:
 
 .. code-block:: text
 
@@ -128,7 +128,7 @@ not:
 With ``scan_en`` free in the functional mode every scan flop is on a port
 path, so the limit binds the spread of all 2,544 flops around a mean that
 the store's latches set. With the platform's wire RC (R45) the same tree kept
-0.375 ns; with the fitted values the builder placed the matcher's flops
+0.375 ns. With the fitted values the builder placed the matcher's flops
 about 0.5 ns after the latches. R48 gave the builder a limit of 0.35 ns on
 its skew, which it reported as met with 645 ps of skew (CTS-0912), and the
 tree came out unchanged. The row ``ras_lane:clocks`` stays pending with
@@ -161,7 +161,7 @@ The lane's gate-level runs stopped at the check's 20 minutes:
 
 Once a run times out the check makes none of the runs queued after it, so
 16 of the 24 items failed, 8 of them without running. A workload run on the
-final netlist took 221 s of simulation for 163 us; the store's latches and
+final netlist took 221 s of simulation for 163 us. The store's latches and
 clock gates simulate as cells. The top's LVS takes the lane as a macro that
 a passed lane run must vouch for:
 
@@ -172,7 +172,7 @@ a passed lane run must vouch for:
 
 The record check compares the figures with ``runs/signoff.csv``, which still
 holds the line rate of the RTL before the store (744 and 757 cycles against
-512 and 575 measured); ``make record`` was not run.
+512 and 575 measured), and ``make record`` was not run.
 
 The project's own checks on the same layouts gave the results below.
 

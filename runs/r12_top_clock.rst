@@ -49,8 +49,8 @@ set reproduced sign-off's figures within 2 ps (setup -1.048 ns at ss, hold
 reference pin, which is right at every corner.
 
 The lanes' clock is now built ahead of the tree builder
-(``flow/scripts/top_clock_tree.tcl``), with every object found by query.
-The stages are listed below.
+(``flow/scripts/top_clock_tree.tcl``), with every object found by query. The
+stages are listed below.
 
 ==============  ================  ================================================
 Stage           Cell              Place
@@ -72,7 +72,7 @@ taps, and then pads the control root with ``clkbuf_16`` and a final
 ``clkinv_4`` pair until the control registers' mean late arrival at ss
 meets the lanes'. The lanes' arrival is their pins' arrival plus the lane's
 own mean, 3.351 ns at ss and 1.182 ns at ff, which the lane's view writing
-now records (``ras_lane_CORNER.arrival``); the view itself gives only the
+now records (``ras_lane_CORNER.arrival``). The view itself gives only the
 range of its 12,785 registers, of which 10,240 are the store's latches. In
 R28 the root took 19 pads.
 
@@ -81,8 +81,8 @@ R28 the root took 19 pads.
 
 R27 is the lane of commit 1c0946a, rebuilt from synthesis with the new
 ``scan_en`` budget, and R28 the top of this change on it. The top's figures
-of both runs are given below: the flow's extracted report, then sign-off's
-``slack`` and ``clocks`` checks (``--only``), in ns.
+of both runs are given below in ns, from the flow's extracted report and
+then from sign-off's ``slack`` and ``clocks`` checks (``--only``).
 
 =====================================  ==============  ==============
 Figure                                 R26 (before)    R28
@@ -99,13 +99,13 @@ Top instances, hold cells              4,227, 1,726    2,598, 102
 =====================================  ==============  ==============
 
 In R28 the worst setup path at ss is ``g_lane[4].u_lane/scan_out[1]`` to
-``scan_out[9]``, four inverters over 3.4 mm of channel; inputs have
-+0.412 ns (``scan_in[5]`` into lane 2). The worst hold path at ff is
-``s_axi_wdata[12]`` into ``u_regs.coef_pending[44]``. The clocks check
-gives 92 ps of clock-pin slew at tt and 24 ps of port-register skew at ss.
-The flow's repair after the tree now inserts 102 hold cells, against 403 in
-R26, and the ECO changes 5 cells. The netlist of
-R28 passes the top's part of ``make check-cells``.
+``scan_out[9]``, four inverters over 3.4 mm of channel. Inputs have +0.412
+ns (``scan_in[5]`` into lane 2). The worst hold path at ff is
+``s_axi_wdata[12]`` into ``u_regs.coef_pending[44]``. The clocks check gives
+92 ps of clock-pin slew at tt and 24 ps of port-register skew at ss. The
+flow's repair after the tree now inserts 102 hold cells, against 403 in R26,
+and the ECO changes 5 cells. The netlist of R28 passes the top's part of
+``make check-cells``.
 
 The lane of R27 passes sign-off's ``slack`` check (setup 0 ns at every
 corner, at the store's latches, hold +0.068 ns at ff).
@@ -133,7 +133,7 @@ against 0.13 and 0.08 ns in R26. By the recorded lane mean instead of the
 view, the control registers are 0.07 ns late of the lanes at both corners.
 The recorded mean holds for a clock pin with no slew, while the side taps'
 pins see 0.26 ns at ss, which puts those lanes' trees about 0.12 ns later by
-the view; the balance does not add this. The script's "by SPEF" column
+the view, and the balance does not add this. The script's "by SPEF" column
 counts the lane's own mean with the lane SDC's driver on its clock port,
 0.23 ns above the recorded mean at ss, so it is not used here.
 
@@ -148,22 +148,22 @@ Tried in scratch sessions and left out:
   scenes of their own names and the flow's mode is emptied.
 * The balance on the middle of the view's range, as R26 had it. In R27's
   lane this equals the recorded mean within 1 ps at no slew, so it would
-  have given the same tree; the recorded mean stays because the view cannot
+  have given the same tree. The recorded mean stays because the view cannot
   show where the latches lie.
 
 Open:
 
 * The top's setup at ss has only +0.028 ns, on the scan outputs of the far
   lanes. Output paths gain what the control registers' arrival is moved
-  later and inputs lose it; the tree is balanced, not skewed for this.
-* ``make check-cells`` fails on the lane of R27: the router's antenna repair
-  after detailed routing put ``antload440`` (``buf_1``) on the lane's clock
-  net ``clknet_0_clk``. The diode-only repair of commit 1c0946a covers the
+  later and inputs lose it. The tree is balanced, not skewed for this.
+* ``make check-cells`` fails on the lane of R27, because the router's
+  antenna repair after detailed routing put ``antload440`` (``buf_1``) on
+  the lane's clock net ``clknet_0_clk``. The diode-only repair of commit 1c0946a covers the
   repair after global routing only.
-* The lane of R27 fails sign-off's ``clocks`` check: 194 ps of clock-pin slew
-  at tt (at most 150) on 3,510 of 12,785 pins, with the stock lane tree.
+* The lane of R27 fails sign-off's ``clocks`` check, with 194 ps of clock-pin
+  slew at tt (at most 150) on 3,510 of 12,785 pins, on the stock lane tree.
 * ``make layout-figures`` gives the top a setup WNS of -0.348 ns at ss where
-  sign-off gives +0.028 ns; the cause was not looked into.
+  sign-off gives +0.028 ns. The cause was not looked into.
 
 Not checked on R27 and R28: the whole sign-off run (only ``slack`` and
 ``clocks``), the top's ``sdc`` check in shift mode, equivalence, scan shift,

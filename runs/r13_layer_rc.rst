@@ -1,6 +1,6 @@
-===============================================
+================================
 R27 to R34: layer RC of the lane
-===============================================
+================================
 
 1 Runs
 ======
@@ -99,7 +99,8 @@ all                     36,027  1.36    375.97 pF  1.02      1.26    1.10
 The platform's capacitance lies 5 to 32% a layer below the values fitted on
 R27, and the crowding factors made up for it, which is why the lane's
 estimate agreed with the platform's values.
-On the same global routes of R27 the slack came out as below; the extracted
+
+The slack on the same global routes of R27 is given below. The extracted
 slack is 0.000 ns.
 
 ==========================  ==========  ==========
@@ -153,11 +154,12 @@ checked the values fitted to R27 on R33, which they were not fitted to:
 The check stops before its capacitance table, since its own extraction of
 one net, ``net6882`` (the lower SRAM's ``addr1[6]``), differs from
 sign-off's by 0.097 fF, beyond its bound of 0.1% and 0.01 fF. Sign-off's
-SPEF gives that net's coupling to one neighbour as 0: the extraction grounds
-couplings under 0.1 fF (RCX-0440), and the check's unmerged extraction keeps
-this one. The check was left as it is. The per-layer figures below were
-computed by the check's own functions from the table that it had measured,
-so the capacitance target is met on R33, but ``make check-rc`` fails.
+SPEF gives that net's coupling to one neighbour as 0, because the extraction
+grounds couplings under 0.1 fF (RCX-0440), and the check's unmerged
+extraction keeps this one. The check was left as it is. The per-layer
+figures below were computed by the check's own functions from the table that
+it had measured, so the capacitance target is met on R33, but
+``make check-rc`` fails.
 
 =====  ===========  ==============  ==============  =======
 Layer  Length (um)  Estimated (pF)  Extracted (pF)  Error
@@ -185,19 +187,19 @@ checked the top's values, fitted to ``top_bal12``, on R34:
    wns       global route -0.918 ns, extracted -1.273 ns (sign-off run ras.slack, func ss_100C_1v60)
    FAIL      wns: gap +0.355 ns beyond 0.3 ns
 
-The gap comes from the ECO rather than from the wire RC. The top's timing ECO found -0.827 ns of setup
-and -0.597 ns of hold on the routed top, and changed 1,530 cells and 2,014
-nets. Against the routed top before the ECO, the global-route figure is
-0.091 ns pessimistic. The check compares with the layout after the ECO. The
-worst sign-off path is ``scan_en`` into ``g_lane[4].u_lane`` (-1.273 ns, 319
-endpoints), under the open row ``ras:slack``. The lane's ECO changed no cell
-in R33.
+The gap comes from the ECO rather than from the wire RC. The top's timing
+ECO found -0.827 ns of setup and -0.597 ns of hold on the routed top, and
+changed 1,530 cells and 2,014 nets. Against the routed top before the ECO,
+the global-route figure is 0.091 ns pessimistic. The check compares with the
+layout after the ECO. The worst sign-off path is ``scan_en`` into
+``g_lane[4].u_lane`` (-1.273 ns, 319 endpoints), under the open row
+``ras:slack``. The lane's ECO changed no cell in R33.
 
 6 Not checked
 =============
 
 * R30 to R32 were judged at global route only, and none of R29 to R32 was
   signed off.
-* The run numbers follow R26 of the open records of the lane tree and the
-  top clock. They may need renumbering when those records land.
+* R27 is the same run as in the record of R26 to R28, seen here for its
+  wire RC.
 * No whole sign-off, equivalence, scan or own-check run was made on R33.

@@ -16,8 +16,8 @@ from their middle. The tree builder put a buffer on each entry gate's net
 and balanced the flops to the latches' depth (flops 3.68 ns, latches
 3.56 ns in the mean).
 
-The clock path to one latch in R41 is given below (ss, extracted; fanout,
-load in pF, slew, delay and arrival in ns).
+The clock path to one latch in R41 is given below (ss, extracted, with
+fanout, load in pF, and slew, delay and arrival in ns).
 
 .. code-block:: text
 
@@ -50,7 +50,7 @@ placement weight of 10 (``flow/scripts/store_entries.tcl``), which draws the
 entry's latches to its gate. In the placement of R42 to R45 an entry spans
 31 to 106 um (median 53 um), and its gate stands a median 23 um from the
 latches' middle. In trial global placements the weight added 14% of wire
-length; a weight of 4 left entries of 79 um (median) for 7.5% more wire.
+length. A weight of 4 left entries of 79 um (median) for 7.5% more wire.
 
 The tree builder aims at 120 ps of slew at ss (``LANE_TREE_SLEW`` in the
 lane's config, passed as the router's own option). It then puts a pair of
@@ -62,7 +62,8 @@ against 731 in R41, and 141 mm of clock wire by its estimate against
 the west strip, beside the store's middle.
 
 The detailed router cures antennas by metal bridges alone, and diodes are
-added after the route where any violation is left (``route_antennas_final.tcl`` in the merged flow).
+added after the route where any violation is left
+(``route_antennas_final.tcl`` in the merged flow).
 In R45 the router's bridges (160 over 392 nets) cleared every violation,
 and no diode was needed.
 
@@ -88,7 +89,7 @@ mean arrival at ss, where R41 had 2.81 ns.
 
 The runs are listed below. R41 is commit 1c0946a with the stock tree, and
 R45 is commit 9c661ce, made twice with equal DEF and netlist. Sign-off is
-the ``slack`` and ``clocks`` checks (``--only``) on the routed lane; its
+the ``slack`` and ``clocks`` checks (``--only``) on the routed lane. Its
 setup figure reads 0 in every run, since the store's latches borrow time,
 so the table gives the worst setup endpoint from its list, func mode at ss.
 
@@ -145,7 +146,7 @@ Tried by the estimate after the tree on R42's placement, and left out:
   and kept at their sizes through the later repairs: 2.60 ns from the gate's
   clock pin to the mean, against 2.23 to 2.31 ns without.
 * Entry gates driving their latches directly, the builder given only the
-  other nets (``-clk_nets``), on a trial placement with the weights: the
+  other nets (``-clk_nets``), on a trial placement with the weights. The
   flops were left at 1.4 to 4.3 ns, and hold failed by 1.75 ns.
 * Two and four copies of the data-path gate, each placed at its share of the
   sinks by height, on the same trial placement: 0.1 to 0.2 ns less. Left
@@ -160,8 +161,9 @@ Tried by the estimate after the tree on R42's placement, and left out:
   5.47 ns of insertion and 518 mm of clock wire.
 
 R44 showed that the load gates come from the router's cure inside detailed
-routing: the diode repair after the route found no violation left to
+routing, since the diode repair after the route found no violation left to
 repair.
+
 A hand-built trunk with taps by region was not tried again on this
 floorplan, since in R26 it came out at -1.48 ns against -0.72 ns with the
 stock tree.

@@ -10,12 +10,13 @@ through the top's ports and are now top bench tests, ``window_edge`` and
 ``store_disable`` and ``pitch`` in the existing runs, so the bench keeps its
 twelve runs. No RTL was changed.
 
-Survivors of the top's draw
-===========================
+1 Survivors of the top's draw
+=============================
 
 None of the three can be shown at the ports, so none has a test of its own.
 Each was checked in a scratch copy of the bench that forces the mutated
 signal, and the whole bench of the draw had already passed with each mutant.
+The survivors are listed below.
 
 =====  ==============================================  ==================================================
 Draw   Mutant                                          Why the ports cannot show it
@@ -39,18 +40,19 @@ Draw   Mutant                                          Why the ports cannot show
                                                        cycles apart in either order passes with the force.
 =====  ==============================================  ==================================================
 
-The lane's cases
-================
+2 The lane's cases
+==================
 
 ``bus`` and ``bank_reset`` drive the parameter bus in ways that ``ras_regs``
 never does, so they stay in the lane bench. Every commit follows the write of
 word 6 with the data held, and after either reset the whole committed set is
 sent before the first commit. The three mutants that only these cases catch
-in the lane's draw (12, word 6 written every cycle; 105, word 6 not reset;
-107, ``par_we`` copy stuck at 1) therefore change nothing at the top's ports.
+in the lane's draw, 12 (word 6 written every cycle), 105 (word 6 not reset)
+and 107 (``par_we`` copy stuck at 1), therefore change nothing at the top's
+ports.
 
-Results
-=======
+3 Results
+=========
 
 Both levels ran ``--only lock,design,bench,coverage,mutants -j 2`` on the
 same RTL as the CI run before them. The mutant scores are given with the lane
@@ -69,15 +71,16 @@ ras         lines, branches        100%, 99.2%             100%, 99.2%
 ras         bench runs             91.3 s                  65.8 s
 ==========  =====================  ======================  ======================
 
-The top's draw keeps 28 of 30 and 19 of 20, with survivors 11, 13 and 100
-as above and draws 2 and 12 set aside by the sign-off's rule for RAM pins.
-The lane's draw passes by the main bench alone, 26 of 30 and 18 of 20, as it
-did before. Its survivors are 11 (the idle condition), 13 (SRAM port 0
-selected every cycle) and 18 (the prefetch's idle inverted), which the ports
-cannot show, as the record "Mutants: first draws and their answers" found
-for their counterparts. The runs that now hold the new tests are the first
-recorded for mutants 1, 28, 95 and 103 of the lane's draw, which the CI run
-caught with other runs.
+The top's draw keeps 28 of 30 and 19 of 20. Survivors 11 and 13 are in the
+draw over all modules and 100 in the control draw, as above, and draws 2 and
+12 are set aside by the sign-off's rule for RAM pins and drawn again. The
+lane's draw passes by the main bench alone, 26 of 30 and 18 of 20, as it did
+before. Its survivors are 11 (the idle condition), 13 (SRAM port 0 selected
+every cycle) and 18 (the prefetch's idle inverted), which the ports cannot
+show, as the record "Mutants: first draws and their answers" (section 1)
+found for their counterparts. The runs that now hold the new tests are the
+first recorded for mutants 1, 28, 95 and 103 of the lane's draw, which the
+CI run caught with other runs.
 
 The bench's run time depends on the machine's load, and both figures stay
 above the 40 s that the sign-off advises, because no existing check was

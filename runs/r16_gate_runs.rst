@@ -18,9 +18,9 @@ and the runs queued after them were not made:
    20 minutes
 
 These were the two longest runs, 845 us and 650 us of simulated time. R51
-is the bench of commit f30a56c, the one R49 ran: the lane's bench check, and
-the gate-level check's runs up to ``core_reset,ctrl_reset`` on the netlists
-of the current layout, with the check's command and four jobs. Every run
+is the bench of commit f30a56c, the one R49 ran. It made the lane's bench
+check and the gate-level check's runs up to ``core_reset,ctrl_reset`` on the
+netlists of the current layout, with the check's command and four jobs. Every run
 passed, from every start, and took 25 to 32 times its RTL time whatever its
 tests, so no phase of a test is slow at gate level in particular. A run's
 time follows its simulated time (2.1 to 3.6 us a second here, against
@@ -164,7 +164,7 @@ Draw   Mutant                                              Why the top's ports c
 11     the data-path idle condition stuck at 0             keeps the data-path clock gate open while the lane
                                                            is disabled and drained, which costs power only
                                                            (record "Bench: the lane's cases at the top, and
-                                                           the survivors")
+                                                           the survivors", section 1)
 13     SRAM port 0 selected every cycle                    the port rewrites the held entry with its own value
 18     the table's idle term inverted                      changes the clock gate's enable alone
 12     shadow word 6's clock gate always open              ``ras_regs`` holds the bus data after word 6 and
@@ -184,12 +184,12 @@ other two cases are the main bench's ``disable_line`` and ``window_edge``.
 ==============================
 
 The RTL total is still 46 s on a quiet machine (53 s and 56 s in R52 and
-R53, beside other runs), against the 40 s that the bench check advises. The regrouping moves lines between runs without
-removing any, and the cuts of idle cycles saved only 27 us of 3,454, since
-most cycles with no beat in any lane hold a check (status reads, resets,
-the store held full) and ``enable`` now waits for every drain. The lines'
-512 cycles alone come to 36 s. Going lower needs fewer lines in the case
-files, which the model writes.
+R53, beside other runs), against the 40 s that the bench check advises. The
+regrouping moves lines between runs without removing any, and the cuts of
+idle cycles saved only 27 us of 3,454, since most cycles with no beat in any
+lane hold a check (status reads, resets, the store held full) and ``enable``
+now waits for every drain. The lines' 512 cycles alone come to 36 s. Going
+lower needs fewer lines in the case files, which the model writes.
 
 ``commit`` and ``ctrl_reset`` remain the longest runs, near 530 us each,
 since their segments continue the edge table from one to the next and

@@ -89,8 +89,8 @@ by then, and the verdict was missing.
 2 Fix
 =====
 
-The die's bound on ``rst_n`` is now 6.5 ns: the lane's 4.0 ns, 2.0 ns for
-the channel as the scan inputs measure it and 0.5 ns of margin
+The die's bound on ``rst_n`` is now 6.5 ns, made up of the lane's 4.0 ns,
+2.0 ns for the channel as the scan inputs measure it and 0.5 ns of margin
 (specification, section 11). ``ctrl_rst_n`` stays in the west strip and keeps
 5.0 ns.
 
@@ -122,8 +122,8 @@ below.
    flat timing: FAIL
 
 R57 is ``make flat-timing TIMING_JOBS=2 TIMING_THREADS=2`` with the script
-of commit 07b9001 and the bound of commit b39eb3d, which passed in 193 s. The three runs are compared below (slack in
-ns).
+of commit 07b9001 and the bound of commit b39eb3d, which passed in 193 s.
+The three runs are compared below (slack in ns).
 
 =====  ======================  =========  ==========  ========  ==========  =======
 Run    Input                   func ss    func ff     shift ss  shift ff    Verdict

@@ -75,7 +75,7 @@ The top's values had been fitted on an earlier top, and ``make check-rc``
 on R58 read every layer low, met4 by 5.17%. They were fitted again on R58's
 extraction (``make fit-rc FIT_LEVELS=ras FIT_KEEP=ras_lane``) and checked on
 R60, the top built with them on R59's lane, a layout that they were not
-fitted on.
+fitted on. The error of each layer is given below.
 
 =====  ==========  ============  ============
 Layer  Length      R58, old      R60, values
@@ -89,7 +89,7 @@ met4   21,326      -5.17%        +0.87%
 
 The post-global-route WNS of R60 was +0.205 ns against +0.411 ns extracted,
 a gap of -0.206 ns within 0.3 ns. The lane passed on R59 with its values of
-R27: every layer within 3.2% and a WNS gap of 0.000 ns. Its first run
+R27, with every layer within 3.2% and a WNS gap of 0.000 ns. Its first run
 stopped on its own extraction of one net, ``net9057``, which differed from
 sign-off's by 0.103 fF (0.19%) against the check's bound of 0.1% or 0.1 fF.
 The merged extraction drops a coupling under 0.1 fF where the check's
@@ -106,7 +106,8 @@ lane's 4.0 ns and 2.5 ns for the south channel (specification, section 11).
 The top's timing sees the lane through its view, where ``rst_n`` is a setup
 arc with about 3.5 ns of slack, so the repair never buffered the wire. The
 die's constraints now bound ``rst_n`` at 2.5 ns to the hardened lanes' pins.
-Read flat, the lanes' pins are hierarchical and the bound is left out.
+Read flat, the lanes' pins are hierarchical and the bound is left out. The
+figures before and after are given below.
 
 =========================================  =========  =========
 Figure (ns, ss)                            R60        R61

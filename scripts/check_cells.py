@@ -250,7 +250,7 @@ def main():
         failures['clock'].append('no clock pin reached from the clock ports')
 
     # Hold-fix cells that the flow inserted. Repair names them hold1, hold2
-    # and so on; registers of the RTL may be called hold too.
+    # and so on, but registers of the RTL may be called hold too.
     hold = collections.Counter()
     for name, (cell, _) in sorted(module.instances.items()):
         if not re.fullmatch(r'hold\d+', name):

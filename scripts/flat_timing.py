@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # flat_timing.py
-# Flat timing of the top at every mode and corner
+# Flat timing of the top by mode and corner
 # ============================================================================
 
 import argparse

@@ -49,8 +49,8 @@ EAST_STRIP = 45.3
 COLUMN_X = 182.62
 GCELL = 6.9
 COLUMN_TOP = 21.85 + SRAM_HEIGHT + 62.1 + SRAM_HEIGHT
-# Read data (dout1) of each SRAM on its west face, as placed there, and the
-# reach of the aet column beyond the pins; the column is 46 sites at least
+# Read data (dout1) of each SRAM on its west face, as placed there, the aet
+# column's reach beyond the pins and its minimum width of 46 sites
 DOUT1_SPANS = ((174.2, 561.5), (910.5, 1297.8))
 DOUT1_REACH = 20.0
 AET_MINIMUM = 46 * SITE
@@ -153,7 +153,7 @@ def attribute(module, cells):
             units[name] = settle(seen[name])
             settled.append(name)
 
-    # Back through the input cones; a gate settles once all its loads have
+    # Back through the input cones, settling a gate once all its loads have
     while settled:
         following = []
         for name in settled:
@@ -258,7 +258,7 @@ def main():
 
     # The aet column stands against the SRAMs' read data, the store fills the
     # rest of the west strip up to the band, and the matcher the band's south
-    # part over the SRAM column; the larger of the two sets its height
+    # part over the SRAM column, and the larger of the two sets its height
     faces = sum(high - low + 2 * DOUT1_REACH for low, high in DOUT1_SPANS)
     aet_width = max(AET_MINIMUM, snap(outline['aet'] / faces, SITE))
     outer_width = strip_width - aet_width

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # stage_margins.py
-# Setup slack by flow stage and the margins it calls for
+# Setup slack and margins by flow stage
 # ============================================================================
 
 import argparse

@@ -10,58 +10,63 @@ eight a cycle. The block delivers 40 pixels per core cycle and is configured
 over AXI4-Lite. It is built in two levels: the lane `ras_lane`, hardened
 once, and the top `ras`.
 
-![Placed lane by unit: store (red) in the west strip, band at the north end with renderer (violet), intake (cyan), filter (yellow), matcher (blue), control (grey); table registers (green) by the SRAMs (dark)](doc/images/ras_lane_units.png)
+![Placed lane by unit, with the store (red) in the west strip, the band at the north end with the renderer (violet), intake (cyan), filter (yellow), matcher (blue) and control (grey), and the table registers (green) by the SRAMs (dark)](doc/images/ras_lane_units.png)
 
 The picture is the placed lane of runs R70 and R74, coloured by unit without the
 power grid (`make pictures`, from `scripts/unit_picture.py`). The routed lane
 and the routed top are in `doc/images/ras_lane_routed.png` and
 `doc/images/ras_routed.png`.
 
-**Status: the lane is signed off; the top is open on one check that is a
-fault of the sign-off command.** The whole `make signoff` of commit 0557f03
-from a clean checkout gave SIGNOFF PASS for the lane (R74, 30 checks) and
-SIGNOFF OPEN for the top (R75, 30 checks passed), and every one of the
-project's own checks passed. The top's one open item is the shift mode's
-port budgets in the constraint check, which the command reads from the
-port's edge (`ras:sdc` in `signoff/pending`, a `tool:` row). Flat timing of
-both netlists in both modes (`make flat-timing`) stands in for it and
-passes. A release allows no open item, so the release runs (`signoff run
---release`) gave SIGNOFF PASS for the lane (R73, on 8a44b9a, the same lane)
-and SIGNOFF FAIL for the top on that check alone (R76, on 0557f03). Release
-1.0 is not tagged while the top's release run fails. Later commits change
+## 1 Status
+
+The lane is signed off. The top is open on one check, which is a fault of the
+sign-off command. The whole `make signoff` of commit 0557f03 from a clean
+checkout gave SIGNOFF PASS for the lane (R74, 30 checks) and SIGNOFF OPEN for
+the top (R75, 30 checks passed), and every one of the project's own checks
+passed. The top's one open item is the shift mode's port budgets in the
+constraint check, which the command reads from the port's edge (`ras:sdc` in
+`signoff/pending`, a `tool:` row). Flat timing of both netlists in both modes
+(`make flat-timing`) stands in for it and passes.
+
+A release allows no open item. The release runs (`signoff run --release`)
+therefore gave SIGNOFF PASS for the lane (R73, on 8a44b9a, the same lane) and
+SIGNOFF FAIL for the top on that check alone (R76, on 0557f03). Release 1.0
+is not tagged while the top's release run fails. Later commits change
 documents and records only.
 
-**RTL freeze** is declared at commit 1ab9bde, the last change of the RTL (the
+The RTL freeze is declared at commit 1ab9bde, the last change of the RTL (the
 smoothed-edge store). Every layout and sign-off figure below is of that RTL.
 
-## Targets and results
+## 2 Targets and results
 
 The targets are given below with the measured figures and the run of each
-(`runs/index.rst`).
+(run records, section 1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.390 ns | R74, R75 |
 | Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R74, R75 |
-| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps, port skew 0.421 ns; top 110.7 ps, 0.020 ns | R74, R75 |
+| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps with port skew 0.421 ns, top 110.7 ps with 0.020 ns | R74, R75 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
-| Line rate | one line per 512 cycles a lane | 512 on the sustained workload, lines dense on the left, on the right, alternating and spread evenly; 544 on the review's line at a 2-pixel pitch, beyond the input condition; 575 on the densest lines | R74, R75 (bench) |
-| Lanes and pixel rate | 5 planned, 3 to 6 accepted; 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432), ten SRAMs; the estimate had no room for the store (specification, section 9) | R74, R75 |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly), 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R74, R75 (bench) |
+| Lanes and pixel rate | 5 planned, 3 to 6 accepted, 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
+| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432) and ten SRAMs. The estimate had no room for the store (specification, section 9) | R74, R75 |
 | Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R75 |
-| Floorplan | about 2:1, starting utilization 55% of each region | band 57.6%, store 63.1%, matcher 54.0% placed; whole lane 47.8% of its free core | floorplan check on R46 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean; DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R74, R75 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.015% | R74, R75 |
+| Floorplan | about 2:1, starting utilization 55% of each region | band 57.6%, store 63.1% and matcher 54.0% placed, whole lane 47.8% of its free core | floorplan check on R46 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R74, R75 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.0155% | R74, R75 |
 | Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R74, R75 |
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R74, R75 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels; WNS gap lane 0.000 ns, top +0.068 ns | own checks on R74, R75 |
-| Setup margin per stage | set from this block's runs | margin table from `make stage-margins` (0.100 to 0.422 ns a stage, `runs/r19_signoff.rst`) | own checks on R74, R75 |
-| Scan | every chain shifts | lane 2 chains of 1,272; top 10 of 1,272 and one of 343, all shift | own checks on R74, R75 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level; lines 100%, branches 99.0% (lane) and 99.2% (top); gate level 24 of 24 items at each level | R74, R75 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels, WNS gap 0.000 ns in the lane and +0.068 ns at the top | own checks on R74, R75 |
+| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.422 ns a stage (record R68 to R76, section 3) | own checks on R74, R75 |
+| Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R74, R75 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.0% (lane) and 99.2% (top), gate level 24 of 24 items at each level | R74, R75 |
 | Mutants | 26 of 30 and 14 of 20 caught | lane 86.7% and 90%, top 93.3% and 95%, on the main bench alone | R74, R75 |
 | Equivalence | last netlist equal to the RTL | passes at both levels | R74, R75 |
 
-## Documents
+## 3 Documents
+
+The project's documents are listed below by path.
 
 | Document | Contents |
 |---|---|
@@ -73,18 +78,20 @@ The targets are given below with the measured figures and the run of each
 | `flow/README.rst` | the flow's set-up, its hooks and its run-time copies of kit files |
 | `tools/README.rst` | the programs behind synthesis, layout, extraction, simulation and equivalence |
 
-## Building and testing
+## 4 Building and testing
 
 The project needs the machine's EDA image: the sign-off command `signoff`
-(required: it judges every result), the synthesis, layout, simulation and
-equivalence programs named in `tools/README.rst`, OpenROAD and OpenSTA,
-OpenROAD-flow-scripts in `$FLOW_HOME`, and the sky130A kit in `$PDK_ROOT`.
-`build/` may be a link to a cache folder; it starts empty. Every stage is
-redone when the content of its inputs changes.
+(required, since it judges every result), the synthesis, layout, simulation
+and equivalence programs in `tools/` (Tools of the flow, section 1), OpenROAD
+and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, and the sky130A kit in
+`$PDK_ROOT`. `build/` may be a link to a cache folder, and it starts empty.
+Every stage is redone when the content of its inputs changes.
+
+The make targets are listed below.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command: sign-off lock, design, bench, coverage and mutants at both levels; both levels synthesized, placed and routed at full size with the timing ECO; pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check |
+| `make test` | the test command, with the sign-off lock, design, bench, coverage and mutants at both levels, both levels synthesized, placed and routed at full size with the timing ECO, then the pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check |
 | `make signoff` | every level from the RTL to GDS and hand-off views, the whole sign-off of both levels, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty and mean clock arrival a corner, netlists, SPEF a corner and SDC of each mode of both levels in `build/handoff`, with a manifest |
 | `make own-checks` | scan shift, reset simulation, cell check, RC check, flat timing, layout figures and stage margins |
@@ -94,26 +101,34 @@ redone when the content of its inputs changes.
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 
-## Closed and open
+## 5 Closed and open
 
-Closed: the smoothed-edge store with the line rate of 512 cycles on the
-sustained workload; the second review of the plan (`doc/design_review.rst`,
-section 4); the lane's floorplan from its data flow and the top's outline
-within 7,900,000 um2; the lane's clock tree with its late branches sized up
-after the tree (port skew 0.421 ns, R59); the top's clock trunk with the
-control tree matched to it; the die's reset bounded at the lanes' pins, with
-a buffer beside each lane's reset pin; the timing ECO stage on the routed
-database of each level, which also mends slew by sizing
-(`flow/scripts/eco_timing.tcl`, run by make and CI); the bench's gate-level
-runs, each within 5 minutes, and the lane's cases in the main bench; fitted
-wire RC at both levels within the correlation targets on layouts that the
-values were not fitted on; the recorded figures; the hand-off views, the
-integration notes and the flow notes.
+The items below are closed.
 
-Open:
+* The smoothed-edge store, with the line rate of 512 cycles on the sustained
+  workload.
+* The review of the smoothed-edge store, with its five cases and their tests
+  (design review, section 4).
+* The lane's floorplan from its data flow, and the top's outline within
+  7,900,000 um2.
+* The lane's clock tree, with its late branches sized up after the tree (port
+  skew 0.421 ns, R59).
+* The top's clock trunk, with the control tree matched to it.
+* The die's reset, bounded at the lanes' pins, with a buffer beside each
+  lane's reset pin.
+* The timing ECO stage on the routed database of each level, which also
+  mends slew by sizing (`flow/scripts/eco_timing.tcl`, run by make and CI).
+* The bench's gate-level runs, each within 5 minutes, and the lane's cases in
+  the main bench.
+* Fitted wire RC at both levels, within the correlation targets on layouts
+  that the values were not fitted on.
+* The recorded figures, the hand-off views, the integration notes and the
+  flow notes.
+
+The items below are open.
 
 * The top's shift-mode constraint check (`ras:sdc`, a `tool:` row, tried
-  again on signoff 1.6d in R58): with `ctrl_clk` a generated clock of `clk`
+  again on signoff 1.6d in R58). With `ctrl_clk` a generated clock of `clk`
   divided by one, the check counts the edge and pixel ports' budgets from the
   port's edge in shift, and from the lanes' mean arrival in the functional
   mode. It keeps the top's release run from passing, so `v1.0` is not tagged.
@@ -121,16 +136,16 @@ Open:
   clock hooks' cell names). Every cell named there is on the lists generated
   from the installed Liberty, and `make check-cells` checks the final
   netlists against them, but a change of the kit would show only there
-  (`flow/README.rst`, section 3).
+  (place and route, section 3).
 * The lane's mutant score is 26 of 30, at the bar (R74, R73), on the main
   bench alone. The lane's own bench is retired, and its parameter-bus and
   bank-reset sequences, which the register block never sends through the
-  top's ports, are no longer simulated; mutants 12, 105 and 107, which only
-  those sequences caught, now survive (`runs/r16_gate_runs.rst`).
+  top's ports, are no longer simulated. Mutants 12, 105 and 107, which only
+  those sequences caught, now survive (record R51 to R54, section 3).
 * The bench's 12 runs take about 46 s together at RTL, over the 40 s that the
-  sign-off advises; the lines of the case files set most of it. Every
+  sign-off advises, and the lines of the case files set most of it. Every
   gate-level run ends within 5 minutes (R54, R74).
-* The hand-off constraints source the sign-off command's helper for the mean
-  clock arrival (`doc/integration.rst`).
-* A later functional ECO is written down (`doc/integration.rst`) but has no
-  make target.
+* The hand-off constraints source the sign-off command's Tcl procedures for
+  the mean clock arrival (integration notes, section 10).
+* A later functional ECO is written down (integration notes, section 9) but
+  has no make target.
