@@ -423,6 +423,19 @@ ras-views: ras-final
 		$(call view,ras,6_final,$(TOP_SDC),typical,$(TYPICAL_LIB) $(LANE_RESULTS)/ras_lane_typical.lib) && \
 		for file in $(TOP_VIEWS); do $(call update,$$file); done)
 
+# $(call resolved_sdc,LEVEL,MODE,CORNER): the mode's constraints written out
+# on the final layout at one corner, with the budgets as numbers
+VIEW_LIBS_ras_lane = $(SRAM_LIB)
+VIEW_LIBS_ras      = $(LANE_RESULTS)/ras_lane_$(1).lib
+LIB_slow    := $(SLOW_LIB)
+LIB_fast    := $(FAST_LIB)
+LIB_typical := $(TYPICAL_LIB)
+resolved_sdc = VIEW_LIBS="$(LIB_$(3)) $(call VIEW_LIBS_$(1),$(3))" \
+	VIEW_ODB=$(FLOW_DIR)/$(1)/results/6_final.odb VIEW_SPEF=$(FLOW_DIR)/$(1)/results/6_final_$(3).spef \
+	LEVEL_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc RESOLVED_SDC=$(HANDOFF_DIR)/sdc/resolved/$(1)_$(2)_$(3).sdc \
+	$(call pnr_script,$(CURDIR)/flow/scripts/write_sdc.tcl,$(HANDOFF_DIR)/sdc/resolved/$(1)_$(2)_$(3).log,$(NUM_CORES)) && \
+	rm $(HANDOFF_DIR)/sdc/resolved/$(1)_$(2)_$(3).log
+
 handoff: ras-views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef \
 		$(HANDOFF_DIR)/lib $(HANDOFF_DIR)/verilog $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
@@ -437,5 +450,8 @@ handoff: ras-views
 	done
 	cp $(TOP_SDCS) $(CURDIR)/constraints/ras_shift.sdc $(HANDOFF_DIR)/sdc/
 	cp $(LANE_SDCS) $(CURDIR)/constraints/ras_lane_shift.sdc $(HANDOFF_DIR)/sdc/
+	mkdir -p $(HANDOFF_DIR)/sdc/resolved
+	$(foreach level,ras_lane ras,$(foreach mode,func shift,$(foreach corner,slow fast typical,\
+		$(call resolved_sdc,$(level),$(mode),$(corner)) && ))) true
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	cat $(HANDOFF_DIR)/MANIFEST

@@ -35,6 +35,8 @@ View                                               Contents
 ``sdc/ras_func.sdc``, ``sdc/ras_shift.sdc``        constraints of the top in each mode, with ``ras_ports.sdc``
 ``sdc/ras_lane_func.sdc``, ``ras_lane_shift.sdc``  constraints of the lane in each mode, with
                                                    ``ras_lane_ports.sdc``
+``sdc/resolved/LEVEL_MODE_CORNER.sdc``             the same constraints written out on the final layout,
+                                                   one file for each level, mode and corner
 ``MANIFEST``                                       SHA-256 sum of every other file
 =================================================  ========================================================
 
@@ -255,8 +257,11 @@ The known limits of the block are listed below.
   Liberty limits the address and mask inputs to a 0.04 ns slew that no cell
   of the kit meets, so a flat timing of the chip with that view reports
   these pins, which the block's constraints hold to 1.0 ns.
-* The SDC files read the sign-off command's Tcl procedures for the mean
-  clock arrival, from its installation, and their ports file by a path
-  relative to the project's root. A chip timing session must read them from
-  the project's root with the sign-off command installed, or replace the
-  budgets with its own.
+* The source SDC files read the sign-off command's Tcl procedures for the
+  mean clock arrival, from its installation, and their ports file by a path
+  relative to the project's root. The files in ``sdc/resolved`` were written
+  from them on the final layout, with each budget as a number or against a
+  reference pin, and need neither. They hold for the delivered netlist and
+  layout only, and a change to either needs them written again
+  (``make handoff``). The top's budgets are numbers of each corner, so the
+  corner's file must be read at that corner.
