@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=workload +verilator+error+limit+1000",
       "+test=dense,random +verilator+error+limit+1000",
-      "+test=resets,regs +verilator+error+limit+1000",
+      "+test=resets,regs,lane_bus,lane_bank_reset +verilator+error+limit+1000",
       "+test=enable,straight +verilator+error+limit+1000",
       "+test=pitch,backpressure +verilator+error+limit+1000",
       "+test=store_resets,store_commit +verilator+error+limit+1000",

@@ -221,6 +221,14 @@ Signal           Meaning
 ``lane_enable``  one lane's enable bit, a level, not part of a send
 ===============  ======================================================================
 
+A lane ignores ``par_data`` and ``par_index`` while ``par_we`` is low. A
+commit copies the shadow bank as it stands, whatever the bus carries in the
+commit's cycle. The shadow bank is one of the lane's parameter banks that a
+core reset returns to the reset set, so a commit with no word written since a
+core reset makes the reset set pending. Index 7, a write in the same cycle as
+a commit, and a bus value held for a single ``clk`` cycle are outside the
+protocol, and ``ras_regs`` never drives them.
+
 A send is seven word writes (index 0 to 6) followed by one commit, one per
 ``ctrl_clk`` cycle, eight cycles in all. ``ras_regs`` sends its committed set
 on the triggers below.

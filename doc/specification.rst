@@ -656,47 +656,60 @@ The testbench drives the top through its ports and checks every pixel beat
 against the reference model, which also gives a checksum of every line. A
 line may be drawn with each set that it is allowed to take, and the bench
 accepts exactly those. Its tests are chosen with ``+test=NAME``, and several
-names separated by commas run one after the other in one simulation. The
-tests are listed below.
+names separated by commas run one after the other in one simulation.
 
-=================  ==========================================================
-Test               Behaviour checked
-=================  ==========================================================
-``workload``       the sustained workload of section 7.4, with no stall
-``dense``          lines dense in one part, beyond the rate condition
-``random``         random lines, sets and gaps in both streams
-``commit``         commits at every cycle around a start of line, and two
-                   commits close together
-``enable``         lanes disabled, drained and enabled again, and a lane
-                   enabled again while it drains, also under pixel
-                   back-pressure
-``straight``       straight edges at every fraction against section 4.3
-``core_reset``     core resets at random points, inside a send and at a line
-                   end
-``ctrl_reset``     control resets in mid-traffic, inside a send and at a line
-                   end
-``resets``         both resets in six orders
-``regs``           the register map, byte strobes, requests that meet, writes
-                   during a send and the stall bit
-``limits``         more than 256 edges, records without edges, the ends of the
-                   position range, ties and extreme windows
-``stall``          stall events on crowded lines and on a short gap in the
-                   edge stream, and none after a gap that outlasts the lines
-                   ahead of it
-``pitch``          lines at a 2-pixel pitch and at the minimum pitch
-``store_resets``   each reset alone with lines held in the store
-``backpressure``   the pixel stream held back until every lane stops taking
-                   records
-``store_disable``  lanes disabled with both banks of the store full
-``store_commit``   a commit while lines sit in the store
-``window_edge``    lines moved by exactly the window continue and lines moved
-                   1/64 pixel further do not, each line offered alone to a
-                   drained lane and then with gaps in both streams
-``disable_line``   a lane disabled inside a line takes the rest of it and
-                   nothing more, and the set committed while it is disabled
-                   applies to the next line, which continues the edges of the
-                   last line before the disable
-=================  ==========================================================
+The bench also holds a standalone ``ras_lane``, driven on the lane's own
+ports with ``test_mode`` and ``scan_en`` low. Its clock runs only in the two
+tests that use it, during which the top's lanes are disabled. These tests
+offer lines from the case files of ``core_reset`` and ``enable`` and compare
+each line with the model's checksum. The tests are listed below.
+
+===================  ==========================================================
+Test                 Behaviour checked
+===================  ==========================================================
+``workload``         the sustained workload of section 7.4, with no stall
+``dense``            lines dense in one part, beyond the rate condition
+``random``           random lines, sets and gaps in both streams
+``commit``           commits at every cycle around a start of line, and two
+                     commits close together
+``enable``           lanes disabled, drained and enabled again, and a lane
+                     enabled again while it drains, also under pixel
+                     back-pressure
+``straight``         straight edges at every fraction against section 4.3
+``core_reset``       core resets at random points, inside a send and at a line
+                     end
+``ctrl_reset``       control resets in mid-traffic, inside a send and at a line
+                     end
+``resets``           both resets in six orders
+``regs``             the register map, byte strobes, requests that meet, writes
+                     during a send and the stall bit
+``limits``           more than 256 edges, records without edges, the ends of the
+                     position range, ties and extreme windows
+``stall``            stall events on crowded lines and on a short gap in the
+                     edge stream, and none after a gap that outlasts the lines
+                     ahead of it
+``pitch``            lines at a 2-pixel pitch and at the minimum pitch
+``store_resets``     each reset alone with lines held in the store
+``backpressure``     the pixel stream held back until every lane stops taking
+                     records
+``store_disable``    lanes disabled with both banks of the store full
+``store_commit``     a commit while lines sit in the store
+``window_edge``      lines moved by exactly the window continue and lines moved
+                     1/64 pixel further do not, each line offered alone to a
+                     drained lane and then with gaps in both streams
+``disable_line``     a lane disabled inside a line takes the rest of it and
+                     nothing more, and the set committed while it is disabled
+                     applies to the next line, which continues the edges of the
+                     last line before the disable
+``lane_bus``         the standalone lane takes a set whose words are separated
+                     by bus cycles with ``par_we`` low and a random index and
+                     data, with the data changed again before, during and
+                     after the commit
+``lane_bank_reset``  after a core reset, a commit with no words makes the reset
+                     set active on the standalone lane, which before the reset
+                     held a set that differs in every word and draws the same
+                     lines differently
+===================  ==========================================================
 
 12.2 Runs
 ---------
@@ -708,17 +721,18 @@ its time limit. The longest pause between beats in a passing run is 539
 cycles.
 
 The sign-off makes twelve runs of the bench, which are given below with
-their simulated time at 100 MHz and the lines drawn by all five lanes. Every
-line takes at least 512 cycles to render, so the tests with the most lines
-run alone. The same runs are made on the lane's synthesized and final
-netlists.
+their simulated time at 100 MHz and the lines drawn by the top's five lanes
+and the standalone lane. Every line takes at least 512 cycles to render, so
+the tests with the most lines run alone. The two tests of the standalone lane
+share the third run, to which they add 35 us and six lines. The same runs are
+made on the lane's synthesized and final netlists.
 
 ==========================================  ==============  =========
 Run                                         Simulated (us)  Lines
 ==========================================  ==============  =========
 ``workload``                                163             155
 ``dense,random``                            232             140
-``resets,regs``                             215             124
+``resets,regs,lane_bus,lane_bank_reset``    250             130
 ``enable,straight``                         189             130
 ``pitch,backpressure``                      204             160
 ``store_resets,store_commit``               198             140
@@ -733,8 +747,11 @@ Run                                         Simulated (us)  Lines
 12.3 Reach
 ----------
 
-Every check is made through the top's ports. A lane's parameter bus is
-driven only by ``ras_regs``, which changes its data and index only while it
-sends and sends all seven words before every commit. Bus sequences beyond
-that, such as data that changes between the last word and the commit or a
-commit with no words after a core reset, are not simulated.
+The top's tests make every check through the top's ports, where a lane's
+parameter bus is driven only by ``ras_regs``. It changes its data and index
+only while it sends, and sends all seven words before every commit. Other bus
+sequences are driven on the standalone lane, namely index and data that change
+with ``par_we`` low between the words and around the commit, and a commit with
+no words after a core reset. Bus values held for a single ``clk`` cycle,
+index 7 and a write in the same cycle as a commit are not simulated, because
+the interface document (section 4) does not define them.

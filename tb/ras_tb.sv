@@ -2335,6 +2335,378 @@ module ras_tb;
   endtask
 
   // ==========================================================================
+  // Standalone lane
+  // ==========================================================================
+
+  // The lane's clock runs only inside its own tests, so the other runs and
+  // the gate-level runs cost no more than before.
+  bit   lane_clock_on = 1'b0;
+  wire  lane_clk      = clk & lane_clock_on;
+  logic lane_rst_n    = 1'b1;
+
+  logic [31:0] lane_edge_data  = '0;
+  logic        lane_edge_valid = 1'b0;
+  wire         lane_edge_ready;
+  wire  [63:0] lane_pix_data;
+  wire         lane_pix_valid;
+  logic [15:0] lane_par_data   = '0;
+  logic [2:0]  lane_par_index  = '0;
+  logic        lane_par_we     = 1'b0;
+  logic        lane_par_commit = 1'b0;
+  wire         lane_line_done;
+  wire         lane_stall;
+  wire  [1:0]  lane_scan_out;
+
+  ras_lane lane_dut (
+    .clk            (lane_clk),
+    .rst_n          (lane_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (2'b00),
+    .scan_out       (lane_scan_out),
+    .edge_data      (lane_edge_data),
+    .edge_valid     (lane_edge_valid),
+    .edge_ready     (lane_edge_ready),
+    .pix_data       (lane_pix_data),
+    .pix_valid      (lane_pix_valid),
+    .pix_ready      (1'b1),
+    .par_data       (lane_par_data),
+    .par_index      (lane_par_index),
+    .par_we         (lane_par_we),
+    .par_commit     (lane_par_commit),
+    .lane_enable    (1'b1),
+    .stat_line_done (lane_line_done),
+    .stat_stall     (lane_stall)
+  );
+
+  logic [31:0] lane_edge_data_next  = '0;
+  logic        lane_edge_valid_next = 1'b0;
+  logic [15:0] lane_par_data_next   = '0;
+  logic [2:0]  lane_par_index_next  = '0;
+  logic        lane_par_we_next     = 1'b0;
+  logic        lane_par_commit_next = 1'b0;
+
+  always @(posedge lane_clk) begin
+    lane_edge_data  <= lane_edge_data_next;
+    lane_edge_valid <= lane_edge_valid_next;
+    lane_par_data   <= lane_par_data_next;
+    lane_par_index  <= lane_par_index_next;
+    lane_par_we     <= lane_par_we_next;
+    lane_par_commit <= lane_par_commit_next;
+  end
+
+  // Lane state
+  string       lane_phase         = "";
+  bit          lane_judged        = 1'b0;
+  bit          lane_commit_seen   = 1'b0;
+  bit          lane_check_model   = 1'b0;
+  int          lane_since_release = 0;
+  int          lane_lines         = 0;
+  int          lane_lines_done    = 0;
+  int          lane_src_at, lane_src_line, lane_src_rec;
+  int          lane_snk_at, lane_snk_line, lane_snk_beat;
+  bit          lane_early_seen;
+  longint      lane_last_beat;
+  logic [63:0] lane_got   [BEATS];
+  bit          lane_alike [MAX_LINES];
+  int          lane_done_pulses, lane_done_length;
+  int          lane_stall_pulses, lane_stall_length;
+
+  // Word index of a line's variant drawn with the segment's first set, or -1
+  function automatic int first_set_variant(input int at);
+    int v_at = at + 3 + line_records(at);
+    for (int v = 0; v < line_variants(at); v++) begin
+      if (words[v_at] == 0)
+        return v_at;
+      v_at += 3 + line_edges(at);
+    end
+    return -1;
+  endfunction
+
+  // The top's lanes hold no line during these tests, so lane 0's first slot
+  // takes the expected beats.
+  function automatic void lane_report_line(input int at, input int v_at);
+    int bad = 0, first = 0;
+    if (v_at < 0) begin
+      fail($sformatf("standalone lane, %s, line %0d: no variant with the segment's set", lane_phase, lane_snk_line));
+      return;
+    end
+    void'(render(0, 0, v_at + 3, line_edges(at)));
+    for (int g = BEATS - 1; g >= 0; g--)
+      if (lane_got[g] != expected[0][0][g]) begin
+        first = g;
+        bad++;
+      end
+    if (bad == 0)
+      fail($sformatf("standalone lane, %s, line %0d: testbench pixels disagree with the model's checksum", lane_phase,
+                     lane_snk_line));
+    else
+      fail($sformatf("standalone lane, %s, line %0d: %0d of 512 beats differ from the model, first beat %0d: expected %016h got %016h",
+                     lane_phase, lane_snk_line, bad, first, expected[0][0][first], lane_got[first]));
+  endfunction
+
+  function automatic void lane_end_line();
+    int          at   = lane_snk_at;
+    int          v_at = first_set_variant(at);
+    logic [63:0] sum  = CHECKSUM_START;
+    for (int g = 0; g < BEATS; g++)
+      sum = checksum_step(sum, lane_got[g]);
+    lane_alike[lane_snk_line] = v_at >= 0 && sum == {words[v_at + 2], words[v_at + 1]};
+    if (lane_check_model && !lane_alike[lane_snk_line])
+      lane_report_line(at, v_at);
+    lane_lines_done++;
+    lane_snk_line++;
+    lane_snk_beat = 0;
+    lane_snk_at   = next_line(at);
+  endfunction
+
+  function automatic void lane_take_beat(input logic [63:0] data);
+    if (lane_snk_line >= lane_lines) begin
+      fail($sformatf("standalone lane, %s: beat %016h with no line expected (%0d lines out)", lane_phase, data,
+                     lane_snk_line));
+      return;
+    end
+    if (lane_snk_line >= lane_src_line && !lane_early_seen) begin
+      fail($sformatf("standalone lane, %s: beat %0d of line %0d before its last record was accepted", lane_phase,
+                     lane_snk_beat, lane_snk_line));
+      lane_early_seen = 1'b1;
+    end
+    lane_got[lane_snk_beat] = data;
+    lane_snk_beat++;
+    if (lane_snk_beat == BEATS)
+      lane_end_line();
+  endfunction
+
+  always @(clk_pre) if (lane_clock_on) begin
+    bit taken;
+    taken = 1'b0;
+    lane_since_release = lane_rst_n ? lane_since_release + 1 : 0;
+
+    // outputs low in reset, on the two edges that release it and until a commit
+    if (lane_judged && (!lane_rst_n || lane_since_release < 2) && (lane_edge_ready || lane_pix_valid))
+      fail($sformatf("standalone lane: edge_ready %0d and pix_valid %0d in core reset", lane_edge_ready,
+                     lane_pix_valid));
+    if (lane_judged && lane_rst_n && !lane_commit_seen && lane_edge_ready)
+      fail("standalone lane: edge_ready high after a core reset with no commit on the bus");
+    if (lane_rst_n && lane_par_commit)
+      lane_commit_seen = 1'b1;
+
+    // status pulses of two cycles
+    if (!lane_judged || !lane_rst_n) begin
+      lane_done_length  = 0;
+      lane_stall_length = 0;
+    end else begin
+      if (lane_line_done) begin
+        lane_done_length++;
+      end else if (lane_done_length > 0) begin
+        if (lane_done_length != 2)
+          fail($sformatf("standalone lane, %s: stat_line_done pulse of %0d cycles", lane_phase, lane_done_length));
+        lane_done_pulses++;
+        lane_done_length = 0;
+      end
+      if (lane_stall) begin
+        lane_stall_length++;
+      end else if (lane_stall_length > 0) begin
+        if (lane_stall_length != 2)
+          fail($sformatf("standalone lane, %s: stat_stall pulse of %0d cycles", lane_phase, lane_stall_length));
+        lane_stall_pulses++;
+        lane_stall_length = 0;
+      end
+    end
+
+    // pixel stream, always ready
+    if (lane_judged && lane_rst_n && lane_pix_valid) begin
+      lane_last_beat = cycle;
+      lane_take_beat(lane_pix_data);
+    end
+
+    // edge stream
+    if (lane_rst_n && lane_edge_valid && lane_edge_ready) begin
+      taken = 1'b1;
+      lane_src_rec++;
+      if (lane_src_rec == line_records(lane_src_at)) begin
+        lane_src_rec = 0;
+        lane_src_line++;
+        lane_src_at = next_line(lane_src_at);
+      end
+    end
+    if (!lane_edge_valid || taken || !lane_rst_n) begin
+      lane_edge_valid_next = lane_rst_n && lane_src_line < lane_lines;
+      if (lane_edge_valid_next)
+        lane_edge_data_next = line_record(lane_src_at, lane_src_rec);
+    end
+  end
+
+  // The top's lanes are disabled first, so that their clocks stop. As in
+  // power_on, rst_n is released for two edges and asserted again by
+  // lane_reset, so that the lane's synchronized reset falls whatever the
+  // start.
+  task automatic lane_clock_start();
+    set_enable('0);
+    @(negedge clk);
+    lane_judged   = 1'b0;
+    lane_rst_n    = 1'b0;
+    lane_clock_on = 1'b1;
+    repeat (2) @(negedge clk);
+    lane_rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic lane_clock_stop();
+    @(negedge clk);
+    lane_clock_on = 1'b0;
+  endtask
+
+  // Core reset of the minimum length
+  task automatic lane_reset();
+    @(negedge clk);
+    lane_rst_n           = 1'b0;
+    lane_judged          = 1'b1;
+    lane_commit_seen     = 1'b0;
+    lane_lines           = 0;
+    lane_edge_valid_next = 1'b0;
+    repeat (4) @(negedge clk);
+    lane_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // One bus value, held for two cycles as a ctrl_clk register holds it. It
+  // is set at clk_pre and driven from the next edge.
+  task automatic lane_bus(input int index, input logic [15:0] data, input bit write, input bit commit);
+    lane_par_index_next  = 3'(index);
+    lane_par_data_next   = data;
+    lane_par_we_next     = write;
+    lane_par_commit_next = commit;
+    repeat (2) @(clk_pre);
+  endtask
+
+  // Index and data change with par_we low. Bits 1:0 of the data are set, so
+  // a stray write to word 6 would widen the window past 1024 pixels.
+  task automatic lane_noise(input int count);
+    repeat (count)
+      lane_bus($urandom_range(6), 16'($urandom) | 16'h0003, 1'b0, 1'b0);
+  endtask
+
+  function automatic logic [15:0] set_word(input int set, input int index);
+    logic [31:0] window = words[set_start(set) + 5];
+    if (index < 5)
+      return words[set_start(set) + index][15:0];
+    return index == 5 ? window[15:0] : {14'h0, window[17:16]};
+  endfunction
+
+  // Offers the first `count` lines of one lane of a segment and waits for
+  // them. With `check` set, every line must draw as the model draws it with
+  // the segment's set, and lines that meet the rate condition give no stall.
+  task automatic lane_draw(input int segment, input int lane, input int count, input bit check, input string phase);
+    int     at   = lane_lines_start(segment, lane) + 1;
+    bit     meet = 1'b1;
+    longint started;
+    for (int line = 0, a = at; line < count; line++, a = next_line(a))
+      meet &= (line_flags(a) & (LINE_MEETS | LINE_CROWDED)) == LINE_MEETS;
+    @(negedge clk);
+    lane_phase        = phase;
+    lane_check_model  = check;
+    lane_src_at       = at;
+    lane_snk_at       = at;
+    lane_src_line     = 0;
+    lane_src_rec      = 0;
+    lane_snk_line     = 0;
+    lane_snk_beat     = 0;
+    lane_early_seen   = 1'b0;
+    lane_done_pulses  = 0;
+    lane_stall_pulses = 0;
+    lane_lines        = count;
+    started           = cycle;
+    lane_last_beat    = cycle;
+    while (lane_snk_line < count && cycle - (lane_last_beat > started ? lane_last_beat : started) <= IDLE_LIMIT)
+      @(negedge clk);
+    if (lane_snk_line < count)
+      fail($sformatf("standalone lane, %s: stuck at line %0d beat %0d with %0d lines and %0d records in", phase,
+                     lane_snk_line, lane_snk_beat, lane_src_line, lane_src_rec));
+
+    wait_cycles(20);
+    if (lane_done_pulses != lane_snk_line)
+      fail($sformatf("standalone lane, %s: %0d stat_line_done pulses for %0d lines", phase, lane_done_pulses,
+                     lane_snk_line));
+    if (check && meet && lane_stall_pulses > 0)
+      fail($sformatf("standalone lane, %s: %0d stat_stall pulses on lines that meet the rate condition", phase,
+                     lane_stall_pulses));
+  endtask
+
+  // Words, index and data change between the words and around the commit
+  // with par_we low, and the lane must take the set as written. The lines
+  // step by 1.25 pixels against a window of 0.625 pixel, so a stray write
+  // to word 6 makes them continue.
+  localparam int BUS_SEGMENT_AUX = 6;
+
+  task automatic run_lane_bus();
+    int segment = 0;
+    int set;
+    while (segment < segment_count - 1 && segment_aux(segment) != BUS_SEGMENT_AUX)
+      segment++;
+    set = segment_set(segment, 0);
+    if (segment_aux(segment) != BUS_SEGMENT_AUX || (segment_flags(segment) & 1) == 0 || set == 0
+        || words[set_start(set) + 5][17:16] != 0)
+      fail("no segment after a core reset with a set of its own and a narrow window in the case file");
+    lane_clock_start();
+
+    lane_reset();
+    @(clk_pre);
+
+    // noise between the words
+    lane_noise(2);
+    for (int index = 0; index < 7; index++) begin
+      lane_bus(index, set_word(set, index), 1'b1, 1'b0);
+      lane_noise(1);
+    end
+
+    // data changed before the commit, under it and after it
+    lane_noise(3);
+    lane_bus(6, 16'hFFFF, 1'b0, 1'b0);
+    lane_bus(6, 16'h5A5B, 1'b0, 1'b1);
+    lane_bus(6, 16'hA5A7, 1'b0, 1'b0);
+    lane_noise(3);
+
+    lane_draw(segment, 0, 2, 1'b1, "noise on the bus");
+    lane_clock_stop();
+  endtask
+
+  // A core reset returns the shadow bank to the reset set, so a commit with
+  // no words after it makes the reset set active. Every word of the wider
+  // set differs from the reset set's, and its window (0x3_0020) has bits
+  // 17:16 set.
+  localparam logic [15:0] WIDE_WORDS [7] = '{16'h3000, 16'h2400, 16'h1400, 16'h0A00, 16'h0600, 16'h0020, 16'h0003};
+  localparam int          BANK_LANE      = 2;
+
+  task automatic run_lane_bank_reset();
+    bit alike = 1'b1;
+    if ((segment_flags(0) & 1) == 0 || segment_set(0, 0) != 0)
+      fail("the case file's first segment does not take the reset set after a core reset");
+    lane_clock_start();
+
+    // the wider set, which must draw the lines unlike the reset set
+    lane_reset();
+    @(clk_pre);
+    for (int index = 0; index < 7; index++)
+      lane_bus(index, WIDE_WORDS[index], 1'b1, 1'b0);
+    lane_bus(6, WIDE_WORDS[6], 1'b0, 1'b1);
+    lane_bus(6, WIDE_WORDS[6], 1'b0, 1'b0);
+    lane_draw(0, BANK_LANE, 2, 1'b0, "wider set");
+    for (int line = 0; line < 2; line++)
+      alike &= lane_alike[line];
+    if (alike)
+      fail("standalone lane, wider set: lines drawn as with the reset set, so a bank left unreset would go unseen");
+
+    // a commit alone, with the last word still on the bus
+    lane_reset();
+    @(clk_pre);
+    lane_bus(6, WIDE_WORDS[6], 1'b0, 1'b1);
+    lane_bus(6, WIDE_WORDS[6], 1'b0, 1'b0);
+    lane_draw(0, BANK_LANE, 2, 1'b1, "commit alone after a core reset");
+    lane_clock_stop();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2374,6 +2746,7 @@ module ras_tb;
       status_loose[lane] = 1'b0;
       ready_seen[lane] = 1'b0;
     end
+    lane_lines_done    = 0;
     segment_now        = 0;
     tables_empty       = 1'b1;
     floor_rank         = 0;
@@ -2408,6 +2781,15 @@ module ras_tb;
     ready_check = 1'b0;
   endtask
 
+  // The standalone lane's tests draw lines of other tests' case files
+  function automatic string case_name(input string test);
+    case (test)
+      "lane_bus":        return "core_reset";
+      "lane_bank_reset": return "enable";
+      default:           return test;
+    endcase
+  endfunction
+
   function automatic bit load_case(input string name);
     string path = {"tests/cases/", name, ".hex"};
     $readmemh(path, words);
@@ -2420,10 +2802,10 @@ module ras_tb;
     return 1'b1;
   endfunction
 
-  localparam string TESTS [19] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
+  localparam string TESTS [21] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
                                    "ctrl_reset", "resets", "regs", "limits", "stall", "pitch", "store_resets",
                                    "backpressure", "store_disable", "store_commit", "window_edge",
-                                   "disable_line"};
+                                   "disable_line", "lane_bus", "lane_bank_reset"};
 
   // Number of a test in TESTS from 1, or 0 for an unknown name
   function automatic int test_number(input string name);
@@ -2437,25 +2819,27 @@ module ras_tb;
   // simulator's code for every process small enough to build quickly.
   int running = 0;
 
-  initial forever begin wait (running == 1);  run_workload();      running = 0; end
-  initial forever begin wait (running == 2);  run_dense();         running = 0; end
-  initial forever begin wait (running == 3);  run_random();        running = 0; end
-  initial forever begin wait (running == 4);  run_commit();        running = 0; end
-  initial forever begin wait (running == 5);  run_enable();        running = 0; end
-  initial forever begin wait (running == 6);  run_straight();      running = 0; end
-  initial forever begin wait (running == 7);  run_core_reset();    running = 0; end
-  initial forever begin wait (running == 8);  run_ctrl_reset();    running = 0; end
-  initial forever begin wait (running == 9);  run_resets();        running = 0; end
-  initial forever begin wait (running == 10); run_regs();          running = 0; end
-  initial forever begin wait (running == 11); run_limits();        running = 0; end
-  initial forever begin wait (running == 12); run_stall();         running = 0; end
-  initial forever begin wait (running == 13); run_pitch();         running = 0; end
-  initial forever begin wait (running == 14); run_store_resets();  running = 0; end
-  initial forever begin wait (running == 15); run_backpressure();  running = 0; end
-  initial forever begin wait (running == 16); run_store_disable(); running = 0; end
-  initial forever begin wait (running == 17); run_store_commit();  running = 0; end
-  initial forever begin wait (running == 18); run_window_edge();   running = 0; end
-  initial forever begin wait (running == 19); run_disable_line();  running = 0; end
+  initial forever begin wait (running == 1);  run_workload();        running = 0; end
+  initial forever begin wait (running == 2);  run_dense();           running = 0; end
+  initial forever begin wait (running == 3);  run_random();          running = 0; end
+  initial forever begin wait (running == 4);  run_commit();          running = 0; end
+  initial forever begin wait (running == 5);  run_enable();          running = 0; end
+  initial forever begin wait (running == 6);  run_straight();        running = 0; end
+  initial forever begin wait (running == 7);  run_core_reset();      running = 0; end
+  initial forever begin wait (running == 8);  run_ctrl_reset();      running = 0; end
+  initial forever begin wait (running == 9);  run_resets();          running = 0; end
+  initial forever begin wait (running == 10); run_regs();            running = 0; end
+  initial forever begin wait (running == 11); run_limits();          running = 0; end
+  initial forever begin wait (running == 12); run_stall();           running = 0; end
+  initial forever begin wait (running == 13); run_pitch();           running = 0; end
+  initial forever begin wait (running == 14); run_store_resets();    running = 0; end
+  initial forever begin wait (running == 15); run_backpressure();    running = 0; end
+  initial forever begin wait (running == 16); run_store_disable();   running = 0; end
+  initial forever begin wait (running == 17); run_store_commit();    running = 0; end
+  initial forever begin wait (running == 18); run_window_edge();     running = 0; end
+  initial forever begin wait (running == 19); run_disable_line();    running = 0; end
+  initial forever begin wait (running == 20); run_lane_bus();        running = 0; end
+  initial forever begin wait (running == 21); run_lane_bank_reset(); running = 0; end
 
   // +test= names one test or several, separated by commas, which run one
   // after the other in the same simulation
@@ -2482,7 +2866,7 @@ module ras_tb;
       test_start = cycle;
       if (index > 0)
         restart();
-      if (!load_case(test_name)) begin
+      if (!load_case(case_name(test_name))) begin
         $display("BENCH FAIL");
         $finish;
       end
@@ -2493,7 +2877,7 @@ module ras_tb;
         fail($sformatf("unknown test %s", test_name));
       wait (running == 0);
       wait_cycles(10);
-      lines = lines_done[0] + lines_done[1] + lines_done[2] + lines_done[3] + lines_done[4];
+      lines = lines_done[0] + lines_done[1] + lines_done[2] + lines_done[3] + lines_done[4] + lane_lines_done;
       $display("%s: %0d cycles, %0d lines out, %0d errors so far", test_name, cycle - test_start, lines, errors);
     end
 
