@@ -29,8 +29,14 @@ set_clock_uncertainty -hold  0.30 -from [get_clocks ctrl_clk] -to [get_clocks cl
 # synchronizers and enables the clock gates
 set_case_analysis 1 [get_ports test_mode]
 
-# The tester holds scan_en high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en high for the whole shift. It is left free here,
+# so that the mode times the shift paths and the capture paths alike at the
+# shift clock. Every clk register of the die is inside a lane, so the top's
+# own registers on paths from the clk ports are the control registers that
+# scan_en reaches. Held by case analysis, scan_en left none, and the
+# constraint check of sign-off read the edge and pixel ports' budgets
+# against a mean clock arrival of 0, not the mean that they are
+# written against (record R83 to R88).
 
 # The tester holds the resets inactive while it shifts, since through the
 # bypassed synchronizers they would clear the chains
