@@ -6,14 +6,14 @@ ras,cell_area_um2,22559.1
 ras,core_area_um2,7.85145e+06
 ras,die_area_um2,7.89497e+06
 ras,excepted_endpoints,31
-ras,exceptions,8
+ras,exceptions,7
 ras,hold_slack_ns,0.064156
 ras,max_delays_ns,14
 ras,period_ns,10
 ras,power_mw,253.977
 ras,setup_slack_ns,0.389929
 ras,synth_cells,1432
-ras,timed_endpoints,2938
+ras,timed_endpoints,3286
 ras,wire_length_um,250447
 ras_lane,bench_dense_line_cycles,575
 ras_lane,bench_line_cycles,512
