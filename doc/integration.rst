@@ -159,7 +159,9 @@ What each reset does alone is given in the interface document (section 5).
 ``test_mode`` must be held low in functional operation and high during scan.
 ``scan_en`` selects shift. In shift both clocks are driven in phase at
 25 MHz (40 ns), and ``rst_n`` and ``ctrl_rst_n`` must be held high, because
-``test_mode`` bypasses the reset synchronizers. The synchronizers' first
+``test_mode`` bypasses the reset synchronizers. The top's shift constraints
+leave ``scan_en`` free, so they time the capture cycles at 25 MHz as well,
+and the lane's hold it at 1 (specification, section 8.1). The synchronizers' first
 stages are on no chain, and the store's latches and the SRAMs are memories
 for test, outside the chains (specification, section 8.4). The chains are
 listed below, with the lengths of R70 and R71 as the scan shift simulation

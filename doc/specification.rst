@@ -387,8 +387,16 @@ Name          Definition
               ``func``. In ``shift`` the tester drives it in phase with ``clk`` at
               40 ns
 ``func``      ``test_mode`` = 0, ``scan_en`` free
-``shift``     ``test_mode`` = 1, ``scan_en`` = 1, 25 MHz
+``shift``     ``test_mode`` = 1, ``scan_en`` = 1 while the chains shift, 25 MHz
 ============  =====================================================================
+
+The lane's shift constraints hold ``scan_en`` at 1. The top's leave it free,
+so that they also time the capture cycles at 25 MHz. Every ``clk`` register
+of the die is inside a lane, and with ``scan_en`` held the top kept no
+register of its own on a path from a ``clk`` port, so the sign-off's
+constraint check read the edge and pixel ports' budgets against a mean
+clock arrival of 0 rather than the control registers' (record "R83 to R93:
+the shift mode's constraints and the release", section 1).
 
 ``ctrl_clk`` is a generated clock of ``clk`` on its own port in both modes,
 divided by two in ``func`` and by one in ``shift``, where one tester source

@@ -89,6 +89,24 @@ R73  ras_lane  release       0.000     0         +0.129     0         0    433,4
 R74  ras_lane  sign-off      0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
 R75  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
 R76  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
+R77  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R77 to R82: lists, bus tests
+R78  ras_lane  routed        0.000     0         +0.129     0         0    equal to R74      R77 to R82: lists, bus tests
+R78  ras       routed        +0.390    0         +0.064     0         0    equal to R75      R77 to R82: lists, bus tests
+R79  ras_lane  bench         n/a       n/a       n/a        n/a       n/a  n/a               R77 to R82: lists, bus tests
+R80  ras       bench         n/a       n/a       n/a        n/a       n/a  n/a               R77 to R82: lists, bus tests
+R81  ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R77 to R82: lists, bus tests
+R82  ras       sign-off      n/a       n/a       n/a        0         0    not finished      R77 to R82: lists, bus tests
+R83  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
+R84  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
+R85  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
+R86  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
+R87  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
+R88  ras       record        +0.390    0         +0.064     0         0    sign-off slack    R83 to R93: shift mode, release
+R89  ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R83 to R93: shift mode, release
+R90  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R93: shift mode, release
+R91  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R93: shift mode, release
+R92  ras_lane  release       0.000     0         +0.129     0         0    433,439 (cells)   R83 to R93: shift mode, release
+R93  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R93: shift mode, release
 ===  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -112,6 +130,13 @@ row for each level.
 
 R51 to R54 are the bench's runs and the lane's gate-level runs, before and
 after the runs were regrouped, on the layouts of the same flow build.
+
+R77 and R83 to R87 are the top's ``sdc`` check alone, R84 to R87 on scratch
+copies of the shift constraints with one line changed each. R78 rebuilt both
+levels from synthesis with the generated cell lists, equal to R74 and R75.
+R79 and R80 are the bench, coverage and mutant checks on the bench with the
+standalone lane. R82 was cut off when the machine was shut down, and R91
+failed because the lane had no passed run in its build folder.
 
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,

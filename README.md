@@ -12,30 +12,29 @@ once, and the top `ras`.
 
 ![Placed lane by unit, with the store (red) in the west strip, the band at the north end with the renderer (violet), intake (cyan), filter (yellow), matcher (blue) and control (grey), and the table registers (green) by the SRAMs (dark)](doc/images/ras_lane_units.png)
 
-The picture is the placed lane of runs R70 and R74, coloured by unit without the
+The picture is the placed lane of runs R70 and R74 (equal to R89's), coloured by unit without the
 power grid (`make pictures`, from `scripts/unit_picture.py`). The routed lane
 and the routed top are in `doc/images/ras_lane_routed.png` and
 `doc/images/ras_routed.png`.
 
 ## 1 Status
 
-The lane is signed off. The top is open on one check, which is a fault of the
-sign-off command. The whole `make signoff` of commit 0557f03 from a clean
-checkout gave SIGNOFF PASS for the lane (R74, 30 checks) and SIGNOFF OPEN for
-the top (R75, 30 checks passed), and every one of the project's own checks
-passed. The top's one open item is the shift mode's port budgets in the
-constraint check, which the command reads from the port's edge (`ras:sdc` in
-`signoff/pending`, a `tool:` row). Flat timing of both netlists in both modes
-(`make flat-timing`) stands in for it and passes.
+Both levels are signed off. The whole `make signoff` of commit a963105 from
+a clean checkout gave SIGNOFF PASS for the lane (R89, 30 checks) and for the
+top (R90, 31 checks), and every one of the project's own checks passed. The
+release runs (`signoff run --release`) on the same commit gave SIGNOFF PASS
+at both levels (R92 for the lane, R93 for the top). Release 1.0 is tagged
+`v1.0` on the commit that adds these records; it changes only documents and
+records against a963105.
 
-A release allows no open item. The release runs (`signoff run --release`)
-therefore gave SIGNOFF PASS for the lane (R73, on 8a44b9a, the same lane) and
-SIGNOFF FAIL for the top on that check alone (R76, on 0557f03). Release 1.0
-is not tagged while the top's release run fails. Later commits change
-documents and records only.
+The top's shift mode had been open since R28 on the port budgets that the
+constraint check reads. Its constraints now leave `scan_en` free, so that
+they also time the capture cycles at the shift clock, and the check passes
+(specification, section 8.1; runs R83 to R88).
 
 The RTL freeze is declared at commit 1ab9bde, the last change of the RTL (the
 smoothed-edge store). Every layout and sign-off figure below is of that RTL.
+The bench gained a standalone lane in 70f38da and no RTL changed.
 
 ## 2 Targets and results
 
@@ -44,25 +43,25 @@ The targets are given below with the measured figures and the run of each
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.390 ns | R74, R75 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R74, R75 |
-| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps with port skew 0.421 ns, top 110.7 ps with 0.020 ns | R74, R75 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.390 ns | R89, R90 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R89, R90 |
+| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps with port skew 0.421 ns, top 110.7 ps with 0.020 ns | R89, R90 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
-| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly), 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R74, R75 (bench) |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly), 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R89, R90 (bench) |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted, 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432) and ten SRAMs. The estimate had no room for the store (specification, section 9) | R74, R75 |
-| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R75 |
+| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432) and ten SRAMs. The estimate had no room for the store (specification, section 9) | R89, R90 |
+| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R90 |
 | Floorplan | about 2:1, starting utilization 55% of each region | band 57.6%, store 63.1% and matcher 54.0% placed, whole lane 47.8% of its free core | floorplan check on R46 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R74, R75 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.0155% | R74, R75 |
-| Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R74, R75 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R74, R75 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels, WNS gap 0.000 ns in the lane and +0.068 ns at the top | own checks on R74, R75 |
-| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.422 ns a stage (record R68 to R76, section 3) | own checks on R74, R75 |
-| Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R74, R75 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.0% (lane) and 99.2% (top), gate level 24 of 24 items at each level | R74, R75 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 86.7% and 90%, top 93.3% and 95%, on the main bench alone | R74, R75 |
-| Equivalence | last netlist equal to the RTL | passes at both levels | R74, R75 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R89, R90 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.0155% | R89, R90 |
+| Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R89, R90 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R89, R90 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels, WNS gap 0.000 ns in the lane and +0.068 ns at the top | own checks on R89, R90 |
+| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.422 ns a stage (record R68 to R76, section 3) | own checks on R89, R90 |
+| Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R89, R90 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.0% (lane) and 99.2% (top), gate level 24 of 24 items at each level | R89, R90 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95%, on the main bench alone | R89, R90 |
+| Equivalence | last netlist equal to the RTL | passes at both levels | R89, R90 |
 
 ## 3 Documents
 
@@ -118,34 +117,41 @@ The items below are closed.
   lane's reset pin.
 * The timing ECO stage on the routed database of each level, which also
   mends slew by sizing (`flow/scripts/eco_timing.tcl`, run by make and CI).
+* The top's shift-mode constraint check, with `scan_en` left free in the
+  top's shift constraints (R83 to R88). The pending list is empty.
+* The cell lists: synthesis, the layout stages, the tree builder, the clock
+  hooks and the timing ECO all read the don't-use, tree and hold-fix lists
+  generated from the installed Liberty (R78).
+* The lane's parameter-bus and bank-reset sequences, in the main bench on a
+  standalone lane (`lane_bus` and `lane_bank_reset`), which catch the lane's
+  mutants 12, 105 and 107 (R79).
 * The bench's gate-level runs, each within 5 minutes, and the lane's cases in
   the main bench.
 * Fitted wire RC at both levels, within the correlation targets on layouts
   that the values were not fitted on.
-* The recorded figures, the hand-off views, the integration notes and the
-  flow notes.
+* The recorded figures, the hand-off views with the constraints written out
+  for each level, mode and corner, the integration notes and the flow notes.
+* Release 1.0: the release runs at both levels (R92, R93) and the tag `v1.0`.
 
-The items below are open.
+The items below are open, or are weaknesses that stay listed.
 
-* The top's shift-mode constraint check (`ras:sdc`, a `tool:` row, tried
-  again on signoff 1.6d in R58). With `ctrl_clk` a generated clock of `clk`
-  divided by one, the check counts the edge and pixel ports' budgets from the
-  port's edge in shift, and from the lanes' mean arrival in the functional
-  mode. It keeps the top's release run from passing, so `v1.0` is not tagged.
-* The flow reads hand-typed cell lists (`DONT_USE`, `CTS_BUF_LIST` and the
-  clock hooks' cell names). Every cell named there is on the lists generated
-  from the installed Liberty, and `make check-cells` checks the final
-  netlists against them, but a change of the kit would show only there
-  (place and route, section 3).
-* The lane's mutant score is 26 of 30, at the bar (R74, R73), on the main
-  bench alone. The lane's own bench is retired, and its parameter-bus and
-  bank-reset sequences, which the register block never sends through the
-  top's ports, are no longer simulated. Mutants 12, 105 and 107, which only
-  those sequences caught, now survive (record R51 to R54, section 3).
-* The bench's 12 runs take about 46 s together at RTL, over the 40 s that the
-  sign-off advises, and the lines of the case files set most of it. Every
-  gate-level run ends within 5 minutes (R54, R74).
-* The hand-off constraints source the sign-off command's Tcl procedures for
-  the mean clock arrival (integration notes, section 10).
+* The bench's 12 runs take about 46 s together at RTL on a quiet machine and
+  49 s to 60 s on a loaded one (R89 to R93), over the 40 s that the sign-off
+  advises. The lines of the case files set most of it. Every gate-level run
+  ends within 5 minutes (R54, R89).
+* Survivors of the mutant draws, which the bars allow: the lane's 11 and 18
+  change only a clock gate's enable, 13 only rewrites an SRAM entry with its
+  own value, and the top's 100 shows only to an AXI4-Lite master that drops
+  `WVALID` before `WREADY` (record "Bench: the lane's cases at the top, and
+  the survivors", section 1). The bench may not reach inside the design, so
+  no test of its own shows them.
+* The bench check's reset figure is read on the standalone lane, the first
+  instance of `ras_lane` that the check finds, since 70f38da.
+* The source SDC files source the sign-off command's Tcl procedures for the
+  mean clock arrival. The hand-off also holds each mode written out on the
+  final layout, which needs neither (integration notes, section 10).
 * A later functional ECO is written down (integration notes, section 9) but
   has no make target.
+* `make test` was not run as one command on a963105; its parts ran in R89
+  and R90 (record "R83 to R93: the shift mode's constraints and the release",
+  section 4).
