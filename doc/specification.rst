@@ -395,7 +395,7 @@ so that they also time the capture cycles at 25 MHz. Every ``clk`` register
 of the die is inside a lane, and with ``scan_en`` held the top kept no
 register of its own on a path from a ``clk`` port, so the sign-off's
 constraint check read the edge and pixel ports' budgets against a mean
-clock arrival of 0 rather than the control registers' (record "R83 to R93:
+clock arrival of 0 rather than the control registers' (record "R83 to R94:
 the shift mode's constraints and the release", section 1).
 
 ``ctrl_clk`` is a generated clock of ``clk`` on its own port in both modes,

@@ -96,17 +96,18 @@ R79  ras_lane  bench         n/a       n/a       n/a        n/a       n/a  n/a  
 R80  ras       bench         n/a       n/a       n/a        n/a       n/a  n/a               R77 to R82: lists, bus tests
 R81  ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R77 to R82: lists, bus tests
 R82  ras       sign-off      n/a       n/a       n/a        0         0    not finished      R77 to R82: lists, bus tests
-R83  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
-R84  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
-R85  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
-R86  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
-R87  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R93: shift mode, release
-R88  ras       record        +0.390    0         +0.064     0         0    sign-off slack    R83 to R93: shift mode, release
-R89  ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R83 to R93: shift mode, release
-R90  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R93: shift mode, release
-R91  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R93: shift mode, release
-R92  ras_lane  release       0.000     0         +0.129     0         0    433,439 (cells)   R83 to R93: shift mode, release
-R93  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R93: shift mode, release
+R83  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R84  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R85  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R86  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R87  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R88  ras       record        +0.390    0         +0.064     0         0    sign-off slack    R83 to R94: shift mode, release
+R89  ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R83 to R94: shift mode, release
+R90  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
+R91  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
+R92  ras_lane  release       0.000     0         +0.129     0         0    433,439 (cells)   R83 to R94: shift mode, release
+R93  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
+R94  both      test          n/a       n/a       n/a        0         0    n/a               R83 to R94: shift mode, release
 ===  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -136,7 +137,8 @@ copies of the shift constraints with one line changed each. R78 rebuilt both
 levels from synthesis with the generated cell lists, equal to R74 and R75.
 R79 and R80 are the bench, coverage and mutant checks on the bench with the
 standalone lane. R82 was cut off when the machine was shut down, and R91
-failed because the lane had no passed run in its build folder.
+failed because the lane had no passed run in its build folder. R94 is
+``make test``, the command that CI runs, from a clean clone.
 
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,

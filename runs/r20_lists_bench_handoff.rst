@@ -118,7 +118,7 @@ its bench, power, gatesim, coverage, ir, drc and lvs (101 items) had
 passed, and sdc was open on the ``tool:`` row as in R77. Its mutants, its
 verdict and the project's own checks were not seen, and the run's reports
 were lost with the build folder. The run is not counted, and the whole
-sign-off was repeated on a later commit (record "R83 to R93: the shift
+sign-off was repeated on a later commit (record "R83 to R94: the shift
 mode's constraints and the release").
 
 6 Not checked

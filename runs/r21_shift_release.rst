@@ -1,5 +1,5 @@
 ========================================================
-R83 to R93: the shift mode's constraints and the release
+R83 to R94: the shift mode's constraints and the release
 ========================================================
 
 1 The shift mode's constraint check (R83 to R88)
@@ -139,12 +139,18 @@ The verdicts are below.
 R92 and R93 gave the same figures and survivors as R89 and R90. The lane's
 gate-level check took 4,440 s in R92.
 
-4 Not checked
+4 The test command (R94)
+========================
+
+``make test``, the command that CI runs, ran from a clean clone of a963105
+with an empty build folder, on a machine otherwise idle. It passed in 32 min
+32 s (``layout: exit 0, function: exit 0``). The pre-routing checks of both
+placed levels passed, the top's ``sdc`` among them with 21 of 21 items, and
+the function checks gave the same mutant survivors as R89 and R90.
+
+5 Not checked
 =============
 
-* ``make test`` was not run as one command on a963105. Its parts ran in
-  R89 and R90 with the same inputs, except the pre-routing check
-  (``--early``) of the placed layouts.
 * The bench's runs took 49 s to 60 s together on the loaded machine, over
   the 40 s that the sign-off advises. On a quiet machine they took about
   46 s before the standalone lane was added (record "R51 to R54: gate-level

@@ -132,6 +132,8 @@ The items below are closed.
 * The recorded figures, the hand-off views with the constraints written out
   for each level, mode and corner, the integration notes and the flow notes.
 * Release 1.0: the release runs at both levels (R92, R93) and the tag `v1.0`.
+* The test command: `make test` from a clean clone of a963105 with an empty
+  build folder passed in 32 min 32 s (R94).
 
 The items below are open, or are weaknesses that stay listed.
 
@@ -152,6 +154,3 @@ The items below are open, or are weaknesses that stay listed.
   final layout, which needs neither (integration notes, section 10).
 * A later functional ECO is written down (integration notes, section 9) but
   has no make target.
-* `make test` was not run as one command on a963105; its parts ran in R89
-  and R90 (record "R83 to R93: the shift mode's constraints and the release",
-  section 4).
