@@ -8,6 +8,7 @@ include tools/equiv.mk
 include tools/simulate.mk
 include scripts/timing.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
