@@ -185,3 +185,41 @@ below.
      - serious
      - None to the size, which the line rate for every legal line needs. ``LANES`` stays five, because ten SRAMs and 40 pixels a cycle are firm, and the lane-count rule says so (specification, section 9).
      - Size row of the README (section 2) and the integration notes (section 3)
+
+5 Review of tone reversal
+=========================
+
+Release 1.1 adds tone reversal as a functional ECO on the released layouts
+(specification, sections 5.3 and 6; integration notes, section 9). The plan
+of the change was read against the requirements, the released documents, the
+RTL and the layout scripts, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Line L with INVERT 1 is dense on the left and sits in bank 0, and a commit sets INVERT 0 for L+1 and L+2. The renderer has read all of bank 0 by about beat 128, the bank is freed, and L+2's first entries are written into it with INVERT 0. A bit held by the bank alone would turn beats 129 to 511 of L uninverted. With short or empty lines, two later lines can pass through both banks while an earlier line is still drawn.
+     - serious
+     - The bit is written into the bank with the line's first entry or its empty-line marker, copied into each read slot with the entries that it reads, and taken with the line's beat state from its first beat down to the pixel port.
+     - ``tone_lines``: a set change on every line of the dense-left, alternating, spread and empty-line runs, each line against the model's checksum; ``tone_commit`` and ``tone_resets``
+   * - V2
+     - The lane's placement regions are exclusive and only the release's cells are members, so a gate or register copied in by the ECO would be legalized into the channels between regions, up to about 50 um from its unit and among the clock and repair buffers.
+     - serious
+     - The ECO adds every new cell to its unit's region by the floorplan's rules: a register joins the region of the release's registers of its unit, and a gate joins a region when all its loads are in it (``flow/scripts/eco_function.tcl``).
+     - The floorplan check's report of each ECO cell's region, and the ECO's placed picture (``doc/images/ras_lane_tone_eco.png``)
+   * - V3
+     - With the inversion ahead of the 64 beat-data registers, their whole input cones (about 1,800 of the renderer's 2,400 gates, on the lane's worst setup path) would be copied in at synthesis sizing, without the placement repair that they needed in the release.
+     - serious
+     - The complement is taken at the input of the pixel port's register slice, after the beat register, with INVERT registered beside the beat's last flag. The changed cones are an XOR and the slice's multiplexer for each of the 128 port registers.
+     - The ECO's counts of added and removed cells (sign-off's ``frozen`` figures) and setup at ss on the ECO'd lane
+   * - V4
+     - The lane's timing ECO stage repaired on every build, because the latches' borrowing makes the lane's worst setup slack read 0 ns, and a cell sized up in the 57.6% band overlaps its neighbour and is moved, which the ``[frozen]`` placement check fails.
+     - minor
+     - In the functional ECO the stage keeps every start cell at its origin: a cell is sized up only where the wider cell fits, and the path is buffered otherwise, and the stage stops if a start cell moved. The lane's setup margin is read through its latches, so the stage does not run when nothing is below its margin (integration notes, section 8).
+     - The ``[frozen]`` placement check on the ECO'd lane

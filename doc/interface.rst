@@ -127,8 +127,8 @@ respond OKAY. Every response is OKAY.
 =========  ==============  ======  ============  ================================================
 Address    Name            Access  Reset         Fields
 =========  ==============  ======  ============  ================================================
-0x000      ``ID``          RO      0x5241_01LL   ``LL`` (bits 7:0) is ``LANES``, bits 15:8 the
-                                                 version (1), bits 31:16 0x5241
+0x000      ``ID``          RO      0x5241_02LL   ``LL`` (bits 7:0) is ``LANES``, bits 15:8 the
+                                                 version (2), bits 31:16 0x5241
 0x004      ``ENABLE``      RW      all ones      bit k enables lane k, and bits above LANES - 1
                                                  read zero
 0x008      ``COMMIT``      RW      0 (note)      a write of 1 to bit 0 commits the pending set,
@@ -141,22 +141,30 @@ Address    Name            Access  Reset         Fields
 0x018      ``COEF2``       RW      0x1000        c2
 0x01C      ``COEF3``       RW      0x0800        c3
 0x020      ``COEF4``       RW      0x0800        c4
+0x024      ``TONE``        RW      0             bit 0 is INVERT, which complements the gray
+                                                 values of the lines that take the set
+                                                 (specification, section 5.1), and bits 31:1
+                                                 read zero and ignore writes
 0x040+4k   ``STATUS`` k    RO/W1C  0             bits 15:0 count the lines rendered by lane k
                                                  and wrap, bit 16 is set by a stall and cleared
                                                  by a write of 1, and the other bits read zero
                                                  and ignore writes
 =========  ==============  ======  ============  ================================================
 
+Release 1.0 has no ``TONE`` register, so 0x024 reads zero and ignores writes,
+and its ``ID`` reads version 1 (0x5241_01LL).
+
 ``COMMIT`` reads 1 in bit 0 for the first nine ``ctrl_clk`` cycles after the
 control domain leaves reset, because the reset set is then being sent. While
 the core domain is in reset, a requested send waits, and bit 0 stays 1 until
 the lanes have left reset and the send has ended.
 
-``WINDOW`` and ``COEF0`` to ``COEF4`` form the pending set, which software
-reads back as written. Unused bits of these registers read zero. Byte lanes
-whose ``WSTRB`` bit is low are left unchanged. A write of ``STATUS`` k clears
-the stall bit when ``WSTRB[2]`` and ``WDATA[16]`` are set, and never changes the
-line count.
+``WINDOW``, ``COEF0`` to ``COEF4`` and ``TONE`` form the pending set, which
+software reads back as written. Unused bits of these registers read zero and
+ignore writes. Byte lanes whose ``WSTRB`` bit is low are left unchanged, so
+INVERT is written only when ``WSTRB[0]`` is set. A write of ``STATUS`` k clears
+the stall bit when ``WSTRB[2]`` and ``WDATA[16]`` are set, and never changes
+the line count.
 
 3.2 Transactions
 ----------------
@@ -195,10 +203,13 @@ Two lanes' events in the same cycle             Each lane's register is updated.
 A commit against a lane's start of line         The lane uses the old set for the line that
                                                 starts before the commit reaches its
                                                 pending bank, and the new set for the next.
-                                                Every line uses exactly one set.
-A commit while lines sit in the smoothed-edge   Lines already decided keep their set and
-store                                           are drawn unchanged. The new set applies
-                                                from the next start of line.
+                                                Every line uses exactly one set, INVERT
+                                                included, for all of its 512 beats.
+A commit while lines sit in the smoothed-edge   Lines already begun keep their set, INVERT
+store                                           included, and are drawn unchanged, also
+                                                from a bank of the store that has been
+                                                freed and written again. The new set
+                                                applies from the next start of line.
 A core reset against a send in progress         The send is abandoned and repeated once the
                                                 lanes leave reset (section 5.3).
 ==============================================  ==========================================
@@ -216,10 +227,13 @@ Signal           Meaning
 ===============  ======================================================================
 ``par_we``       write ``par_data`` to word ``par_index`` of the lane's shadow bank
 ``par_index``    0 to 4 for coefficients c0 to c4, 5 for window bits 15:0, and 6 for
-                 window bits 17:16 in ``par_data[1:0]``
+                 window bits 17:16 in ``par_data[1:0]`` and INVERT in ``par_data[2]``,
+                 with ``par_data[15:3]`` zero
 ``par_commit``   copy the shadow bank to the pending bank and mark it pending
 ``lane_enable``  one lane's enable bit, a level, not part of a send
 ===============  ======================================================================
+
+A release 1.0 lane ignores ``par_data[2]`` of word 6.
 
 A lane ignores ``par_data`` and ``par_index`` while ``par_we`` is low. A
 commit copies the shadow bank as it stands, whatever the bus carries in the
@@ -260,13 +274,13 @@ the renderer return to their reset state, and every line in flight, including
 lines whole in the store and not yet drawn, is lost. The store's latches keep
 their contents, which the bank states mark as free and which are never read
 before they are written again. The lanes' parameter banks return to the reset
-set, and their pending marks are cleared. ``edge_ready`` and ``pix_valid`` are
-low from the assertion of ``rst_n`` until the lane leaves reset, and
-``edge_ready`` stays low after that until the lane receives a commit on the
-parameter bus. ``ras_regs`` keeps its registers, and sends its committed set
-once it sees the reset end, so the first line after a core reset is processed
-with the set that software last committed. A status event cut short by the
-reset may be lost.
+set, with INVERT 0, and their pending marks are cleared. ``edge_ready`` and
+``pix_valid`` are low from the assertion of ``rst_n`` until the lane leaves
+reset, and ``edge_ready`` stays low after that until the lane receives a commit
+on the parameter bus. ``ras_regs`` keeps its registers, and sends its committed
+set once it sees the reset end, so the first line after a core reset is
+processed with the set that software last committed, INVERT included. A status
+event cut short by the reset may be lost.
 
 5.2 Control reset alone
 -----------------------
@@ -277,10 +291,10 @@ ends any AXI4-Lite transaction in flight without a response. ``AWREADY``,
 of ``ctrl_rst_n`` until the block leaves reset. The lanes go on with their
 lines. A send cut short leaves a lane's shadow bank partly written without a
 commit, which has no effect. When the reset ends, ``ras_regs`` sends the reset
-set, once the core domain is out of reset, and each lane makes it active at
-its next start of line. Lines already decided, in the filter or in the
-store, keep the set they were decided with, and are drawn unchanged. The
-lane enables return to all ones.
+set, which has INVERT 0, once the core domain is out of reset, and each lane
+makes it active at its next start of line. Lines already decided, in the filter
+or in the store, keep the set they were decided with, INVERT included, and are
+drawn unchanged. The lane enables return to all ones.
 
 5.3 Lengths and release
 -----------------------

@@ -13,12 +13,26 @@ active edge table, smooths every edge position with a five-tap causal filter
 and renders the line as 4,096 gray pixels, eight pixels per cycle. ``LANES`` is
 5, so the block delivers 40 pixels per core cycle (section 9 gives the reason).
 
+This document describes release 1.1, which adds tone reversal to release 1.0. A
+line whose parameter set has INVERT set leaves with every gray value
+complemented (section 5.1), and software sets the bit in the ``TONE`` register
+(interface document, section 3.1). The line rate, the smoothed-edge store's
+hand-over between its banks, the status counts and stall flags, the resets and
+the enable rules are those of release 1.0.
+
 The block is built in two levels. ``ras_lane`` is one lane with its two SRAM
 macros, hardened once and placed ``LANES`` times. ``ras`` is the top, which
 holds the lanes, the register block ``ras_regs``, the control-domain reset
 synchronizers and the pin plan. Both levels run from the core clock ``clk`` at
 100 MHz and are signed off at ss, 1.60 V, 100 C. The register block runs from
 ``ctrl_clk`` at 50 MHz, which is ``clk`` divided by two outside the block.
+
+Release 1.1 is made as a functional ECO on the signed-off layouts of release
+1.0. The change is kept as a patch that the build applies to a copy of the
+sources, so the release 1.0 sources and scripts stay as they are and still
+build release 1.0. The new input cones of the changed registers are placed
+and routed into a copy of each level's released routed database, the lane
+first, and the top then takes the new lane.
 
 Ports and registers are specified in the interface document (sections 1
 and 3).
@@ -245,30 +259,67 @@ u = 64p to 64p + 63 (0 to 64). Its gray value is
 
 which is round(255 c / 64) with halves rounded up (c = 32 gives 128).
 
+Every pixel of a line whose parameter set has INVERT 1 (section 6) leaves as
+255 - gray, which is the bitwise complement of the 8-bit value. A line with
+INVERT 0 leaves as computed above. Release 1.0 never inverts a line.
+
 5.2 Output beats
 ----------------
 
 A line is 512 beats of eight pixels. Beat g holds pixels 8g to 8g + 7, with
 pixel 8g + i in bits 8i + 7 to 8i of ``pix_data``. Beats leave in order, and
 every line gives exactly 512 beats, an empty line too. The pixel stream has no
-line marker: beat 512k is the first of the k-th line since reset.
+line marker: beat 512k is the first of the k-th line since reset. An empty
+line is 4,096 pixels of 0, or of 255 when it is inverted, in which case every
+one of its beats is all ones.
+
+5.3 Place of the inversion
+--------------------------
+
+The complement is taken at the input of the pixel port's register slice,
+after the renderer's beat register. The beat register holds the line's INVERT
+beside its last-beat flag, and each of the 64 data bits passes one
+exclusive-OR with it on the way into the slice. Both registers are placed in
+the logic band (section 10.3). The renderer's coverage and gray logic is
+therefore that of release 1.0. Because the release 1.1 layouts change only
+the input cones of the registers whose function changed, this logic keeps its
+released cells, placement and routing, and the change is confined to the
+pixel port and the registers that carry INVERT (section 6).
 
 6 Parameters
 ============
 
-A parameter set is the five coefficients and the window. Software writes a
-pending set in ``ras_regs`` and commits it. The register block then sends the
-committed set to every lane over the parameter bus. Each lane holds the set it
-receives in a shadow bank, copies it to a pending bank on the bus's commit, and
-makes the pending bank active at its next start of line. A lane's start of line
-is the cycle in which its matcher begins the line's first decision. The active
-set travels with its line: the window applies to every decision of the line,
-and every edge of the line is filtered with the line's coefficients, while the
-previous line's edges still in the filter keep theirs. A line is never
-processed with parts of two sets.
+A parameter set is the five coefficients, the window and the INVERT bit.
+Software writes a pending set in ``ras_regs`` and commits it. The register
+block then sends the committed set to every lane over the parameter bus. Each
+lane holds the set it receives in a shadow bank, copies it to a pending bank
+on the bus's commit, and makes the pending bank active at its next start of
+line. A lane's start of line is the cycle in which its matcher begins the
+line's first decision. The active set travels with its line: the window
+applies to every decision of the line, every edge of the line is filtered
+with the line's coefficients, while the previous line's edges still in the
+filter keep theirs, and every pixel of the line is inverted or not by the
+line's INVERT. A line is never processed with parts of two sets, and it keeps
+its INVERT for all of its 512 beats.
 
-The reset set is the coefficients of section 4.4 and a window of 1.0 pixel
-(64, in u12.6).
+INVERT is used only at the pixel port, up to one line after the line's
+decisions, and travels with the line's entries. The matcher puts the active
+INVERT on every item beside the coefficients, and the filter carries it
+through its five stages. Each entry of the write FIFO holds it, and each bank
+of the smoothed-edge store holds one bit for its line, written with the
+line's first entry or with the marker of an empty line. A bank is freed as
+soon as its last entry is read, which can be long before the line's last beat
+(section 7.1), and the write side can then fill it with a later line of
+another set. The bit is therefore copied with each entry into the store's
+read slots (a head and the entry behind it in each of four ways). The
+renderer takes it from the line's first entry before the line's first
+decision, holds it to the line's last beat and passes it with every beat to
+the beat register (section 5.3). In this way a line keeps its own INVERT even
+when its bank has been freed and written again before its last beat.
+
+The reset set is the coefficients of section 4.4, a window of 1.0 pixel
+(64, in u12.6) and INVERT 0. In release 1.0 a set is the coefficients and
+the window alone.
 
 7 Line rate
 ===========
@@ -476,6 +527,10 @@ ras_lane    29,851            2       one lane with its smoothed-edge store
 ras         1,432             0       register block, synchronizers, buffers
 block       150,687           10      five lanes and the top
 ==========  ================  ======  ==========================================
+
+These are the figures of release 1.0, to which release 1.1 adds about 30
+registers and a few hundred gates in each lane and two registers in the
+register block.
 
 10 Floorplan
 ============
@@ -718,6 +773,25 @@ Test                 Behaviour checked
                      held a set that differs in every word and draws the same
                      lines differently
 ===================  ==========================================================
+
+Release 1.1 adds the tests below. As in the others, every line is checked
+against the reference model, which complements the gray values of a line
+whose set has INVERT 1:
+
+* a change of set on every line, INVERT alternating, on lines dense on the
+  left, alternating between left and right, spread evenly and empty, offered
+  faster than they are drawn, so that both banks of the store are full when
+  the set changes, and short lines pass through the other bank and re-use the
+  first while the line read from it is still being drawn
+* a commit while lines sit in the store
+* each reset alone with an inverted line in the store, followed by lines
+  drawn with the set that the reset leaves
+* a disable with both banks of the store full of inverted lines
+* reads of ``TONE`` (reset value, bit 0 written and read back, bits 31:1
+  reading zero after ones are written, a write with ``WSTRB[0]`` low) and of
+  ``ID`` (version 2)
+
+Release 1.0 has none of these tests.
 
 12.2 Runs
 ---------
