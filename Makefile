@@ -17,24 +17,31 @@ CHECK_DIR    := $(CURDIR)/build/check
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 CELL_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
-.PHONY: test function layout early routed check-floorplan signoff record own-checks cases
+.PHONY: test function function-tone layout early routed check-floorplan signoff record own-checks cases
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The function checks run beside the layout, each on its own cores.
+# The function checks of release 1.0 and of the ECO's patched design run
+# beside the layout, each on its own cores.
 test:
 	mkdir -p $(CHECK_DIR)
 	$(MAKE) --no-print-directory function > $(CHECK_DIR)/function.log 2>&1 & \
 	function_job=$$!; \
+	$(MAKE) --no-print-directory function-tone > $(CHECK_DIR)/function_tone.log 2>&1 & \
+	tone_job=$$!; \
 	$(MAKE) --no-print-directory layout; layout_status=$$?; \
 	wait $$function_job; function_status=$$?; \
-	cat $(CHECK_DIR)/function.log; \
-	echo "layout: exit $$layout_status, function: exit $$function_status"; \
-	test $$layout_status -eq 0 -a $$function_status -eq 0
+	wait $$tone_job; tone_status=$$?; \
+	cat $(CHECK_DIR)/function.log $(CHECK_DIR)/function_tone.log; \
+	echo "layout: exit $$layout_status, function: exit $$function_status, function of the ECO: exit $$tone_status"; \
+	test $$layout_status -eq 0 -a $$function_status -eq 0 -a $$tone_status -eq 0
 
+# Release 1.0 to its routed checks, then the ECO of both levels through
+# its detailed routing, timing ECO stage and finish
 layout: flow-route
 	$(MAKE) --no-print-directory early check-floorplan routed equiv-ras_lane equiv-ras scan-shift reset-sim check-cells
+	$(MAKE) --no-print-directory $(ECO_TOP)-final
 
 # Lock, design rules, the bench, coverage and mutants at both levels
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -42,6 +49,10 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	$(SIGNOFF) run signoff/ras_lane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras_lane.function
 	$(SIGNOFF) run signoff/ras.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras.function
+
+function-tone: eco-source
+	$(SIGNOFF) run signoff/ras_lane_tone.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras_lane_tone.function
+	$(SIGNOFF) run signoff/ras_tone.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ras_tone.function
 
 # Constraints and taps of each placed level
 early:
@@ -81,14 +92,22 @@ cases:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from its RTL to GDS and the hand-off views, then every check
-# of every level, the lane first, and the project's own scripts. A level's
-# failures do not stop the rest, and the target fails if any did.
-signoff: handoff
+# Every level of release 1.0 from its RTL to GDS and the hand-off views,
+# and the ECO of both levels, then every check of every level, the lanes
+# first, and the project's own scripts on both releases. The two releases'
+# runs of a level go side by side. A failure does not stop the rest, and
+# the target fails if any check did.
+signoff: handoff eco
 	status=0; \
-	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_ras_lane.log 2>&1 & lane=$$!; \
+	$(SIGNOFF) run signoff/ras_lane_tone.toml -j $(SIGNOFF_JOBS) > build/signoff_ras_lane_tone.log 2>&1 & lane_tone=$$!; \
+	wait $$lane || status=1; wait $$lane_tone || status=1; \
+	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS) > build/signoff_ras.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/ras_tone.toml -j $(SIGNOFF_JOBS) > build/signoff_ras_tone.log 2>&1 & top_tone=$$!; \
+	wait $$top || status=1; wait $$top_tone || status=1; \
+	tail -n 3 build/signoff_ras_lane.log build/signoff_ras_lane_tone.log build/signoff_ras.log build/signoff_ras_tone.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-tone || status=1; \
 	exit $$status
 
 # The project's own checks on the routed levels. Each runs whatever the
@@ -103,6 +122,8 @@ own-checks:
 	exit $$status
 
 # The figures of a whole run at each level, for runs/signoff.csv
-record: handoff
+record: handoff eco
 	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/ras_lane_tone.toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/ras_tone.toml -j $(SIGNOFF_JOBS) --record

@@ -11,7 +11,7 @@ ECO_SCRIPTS  := $(addprefix $(CURDIR)/flow/scripts/,eco_function.tcl write_def.t
 ECO_LANE     := ras_lane_$(ECO_NAME)
 ECO_TOP      := ras_$(ECO_NAME)
 
-.PHONY: eco eco-source eco-designs $(foreach level,$(ECO_LANE) $(ECO_TOP),\
+.PHONY: eco eco-source eco-frozen $(foreach level,$(ECO_LANE) $(ECO_TOP),\
 	$(addprefix $(level)-,synth apply eco final views))
 
 eco: $(ECO_TOP)-views
@@ -200,3 +200,19 @@ $(ECO_TOP)-views: $(ECO_TOP)-final
 		$(call eco_top_view,fast,$(FAST_LIB) $(call ECO_TOP_LIBS,fast)) && \
 		$(call eco_top_view,typical,$(TYPICAL_LIB) $(call ECO_TOP_LIBS,typical)) && \
 		for file in $(ECO_TOP_VIEWS); do $(call update,$$file); done)
+
+# ----------------------------------------------------------------------------
+# Frozen tables
+# ----------------------------------------------------------------------------
+# The sign-off configurations of the ECO include these committed tables,
+# which list the registers that the ECO adds and the gates that it removes.
+# This writes them again from the edit reports, after a change to the ECO.
+eco-frozen: $(ECO_TOP)-final
+	python3 scripts/eco_frozen.py --report $(FLOW_DIR)/$(ECO_LANE)/eco/edit.txt \
+		--start build/flow/$(ECO_LANE)/eco/start.def \
+		--change "tone reversal is added to the released lane" \
+		--out signoff/$(ECO_LANE).frozen.toml
+	python3 scripts/eco_frozen.py --report $(FLOW_DIR)/$(ECO_TOP)/eco/edit.txt \
+		--start build/flow/$(ECO_TOP)/eco/start.def \
+		--change "the TONE register and ID version 2 are added to the released top, which takes the ECO's lane" \
+		--out signoff/$(ECO_TOP).frozen.toml
