@@ -389,7 +389,7 @@ class Plan:
         leaf = self.new_values.leaf(net) or ""
         key = self.new_values.key(net) if not leaf else None
         if leaf.startswith("port:"):
-            reference = ["port", leaf[5:]]
+            reference = self.port_reference(leaf[5:])
         elif leaf.startswith("tie:"):
             reference = ["tie", "1" if leaf.endswith("HI") else "0"]
         elif leaf.startswith("state:"):
@@ -423,6 +423,16 @@ class Plan:
         if not found:
             raise NetlistError(f"{name}/{pin}: no register of the release shares its source")
         return sorted(found)
+
+    def port_reference(self, port):
+        """An input port is joined behind the layout's input buffer, so
+        that new loads see the port's own delay, as the release's do"""
+        for name, pin in self.layout.loads.get(port, []):
+            master, pins = self.layout.cells[name]
+            if BUFFER.match(master):
+                output = [net for p, net in pins.items() if LEF_PINS[master][p] == "output"]
+                return ["net", output[0]]
+        return ["port", port]
 
     def new_net_name(self, net):
         if net.startswith("_") or net in self.layout_nets:
