@@ -92,7 +92,8 @@ signoff: handoff
 
 # The project's own checks on the routed levels. Each runs whatever the
 # ones before it gave, and the target fails if any did.
-OWN_CHECKS := scan-shift reset-sim check-cells check-rc flat-timing layout-figures stage-margins
+OWN_CHECKS := scan-shift reset-sim check-cells check-rc flat-timing layout-figures stage-margins \
+              lane-margins
 
 own-checks:
 	status=0; \

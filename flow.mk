@@ -186,10 +186,14 @@ routed_timing = $(call extract,$(1),$(3)) && \
 # and replaced only where the ECO changed it. The key holds the content of
 # the database that the ECO left, and the ECO's own inputs are in the key of
 # the route stage, so that a change to them routes again from clean.
+# ECO_KEEP_ORIGINS is in the ECO's key alone, since a functional ECO must
+# not route its level again.
 ECO_DIR = $(FLOW_DIR)/$(1)/eco
-ECO_HOOKS := $(addprefix $(CURDIR)/flow/scripts/,eco_timing.tcl corner_modes.tcl write_def.tcl extract.tcl)
+ECO_HOOKS := $(addprefix $(CURDIR)/flow/scripts/,eco_timing.tcl setup_figures.tcl corner_modes.tcl \
+	write_def.tcl extract.tcl)
+eco_key = ( sha256sum < $(FLOW_DIR)/$(1)/results/5_route.odb; echo "$(ECO_KEEP_ORIGINS)" ) | sha256sum | cut -d' ' -f1
 eco = ( mkdir -p $(FLOW_DIR)/$(1)/keys && \
-	key=$$(sha256sum < $(FLOW_DIR)/$(1)/results/5_route.odb | cut -d' ' -f1) && \
+	key=$$( $(call eco_key,$(1)) ) && \
 	if [ "$$key" != "$$(cat $(FLOW_DIR)/$(1)/keys/eco 2>/dev/null)" ]; then \
 	rm -f $(FLOW_DIR)/$(1)/keys/eco && mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/5_route_eco.odb && \
 	STAGE_ODB=$(FLOW_DIR)/$(1)/results/5_route.odb STAGE_DEF=$(ECO_DIR)/5_route.def \
@@ -201,20 +205,25 @@ eco = ( mkdir -p $(FLOW_DIR)/$(1)/keys && \
 	ECO_SLOW_LIBS="$(3)" ECO_FAST_LIBS="$(4)" LEVEL_SDC=$(2) \
 	ECO_SLOW_SPEF=$(ECO_DIR)/5_route_slow.spef ECO_FAST_SPEF=$(ECO_DIR)/5_route_fast.spef \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_CORNER_MODES=$(ECO_CORNER_MODES_$(1)) \
+	ECO_CORNER_MODES=$(ECO_CORNER_MODES_$(1)) ECO_KEEP_ORIGINS=$(ECO_KEEP_ORIGINS) \
 	ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt LAYER_PARASITICS_FILE=$(LAYER_RC_$(1)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	FILL_CELLS="$(FILL_CELLS)" ECO_ROUTE_ARGS="$(PNR_ANTENNA_ARGS)" DONT_USE_CELLS="$(call cell_list,dont_use)" \
 	$(call pnr_script,$(CURDIR)/flow/scripts/eco_timing.tcl,$(ECO_DIR)/eco.log,$(NUM_CORES)) && \
 	grep '^eco' $(ECO_DIR)/eco.log && \
 	if [ -f $(ECO_DIR)/5_route_eco.odb ]; then mv $(ECO_DIR)/5_route_eco.odb $(FLOW_DIR)/$(1)/results/5_route.odb; fi && \
-	sha256sum < $(FLOW_DIR)/$(1)/results/5_route.odb | cut -d' ' -f1 > $(FLOW_DIR)/$(1)/keys/eco; \
+	$(call eco_key,$(1)) > $(FLOW_DIR)/$(1)/keys/eco; \
 	fi )
 
-# Margins that the ECO mends to, at the sign-off corners and extraction
+# Margins that the ECO mends to, at the sign-off corners and extraction.
+# The setup margin holds for the endpoints other than latches and for each
+# latch's borrowing against the most that it may borrow.
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.03
 FILL_CELLS       := $(addprefix sky130_fd_sc_hd__fill_,1 2 4 8)
+
+# 1 for a functional ECO on a released layout: every cell keeps its origin
+ECO_KEEP_ORIGINS ?=
 
 # The top's clk ports count from the control registers' mean, a number of
 # each corner, so its ECO times each corner in a mode of its own

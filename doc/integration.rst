@@ -188,21 +188,39 @@ follows.
 2. Both corners are timed in one session with the level's functional
    constraints. The top is timed in one mode for each corner, because its
    ``clk`` ports count from a mean arrival that differs by corner.
-3. Where the worst setup slack is at least 0.05 ns and the worst hold slack
-   at least 0.03 ns (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``), the database
-   is left unchanged.
-4. Otherwise fill is removed, setup is repaired by sizing and buffering, and
-   hold is repaired without taking setup slack. Only new and resized cells
-   are legalized, only the nets on changed or moved cells are routed again,
-   antennas are cured by diodes, and fill is placed again. The stage fails
-   if a net is left without wires.
+3. Setup is judged on two figures, because a latch of the smoothed-edge
+   store that borrows time reads a setup slack of exactly 0 ns. The first is
+   the worst setup slack of every other endpoint (flops, clock gates,
+   macros, ports and bounded paths). The second is each latch's margin, the
+   most that it may borrow less what it borrows, at each corner.
+4. Where both setup figures are at least 0.05 ns, the worst hold slack at
+   least 0.03 ns (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``) and no net
+   breaks a slew, capacitance or fanout limit, the database is left
+   unchanged.
+5. Otherwise fill is removed, the driver of each net over a slew or load
+   limit is sized up once a round, setup is repaired by sizing and
+   buffering, and hold is repaired without taking setup slack. Only new and
+   resized cells are legalized, only the nets on changed or moved cells are
+   routed again, antennas are cured by diodes, and fill is placed again. The
+   stage fails if a net is left without wires.
+
+The stage prints its figures on lines that begin with ``eco``, as below for
+the routed lane of release 1.0 (R100).
+
+.. code-block:: text
+
+   eco before setup 0.178 ns (u_renderer.beat_data[21]$_DFFE_PP0P_/D), hold 0.145 ns
+   eco before latches at slow 1.213 ns, 3.061 of 4.273 ns borrowed (...)
+   eco before latches at fast 3.554 ns, 1.283 of 4.837 ns borrowed (...)
+   eco before 0 slew, capacitance and fanout violations
+   eco: no endpoint below the margins, database unchanged
 
 The result replaces the routed database. The stage runs again only when the
 routed database changes, and its scripts and margins are part of the route
 stage's key, so a change to them routes the level again from clean. The
-shift mode is not repaired here. In the lane the worst setup slack reads
-0 ns because the store's latches borrow time (R70), so the stage runs its
-repair and its incremental route on every build of the lane.
+shift mode is not repaired here. The setup repair works from its own view
+of the latches, so a latch margin under 0.05 ns starts the repair but is not
+checked by it, and the next extraction shows the result.
 
 9 Functional ECO
 ================
@@ -221,11 +239,26 @@ follows.
    release build, never to the flow's own. The copy is kept unpatched as
    the start of the comparison.
 3. The patched database is routed incrementally and then goes through the
-   timing ECO stage, the finish stage, the views and the hand-off as usual.
+   timing ECO stage with ``ECO_KEEP_ORIGINS=1``, the finish stage, the views
+   and the hand-off as usual.
 4. It is signed off with a sign-off configuration of its own, which repeats
    the level's and adds a ``[frozen]`` table. Its synthesis netlist is the
    one of the changed RTL, so that equivalence compares the layout with the
    new RTL.
+
+With ``ECO_KEEP_ORIGINS=1`` the timing ECO stage keeps every cell of the
+database that it reads at its origin and orientation. Fill is removed first.
+A cell is sized up only where the wider cell fits in its row, up to its
+right-hand neighbour or the row's end, since a resized cell keeps its
+location and grows to the right. A cell whose next size does not fit is
+held at its size before the repair, and a cell that the repair sized past
+its room, or placed anew, is put back and held, so that the repair buffers
+its path instead. The repair takes out no buffer and sizes no cell down.
+New buffers are legalized into free sites with every other cell locked, and
+the stage stops with an error if any cell of the database that it read has
+moved or gone, after legalization and again after routing, diodes and fill.
+The setting is part of the stage's own key and not of the route stage's,
+so setting it does not route the level again.
 
 The keys of the ``[frozen]`` table are set as below.
 

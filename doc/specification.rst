@@ -650,9 +650,28 @@ of its view, with slack to spare, so the channel's 2.5 ns is also set as a
 bound from the die pin to the lanes' pins. ``ctrl_rst_n`` reaches only the
 top's synchronizer in the west strip.
 
+The store's latches (section 7.1) are open while their entry's gated clock
+is high, the first 5.0 ns of a cycle, and take the data that the store's
+flops launch on the same rising edge. Every write therefore borrows time
+from its latch, and a latch that borrows reads a setup slack of exactly
+0 ns, so the lane's worst slack says nothing of its margin. The lane's
+setup is judged on two figures instead:
+
+* the worst setup slack of every other endpoint (flops, clock gates, SRAM
+  pins, ports and bounded paths), which includes the time that the latches
+  pass on to the paths from their outputs, and
+* each latch's margin, the most that it may borrow less what it borrows.
+  The most is the open phase less the difference in clock latency between
+  the closing and the opening edge, the latch's setup time and the clock
+  reconvergence pessimism.
+
+Both figures must be at least 0 ns at every corner. ``make lane-margins``
+gives them at the slow corner on the parasitics of the lane's sign-off.
+
 Each flow stage gets a setup margin, set from this block's runs, so that no
-endpoint meeting it fails at sign-off. The margin table is given in the
-record of R68 to R76 (section 3).
+endpoint meeting it fails at sign-off. For the lane each stage's figure is
+the lower of the two above. The margin table is given in the record of R95
+to R102 (section 5).
 
 12 Verification
 ===============

@@ -12,103 +12,111 @@ Before the clock tree it uses ideal clocks, so hold is not yet judged. Area
 is the placed standard-cell area, taps included, over the core less the
 macros.
 
-===  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
-Run  Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2, util)  Record
-===  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
-R01  ras_lane  synthesis     +0.10     0         n/a        n/a       n/a  176,000 (est.)    R01: lane count
-R02  ras_lane  placement     -0.752    -2.151    n/a        n/a       n/a  218,756 (60.4%)   R02, R03: lane setup repair
-R03  ras_lane  placement     +0.492    0         n/a        n/a       n/a  216,576 (59.8%)   R02, R03: lane setup repair
-R04  ras_lane  placement     +0.524    0         n/a        n/a       n/a  220,190 (60.8%)   R04, R05: lane grid over the SRAMs
-R05  ras       placement     +0.431    0         n/a        n/a       n/a  29,087 (4.9%)     R04, R05: lane grid over the SRAMs
-R06  ras_lane  global route  n/a       n/a       n/a        10,709    n/a  214,516 (59.2%)   R06 to R11: clock trees and routing
-R07  ras_lane  global route  +0.358    0         +0.146     8         n/a  214,516 (59.2%)   R06 to R11: clock trees and routing
-R08  ras_lane  routed        +1.190    0         +0.033     0         0    214,516 (59.2%)   R06 to R11: clock trees and routing
-R09  ras       global route  -1.491    -14.18    +0.503     1         n/a  28,580 (4.8%)     R06 to R11: clock trees and routing
-R10  ras       routed        -0.546    -2.208    +0.092     0         0    28,580 (4.8%)     R06 to R11: clock trees and routing
-R11  ras_lane  routed        +0.451    0         +0.144     0         0    sign-off slack    R06 to R11: clock trees and routing
-R12  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,490 (cells)   R12: lane's first sign-off
-R13  ras       sign-off      -1.271    -12.16    +0.448     0         0    31,644 (cells)    R13: top's first sign-off
-R14  ras       routed        -0.056    n/a       +0.433     0         0    sign-off slack    R14 to R18: top's tree balanced
-R15  ras       routed        -0.0155   n/a       -0.694     0         0    sign-off slack    R14 to R18: top's tree balanced
-R16  ras       routed        -0.087    -1.150    +0.088     0         0    flow, extracted   R14 to R18: top's tree balanced
-R17  ras       routed        -0.0015   -0.0015   +0.082     0         0    sign-off slack    R14 to R18: top's tree balanced
-R18  ras       routed        +0.202    0         +0.079     0         0    flow, extracted   R14 to R18: top's tree balanced
-R19  ras_lane  sign-off      +0.451    0         +0.144     0         0    215,488 (cells)   R19, R20, R22: whole sign-off runs
-R20  ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    R19, R20, R22: whole sign-off runs
-R21  ras       routed        +0.213    0         +0.082     0         0    flow, extracted   R19, R20, R22: whole sign-off runs
-R22  ras       sign-off      +0.212    0         +0.082     0         0    23,890 (cells)    R19, R20, R22: whole sign-off runs
-R25  ras_lane  routed        -0.962    -1.884    +0.121     0         0    sign-off slack    R25 to R50: smoothed-edge store
-R26  ras       sign-off      -1.047    -19.87    -0.043     n/a       0    4,271 (cells)     R26 to R28: top's clock trunk
-R27  ras_lane  sign-off      0.000     0         +0.068     n/a       n/a  sign-off slack    R26 to R28: top's clock trunk
-R28  ras       sign-off      +0.028    0         +0.085     6         0    2,598 (netlist)   R26 to R28: top's clock trunk
-R29  ras_lane  global route  -0.059    -0.286    n/a        842       n/a  R27's placement   R27 to R34: layer RC of the lane
-R30  ras_lane  global route  -0.000    0         n/a        974       n/a  R27's placement   R27 to R34: layer RC of the lane
-R31  ras_lane  global route  -1.426    -33.656   n/a        78        n/a  R27's placement   R27 to R34: layer RC of the lane
-R32  ras_lane  global route  -0.000    0         n/a        40        n/a  R27's placement   R27 to R34: layer RC of the lane
-R33  ras_lane  routed        0.000     0         +0.137     0         0    414,797 (48.3%)   R27 to R34: layer RC of the lane
-R34  ras       routed        -1.273    -55.52    +0.083     0         0    sign-off slack    R27 to R34: layer RC of the lane
-R35  ras       routed        -0.541    -6.742    +0.084     0         0    sign-off slack    R25 to R50: smoothed-edge store
-R36  ras_lane  routed        -1.588    -55.02    n/a        0         0    flow, extracted   R25 to R50: smoothed-edge store
-R37  ras_lane  routed        0.000     0         +0.134     0         0    sign-off slack    R25 to R50: smoothed-edge store
-R38  ras       routed        -0.421    -0.540    +0.068     0         0    sign-off slack    R25 to R50: smoothed-edge store
-R39  ras       routed        +0.403    0         +0.075     0         0    sign-off slack    R25 to R50: smoothed-edge store
-R41  ras_lane  sign-off      +0.075    0         +0.068     n/a       0    431,778 (52.3%)   R41 to R45: lane's tree
-R42  ras_lane  routed        n/a       n/a       +0.116     n/a       0    428,936 (52.0%)   R41 to R45: lane's tree
-R43  ras_lane  sign-off      +0.111    0         +0.076     n/a       0    447,016 (54.2%)   R41 to R45: lane's tree
-R44  ras_lane  routed        n/a       n/a       +0.119     n/a       n/a  n/a               R41 to R45: lane's tree
-R45  ras_lane  sign-off      +0.112    0         +0.075     n/a       0    446,157 (54.1%)   R41 to R45: lane's tree
-R46  ras_lane  routed        0.000     0         +0.126     0         0    sign-off slack    R25 to R50: smoothed-edge store
-R47  ras       routed        +0.609    0         +0.087     0         0    sign-off slack    R25 to R50: smoothed-edge store
-R48  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    R25 to R50: smoothed-edge store
-R49  ras_lane  sign-off      0.000     0         +0.126     0         0    437,571 (cells)   R25 to R50: smoothed-edge store
-R50  ras       sign-off      +0.609    0         +0.087     0         0    22,035 (cells)    R25 to R50: smoothed-edge store
-R51  ras_lane  gate level    n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
-R52  ras_lane  bench         n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
-R53  ras       bench         n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
-R54  ras_lane  gate level    n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
-R55  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   R55 to R57: flat timing
-R56  ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   R55 to R57: flat timing
-R57  ras       flat timing   0.000     0         +0.086     n/a       n/a  R49, R50 levels   R55 to R57: flat timing
-R58  ras       routed        +0.609    0         n/a        0         0    sign-off sdc      R58 to R67: port skew, RC, reset
-R59  ras_lane  routed        0.000     0         +0.129     0         0    sign-off slack    R58 to R67: port skew, RC, reset
-R60  ras       routed        +0.411    0         +0.080     0         0    sign-off slack    R58 to R67: port skew, RC, reset
-R61  ras       routed        +0.544    0         +0.073     0         0    sign-off slack    R58 to R67: port skew, RC, reset
-R62  ras_lane  sign-off      0.000     0         +0.129     0         0    433,430 (cells)   R58 to R67: port skew, RC, reset
-R63  ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    R58 to R67: port skew, RC, reset
-R64  ras_lane  routed        0.000     0         +0.129     0         0    433,440 (cells)   R58 to R67: port skew, RC, reset
-R64  ras       routed        +0.304    0         +0.063     0         0    sign-off slack    R58 to R67: port skew, RC, reset
-R65  ras       sign-off      +0.304    0         +0.063     0         0    22,517 (cells)    R58 to R67: port skew, RC, reset
-R66  ras       routed        +0.364    0         +0.065     0         0    sign-off slack    R58 to R67: port skew, RC, reset
-R67  ras       routed        +0.390    0         +0.064     0         0    sign-off slack    R58 to R67: port skew, RC, reset
-R68  ras_lane  record        0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
-R69  ras       record        +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
-R70  ras_lane  sign-off      0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
-R71  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
-R72  ras       routed        +0.390    0         +0.064     0         0    sign-off slack    R68 to R76: whole sign-off, release
-R73  ras_lane  release       0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
-R74  ras_lane  sign-off      0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
-R75  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
-R76  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
-R77  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R77 to R82: lists, bus tests
-R78  ras_lane  routed        0.000     0         +0.129     0         0    equal to R74      R77 to R82: lists, bus tests
-R78  ras       routed        +0.390    0         +0.064     0         0    equal to R75      R77 to R82: lists, bus tests
-R79  ras_lane  bench         n/a       n/a       n/a        n/a       n/a  n/a               R77 to R82: lists, bus tests
-R80  ras       bench         n/a       n/a       n/a        n/a       n/a  n/a               R77 to R82: lists, bus tests
-R81  ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R77 to R82: lists, bus tests
-R82  ras       sign-off      n/a       n/a       n/a        0         0    not finished      R77 to R82: lists, bus tests
-R83  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
-R84  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
-R85  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
-R86  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
-R87  ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
-R88  ras       record        +0.390    0         +0.064     0         0    sign-off slack    R83 to R94: shift mode, release
-R89  ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R83 to R94: shift mode, release
-R90  ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
-R91  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
-R92  ras_lane  release       0.000     0         +0.129     0         0    433,439 (cells)   R83 to R94: shift mode, release
-R93  ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
-R94  both      test          n/a       n/a       n/a        0         0    n/a               R83 to R94: shift mode, release
-===  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
+====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
+Run   Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2, util)  Record
+====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
+R01   ras_lane  synthesis     +0.10     0         n/a        n/a       n/a  176,000 (est.)    R01: lane count
+R02   ras_lane  placement     -0.752    -2.151    n/a        n/a       n/a  218,756 (60.4%)   R02, R03: lane setup repair
+R03   ras_lane  placement     +0.492    0         n/a        n/a       n/a  216,576 (59.8%)   R02, R03: lane setup repair
+R04   ras_lane  placement     +0.524    0         n/a        n/a       n/a  220,190 (60.8%)   R04, R05: lane grid over the SRAMs
+R05   ras       placement     +0.431    0         n/a        n/a       n/a  29,087 (4.9%)     R04, R05: lane grid over the SRAMs
+R06   ras_lane  global route  n/a       n/a       n/a        10,709    n/a  214,516 (59.2%)   R06 to R11: clock trees and routing
+R07   ras_lane  global route  +0.358    0         +0.146     8         n/a  214,516 (59.2%)   R06 to R11: clock trees and routing
+R08   ras_lane  routed        +1.190    0         +0.033     0         0    214,516 (59.2%)   R06 to R11: clock trees and routing
+R09   ras       global route  -1.491    -14.18    +0.503     1         n/a  28,580 (4.8%)     R06 to R11: clock trees and routing
+R10   ras       routed        -0.546    -2.208    +0.092     0         0    28,580 (4.8%)     R06 to R11: clock trees and routing
+R11   ras_lane  routed        +0.451    0         +0.144     0         0    sign-off slack    R06 to R11: clock trees and routing
+R12   ras_lane  sign-off      +0.451    0         +0.144     0         0    215,490 (cells)   R12: lane's first sign-off
+R13   ras       sign-off      -1.271    -12.16    +0.448     0         0    31,644 (cells)    R13: top's first sign-off
+R14   ras       routed        -0.056    n/a       +0.433     0         0    sign-off slack    R14 to R18: top's tree balanced
+R15   ras       routed        -0.0155   n/a       -0.694     0         0    sign-off slack    R14 to R18: top's tree balanced
+R16   ras       routed        -0.087    -1.150    +0.088     0         0    flow, extracted   R14 to R18: top's tree balanced
+R17   ras       routed        -0.0015   -0.0015   +0.082     0         0    sign-off slack    R14 to R18: top's tree balanced
+R18   ras       routed        +0.202    0         +0.079     0         0    flow, extracted   R14 to R18: top's tree balanced
+R19   ras_lane  sign-off      +0.451    0         +0.144     0         0    215,488 (cells)   R19, R20, R22: whole sign-off runs
+R20   ras       sign-off      +0.203    0         +0.079     0         0    24,271 (cells)    R19, R20, R22: whole sign-off runs
+R21   ras       routed        +0.213    0         +0.082     0         0    flow, extracted   R19, R20, R22: whole sign-off runs
+R22   ras       sign-off      +0.212    0         +0.082     0         0    23,890 (cells)    R19, R20, R22: whole sign-off runs
+R25   ras_lane  routed        -0.962    -1.884    +0.121     0         0    sign-off slack    R25 to R50: smoothed-edge store
+R26   ras       sign-off      -1.047    -19.87    -0.043     n/a       0    4,271 (cells)     R26 to R28: top's clock trunk
+R27   ras_lane  sign-off      0.000     0         +0.068     n/a       n/a  sign-off slack    R26 to R28: top's clock trunk
+R28   ras       sign-off      +0.028    0         +0.085     6         0    2,598 (netlist)   R26 to R28: top's clock trunk
+R29   ras_lane  global route  -0.059    -0.286    n/a        842       n/a  R27's placement   R27 to R34: layer RC of the lane
+R30   ras_lane  global route  -0.000    0         n/a        974       n/a  R27's placement   R27 to R34: layer RC of the lane
+R31   ras_lane  global route  -1.426    -33.656   n/a        78        n/a  R27's placement   R27 to R34: layer RC of the lane
+R32   ras_lane  global route  -0.000    0         n/a        40        n/a  R27's placement   R27 to R34: layer RC of the lane
+R33   ras_lane  routed        0.000     0         +0.137     0         0    414,797 (48.3%)   R27 to R34: layer RC of the lane
+R34   ras       routed        -1.273    -55.52    +0.083     0         0    sign-off slack    R27 to R34: layer RC of the lane
+R35   ras       routed        -0.541    -6.742    +0.084     0         0    sign-off slack    R25 to R50: smoothed-edge store
+R36   ras_lane  routed        -1.588    -55.02    n/a        0         0    flow, extracted   R25 to R50: smoothed-edge store
+R37   ras_lane  routed        0.000     0         +0.134     0         0    sign-off slack    R25 to R50: smoothed-edge store
+R38   ras       routed        -0.421    -0.540    +0.068     0         0    sign-off slack    R25 to R50: smoothed-edge store
+R39   ras       routed        +0.403    0         +0.075     0         0    sign-off slack    R25 to R50: smoothed-edge store
+R41   ras_lane  sign-off      +0.075    0         +0.068     n/a       0    431,778 (52.3%)   R41 to R45: lane's tree
+R42   ras_lane  routed        n/a       n/a       +0.116     n/a       0    428,936 (52.0%)   R41 to R45: lane's tree
+R43   ras_lane  sign-off      +0.111    0         +0.076     n/a       0    447,016 (54.2%)   R41 to R45: lane's tree
+R44   ras_lane  routed        n/a       n/a       +0.119     n/a       n/a  n/a               R41 to R45: lane's tree
+R45   ras_lane  sign-off      +0.112    0         +0.075     n/a       0    446,157 (54.1%)   R41 to R45: lane's tree
+R46   ras_lane  routed        0.000     0         +0.126     0         0    sign-off slack    R25 to R50: smoothed-edge store
+R47   ras       routed        +0.609    0         +0.087     0         0    sign-off slack    R25 to R50: smoothed-edge store
+R48   ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    R25 to R50: smoothed-edge store
+R49   ras_lane  sign-off      0.000     0         +0.126     0         0    437,571 (cells)   R25 to R50: smoothed-edge store
+R50   ras       sign-off      +0.609    0         +0.087     0         0    22,035 (cells)    R25 to R50: smoothed-edge store
+R51   ras_lane  gate level    n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
+R52   ras_lane  bench         n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
+R53   ras       bench         n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
+R54   ras_lane  gate level    n/a       n/a       n/a        n/a       n/a  n/a               R51 to R54: gate-level run times
+R55   ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   R55 to R57: flat timing
+R56   ras       flat timing   -0.336    -0.336    +0.086     n/a       n/a  R49, R50 levels   R55 to R57: flat timing
+R57   ras       flat timing   0.000     0         +0.086     n/a       n/a  R49, R50 levels   R55 to R57: flat timing
+R58   ras       routed        +0.609    0         n/a        0         0    sign-off sdc      R58 to R67: port skew, RC, reset
+R59   ras_lane  routed        0.000     0         +0.129     0         0    sign-off slack    R58 to R67: port skew, RC, reset
+R60   ras       routed        +0.411    0         +0.080     0         0    sign-off slack    R58 to R67: port skew, RC, reset
+R61   ras       routed        +0.544    0         +0.073     0         0    sign-off slack    R58 to R67: port skew, RC, reset
+R62   ras_lane  sign-off      0.000     0         +0.129     0         0    433,430 (cells)   R58 to R67: port skew, RC, reset
+R63   ras_lane  routed        0.000     0         n/a        0         0    sign-off slack    R58 to R67: port skew, RC, reset
+R64   ras_lane  routed        0.000     0         +0.129     0         0    433,440 (cells)   R58 to R67: port skew, RC, reset
+R64   ras       routed        +0.304    0         +0.063     0         0    sign-off slack    R58 to R67: port skew, RC, reset
+R65   ras       sign-off      +0.304    0         +0.063     0         0    22,517 (cells)    R58 to R67: port skew, RC, reset
+R66   ras       routed        +0.364    0         +0.065     0         0    sign-off slack    R58 to R67: port skew, RC, reset
+R67   ras       routed        +0.390    0         +0.064     0         0    sign-off slack    R58 to R67: port skew, RC, reset
+R68   ras_lane  record        0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
+R69   ras       record        +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
+R70   ras_lane  sign-off      0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
+R71   ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
+R72   ras       routed        +0.390    0         +0.064     0         0    sign-off slack    R68 to R76: whole sign-off, release
+R73   ras_lane  release       0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
+R74   ras_lane  sign-off      0.000     0         +0.129     0         0    433,440 (cells)   R68 to R76: whole sign-off, release
+R75   ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
+R76   ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R68 to R76: whole sign-off, release
+R77   ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R77 to R82: lists, bus tests
+R78   ras_lane  routed        0.000     0         +0.129     0         0    equal to R74      R77 to R82: lists, bus tests
+R78   ras       routed        +0.390    0         +0.064     0         0    equal to R75      R77 to R82: lists, bus tests
+R79   ras_lane  bench         n/a       n/a       n/a        n/a       n/a  n/a               R77 to R82: lists, bus tests
+R80   ras       bench         n/a       n/a       n/a        n/a       n/a  n/a               R77 to R82: lists, bus tests
+R81   ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R77 to R82: lists, bus tests
+R82   ras       sign-off      n/a       n/a       n/a        0         0    not finished      R77 to R82: lists, bus tests
+R83   ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R84   ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R85   ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R86   ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R87   ras       routed        n/a       n/a       n/a        0         0    sign-off sdc      R83 to R94: shift mode, release
+R88   ras       record        +0.390    0         +0.064     0         0    sign-off slack    R83 to R94: shift mode, release
+R89   ras_lane  sign-off      0.000     0         +0.129     0         0    433,439 (cells)   R83 to R94: shift mode, release
+R90   ras       sign-off      +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
+R91   ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
+R92   ras_lane  release       0.000     0         +0.129     0         0    433,439 (cells)   R83 to R94: shift mode, release
+R93   ras       release       +0.390    0         +0.064     0         0    22,559 (cells)    R83 to R94: shift mode, release
+R94   both      test          n/a       n/a       n/a        0         0    n/a               R83 to R94: shift mode, release
+R95   ras_lane  sign-off      0.000     0         +0.129     n/a       n/a  sign-off slack    R95 to R102: lane margins
+R96   ras_lane  lane margins  +0.178    0         n/a        n/a       n/a  R95's layout      R95 to R102: lane margins
+R97   ras_lane  lane margins  n/a       n/a       n/a        n/a       n/a  bad inputs        R95 to R102: lane margins
+R98   ras_lane  sign-off      0.000     0         +0.129     n/a       n/a  sign-off slack    R95 to R102: lane margins
+R99   ras_lane  sign-off      -0.060    -0.250    +0.129     n/a       n/a  sign-off slack    R95 to R102: lane margins
+R100  both      timing ECO    +0.178    0         +0.145     n/a       0    release layouts   R95 to R102: lane margins
+R101  ras_lane  routed        +0.178    0         +0.129     0         0    433,430 (cells)   R95 to R102: lane margins
+R102  both      margin table  +0.178    0         n/a        n/a       n/a  R101 and top      R95 to R102: lane margins
+====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
 with the platform's extraction rules, which, as R14 to R17 found, reached
@@ -139,6 +147,16 @@ R79 and R80 are the bench, coverage and mutant checks on the bench with the
 standalone lane. R82 was cut off when the machine was shut down, and R91
 failed because the lane had no passed run in its build folder. R94 is
 ``make test``, the command that CI runs, from a clean clone.
+
+From R96 the lane's WNS is the worst setup slack of its endpoints other
+than the store's latches, which read 0 ns while they borrow, and the
+latches' least margin is given in the record (1.213 ns in R96 and R101).
+R95, R98 and R99 are sign-off's slack check alone on a build of release
+1.0, R98 and R99 with a scratch copy of the functional constraints that
+bounds the latches' borrowing at 4.0 and 3.0 ns. R97 gave the margins
+script two bad inputs, and both runs failed. R100 ran the timing ECO stage
+in scratch build folders on the release's lane and top, and R101 rebuilt
+the lane from routing with it. R102 is ``make stage-margins``.
 
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,

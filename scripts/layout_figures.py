@@ -78,6 +78,12 @@ def run_session(args, level, settings, corner):
             result["registers"][words[2]] = [int(words[3])] + [float(word) for word in words[4:]]
         elif re.match(r"layout (setup|hold)_(wns|tns) ", line):
             result.setdefault("slack", {})[words[1]] = words[2]
+        elif line.startswith("layout latches "):
+            result["latches"] = int(words[2])
+        elif line.startswith("layout register_wns "):
+            result["register_wns"] = words[2]
+        elif line.startswith("layout latch_margin "):
+            result["latch_margin"] = words[2]
         elif line.startswith("layout macro "):
             result["macros"].append((words[2], words[3], float(words[4]), float(words[5])))
         elif re.match(r"(\[ERROR|Error)", line):
@@ -86,6 +92,10 @@ def run_session(args, level, settings, corner):
         result["problems"].append("session did not finish")
     if len(result.get("slack", {})) != 4:
         result["problems"].append("no slack")
+    if "latches" not in result:
+        result["problems"].append("no latch count")
+    elif result["latches"] and ("register_wns" not in result or "latch_margin" not in result):
+        result["problems"].append("latches without their margin or the other endpoints' slack")
     if "utilization" not in result or "blockages" not in result:
         result["problems"].append("no utilization")
     if not any(figures[0] for figures in result["registers"].values()):
@@ -203,13 +213,16 @@ def main():
 
     # Slack
     print("\nSlack of each level with its extracted SPEF, functional mode, ns (the top "
-          "reads the block's timing view)\n")
+          "reads the block's timing view). A latch that borrows reads a setup slack of 0, so "
+          "a level with latches also gives the worst setup slack of its other endpoints and "
+          "the latches' least margin, the most that a latch may borrow less what it borrows\n")
     print(f"{'level':>9} {'corner':>6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} "
-          f"{'hold TNS':>10}")
+          f"{'hold TNS':>10} {'other WNS':>10} {'latches':>8}")
     for result in results:
         slack = result["slack"]
         print(f"{result['level']:>9} {result['corner']:>6} " + " ".join(
-            f"{slack[key]:>10}" for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")))
+            f"{slack[key]:>10}" for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns"))
+            + f" {result.get('register_wns', '-'):>10} {result.get('latch_margin', '-'):>8}")
 
     # Insertion delay
     print("\nInsertion delay from the clock port to register clock pins, midway between early "

@@ -120,6 +120,18 @@ puts "layout setup_tns [ns [sta::total_negative_slack_cmd max]]"
 puts "layout hold_wns [ns [sta::worst_slack_cmd min]]"
 puts "layout hold_tns [ns [sta::total_negative_slack_cmd min]]"
 
+# Latches that borrow read a setup slack of 0, so the other endpoints and
+# the latches' least margin are given apart
+source [file join [file dirname [info script]] .. flow scripts setup_figures.tcl]
+lassign [latch_borrowing] latches least
+puts "layout latches $latches"
+if {$latches} {
+    lassign [register_slack [endpoint_slacks]] slack endpoint
+    lassign $least name borrowed most
+    puts [format "layout register_wns %.3f %s" $slack $endpoint]
+    puts [format "layout latch_margin %.3f %.3f %.3f %s" [expr {$most - $borrowed}] $borrowed $most $name]
+}
+
 # ----------------------------------------------------------------------------
 # Clock latency
 # ----------------------------------------------------------------------------

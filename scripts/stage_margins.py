@@ -34,16 +34,40 @@ class Unparsed(Exception):
     pass
 
 
-def summary_wns(text, path):
-    found = re.findall(r"^summary wns_slow\s+(-?\d+\.\d+)\s*$", text, re.MULTILINE)
+def one_figure(text, path, line):
+    found = re.findall(rf"^{line}\s+(-?\d+(?:\.\d+)?)\b", text, re.MULTILINE)
     if len(found) != 1:
-        raise Unparsed(f"{path}: {len(found)} lines 'summary wns_slow'")
+        raise Unparsed(f"{path}: {len(found)} lines '{line}'")
     return float(found[0])
+
+
+# A latch that borrows reads a setup slack of 0. Where a level has latches,
+# its figure is the lower of its other endpoints' worst slack and the
+# latches' least margin, the most that a latch may borrow less what it
+# borrows; both are returned with it. A report that gives no latch count
+# is read only for a level without latches.
+def latch_figures(text, path, prefix, latched):
+    if not re.search(rf"^{prefix} latches\S*\s", text, re.MULTILINE):
+        if latched:
+            raise Unparsed(f"{path}: no latch figures for a level with latches")
+        return None
+    latches = one_figure(text, path, rf"{prefix} latches\S*")
+    if not latches:
+        return None
+    register = one_figure(text, path, rf"{prefix} register_wns\S*")
+    margin = one_figure(text, path, rf"{prefix} latch_margin\S*")
+    return min(register, margin), register, margin
+
+
+def summary_wns(text, path, latched):
+    wns = one_figure(text, path, "summary wns_slow")
+    figures = latch_figures(text, path, "summary", latched)
+    return (wns, None) if figures is None else (figures[0], figures[2])
 
 
 # The setup repair after the tree prints a table whose last row, "final",
 # gives the WNS the stage leaves. The hold repair's table comes after it.
-def repair_wns(text, path):
+def repair_wns(text, path, latched):
     lines = text.splitlines()
     header = [number for number, line in enumerate(lines)
               if re.match(r"^\s*Iter\s*\|.*\|\s*WNS\s*\|", line)]
@@ -55,7 +79,7 @@ def repair_wns(text, path):
         cells = [cell.strip() for cell in line.split("|")]
         if cells[0] == "final":
             try:
-                return float(cells[wns])
+                return float(cells[wns]), None
             except (IndexError, ValueError):
                 raise Unparsed(f"{path}: unreadable row '{line.strip()}'")
         if not line.strip() or line.startswith("["):
@@ -63,26 +87,31 @@ def repair_wns(text, path):
     raise Unparsed(f"{path}: setup repair table has no final row")
 
 
-def layout_wns(text, path):
-    found = re.findall(r"^layout setup_wns\s+(-?\d+\.\d+)\s*$", text, re.MULTILINE)
-    if len(found) != 1:
-        raise Unparsed(f"{path}: {len(found)} lines 'layout setup_wns'")
-    return float(found[0])
+def layout_wns(text, path, latched):
+    wns = one_figure(text, path, "layout setup_wns")
+    figures = latch_figures(text, path, "layout", True)
+    return (wns, None) if figures is None else (figures[0], figures[2])
 
 
+# The extracted stage is read first: its latch count tells whether the
+# other stages must give latch figures too
 def level_slacks(directory, extracted):
     slacks = {}
+    margins = {}
     wireless = set()
-    for stage, name, kind in STAGES:
+    latched = None
+    for stage, name, kind in [STAGES[-1], *STAGES[:-1]]:
         path = Path(extracted) if kind == "layout" else Path(directory) / name
         if not path.is_file():
             raise Unparsed(f"missing {path}")
         text = path.read_text(errors="replace")
         reader = {"summary": summary_wns, "repair": repair_wns, "layout": layout_wns}[kind]
-        slacks[stage] = reader(text, path)
+        slacks[stage], margins[stage] = reader(text, path, latched)
+        if kind == "layout":
+            latched = margins[stage] is not None
         if NO_WIRES in text:
             wireless.add(stage)
-    return slacks, wireless
+    return slacks, margins if latched else None, wireless
 
 
 def table(header, rows):
@@ -105,6 +134,7 @@ def main():
 
     extracted = dict(item.split("=", 1) for item in args.extracted)
     slacks = {}
+    latch_margins = {}
     wireless = set()
     failures = []
     for item in args.levels:
@@ -113,8 +143,10 @@ def main():
             failures.append(f"no extracted figure for {level}")
             continue
         try:
-            slacks[level], stages = level_slacks(directory, extracted[level])
+            slacks[level], margins, stages = level_slacks(directory, extracted[level])
             wireless |= stages
+            if margins is not None:
+                latch_margins[level] = margins
         except Unparsed as problem:
             failures.append(str(problem))
     if failures:
@@ -133,6 +165,9 @@ def main():
             wns = slacks[level][stage]
             following = slacks[level][names[index + 1]] if index + 1 < len(names) else None
             row += [f"{wns:.3f}", "" if following is None else f"{wns - following:.3f}"]
+            if level in latch_margins:
+                margin = latch_margins[level][stage]
+                row.append("" if margin is None else f"{margin:.3f}")
             drops.append(wns - slacks[level][final])
         largest = max(0.0, *drops)
         row += [f"{largest:.3f}", f"{largest + args.reserve:.3f}"]
@@ -141,6 +176,8 @@ def main():
     header = ["Stage", "Parasitics"]
     for level in levels:
         header += [f"{level} WNS", f"{level} drop"]
+        if level in latch_margins:
+            header.append(f"{level} latches")
     header += ["Largest drop", "Margin"]
 
     print(".. Generated by scripts/stage_margins.py from the flow's reports; do not edit.")
@@ -149,6 +186,12 @@ def main():
           f"{' and '.join(levels)}, in ns, and its drop to the next stage. The margin that a "
           f"stage must keep is the largest drop from it to the extracted figure at either "
           f"level, where slack was lost, plus a reserve of {args.reserve:.2f} ns.")
+    if latch_margins:
+        print(f"A latch that borrows reads a setup slack of 0, so the WNS of "
+              f"{' and '.join(latch_margins)} is the lower of the other endpoints' worst slack "
+              f"and the latches' least margin, the most that a latch may borrow less what it "
+              f"borrows, which the latches column gives. The clock tree's row is the repair's "
+              f"own figure.")
     print()
     print(table(header, rows))
     return 0

@@ -42,7 +42,7 @@ TIMING_RESERVE ?= 0.10
 
 TIMING_LANE_PATHS = $(foreach lane,$(shell seq 0 $$(($(LANES) - 1))),g_lane[$(lane)].u_lane)
 
-.PHONY: flat-timing stage-margins layout-figures
+.PHONY: flat-timing stage-margins layout-figures lane-margins
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -99,3 +99,22 @@ stage-margins:
 		--extracted ras_lane=$(TIMING_DIR)/layout/ras_lane_slow.log \
 		--extracted ras=$(TIMING_DIR)/layout/ras_slow.log \
 		ras_lane=$(TIMING_LANE_LEVEL) ras=$(TIMING_TOP_LEVEL)
+
+# ----------------------------------------------------------------------------
+# Lane margins
+# ----------------------------------------------------------------------------
+# The lane's setup figures at ss apart from its latches, and the latches'
+# borrowing, on the parasitics that sign-off extracted. A whole sign-off run
+# leaves them in its folder; LANE_MARGINS_SPEF names those of another run.
+LANE_MARGINS_SPEF ?= build/signoff/ras_lane/parasitics/ss_100C_1v60.spef
+LANE_MARGINS_SDC  ?= constraints/ras_lane_func.sdc
+
+lane-margins:
+	mkdir -p $(TIMING_DIR)
+	MARGINS_LEFS="$(TIMING_CELL_LEFS) $(TIMING_SRAM_LEF)" \
+	MARGINS_LIBS="$(TIMING_SLOW_LIB) $(TIMING_SRAM_LIB)" MARGINS_DEF=$(TIMING_LANE_DEF) \
+	MARGINS_SDC=$(LANE_MARGINS_SDC) MARGINS_SPEF=$(LANE_MARGINS_SPEF) \
+	$(TIMING_OPENROAD) -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/lane_margins.tcl \
+		> $(TIMING_DIR)/lane_margins.log 2>&1; \
+	status=$$?; grep -E '^(margins|Error)' $(TIMING_DIR)/lane_margins.log; \
+	test $$status -eq 0 && grep -qx 'margins done' $(TIMING_DIR)/lane_margins.log

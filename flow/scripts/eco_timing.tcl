@@ -28,18 +28,13 @@ if {[info exists ::env(ECO_CORNER_MODES)] && $::env(ECO_CORNER_MODES)} {
     set corner_libs  [dict create slow $::env(ECO_SLOW_LIBS) fast $::env(ECO_FAST_LIBS)]
     set corner_spefs [dict create slow $::env(ECO_SLOW_SPEF) fast $::env(ECO_FAST_SPEF)]
     source [file join [file dirname [info script]] corner_modes.tcl]
+    set scenes {slow_only fast_only}
 } else {
     read_spef -corner slow $::env(ECO_SLOW_SPEF)
     read_spef -corner fast $::env(ECO_FAST_SPEF)
     read_sdc $::env(LEVEL_SDC)
     set_propagated_clock [all_clocks]
-}
-
-proc report_slack {label} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "eco %-6s setup %.3f ns, hold %.3f ns" $label $setup $hold]
-    return [list $setup $hold]
+    set scenes {slow fast}
 }
 
 proc design_faults {} {
@@ -47,8 +42,31 @@ proc design_faults {} {
           [sta::max_fanout_violation_count]}
 }
 
-lassign [report_slack before] setup hold
+# ----------------------------------------------------------------------------
+# Figures before the repair
+# ----------------------------------------------------------------------------
+# A latch that borrows reads a setup slack of 0, which would send every
+# level with latches through the repair. Setup is judged on the other
+# endpoints, and each latch on its margin, the most that it may borrow less
+# what it borrows, at each corner.
+source [file join [file dirname [info script]] setup_figures.tcl]
+
+lassign [register_slack [endpoint_slacks]] setup endpoint
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set faults [design_faults]
+puts [format "eco before setup %.3f ns (%s), hold %.3f ns" $setup $endpoint $hold]
+
+set latch_margin ""
+foreach scene $scenes {
+    lassign [latch_borrowing -scenes $scene] latches least
+    if {!$latches} break
+    lassign $least name borrowed most
+    puts [format "eco before latches at %s %.3f ns, %.3f of %.3f ns borrowed (%s)" \
+        $scene [expr {$most - $borrowed}] $borrowed $most $name]
+    if {$latch_margin eq "" || $most - $borrowed < $latch_margin} {
+        set latch_margin [expr {$most - $borrowed}]
+    }
+}
 puts "eco before $faults slew, capacitance and fanout violations"
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
@@ -56,7 +74,8 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 # ----------------------------------------------------------------------------
 # Nothing to mend
 # ----------------------------------------------------------------------------
-if {$setup >= $setup_margin && $hold >= $hold_margin && $faults == 0} {
+set setup_short [expr {$setup < $setup_margin || ($latch_margin ne "" && $latch_margin < $setup_margin)}]
+if {!$setup_short && $hold >= $hold_margin && $faults == 0} {
     puts "eco: no endpoint below the margins, database unchanged"
     exit
 }
@@ -64,10 +83,16 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $faults == 0} {
 # ----------------------------------------------------------------------------
 # Cells before the repair
 # ----------------------------------------------------------------------------
+# Fill is removed below and placed again, so it is not compared
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[[$inst getMaster] isFiller]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set keep_origins [expr {[info exists ::env(ECO_KEEP_ORIGINS)] && [string is true -strict $::env(ECO_KEEP_ORIGINS)]}]
+if {$keep_origins} {
+    puts "eco: every cell keeps its origin"
 }
 
 # ----------------------------------------------------------------------------
@@ -93,27 +118,78 @@ proc driver_of {pin_name} {
     return [get_cells -of_objects $driver]
 }
 
-proc larger_master {cell} {
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
-        return ""
+# Next size up in a master's family, from the cells that are not on the
+# don't-use list
+proc larger_master {master} {
+    global larger_masters
+    if {[info exists larger_masters($master)]} {
+        return $larger_masters($master)
     }
     set best ""
-    foreach lib_cell [get_lib_cells ${family}_*] {
-        set name [get_property $lib_cell name]
-        if {$name in $::env(DONT_USE_CELLS)} {
-            continue
-        }
-        if {[regexp {_([0-9]+)$} $name -> other] && $other > $size &&
-            ($best eq "" || $other < [lindex $best 0])} {
-            set best [list $other $name]
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+            set name [get_property $lib_cell name]
+            if {$name in $::env(DONT_USE_CELLS)} {
+                continue
+            }
+            if {[regexp {_([0-9]+)$} $name -> other] && $other > $size &&
+                ($best eq "" || $other < [lindex $best 0])} {
+                set best [list $other $name]
+            }
         }
     }
-    return [lindex $best 1]
+    set larger_masters($master) [lindex $best 1]
 }
 
-proc size_up_drivers {} {
-    set sized 0
+proc master_width {name} {
+    [[ord::get_db] findMaster $name] getWidth
+}
+
+# Room to the right of each named cell in its row, in database units, up to
+# the next cell or the row's end. A resized cell keeps its location and
+# grows to the right, whatever its orientation. Macros have no room.
+proc row_room {names} {
+    set block [ord::get_db_block]
+    set segments [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set lines [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend lines [$box yMin] [list [$box xMin] [$box xMax] $name]
+    }
+
+    set room [dict create]
+    dict for {y cells} $lines {
+        set cells [lsort -integer -index 0 $cells]
+        set row_ends [expr {[dict exists $segments $y] ? [dict get $segments $y] : {}}]
+        for {set index 0} {$index < [llength $cells]} {incr index} {
+            lassign [lindex $cells $index] left right name
+            set limit ""
+            foreach segment $row_ends {
+                lassign $segment from to
+                if {$from <= $left && $left < $to} {
+                    set limit $to
+                }
+            }
+            if {$limit eq ""} continue
+            if {$index + 1 < [llength $cells]} {
+                set limit [expr {min($limit, [lindex $cells $index+1 0])}]
+            }
+            dict set room $name [expr {$limit - $right}]
+        }
+    }
+    return $room
+}
+
+# Drivers over a slew or load limit, each sized up once a round. Where
+# cells keep their origins, a driver whose next size does not fit is left.
+proc size_up_drivers {keep_origins} {
+    set drivers [dict create]
     foreach check {max_slew max_capacitance} {
         with_output_to_variable text { report_check_types -$check -violators }
         foreach line [split $text \n] {
@@ -121,52 +197,165 @@ proc size_up_drivers {} {
                 continue
             }
             set cell [driver_of $pin_name]
-            if {$cell eq ""} {
-                continue
-            }
-            set master [larger_master $cell]
-            if {$master ne ""} {
-                replace_cell $cell $master
-                incr sized
+            if {$cell ne ""} {
+                dict set drivers [get_full_name $cell] $cell
             }
         }
     }
-    return $sized
+    if {$keep_origins} {
+        set room [row_room [dict keys $::before]]
+    }
+
+    set sized 0
+    set left 0
+    foreach cell [dict values $drivers] {
+        set inst [sta::sta_to_db_inst $cell]
+        set current [[$inst getMaster] getName]
+        set master [larger_master $current]
+        if {$master eq "" || [$inst isDoNotTouch]} {
+            incr left
+            continue
+        }
+        if {$keep_origins && (![dict exists $room [$inst getName]] ||
+            [master_width $master] - [master_width $current] > [dict get $room [$inst getName]])} {
+            incr left
+            continue
+        }
+        replace_cell $cell $master
+        incr sized
+    }
+    return [list $sized $left]
 }
 
 for {set round 1} {$faults && $round <= 3} {incr round} {
-    set sized [size_up_drivers]
+    lassign [size_up_drivers $keep_origins] sized left
     set faults [design_faults]
-    puts "eco sizing round $round: $sized drivers sized up, $faults violations left"
+    puts "eco sizing round $round: $sized drivers sized up, $left left as they are, $faults violations left"
     if {!$sized} {
         break
     }
 }
-if {$setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-}
-# Hold buffers may not take setup slack: with that allowed, the top's ECO
-# took setup from -1.56 to -3.13 ns after extraction
-if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+
+# Cells that keep their origins are held at their size where the next size
+# does not fit, so that the repair buffers their paths instead. The hold
+# is lifted before the database is written.
+set held {}
+if {$keep_origins} {
+    set room [row_room [dict keys $before]]
+    dict for {name space} $room {
+        set inst [$block findInst $name]
+        set current [[$inst getMaster] getName]
+        set master [larger_master $current]
+        if {$master eq "" || [$inst isDoNotTouch]} continue
+        if {[master_width $master] - [master_width $current] > $space} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    puts "eco: [llength $held] cells held at their size, the next one does not fit"
 }
 
-# Only new and resized cells move in legalization
+# With origins kept, no buffer is taken out and no cell is sized down, moved
+# or copied, so that the repair changes no more of the layout than it must.
+# The clock tree and the placement stay as they stand.
+set repair_options {}
+if {$keep_origins} {
+    set repair_options {-skip_buffer_removal -skip_gate_cloning -skip_size_down -skip_cell_moves
+        -skip_placing_again -skip_last_gasp}
+}
+
+# The repair may place a resized cell anew, in another row or the other
+# way round. Each cell goes back to its origin and orientation, and one
+# that no longer fits there goes back to its size and is held, and the
+# repair runs again.
+proc restore_origins {} {
+    global before block
+    set restored 0
+    dict for {name record} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $record master location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            incr restored
+        }
+    }
+    return $restored
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    if {$setup_short} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$repair_options
+    }
+    # Hold buffers may not take setup slack: with that allowed, the top's ECO
+    # took setup from -1.56 to -3.13 ns after extraction
+    if {$hold < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+    }
+    if {!$keep_origins} break
+
+    set restored [restore_origins]
+    set room [row_room [dict keys $before]]
+    set overhanging {}
+    dict for {name record} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq [lindex $record 0]} continue
+        if {![dict exists $room $name] || [dict get $room $name] < 0} {
+            lappend overhanging $inst
+        }
+    }
+    foreach inst $overhanging {
+        replace_cell [sta::db_inst_to_sta $inst] [lindex [dict get $before [$inst getName]] 0]
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    puts "eco repair round $round: $restored cells put back at their origins,\
+        [llength $overhanging] sized past their room taken back and held"
+    if {![llength $overhanging]} break
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# New cells find free sites, and resized cells move too unless every cell
+# keeps its origin. The rest are locked, and later unlocked, unless they
+# were locked before.
+proc check_origins {step} {
+    global before block
+    set moved {}
+    dict for {name record} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getLocation] ne [lindex $record 1] ||
+            [$inst getOrient] ne [lindex $record 2]} {
+            lappend moved [string map {\\ {}} $name]
+        }
+    }
+    if {[llength $moved]} {
+        error "eco: [llength $moved] cells moved or removed by $step: [lrange $moved 0 4]"
+    }
+    puts "eco: every cell at its origin after $step"
+}
+
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
+    set kept [dict exists $before $name]
+    set same_size [expr {$kept && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+    if {!$same_size} {
         lappend changed $inst
+    }
+    if {$kept && ($keep_origins || $same_size) && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $changed $inst] < 0} {
+if {$keep_origins} {
+    check_origins legalization
+} else {
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
@@ -208,6 +397,15 @@ source [file join [file dirname [info script]] route_antennas_final.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {$keep_origins} {
+    check_origins "routing, diodes and fill"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 
 set open 0
 foreach net [$block getNets] {

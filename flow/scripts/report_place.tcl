@@ -49,5 +49,17 @@ puts "summary cell_area    [format %.0f $cell_area]"
 puts "summary utilization  [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]"
 puts "summary wns_slow     [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts "summary tns_slow     [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+
+# Latches that borrow read a setup slack of 0, so the other endpoints and
+# the latches' least margin are given apart
+source [file join [file dirname [info script]] setup_figures.tcl]
+lassign [latch_borrowing] latches least
+puts "summary latches_slow      $latches"
+if {$latches} {
+    lassign [register_slack [endpoint_slacks]] slack
+    lassign $least name borrowed most
+    puts "summary register_wns_slow [format %.3f $slack]"
+    puts "summary latch_margin_slow [format %.3f [expr {$most - $borrowed}]]"
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 3

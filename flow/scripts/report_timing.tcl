@@ -31,6 +31,19 @@ puts "summary wns_$corner      [format %.3f [sta::time_sta_ui [sta::worst_slack_
 puts "summary tns_$corner      [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts "summary hold_wns_$corner [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts "summary hold_tns_$corner [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+
+# A latch that borrows reads a setup slack of 0, so a level with latches
+# also gives the worst slack of its other endpoints and the latches' least
+# margin, the most that a latch may borrow less what it borrows
+source [file join [file dirname [info script]] setup_figures.tcl]
+lassign [latch_borrowing] latches least
+puts "summary latches_$corner      $latches"
+if {$latches} {
+    lassign [register_slack [endpoint_slacks]] slack
+    lassign $least name borrowed most
+    puts "summary register_wns_$corner [format %.3f $slack]"
+    puts "summary latch_margin_$corner [format %.3f [expr {$most - $borrowed}]]"
+}
 report_clock_skew
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3

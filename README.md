@@ -43,7 +43,7 @@ The targets are given below with the measured figures and the run of each
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane passes (sign-off's figure reads 0 ns because the store's latches borrow time), top +0.390 ns | R89, R90 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.178 ns at its other endpoints, and each store latch at least 1.213 ns inside the most that it may borrow (sign-off's own figure reads 0 ns while the latches borrow), top +0.390 ns | R96, R90 |
 | Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R89, R90 |
 | Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps with port skew 0.421 ns, top 110.7 ps with 0.020 ns | R89, R90 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
@@ -57,7 +57,7 @@ The targets are given below with the measured figures and the run of each
 | Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R89, R90 |
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R89, R90 |
 | Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels, WNS gap 0.000 ns in the lane and +0.068 ns at the top | own checks on R89, R90 |
-| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.422 ns a stage (record R68 to R76, section 3) | own checks on R89, R90 |
+| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.260 ns a stage, with the lane's figures through its latches (record R95 to R102, section 5) | R102 |
 | Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R89, R90 |
 | Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.0% (lane) and 99.2% (top), gate level 24 of 24 items at each level | R89, R90 |
 | Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95%, on the main bench alone | R89, R90 |
@@ -93,7 +93,8 @@ The make targets are listed below.
 | `make test` | the test command, with the sign-off lock, design, bench, coverage and mutants at both levels, both levels synthesized, placed and routed at full size with the timing ECO, then the pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check |
 | `make signoff` | every level from the RTL to GDS and hand-off views, the whole sign-off of both levels, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty and mean clock arrival a corner, netlists, SPEF a corner and SDC of each mode of both levels in `build/handoff`, with a manifest |
-| `make own-checks` | scan shift, reset simulation, cell check, RC check, flat timing, layout figures and stage margins |
+| `make own-checks` | scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins and the lane's margins |
+| `make lane-margins` | the lane's setup figures at ss on sign-off's parasitics: the worst slack apart from the store's latches, and the latches' borrowing against the most that each may borrow |
 | `make pictures` | the committed layout pictures from the last layouts |
 | `make record` | whole sign-off runs that write `runs/signoff.csv` |
 | `make cases` | the test cases again from the reference model |
@@ -117,6 +118,9 @@ The items below are closed.
   lane's reset pin.
 * The timing ECO stage on the routed database of each level, which also
   mends slew by sizing (`flow/scripts/eco_timing.tcl`, run by make and CI).
+  It judges the lane's setup apart from the store's latches and on each
+  latch's borrowing, so it no longer repairs a lane that meets its margins
+  (R100, R101).
 * The top's shift-mode constraint check, with `scan_en` left free in the
   top's shift constraints (R83 to R88). The pending list is empty.
 * The cell lists: synthesis, the layout stages, the tree builder, the clock
@@ -153,4 +157,11 @@ The items below are open, or are weaknesses that stay listed.
   mean clock arrival. The hand-off also holds each mode written out on the
   final layout, which needs neither (integration notes, section 10).
 * A later functional ECO is written down (integration notes, section 9) but
-  has no make target.
+  has no make target. The timing ECO stage has its mode for one, in which
+  every cell keeps its origin (`ECO_KEEP_ORIGINS=1`), tried on the release
+  lane only (R100).
+* A bound on the store latches' borrowing (`set_max_time_borrow`, 4.0 ns) is
+  proposed and not in the constraints (record R95 to R102, section 3).
+* The lane's final layout changed with the ECO's new trigger (R101): one
+  cell is smaller and stays in place, and the SRAMs and tap cells stay
+  fixed. Its views, the top on it and its whole sign-off were not run.
