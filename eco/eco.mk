@@ -20,12 +20,16 @@ eco: $(ECO_TOP)-views
 # Patched sources
 # ----------------------------------------------------------------------------
 # The release's sources are copied and the patch is applied to the copy, so
-# that the release itself still builds from the tree as it stands.
+# that the release itself still builds from the tree as it stands. The
+# patched model must write the patch's cases again, byte for byte.
 eco-source:
 	@$(call when_changed,eco,source,$(ECO_PATCH) $(foreach dir,$(ECO_COPIED),$(shell find $(dir) -type f | sort)), \
 		rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
 		cp -r $(ECO_COPIED) $(ECO_SOURCE)/ && \
 		patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH) && \
+		( cd $(ECO_SOURCE) && python3 model/make_cases.py --out cases.check > /dev/null ) && \
+		diff -r -q $(ECO_SOURCE)/tests/cases $(ECO_SOURCE)/cases.check && \
+		rm -rf $(ECO_SOURCE)/cases.check && \
 		python3 scripts/eco_design.py --source build/eco/$(ECO_NAME) \
 			--out build/eco/$(ECO_NAME)/designs)
 
@@ -110,6 +114,11 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) LANES=$(LANES) RCX_RULES=$(RCX_slow) \
 	LAYER_PARASITICS_FILE=$(LAYER_RC_$(2)) $(3) do-finish do-gds
+
+# The timing ECO stage keeps every cell of the release at its origin. The
+# setting is private, so that the release's own stage, a prerequisite,
+# runs as before.
+$(ECO_LANE)-eco $(ECO_TOP)-eco: private ECO_KEEP_ORIGINS := 1
 
 $(ECO_LANE)-eco: $(ECO_LANE)-apply
 	@$(call eco,$(ECO_LANE),$(LANE_SDC),$(SLOW_LIB) $(SRAM_LIB),$(FAST_LIB) $(SRAM_LIB))

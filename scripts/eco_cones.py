@@ -410,13 +410,19 @@ class Plan:
         return reference
 
     def siblings(self, name, pin):
-        """Registers of the release whose pin shares the new register's source"""
+        """Registers of the release, of the new register's kind, whose pin
+        shares its source"""
         source = self.source(self.new, self.new_values, self.new.cells[name][1][pin])
         if source is None:
             raise NetlistError(f"{name}/{pin}: a gate drives it")
         found = []
+        kind = family(self.new.cells[name][0])[:len("sky130_fd_sc_hd__") + 2]
         for other, (master, pins) in self.old.cells.items():
             if other == name or pin not in pins or not self.old.is_state(other):
+                continue
+            # Only registers of the same kind: a clock gate's clock pin,
+            # for one, stands early on the tree
+            if not family(master).startswith(kind):
                 continue
             if other in self.layout_cells and self.source(self.old, self.old_values, pins[pin]) == source:
                 found.append(other)

@@ -8,22 +8,28 @@ except = [
     # registers added by the change (2)
     "u_regs.invert_committed$_SDFFE_PP0P_",
     "u_regs.invert_pending$_SDFFE_PP0P_",
-    # gates of the release's replaced cones, removed (33)
-    "_1167_",
-    "_1169_",
-    "_1171_",
-    "_1172_",
-    "_1173_",
+    # gates of the release's replaced cones, removed (32)
+    "_1150_",
+    "_1152_",
+    "_1154_",
+    "_1155_",
+    "_1156_",
+    "_1669_",
+    "_1678_",
+    "_1679_",
     "_1684_",
-    "_1690_",
-    "_1691_",
     "_1692_",
-    "_1697_",
-    "_1701_",
-    "_1702_",
-    "_1703_",
-    "_1704_",
-    "_1705_",
+    "_1693_",
+    "_1694_",
+    "_1695_",
+    "_1696_",
+    "_1777_",
+    "_1778_",
+    "_1779_",
+    "_1780_",
+    "_1782_",
+    "_1783_",
+    "_1784_",
     "_1785_",
     "_1786_",
     "_1787_",
@@ -34,12 +40,5 @@ except = [
     "_1793_",
     "_1794_",
     "_1795_",
-    "_1796_",
-    "_1798_",
-    "_1799_",
-    "_1800_",
-    "_1801_",
-    "_1802_",
-    "_1803_",
-    "rebuffer995"
+    "rebuffer1012"
 ]

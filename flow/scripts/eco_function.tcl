@@ -34,7 +34,7 @@ proc note {text} {
 # Cells and places of the release
 set start [dict create]
 foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 # ----------------------------------------------------------------------------
 # Fill and incremental routing
@@ -394,32 +394,36 @@ proc net_centre {net inst} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-for {set pass 0} {$pass < 40} {incr pass} {
-    set shift 0
-    foreach inst $added {
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            set point [net_centre $net $inst]
-            if {$point eq ""} continue
-            lassign $point x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
+proc settle {cells skipped {clock_weight 1}} {
+    for {set pass 0} {$pass < 40} {incr pass} {
+        set shift 0
+        foreach inst $cells {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in $skipped} continue
+                set point [net_centre $net $inst]
+                if {$point eq ""} continue
+                lassign $point x y
+                set weight [expr {[$net getSigType] eq "CLOCK" ? $clock_weight : 1}]
+                incr sum_x [expr {$weight * $x}]
+                incr sum_y [expr {$weight * $y}]
+                incr count $weight
+            }
+            if {$count == 0} continue
+            lassign [inside $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+            set master [$inst getMaster]
+            lassign [centre $inst] old_x old_y
+            set shift [expr {max($shift, abs($x - $old_x) + abs($y - $old_y))}]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         }
-        if {$count == 0} continue
-        lassign [inside $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
-        set master [$inst getMaster]
-        lassign [centre $inst] old_x old_y
-        set shift [expr {max($shift, abs($x - $old_x) + abs($y - $old_y))}]
-        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        if {$shift < [ord::microns_to_dbu 2.0]} break
     }
-    if {$shift < [ord::microns_to_dbu 2.0]} break
+    return [expr {$pass + 1}]
 }
-note "new cells settled in [expr {$pass + 1}] passes"
+note "new cells settled in [settle $added {POWER GROUND CLOCK}] passes"
 
 # Clock and reset pins of new registers take the net of the nearest
 # register of the release that shares their source, a leaf of its tree.
@@ -440,6 +444,12 @@ foreach entry $deferred {
     touch $net
 }
 
+# Then the places settle again with the clock nets, weighted 16 times, so
+# that a new register stands by the leaf of the tree that it joined. A
+# clock gate of two registers in the lane control drove its third at 268 ps
+# of slew with the clock weighted like any net, and at 209 ps with four.
+note "new cells settled with their clocks in [settle $added {POWER GROUND} 16] passes"
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
@@ -457,6 +467,97 @@ foreach inst $locked {
 }
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each new register joins a chain between two of its flops. A delay cell
+# on its own scan output, midway to the next flop, holds the shift path's
+# hold time, since the flops stand close together.
+set chains [dict create]
+set order {}
+set chain_file [open $::env(ECO_CHAINS_IN)]
+set header {}
+while {[gets $chain_file line] >= 0} {
+    if {[string match #* $line]} { lappend header $line; continue }
+    lassign $line chain position name
+    dict lappend chains $chain $name
+}
+close $chain_file
+
+set delay [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+set delays 0
+set places [dict create]
+dict for {chain names} $chains {
+    foreach name $names {
+        set other [$block findInst $name]
+        if {$other eq "NULL"} { error "eco: chain flop $name is not in the database" }
+        dict set places $name [centre $other]
+    }
+}
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# A new register goes where it lengthens its chain least, between two
+# neighbours of the chain, so that no link runs far.
+foreach inst $new_state {
+    set here [centre $inst]
+    set best ""
+    dict for {chain names} $chains {
+        for {set index 0} {$index < [llength $names] - 1} {incr index} {
+            set from [dict get $places [lindex $names $index]]
+            set to [dict get $places [lindex $names [expr {$index + 1}]]]
+            set cost [expr {[distance $from $here] + [distance $here $to] - [distance $from $to]}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $chain $index] }
+        }
+    }
+    lassign $best cost chain index
+    set names [dict get $chains $chain]
+    set previous [$block findInst [lindex $names $index]]
+    set successor [$block findInst [lindex $names [expr {$index + 1}]]]
+    set link [[$successor findITerm SCD] getNet]
+    [$successor findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $link
+    [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
+    touch $link
+    touch [[$previous findITerm SCE] getNet]
+
+    set name [$inst getName]
+    set gate [odb::dbInst_create $block $delay eco_scan_delay_[incr delays]]
+    lappend added $gate
+    dict set is_added [$gate getName] 1
+    set out [odb::dbNet_create $block eco_scan_net_$delays]
+    [$gate findITerm A] connect [[$inst findITerm Q] getNet]
+    [$gate findITerm X] connect $out
+    [$successor findITerm SCD] connect $out
+    touch $out
+    touch [[$inst findITerm Q] getNet]
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $gate
+    }
+    lassign [centre $inst] x y
+    lassign [centre $successor] to_x to_y
+    $gate setLocation [expr {($x + $to_x) / 2}] [expr {($y + $to_y) / 2}]
+    $gate setPlacementStatus PLACED
+    dict set chains $chain [linsert $names [expr {$index + 1}] [plain $name]]
+    dict set places [plain $name] $here
+    note "scan [$inst getName] joins chain $chain after [$previous getName]"
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[string match eco_scan_delay_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Repair of the new nets
 # ----------------------------------------------------------------------------
 # The copied gates have the sizes that synthesis gave them for wireless
@@ -466,18 +567,48 @@ foreach inst $locked {
 # buffers added; the timing ECO stage then works on the extraction. The
 # latches' borrowing makes their endpoints read 0 ns, so no setup margin is
 # asked here.
+# The database's own flag, since names with escaped brackets do not match
+# as timer patterns. The nets that the ECO did not touch are held too, so
+# that the repair buffers no net of the release but those gaining loads.
 set held {}
 foreach inst [$block getInsts] {
-    if {![dict exists $is_added [$inst getName]]} { lappend held [$inst getName] }
+    if {![dict exists $is_added [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
 }
-set_dont_touch [get_cells $held]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# Slew and load keep half in hand for the routed wires to come: with a
+# quarter, a new gate of the top drove 17.3 fF against its 15.6 fF once
+# routed, and the timing ECO stage may not size a cell past its room
+repair_design -slew_margin 50 -cap_margin 50
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_remap -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -skip_cell_moves -skip_placing_again
+
+# The repair can still move a held cell, so every cell of the release goes
+# back to its place
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} continue
+    lassign [dict get $start $name] master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+note "cells of the release put back after the repair $restored"
 set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 note [format "placement estimate: setup %.3f ns before the repair, %.3f ns after" $before $after]
 
@@ -509,86 +640,16 @@ foreach inst [$block getInsts] {
     }
 }
 note "cells added by the repair $repaired"
-unset_dont_touch [get_cells $held]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $is_added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-# Each new register joins the chain of the nearest scan flop, behind it.
-# A delay cell on its own scan output holds the shift path's hold time,
-# since the two flops stand side by side.
-set chains [dict create]
-set order {}
-set chain_file [open $::env(ECO_CHAINS_IN)]
-set header {}
-while {[gets $chain_file line] >= 0} {
-    if {[string match #* $line]} { lappend header $line; continue }
-    lassign $line chain position name
-    dict lappend chains $chain $name
-}
-close $chain_file
-
-set delay [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
-set delays 0
-foreach inst $new_state {
-    lassign [centre $inst] x y
-    set best ""
-    dict for {chain names} $chains {
-        for {set index 0} {$index < [llength $names] - 1} {incr index} {
-            set other [$block findInst [lindex $names $index]]
-            if {$other eq "NULL" || [lsearch -exact $new_state $other] >= 0} continue
-            lassign [centre $other] ox oy
-            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $chain $index] }
-        }
-    }
-    lassign $best distance chain index
-    set names [dict get $chains $chain]
-    set previous [$block findInst [lindex $names $index]]
-    set successor [$block findInst [lindex $names [expr {$index + 1}]]]
-    set link [[$successor findITerm SCD] getNet]
-    [$successor findITerm SCD] disconnect
-    [$inst findITerm SCD] connect $link
-    [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
-    touch $link
-    touch [[$previous findITerm SCE] getNet]
-
-    set name [$inst getName]
-    set gate [odb::dbInst_create $block $delay eco_scan_delay_[incr delays]]
-    lappend added $gate
-    dict set is_added [$gate getName] 1
-    set out [odb::dbNet_create $block eco_scan_net_$delays]
-    [$gate findITerm A] connect [[$inst findITerm Q] getNet]
-    [$gate findITerm X] connect $out
-    [$successor findITerm SCD] connect $out
-    touch $out
-    touch [[$inst findITerm Q] getNet]
-    if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] addInst $gate
-    }
-    lassign [centre $inst] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    dict set chains $chain [linsert $names [expr {$index + 1}] [plain $name]]
-    note "scan [$inst getName] joins chain $chain after [$previous getName]"
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {[string match eco_scan_delay_* [$inst getName]]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
