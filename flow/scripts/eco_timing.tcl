@@ -180,6 +180,16 @@ proc row_room {names} {
             if {$index + 1 < [llength $cells]} {
                 set limit [expr {min($limit, [lindex $cells $index+1 0])}]
             }
+            # A cell of a placement region may not grow past the region's
+            # box, or the placement check fails on it
+            set group [[$block findInst $name] getGroup]
+            if {$group ne "NULL"} {
+                foreach box [[$group getRegion] getBoundaries] {
+                    if {[$box xMin] <= $left && $left < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+                        set limit [expr {min($limit, [$box xMax])}]
+                    }
+                }
+            }
             dict set room $name [expr {$limit - $right}]
         }
     }
