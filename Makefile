@@ -17,7 +17,7 @@ CHECK_DIR    := $(CURDIR)/build/check
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 CELL_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
-.PHONY: test function function-tone layout early routed check-floorplan signoff record own-checks cases
+.PHONY: test function function-tone release-tone layout early routed check-floorplan signoff record own-checks cases
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -97,13 +97,20 @@ cases:
 # first, and the project's own scripts on both releases. The two releases'
 # runs of a level go side by side. A failure does not stop the rest, and
 # the target fails if any check did.
+# SIGNOFF_FLAGS adds to every run, --record for one, and
+# SIGNOFF_TONE_FLAGS to the ECO's runs alone, --release for one.
+SIGNOFF_FLAGS      ?=
+SIGNOFF_TONE_FLAGS ?=
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(2) \
+	> build/signoff_$(1).log 2>&1
+
 signoff: handoff eco
 	status=0; \
-	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS) > build/signoff_ras_lane.log 2>&1 & lane=$$!; \
-	$(SIGNOFF) run signoff/ras_lane_tone.toml -j $(SIGNOFF_JOBS) > build/signoff_ras_lane_tone.log 2>&1 & lane_tone=$$!; \
+	$(call signoff_level,ras_lane) & lane=$$!; \
+	$(call signoff_level,ras_lane_tone,$(SIGNOFF_TONE_FLAGS)) & lane_tone=$$!; \
 	wait $$lane || status=1; wait $$lane_tone || status=1; \
-	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS) > build/signoff_ras.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/ras_tone.toml -j $(SIGNOFF_JOBS) > build/signoff_ras_tone.log 2>&1 & top_tone=$$!; \
+	$(call signoff_level,ras) & top=$$!; \
+	$(call signoff_level,ras_tone,$(SIGNOFF_TONE_FLAGS)) & top_tone=$$!; \
 	wait $$top || status=1; wait $$top_tone || status=1; \
 	tail -n 3 build/signoff_ras_lane.log build/signoff_ras_lane_tone.log build/signoff_ras.log build/signoff_ras_tone.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -123,8 +130,11 @@ own-checks:
 	exit $$status
 
 # The figures of a whole run at each level, for runs/signoff.csv
-record: handoff eco
-	$(SIGNOFF) run signoff/ras_lane.toml -j $(SIGNOFF_JOBS) --record
-	$(SIGNOFF) run signoff/ras.toml -j $(SIGNOFF_JOBS) --record
-	$(SIGNOFF) run signoff/ras_lane_tone.toml -j $(SIGNOFF_JOBS) --record
-	$(SIGNOFF) run signoff/ras_tone.toml -j $(SIGNOFF_JOBS) --record
+record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+
+# The release bars on the ECO's levels, in the build folder of a passed
+# make signoff, whose lane run the top's needs
+release-tone:
+	$(SIGNOFF) run signoff/ras_lane_tone.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/ras_lane_tone.release
+	$(SIGNOFF) run signoff/ras_tone.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/ras_tone.release

@@ -226,25 +226,67 @@ checked by it, and the next extraction shows the result.
 ================
 
 A functional change after release is applied as an ECO on the released
-layout, so that the outline, the pins, the grid and the clock tree stay as
-the chip has them. No make target applies one yet, and the steps are as
+layouts, so that the outline, the pins, the grid and the clock tree stay as
+the chip has them. Release 1.1 (tone reversal) is made this way by
+``make eco``, from ``eco/eco.mk``, and the released RTL and scripts stay as
+they are, so that the same tree still builds release 1.0. The steps are as
 follows.
 
-1. The change is kept as a patch in ``eco/``, a layout script that edits the
-   database, beside the netlist of the changed RTL that it was drawn from.
-   The changed registers' input cones are taken from the new netlist, where
-   register names match, and the gates that no longer drive anything are
-   removed.
-2. The patch is applied to a copy of the level's routed database from the
-   release build, never to the flow's own. The copy is kept unpatched as
-   the start of the comparison.
-3. The patched database is routed incrementally and then goes through the
-   timing ECO stage with ``ECO_KEEP_ORIGINS=1``, the finish stage, the views
-   and the hand-off as usual.
-4. It is signed off with a sign-off configuration of its own, which repeats
-   the level's and adds a ``[frozen]`` table. Its synthesis netlist is the
-   one of the changed RTL, so that equivalence compares the layout with the
-   new RTL.
+1. The change is kept as a patch, ``eco/tone.patch``, of the RTL, the
+   model, the testbench, the cases and the design descriptions. Make copies
+   the release's sources to ``build/eco/tone`` and applies the patch there
+   (``scripts/eco_design.py`` points the copied design descriptions at the
+   copy).
+2. The patched RTL is synthesized with the release's script and settings.
+   ``scripts/eco_cones.py`` compares the netlist with the release's, endpoint
+   by endpoint (registers, latches, clock gates, macros and output ports),
+   by simulated patterns and by support. Each changed endpoint's input cone
+   is taken from the new netlist, except for the nets whose function the
+   released layout already has; those are joined as they stand, and an
+   input port is joined behind the layout's input buffer. The result is a
+   plan of gates to add, pins to join again and registers to add.
+3. ``flow/scripts/eco_function.tcl`` applies the plan to a copy of the
+   level's final database. Fill is removed, the gates that no longer drive
+   anything are swept, and every new cell joins its unit's placement region:
+   a register that of the release's registers of its unit, and a gate the
+   region of all its loads, or none. New cells start at the mean of the
+   cells that they join, settle along their nets, and are legalized into
+   free sites with every cell of the release locked. Their nets are
+   repaired for slew, load and setup on the placement estimate with every
+   cell of the release held, and a cell of the release that the repair
+   moved is put back. Each new register is a scan flop, joined by local
+   rewiring into the chain of the nearest scan flop behind it, with a delay
+   cell on its scan output for the shift path's hold time; the new chain
+   order is written beside the database. Only the nets whose pins changed
+   are routed again. The script stops if a cell of the release moved.
+4. The timing ECO stage follows with ``ECO_KEEP_ORIGINS=1``, then the finish
+   stage, the views and the GDS, in a level folder of the ECO's own
+   (``build/flow/ras_lane_tone``, ``build/flow/ras_tone``). The lane's views
+   keep the release's pins, which make compares, and only the antenna
+   figures of nets routed again may differ. The top then takes the ECO's
+   lane views and GDS, and gets its own ECO for the register block.
+5. Each level is signed off by a configuration of its own
+   (``signoff/ras_lane_tone.toml``, ``signoff/ras_tone.toml``), which
+   includes the same locked limits, names the patched design, bench and
+   synthesis netlist, and includes a ``[frozen]`` table against the
+   released database. The tables are written by ``make eco-frozen`` from
+   the ECO's edit reports (``scripts/eco_frozen.py``) and committed. The
+   top's configuration reads the ECO lane's views and its sign-off run.
+
+The ECO's figures are listed below, from the ECO of the release 1.0
+layouts in R103 and R104 (run records, section 1).
+
+=================================  ===============  ===============
+Figure                             ``ras_lane``     ``ras``
+=================================  ===============  ===============
+Endpoint inputs changed            128              4
+Registers added                    30               2
+Gates copied from the new netlist  355              96
+Cells added by the repair          145              2
+Gates removed as dead              210              33
+Nets routed again by the edit      988              234
+Scan chain lengths after the ECO   1,298 and 1,276  345 (control)
+=================================  ===============  ===============
 
 With ``ECO_KEEP_ORIGINS=1`` the timing ECO stage keeps every cell of the
 database that it reads at its origin and orientation. Fill is removed first.
