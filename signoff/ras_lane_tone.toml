@@ -91,3 +91,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties the scan outputs low"
+
+# The ECO keeps every cell of the release in place, and its counts of
+# added, removed and resized cells and of nets routed again are recorded
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"

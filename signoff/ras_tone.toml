@@ -94,3 +94,21 @@ from   = ["rst_n"]
 to     = ["g_lane[*].u_lane.rst_n"]
 modes  = ["func"]
 reason = "each lane releases the raw core reset through its own two-stage synchronizer, judged at the lane level"
+
+# The ECO keeps every cell of the release in place, and its counts of
+# added, removed and resized cells and of nets routed again are recorded
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
