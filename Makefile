@@ -9,6 +9,7 @@ include tools/simulate.mk
 include scripts/timing.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/eco_checks.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4

@@ -4,6 +4,9 @@
 # ============================================================================
 # Environment: LEVEL (ras_lane or ras), DEF, LEFS, CONFIG (the level's
 # config.mk), LANES, and at the top LANE_DEF, whose check ran first.
+# FIGURES, where given, is the folder for the lane's utilization figures in
+# place of the DEF's own. ECO_EDITS, where given, is the edit report of a
+# functional ECO, whose added cells are then reported by region.
 # Prints one line a check and exits 1 on any failure.
 
 set failures 0
@@ -48,7 +51,7 @@ foreach net [$block getNets] {
     foreach layer_name [list met5] {
         set decoder [odb::dbWireDecoder]
         $decoder begin $wire
-        while {[set op [$decoder next]] != 9} {
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             set layer [$decoder getLayer]
             if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
                 incr high_wires
@@ -206,11 +209,12 @@ if {$level eq "ras_lane"} {
     }
     result keep_out [expr {$covered}] "soft blockage over the channel"
     # Buffers for the port-0 pins may stand in the channel; it must stay
-    # mostly free for their wires.
+    # mostly free for their wires. The fill of a routed layout is left out.
     set inside 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced] || [string match *tap* [$master getName]]} continue
+        if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]
+            || [string match *tap* [$master getName]]} continue
         set box [$inst getBBox]
         if {[$box yMin] >= [$lower_box yMax] && [$box yMax] <= [$upper_box yMin]
             && [$box xMin] >= [$lower_box xMin] && [$box xMax] <= [$lower_box xMax]} {
@@ -258,13 +262,20 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set free_area [expr {$core_area - $macro_area}]
 
 # The lane's cells and SRAMs count into the whole block's figure at the top
-set figures [file join [file dirname $::env(DEF)] utilization.txt]
+if {[info exists ::env(FIGURES)]} {
+    set figures [file join $::env(FIGURES) utilization.txt]
+    set lane_figures $figures
+} else {
+    set figures [file join [file dirname $::env(DEF)] utilization.txt]
+    if {$level eq "ras"} {
+        set lane_figures [file join [file dirname $::env(LANE_DEF)] utilization.txt]
+    }
+}
 if {$level eq "ras_lane"} {
     set out [open $figures w]
     puts $out "$cell_area $macro_area"
     close $out
 } else {
-    set lane_figures [file join [file dirname $::env(LANE_DEF)] utilization.txt]
     lassign [read [open $lane_figures]] lane_cells lane_srams
     set cell_area [expr {$cell_area + $lanes * $lane_cells}]
     set free_area [expr {$core_area - $lanes * $lane_srams}]
@@ -336,6 +347,89 @@ foreach inst [$block getInsts] {
 }
 result scan_flops [expr {[llength $plain] == 0}] \
     "$scan scan flops, [llength $plain] wrong [lrange $plain 0 3]"
+
+# ----------------------------------------------------------------------------
+# Cells added by a functional ECO
+# ----------------------------------------------------------------------------
+# A cell that the ECO gave to a group must stand wholly inside its region's
+# boxes. The boxes of one region may touch, so the cell's area is summed
+# over all of them.
+proc covered {inst boxes} {
+    set cell [$inst getBBox]
+    set area 0
+    foreach box $boxes {
+        set width  [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+        set height [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+        if {$width > 0 && $height > 0} {
+            set area [expr {$area + wide($width) * $height}]
+        }
+    }
+    return [expr {$area == wide([$cell getDX]) * [$cell getDY]}]
+}
+
+if {[info exists ::env(ECO_EDITS)]} {
+    set edits [open $::env(ECO_EDITS)]
+    set added {}
+    set unparsed 0
+    set number 0
+    while {[gets $edits line] >= 0} {
+        incr number
+        if {[lindex [split $line] 0] ne "added"} continue
+        if {![regexp {^added (\S+) (\S+)$} $line -> name master]} {
+            puts "FAIL  eco_report: line $number unparsed: $line"
+            incr unparsed
+            continue
+        }
+        lappend added [list $name $master]
+    }
+    close $edits
+    result eco_report [expr {$unparsed == 0 && [llength $added] > 0}] \
+        "[llength $added] added cells in $::env(ECO_EDITS), $unparsed lines unparsed"
+
+    # Names are looked up as the report escapes them, then without the escapes
+    set regions [dict create]
+    set missing 0
+    set outside 0
+    set inside 0
+    foreach entry $added {
+        lassign $entry name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+        }
+        if {$inst eq "NULL"} {
+            puts "FAIL  eco_cell $name: not in $::env(DEF)"
+            incr missing
+            continue
+        }
+        set group [$inst getGroup]
+        if {$group eq "NULL"} {
+            set where free
+        } elseif {[$group getRegion] eq "NULL"} {
+            set where "[$group getName] (no region)"
+        } else {
+            set where [[$group getRegion] getName]
+        }
+        puts "eco   $name [[$inst getMaster] getName] $where"
+        dict incr regions $where
+        if {$group eq "NULL" || [$group getRegion] eq "NULL"} continue
+        if {[covered $inst [[$group getRegion] getBoundaries]]} {
+            incr inside
+        } else {
+            set box [$inst getBBox]
+            puts [format "FAIL  eco_region %s: outside the boxes of %s at (%.2f, %.2f) to (%.2f, %.2f) um" \
+                $name $where [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            incr outside
+        }
+    }
+    set counts {}
+    foreach where [lsort [dict keys $regions]] {
+        lappend counts "$where [dict get $regions $where]"
+    }
+    puts "note  eco cells by region: [join $counts {, }]"
+    result eco_cells [expr {$missing == 0}] "[expr {[llength $added] - $missing}] of [llength $added] added cells in the DEF"
+    result eco_regions [expr {$outside == 0}] "$inside cells inside their region's boxes, $outside outside"
+}
 
 if {$failures} {
     puts "FLOORPLAN FAIL: $failures checks"

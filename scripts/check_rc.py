@@ -140,11 +140,16 @@ def main():
     parser.add_argument('--examples', type=int, default=10)
     parser.add_argument('--capacitance-limit', type=float, default=5.0, help='percent per layer')
     parser.add_argument('--wns-limit', type=float, default=0.3, help='ns')
+    parser.add_argument('--no-global-route', metavar='REASON',
+                        help='the level has no global route, such as an ECO level, for this reason')
     args = parser.parse_args()
 
     args.work = os.path.join(args.work, args.level)
     os.makedirs(args.work, exist_ok=True)
-    for path in (args.flow_def, args.rc, args.rules, args.grt_odb, *args.lefs.split()):
+    inputs = [args.flow_def, args.rc, args.rules, *args.lefs.split()]
+    if not args.no_global_route:
+        inputs.append(args.grt_odb)
+    for path in inputs:
         if not os.path.isfile(path):
             raise OSError(f'missing input {path}')
     values = read_layer_rc(args.rc)
@@ -165,7 +170,12 @@ def main():
         faults += 1
     else:
         faults += check_capacitance(args, run, values)
-    faults += check_slack(args, run)
+    # The WNS row compares the global route's estimate with extraction, so
+    # a level without a global route has no such row
+    if args.no_global_route:
+        print(f'note      wns: not judged, {args.no_global_route}')
+    else:
+        faults += check_slack(args, run)
     sys.exit(1 if faults else 0)
 
 

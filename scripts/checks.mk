@@ -22,6 +22,7 @@ SDC_$(1)        ?= $$(RESULTS_$(1))/6_final.sdc
 DEF_$(1)        ?= $$(RESULTS_$(1))/final.def
 GRT_ODB_$(1)    ?= $$(RESULTS_$(1))/5_1_grt.odb
 GRT_REPORT_$(1) ?= $$(REPORTS_$(1))/5_1_grt_slow.rpt
+GRT_ABSENT_$(1) ?=
 SIGNOFF_RUN_$(1) ?=
 endef
 $(foreach level,ras_lane ras,$(eval $(call level_inputs,$(level))))
@@ -74,15 +75,18 @@ fit-rc:
 		$(foreach level,$(FIT_KEEP),--keep $(level)) \
 		--signoff-dir $(SIGNOFF_DIR) --rules $(RC_RULES) --work $(CELLS_DIR)/fit --out $(LAYER_RC_FILE)
 
+# GRT_ABSENT_<level> says why a level has no global route, such as an ECO
+# level, whose check then has no slack row
 check-rc:
 	mkdir -p $(CELLS_DIR)
 	status=0; \
 	$(foreach level,$(CHECK_LEVELS), \
-	python3 $(CURDIR)/scripts/check_rc.py --level $(level) --flow-def $(DEF_$(level)) \
+	{ python3 $(CURDIR)/scripts/check_rc.py --level $(level) --flow-def $(DEF_$(level)) \
+		$(if $(GRT_ABSENT_$(level)),--no-global-route "$(GRT_ABSENT_$(level))") \
 		--grt-report $(GRT_REPORT_$(level)) --grt-odb $(GRT_ODB_$(level)) --signoff-dir $(SIGNOFF_DIR) \
 		$(if $(SIGNOFF_RUN_$(level)),--signoff-run $(SIGNOFF_RUN_$(level))) \
 		--lefs "$(CHECK_LEFS)" --rules $(RC_RULES) --rc $(CHECK_RC_FILE) \
-		--work $(CELLS_DIR)/rc --threads $(CHECK_THREADS) > $(CELLS_DIR)/check_rc_$(level).log 2>&1 || status=1; \
+		--work $(CELLS_DIR)/rc --threads $(CHECK_THREADS); } > $(CELLS_DIR)/check_rc_$(level).log 2>&1 || status=1; \
 	cat $(CELLS_DIR)/check_rc_$(level).log;) \
 	exit $$status
 

@@ -173,7 +173,8 @@ def level_figures(reports, corner):
         match = re.match(r"summary (\w+?)_(slow|fast)\s+(-?[\d.]+)$", line)
         if match:
             summary[match.group(1)] = match.group(3)
-    if set(summary) != {"wires", "wns", "tns", "hold_wns", "hold_tns"}:
+    # A level with latches also gives its register and latch figures
+    if not {"wires", "wns", "tns", "hold_wns", "hold_tns"} <= set(summary):
         return None, f"no summary lines in {path}"
     return summary, None
 

@@ -95,12 +95,14 @@ def layout_wns(text, path, latched):
 
 # The extracted stage is read first: its latch count tells whether the
 # other stages must give latch figures too
-def level_slacks(directory, extracted):
+def level_slacks(directory, extracted, skipped=()):
     slacks = {}
     margins = {}
     wireless = set()
     latched = None
     for stage, name, kind in [STAGES[-1], *STAGES[:-1]]:
+        if stage in skipped:
+            continue
         path = Path(extracted) if kind == "layout" else Path(directory) / name
         if not path.is_file():
             raise Unparsed(f"missing {path}")
@@ -130,7 +132,14 @@ def main():
                         help="the level's slow-corner log of scripts/layout_figures.py")
     parser.add_argument("--reserve", type=float, default=0.10,
                         help="ns kept on top of the largest drop")
+    parser.add_argument("--start", choices=[stage for stage, _, _ in STAGES],
+                        help="first stage that the levels have, such as routed for an ECO level")
     args = parser.parse_args()
+
+    # A level that starts later, such as an ECO on a routed database, has
+    # no stages ahead of its start; their rows say so
+    names = [stage for stage, _, _ in STAGES]
+    skipped = names[:names.index(args.start)] if args.start else []
 
     extracted = dict(item.split("=", 1) for item in args.extracted)
     slacks = {}
@@ -143,7 +152,7 @@ def main():
             failures.append(f"no extracted figure for {level}")
             continue
         try:
-            slacks[level], margins, stages = level_slacks(directory, extracted[level])
+            slacks[level], margins, stages = level_slacks(directory, extracted[level], skipped)
             wireless |= stages
             if margins is not None:
                 latch_margins[level] = margins
@@ -155,10 +164,13 @@ def main():
         return 1
 
     levels = list(slacks)
-    names = [stage for stage, _, _ in STAGES]
     final = names[-1]
     rows = []
     for index, stage in enumerate(names):
+        if stage in skipped:
+            columns = sum(3 if level in latch_margins else 2 for level in levels)
+            rows.append([stage, f"none, the levels start at the {args.start} stage"] + ["-"] * (columns + 2))
+            continue
         row = [stage, "none, the timer saw no wires" if stage in wireless else ESTIMATES[stage]]
         drops = []
         for level in levels:

@@ -40,6 +40,9 @@ TIMING_CELL_LEFS ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 TIMING_MODES   ?= func shift
 TIMING_RESERVE ?= 0.10
 
+# First stage that the levels have; an ECO level starts at routed
+TIMING_START   ?=
+
 TIMING_LANE_PATHS = $(foreach lane,$(shell seq 0 $$(($(LANES) - 1))),g_lane[$(lane)].u_lane)
 
 .PHONY: flat-timing stage-margins layout-figures lane-margins
@@ -95,10 +98,10 @@ stage-margins:
 	@mkdir -p $(TIMING_DIR)
 	@$(layout_figures) > $(TIMING_DIR)/layout_figures.txt 2>&1 || \
 		{ cat $(TIMING_DIR)/layout_figures.txt >&2; exit 1; }
-	@python3 scripts/stage_margins.py --reserve $(TIMING_RESERVE) \
-		--extracted ras_lane=$(TIMING_DIR)/layout/ras_lane_slow.log \
-		--extracted ras=$(TIMING_DIR)/layout/ras_slow.log \
-		ras_lane=$(TIMING_LANE_LEVEL) ras=$(TIMING_TOP_LEVEL)
+	@python3 scripts/stage_margins.py --reserve $(TIMING_RESERVE) $(if $(TIMING_START),--start $(TIMING_START)) \
+		--extracted $(notdir $(TIMING_LANE_LEVEL))=$(TIMING_DIR)/layout/ras_lane_slow.log \
+		--extracted $(notdir $(TIMING_TOP_LEVEL))=$(TIMING_DIR)/layout/ras_slow.log \
+		$(notdir $(TIMING_LANE_LEVEL))=$(TIMING_LANE_LEVEL) $(notdir $(TIMING_TOP_LEVEL))=$(TIMING_TOP_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Lane margins

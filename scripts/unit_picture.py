@@ -24,6 +24,7 @@ UNITS = [
 OTHER = (90, 90, 90)
 MACRO = (40, 40, 60)
 BACKGROUND = (0, 0, 0)
+MARK = (255, 255, 255)
 
 
 def read_sizes(lef_files):
@@ -71,6 +72,23 @@ def read_def(path):
             pins = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", net.split("+")[0])
             nets.append([pin.replace("\\", "") for pin in pins if pin != "PIN"])
     return die, cells, nets
+
+
+# Cells on the lines "added NAME MASTER" of an ECO's edit report, whose
+# names lose their escapes as the DEF's do
+def read_added(path):
+    added = {}
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            words = line.split()
+            if not words or words[0] != "added":
+                continue
+            if len(words) != 3:
+                sys.exit(f"unit_picture: {path}:{number}: unparsed line '{line.strip()}'")
+            added[words[1].replace("\\", "")] = words[2]
+    if not added:
+        sys.exit(f"unit_picture: {path} names no added cell")
+    return added
 
 
 def unit_of(name):
@@ -138,6 +156,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--mark", metavar="EDITS",
+                        help="edit report of an ECO, whose added cells are drawn on top")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -175,10 +195,32 @@ def main():
     if missing:
         sys.exit(f"unit_picture: {missing} placed cells have no size in the LEFs")
 
+    # Marks of at least 3 pixels, so that a small cell still shows
+    marked = 0
+    if args.mark:
+        added = read_added(args.mark)
+        places = {name: (master, x, y, orient) for name, master, x, y, orient in cells}
+        absent = sorted(name for name in added if name not in places)
+        if absent:
+            sys.exit(f"unit_picture: {len(absent)} added cells are not placed in {args.def_file}, "
+                     f"first {absent[0]}")
+        least = 1.5 / scale
+        for name in added:
+            master, x, y, orient = places[name]
+            size_x, size_y = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                size_x, size_y = size_y, size_x
+            centre_x, centre_y = x + size_x / 2, y + size_y / 2
+            half_x, half_y = max(size_x / 2, least), max(size_y / 2, least)
+            fill(centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y, MARK)
+            marked += 1
+
     write_png(args.png, width, height, pixels)
     for prefix, rgb, label in UNITS:
         print(f"{prefix:12s} rgb{rgb}  {label}: {counts.get(rgb, 0)} cells of this colour")
     print(f"other        rgb{OTHER}  clock tree, repair and unassigned: {counts.get(OTHER, 0)} cells")
+    if args.mark:
+        print(f"added        rgb{MARK}  cells that the ECO added: {marked} cells")
     print(f"unit_picture: {args.png}, {width} x {height} pixels")
 
 
