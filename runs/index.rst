@@ -116,6 +116,17 @@ R99   ras_lane  sign-off      -0.060    -0.250    +0.129     n/a       n/a  sign
 R100  both      timing ECO    +0.178    0         +0.145     n/a       0    release layouts   R95 to R102: lane margins
 R101  ras_lane  routed        +0.178    0         +0.129     0         0    433,430 (cells)   R95 to R102: lane margins
 R102  both      margin table  +0.178    0         n/a        n/a       n/a  R101 and top      R95 to R102: lane margins
+R103  ras_lane  ECO plan      n/a       n/a       n/a        n/a       n/a  14,330 gates      R103 to R113: tone reversal ECO
+R104  ras_lane  ECO           -7.214    n/a       -0.107     n/a       n/a  R100's layout     R103 to R113: tone reversal ECO
+R105  ras_lane  ECO           -3.741    n/a       -0.127     n/a       0    R100's layout     R103 to R113: tone reversal ECO
+R106  ras       ECO           +0.081    n/a       -0.031     n/a       0    R100's layout     R103 to R113: tone reversal ECO
+R107  both      ECO           -0.048    n/a       +0.113     n/a       0    R100's layout     R103 to R113: tone reversal ECO
+R108  ras_lane  ECO           n/a       n/a       n/a        n/a       n/a  R101's layout     R103 to R113: tone reversal ECO
+R109  both      ECO           +0.070    0         +0.114     n/a       0    R101's layout     R103 to R113: tone reversal ECO
+R110  both      ECO           +0.106    0         +0.113     n/a       0    R101's layout     R103 to R113: tone reversal ECO
+R111  ras_lane  ECO           +0.084    0         +0.096     n/a       0    R101's layout     R103 to R113: tone reversal ECO
+R112  ras_lane  ECO           -0.135    n/a       +0.097     n/a       n/a  R101's layout     R103 to R113: tone reversal ECO
+R113  both      ECO           +0.103    0         +0.097     0         0    584 added (lane)  R103 to R113: tone reversal ECO
 ====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -158,6 +169,13 @@ script two bad inputs, and both runs failed. R100 ran the timing ECO stage
 in scratch build folders on the release's lane and top, and R101 rebuilt
 the lane from routing with it. R102 is ``make stage-margins``.
 
+R103 to R113 are the functional ECO of release 1.1 on the release 1.0
+layouts of one build (R103 to R107 on R100's lane and top, R108 to R113 on
+R101's), judged by the timing ECO stage and by sign-off's ``frozen``,
+``equiv``, ``slack``, ``clocks`` and ``electrical`` checks. Their WNS is the
+lane's, apart from its latches, except in R106, which is the top's. R103 is
+the plan alone, and R108 stopped in the edit on moved cells.
+
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,
 broken so that the check must fail.
@@ -165,16 +183,25 @@ broken so that the check must fail.
 2 Cell counts
 =============
 
-The synthesized cell counts of the first synthesis of the whole RTL (R01) and
-of the netlists placed in R04 and R05 are given below.
+The synthesized cell counts of the first synthesis of the whole RTL (R01),
+of the netlists placed in R04 and R05, and of the netlists of the two
+releases are given below. Cells leave out the SRAM macros and the lanes at
+the top; registers are flip-flops, and the store's latches are counted
+apart.
 
-==========  ================  ==========  =========================================
-Level       Cells             Registers   Note
-==========  ================  ==========  =========================================
-ras_lane    16,016            3,353       first synthesis of the whole lane (R01)
-ras_lane    14,833            3,601       netlist of R04, after the RTL's last
-                                          changes (80-entry FIFO and scan flops
-                                          counted as registers)
-ras         1,432             345         netlist of R05, lanes as black boxes
-block       75,597            18,350      five lanes and the top
-==========  ================  ==========  =========================================
+==========  =======  ========  ==========  =======  ======================================
+Level       Release  Cells     Registers   Latches  Note
+==========  =======  ========  ==========  =======  ======================================
+ras_lane    n/a      16,016    3,353       n/a      first synthesis of the whole lane (R01)
+ras_lane    n/a      14,833    3,601       n/a      netlist of R04, before the store
+ras         n/a      1,432     345         n/a      netlist of R05, lanes as black boxes
+ras_lane    1.0      29,851    2,545       10,240   netlist with the store, 522 clock gates
+ras         1.0      1,432     345         n/a      lanes as black boxes
+block       1.0      150,687   13,070      51,200   five lanes and the top
+ras_lane    1.1      30,088    2,575       10,240   the patched RTL, as the ECO reads it
+ras         1.1      1,452     347         n/a      the patched RTL, lanes as black boxes
+block       1.1      151,892   13,222      51,200   five lanes and the top
+==========  =======  ========  ==========  =======  ======================================
+
+The ECO's layout of release 1.1 takes 584 cells into the lane's released
+layout and 210 out of it, and 111 into the top's and 32 out (R113).
