@@ -39,10 +39,12 @@ test:
 	test $$layout_status -eq 0 -a $$function_status -eq 0 -a $$tone_status -eq 0
 
 # Release 1.0 to its routed checks, then the ECO of both levels through
-# its detailed routing, timing ECO stage and finish
+# its detailed routing, timing ECO stage and finish, with the regions of
+# its cells and the equivalence of its netlists
 layout: flow-route
 	$(MAKE) --no-print-directory early check-floorplan routed equiv-ras_lane equiv-ras scan-shift reset-sim check-cells
 	$(MAKE) --no-print-directory $(ECO_TOP)-final
+	$(MAKE) --no-print-directory check-floorplan-tone equiv-tone
 
 # Lock, design rules, the bench, coverage and mutants at both levels
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
