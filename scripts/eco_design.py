@@ -35,6 +35,9 @@ def main():
         bench = design["bench"]
         bench["files"] = [relocate(name, args.source) for name in bench["files"]]
         bench["data"] = [relocate(name, args.source) for name in bench["data"]]
+        # The bench runs from the project's root, so it is told where the
+        # copy's cases stand
+        bench["plusargs"] = [f"{entry} +cases={args.source}/tests/cases" for entry in bench["plusargs"]]
         design["model"] = relocate(design["model"], args.source)
         for name in design["files"] + bench["files"] + [design["model"]]:
             if not Path(name).is_file():
