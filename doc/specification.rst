@@ -295,7 +295,8 @@ block then sends the committed set to every lane over the parameter bus. Each
 lane holds the set it receives in a shadow bank, copies it to a pending bank
 on the bus's commit, and makes the pending bank active at its next start of
 line. A lane's start of line is the cycle in which its matcher begins the
-line's first decision. The active set travels with its line: the window
+line's first decision, or, for an empty line, takes the line's marker, which
+is the empty line's only item. The active set travels with its line: the window
 applies to every decision of the line, every edge of the line is filtered
 with the line's coefficients, while the previous line's edges still in the
 filter keep theirs, and every pixel of the line is inverted or not by the
@@ -795,20 +796,31 @@ Test                 Behaviour checked
 
 Release 1.1 adds the tests below. As in the others, every line is checked
 against the reference model, which complements the gray values of a line
-whose set has INVERT 1:
+whose set has INVERT 1. Each line of these tests has exactly one set that
+it may take: the bench commits the set of a line only once every lane has
+surely begun the line ahead of it.
 
-* a change of set on every line, INVERT alternating, on lines dense on the
-  left, alternating between left and right, spread evenly and empty, offered
-  faster than they are drawn, so that both banks of the store are full when
-  the set changes, and short lines pass through the other bank and re-use the
-  first while the line read from it is still being drawn
-* a commit while lines sit in the store
-* each reset alone with an inverted line in the store, followed by lines
-  drawn with the set that the reset leaves
-* a disable with both banks of the store full of inverted lines
-* reads of ``TONE`` (reset value, bit 0 written and read back, bits 31:1
-  reading zero after ones are written, a write with ``WSTRB[0]`` low) and of
-  ``ID`` (version 2)
+==================  ===========================================================
+Test                Behaviour checked
+==================  ===========================================================
+``tone_lines``      a new set on every line, INVERT alternating on every line
+                    and on every second line, on lines dense on the left,
+                    alternating, spread evenly, empty and short, offered
+                    faster than they are drawn, so that both banks are full
+                    when the set changes and a bank is written again while
+                    the line read from it is still being drawn
+``tone_commit``     a commit that reverses INVERT while lines sit in the store
+``tone_resets``     each reset alone with inverted lines in the store, and the
+                    lines after it drawn with the set that the reset leaves
+``tone_disable``    lanes disabled with both banks full of inverted lines, and
+                    a plain set committed while they are off
+``tone_regs``       ``TONE``'s reset value, bit 0 written and read back, bits
+                    31:1 reading zero, a write with ``WSTRB[0]`` low, a write
+                    during a send, and ``ID`` (version 2)
+``tone_lane_bank``  the standalone lane takes INVERT from ``par_data[2]`` of
+                    word 6, and after a core reset a commit with no words
+                    draws plain lines
+==================  ===========================================================
 
 Release 1.0 has none of these tests.
 
@@ -821,7 +833,8 @@ lines to come has taken no beat for 2,000 cycles, and a test fails after
 its time limit. The longest pause between beats in a passing run is 539
 cycles.
 
-The sign-off makes twelve runs of the bench, which are given below with
+The sign-off makes twelve runs of the bench, which are given below for
+release 1.0 with
 their simulated time at 100 MHz and the lines drawn by the top's five lanes
 and the standalone lane. Every line takes at least 512 cycles to render, so
 the tests with the most lines run alone. The two tests of the standalone lane
@@ -844,6 +857,20 @@ Run                                         Simulated (us)  Lines
 ``ctrl_reset``                              514             445
 ``commit``                                  531             505
 ==========================================  ==============  =========
+
+The sign-off allows no more than twelve runs, so release 1.1 adds its tests
+to the runs of release 1.0, as below, and keeps them off ``workload``, from
+which the power figures come.
+
+==========================================  ===============================
+Run of release 1.0                          Tests that release 1.1 adds
+==========================================  ===============================
+``dense,random``                            ``tone_disable,tone_regs``
+``resets,regs,lane_bus,lane_bank_reset``    ``tone_lane_bank``
+``enable,straight``                         ``tone_lines``
+``pitch,backpressure``                      ``tone_commit``
+``store_resets,store_commit``               ``tone_resets``
+==========================================  ===============================
 
 12.3 Reach
 ----------
