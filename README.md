@@ -8,33 +8,50 @@ table of two SRAM macros, smooth it with a five-tap Q15 filter, hold the
 smoothed line in a store of two banks and render 4,096 gray pixels a line,
 eight a cycle. The block delivers 40 pixels per core cycle and is configured
 over AXI4-Lite. It is built in two levels: the lane `ras_lane`, hardened
-once, and the top `ras`.
+once, and the top `ras`. Release 1.1 adds tone reversal for negative-tone
+resist: a parameter set may invert every gray value of the lines drawn with
+it. Release 1.1 is made as a functional ECO on the released layouts of
+release 1.0, which the same tree still builds.
 
 ![Placed lane by unit, with the store (red) in the west strip, the band at the north end with the renderer (violet), intake (cyan), filter (yellow), matcher (blue) and control (grey), and the table registers (green) by the SRAMs (dark)](doc/images/ras_lane_units.png)
 
 The picture is the placed lane of runs R70 and R74 (equal to R89's), coloured by unit without the
 power grid (`make pictures`, from `scripts/unit_picture.py`). The routed lane
 and the routed top are in `doc/images/ras_lane_routed.png` and
-`doc/images/ras_routed.png`.
+`doc/images/ras_routed.png`, and the ECO's routed lane of release 1.1, with
+its 584 added cells in white, in `doc/images/ras_lane_tone_eco.png` (R113,
+`make pictures-tone`).
 
 ## 1 Status
 
-Both levels are signed off. The whole `make signoff` of commit a963105 from
-a clean checkout gave SIGNOFF PASS for the lane (R89, 30 checks) and for the
-top (R90, 31 checks), and every one of the project's own checks passed. The
-release runs (`signoff run --release`) on the same commit gave SIGNOFF PASS
-at both levels (R92 for the lane, R93 for the top). Release 1.0 is tagged
-`v1.0` on the commit that adds these records; it changes only documents and
-records against a963105.
+Release 1.1 is made and checked as a functional ECO on the layouts of
+release 1.0 (integration notes, section 9; runs R103 to R113). The whole
+`make signoff` of commit 6c03ffd from a clean checkout, with `--record`,
+gave the verdicts below (R115 to R119); section 5 lists what stays open.
 
-The top's shift mode had been open since R28 on the port budgets that the
-constraint check reads. Its constraints now leave `scan_en` free, so that
-they also time the capture cycles at the shift clock, and the check passes
-(specification, section 8.1; runs R83 to R88).
+| Configuration | Release | Verdict | Run |
+|---|---|---|---|
+| `signoff/ras_lane.toml` | 1.0 | SIGNOFF PASS, 28 checks | R115 |
+| `signoff/ras_lane_tone.toml` | 1.1 | SIGNOFF PASS, 29 checks (frozen included) | R116 |
+| `signoff/ras.toml` | 1.0 | SIGNOFF PASS, 29 checks | R117 |
+| `signoff/ras_tone.toml` | 1.1 | SIGNOFF PASS, 30 checks (frozen included) | R118 |
+| own checks, both releases | 1.0, 1.1 | every one passes: scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins, lane margins | R119 |
 
-The RTL freeze is declared at commit 1ab9bde, the last change of the RTL (the
-smoothed-edge store). Every layout and sign-off figure below is of that RTL.
-The bench gained a standalone lane in 70f38da and no RTL changed.
+The release runs (`--release`) on the two ECO configurations were started
+and had not ended when this record was written: the lane's (R121) had
+passed 25 checks and the top's (R122) 27, with the gate-level runs and
+mutants still running. They stay open.
+
+Release 1.0 is built from the same tree as before. Its timing ECO stage now
+judges the lane's setup apart from the store's latches (R95 to R102), so the
+stage no longer repairs setup on every lane build; the release lane differs
+from v1.0 in one cell, sized in place instead of moved, and in the SRAMs and
+tap cells staying fixed. The release 1.0 configurations were signed off
+again on that layout (R115, R117). Release 1.0 is tagged `v1.0`. Release
+1.1 is not tagged yet, since its release runs have not ended (section 5).
+
+The RTL of release 1.0 is frozen at commit 1ab9bde; release 1.1's change is
+the patch `eco/tone.patch`, which make applies to a copy of the sources.
 
 ## 2 Targets and results
 
@@ -43,25 +60,41 @@ The targets are given below with the measured figures and the run of each
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.178 ns at its other endpoints, and each store latch at least 1.213 ns inside the most that it may borrow (sign-off's own figure reads 0 ns while the latches borrow), top +0.390 ns | R96, R90 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.064 ns (ff) | R89, R90 |
-| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.9 ps with port skew 0.421 ns, top 110.7 ps with 0.020 ns | R89, R90 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.178 ns at its other endpoints, and each store latch at least 1.213 ns inside the most that it may borrow (sign-off's own figure reads 0 ns while the latches borrow), top +0.219 ns | R96, R117 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.074 ns (ff) | R115, R117 |
+| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.8 ps with port skew 0.421 ns, top 106.0 ps with 0.024 ns | R115, R117 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
-| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly), 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R89, R90 (bench) |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly), 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R115, R117 (bench) |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted, 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432) and ten SRAMs. The estimate had no room for the store (specification, section 9) | R89, R90 |
+| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432) and ten SRAMs; release 1.1 151,892 (runs index, section 2). The estimate had no room for the store (specification, section 9) | R115, R117 |
 | Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R90 |
 | Floorplan | about 2:1, starting utilization 55% of each region | band 57.6%, store 63.1% and matcher 54.0% placed, whole lane 47.8% of its free core | floorplan check on R46 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass at both levels (lane 186 items, top 101 with the lane's passed run) | R89, R90 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.0155% | R89, R90 |
-| Power | on the workload | 50.4 mW a lane, 254.0 mW for the block with the top's own 2.1 mW | R89, R90 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass at both levels of both releases | R115 to R118 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.0147% | R115, R117 |
+| Power | on the workload | 50.4 mW a lane, 253.9 mW for the block | R115, R117 |
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R89, R90 |
 | Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels, WNS gap 0.000 ns in the lane and +0.068 ns at the top | own checks on R89, R90 |
 | Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.260 ns a stage, with the lane's figures through its latches (record R95 to R102, section 5) | R102 |
 | Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R89, R90 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.0% (lane) and 99.2% (top), gate level 24 of 24 items at each level | R89, R90 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95%, on the main bench alone | R89, R90 |
-| Equivalence | last netlist equal to the RTL | passes at both levels | R89, R90 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.0% (lane) and 99.2% (top), gate level 24 of 24 items at each level | R115, R117 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95%, on the main bench alone | R115, R117 |
+| Equivalence | last netlist equal to the RTL | passes at both levels | R115, R117 |
+
+The targets of release 1.1, the ECO, are given below; the rest of the table
+above holds for it with the figures of its own runs (R116, R118).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Tone reversal | `TONE` at 0x024, INVERT with each line's set, ID version 2 | the 12 runs with six tone tests pass at each level, lines 100%, branches 99.1% (lane) and 99.3% (top), gate level 24 of 24 items on the lane | R116, R118 |
+| Setup at ss | 10 ns | lane +0.103 ns apart from the store's latches and each latch at least 1.215 ns inside the most that it may borrow, top +0.202 ns | R113, R118 |
+| Hold at ss, tt and ff | no violation | lane +0.097 ns, top +0.074 ns (ff) | R116, R118 |
+| Clock tree | 150 ps at tt, port registers within 0.5 ns | lane 125.8 ps with port skew 0.423 ns, top 108.7 ps with 0.025 ns | R116, R118 |
+| ECO on the released layouts | no released cell moved; counts recorded | no cell moved at either level; lane 584 cells added, 210 removed, 2 resized and 1,799 nets routed again; top 111, 32, 0 and 342 | R116, R118 |
+| New cells in their units' regions | every new cell in its unit's region | 580 of the lane's 584 in regions (band 399, store 178, matcher 3), 4 free, none outside its boxes | floorplan check on R113 |
+| Scan | every chain shifts | lane chains of 1,300 and 1,274, top's control chain of 345, all shifting | own checks R119 |
+| Equivalence | ECO'd netlist equal to the patched RTL | passes at both levels, in sign-off and in the project's own proof | R116, R118, R119 |
+| Mutants | 26 of 30 and 14 of 20 | lane 90% and 100%, top 93.3% and 95% | R116, R118 |
+| Power | on the workload | 50.7 mW a lane, 255.8 mW for the block | R116, R118 |
 
 ## 3 Documents
 
@@ -72,7 +105,8 @@ The project's documents are listed below by path.
 | `doc/specification.rst` | function, line rate, clocking, floorplan, budgets, verification |
 | `doc/interface.rst` | ports, registers, parameter bus, resets, requests that meet |
 | `doc/integration.rst` | views, placement in the chip, power, clocks, test, ECOs |
-| `doc/design_review.rst` | both reviews of the plan, findings and covering tests |
+| `doc/design_review.rst` | the reviews of the plan and of tone reversal, findings and covering tests |
+| `eco/` | release 1.1 as a patch of the sources, and the make targets of its ECO |
 | `runs/index.rst` | table of runs and their records |
 | `flow/README.rst` | the flow's set-up, its hooks and its run-time copies of kit files |
 | `tools/README.rst` | the programs behind synthesis, layout, extraction, simulation and equivalence |
@@ -90,8 +124,13 @@ The make targets are listed below.
 
 | Command | Does |
 |---|---|
-| `make test` | the test command, with the sign-off lock, design, bench, coverage and mutants at both levels, both levels synthesized, placed and routed at full size with the timing ECO, then the pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check |
-| `make signoff` | every level from the RTL to GDS and hand-off views, the whole sign-off of both levels, then the project's own checks |
+| `make test` | the test command, with the sign-off lock, design, bench, coverage and mutants at both levels of both releases, both levels of release 1.0 synthesized, placed and routed at full size with the timing ECO, then the pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check, then the ECO of release 1.1 at both levels through detailed routing, its timing ECO stage and finish, with its cells' regions and its equivalence proofs |
+| `make signoff` | every level of release 1.0 from the RTL to GDS and hand-off views, the ECO of release 1.1, the whole sign-off of all four configurations, then the project's own checks on both releases (`SIGNOFF_FLAGS=--record` records, `SIGNOFF_TONE_FLAGS=--release` applies the release bars to the ECO) |
+| `make eco` | release 1.1: the patched copy of the sources, its synthesis, and the ECO of both levels on copies of the released databases, through views and GDS |
+| `make eco-frozen` | the ECO's frozen tables, `signoff/*_tone.frozen.toml`, from its edit reports |
+| `make release-tone` | the release bars on both ECO configurations, in the build folder of a passed `make signoff` |
+| `make own-checks-tone` | every own check on the ECO's levels |
+| `make equiv-tone`, `make check-floorplan-tone`, `make pictures-tone` | the ECO's netlists proved equal to the patched RTL, its cells' regions, its picture |
 | `make handoff` | GDS, LEF, Liberty and mean clock arrival a corner, netlists, SPEF a corner and SDC of each mode of both levels in `build/handoff`, with a manifest |
 | `make own-checks` | scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins and the lane's margins |
 | `make lane-margins` | the lane's setup figures at ss on sign-off's parasitics: the worst slack apart from the store's latches, and the latches' borrowing against the most that each may borrow |
@@ -138,6 +177,16 @@ The items below are closed.
 * Release 1.0: the release runs at both levels (R92, R93) and the tag `v1.0`.
 * The test command: `make test` from a clean clone of a963105 with an empty
   build folder passed in 32 min 32 s (R94).
+* Release 1.1, tone reversal, as a functional ECO on the released layouts,
+  lane first (`make eco`, R103 to R113): the patch, the patched bench with
+  six tone tests, the plan from the two netlists, the edit with its regions,
+  scan and repair, the timing ECO stage that keeps every released cell at
+  its origin, the frozen tables, and its sign-off at both levels (R116,
+  R118). A clean clone rebuilt all four final DEFs byte for byte (R114).
+* The review of tone reversal, with its four cases and their tests (design
+  review, section 5).
+* The lane's real setup margin, read through the store's latches, in the
+  timing ECO stage, the stage reports and the margin table (R95 to R102).
 
 The items below are open, or are weaknesses that stay listed.
 
@@ -156,12 +205,30 @@ The items below are open, or are weaknesses that stay listed.
 * The source SDC files source the sign-off command's Tcl procedures for the
   mean clock arrival. The hand-off also holds each mode written out on the
   final layout, which needs neither (integration notes, section 10).
-* A later functional ECO is written down (integration notes, section 9) but
-  has no make target. The timing ECO stage has its mode for one, in which
-  every cell keeps its origin (`ECO_KEEP_ORIGINS=1`), tried on the release
-  lane only (R100).
 * A bound on the store latches' borrowing (`set_max_time_borrow`, 4.0 ns) is
   proposed and not in the constraints (record R95 to R102, section 3).
-* The lane's final layout changed with the ECO's new trigger (R101): one
-  cell is smaller and stays in place, and the SRAMs and tap cells stay
-  fixed. Its views, the top on it and its whole sign-off were not run.
+* A bound on the borrowing does not make sign-off's own setup figure a
+  margin, since a latch that borrows within it still reads 0 ns, and adding
+  it lays the release lane out again from synthesis. The lane's margin is
+  read by `make lane-margins` instead.
+* The bench's runs now take about 66 s to 70 s at each level of release 1.1
+  (R116, R118). The sign-off allows at most 12 runs, so the tone tests join
+  runs of release 1.0.
+* Survivors of release 1.1's mutant draws lie in release 1.0's logic. A
+  second draw of the lane (`--seed 2`) caught 25 of 30, under the bar; its
+  one survivor in the change, the filter's INVERT flag never reset, cannot
+  show at the ports, because the flag is loaded before any item reaches the
+  store. The bench never catches `s_axi_wvalid` held at 1 in the register
+  block's write acceptance (top mutant 100).
+* `par_data[15:3]` of word 6 staying zero is not checked, since it is
+  internal to the top.
+* The model's own fact check (`python3 model/ras_model.py check`) fails one
+  fact on straight edges, as in release 1.0; CI does not run it.
+* The sign-off's lock check is not applicable in a clean clone, which has no
+  locked limits beside it; in the working tree `signoff lock` passes.
+* The release runs (`make release-tone`) on the ECO configurations have not
+  ended (R120 to R122): the first was stopped when three lane runs at once
+  ran the machine out of memory, and the second pair had passed 25 and 27
+  checks when the session ended.
+* The frozen counts are in the sign-off's reports and the run records; the
+  sign-off's record file keeps only its main figures.
