@@ -127,15 +127,16 @@ R110  both      ECO           +0.106    0         +0.113     n/a       0    R101
 R111  ras_lane  ECO           +0.084    0         +0.096     n/a       0    R101's layout     R103 to R113: tone reversal ECO
 R112  ras_lane  ECO           -0.135    n/a       +0.097     n/a       n/a  R101's layout     R103 to R113: tone reversal ECO
 R113  both      ECO           +0.103    0         +0.097     0         0    584 added (lane)  R103 to R113: tone reversal ECO
-R114  both      make test     n/a       n/a       n/a        n/a       n/a  clean clone       R114 to R122: sign-off of both releases
-R115  ras_lane  sign-off      +0.178    0         +0.129     n/a       0    433,432 (cells)   R114 to R122: sign-off of both releases
-R116  ras_lane  sign-off      +0.105    0         +0.097     n/a       0    436,838 (cells)   R114 to R122: sign-off of both releases
-R117  ras       sign-off      +0.219    0         +0.074     n/a       0    22,449 (cells)    R114 to R122: sign-off of both releases
-R118  ras       sign-off      +0.202    0         +0.074     n/a       0    release 1.1       R114 to R122: sign-off of both releases
-R119  both      own checks    n/a       n/a       n/a        n/a       n/a  R115 to R118      R114 to R122: sign-off of both releases
-R120  ras_lane  release run   n/a       n/a       n/a        n/a       n/a  stopped, memory   R114 to R122: sign-off of both releases
-R121  ras_lane  release run   n/a       n/a       n/a        n/a       n/a  not ended         R114 to R122: sign-off of both releases
-R122  ras       release run   n/a       n/a       n/a        n/a       n/a  not ended         R114 to R122: sign-off of both releases
+R114  both      make test     n/a       n/a       n/a        n/a       n/a  clean clone       R114 to R123: sign-off of both releases
+R115  ras_lane  sign-off      +0.178    0         +0.129     n/a       0    433,432 (cells)   R114 to R123: sign-off of both releases
+R116  ras_lane  sign-off      +0.105    0         +0.097     n/a       0    436,838 (cells)   R114 to R123: sign-off of both releases
+R117  ras       sign-off      +0.219    0         +0.074     n/a       0    22,449 (cells)    R114 to R123: sign-off of both releases
+R118  ras       sign-off      +0.202    0         +0.074     n/a       0    release 1.1       R114 to R123: sign-off of both releases
+R119  both      own checks    n/a       n/a       n/a        n/a       n/a  R115 to R118      R114 to R123: sign-off of both releases
+R120  ras_lane  release run   n/a       n/a       n/a        n/a       n/a  stopped, memory   R114 to R123: sign-off of both releases
+R121  ras_lane  release run   n/a       n/a       n/a        n/a       n/a  not ended         R114 to R123: sign-off of both releases
+R122  ras       release run   +0.202    0         +0.074     n/a       0    release 1.1       R114 to R123: sign-off of both releases
+R123  ras_lane  release run   +0.105    0         +0.097     n/a       0    release 1.1       R114 to R123: sign-off of both releases
 ====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,

@@ -1,5 +1,5 @@
 =====================================================
-R114 to R122: the sign-off of both releases
+R114 to R123: the sign-off of both releases
 =====================================================
 
 1 Test command on a clean clone (R114)
@@ -43,7 +43,7 @@ limits beside it; ``signoff lock`` in the working tree passed. The gate-level
 check was the longest at each lane, 6,175 s for release 1.0 and 7,219 s for
 release 1.1, with three lanes' runs on the machine at once.
 
-3 Release runs of release 1.1 (R120 to R122)
+3 Release runs of release 1.1 (R120 to R123)
 ============================================
 
 The main figures are below. Release 1.0's top is timed on its layout
@@ -77,11 +77,33 @@ tiles (47 GB, three lane runs at once). R121 ran it again once the lanes'
 runs had passed their routing and DRC checks, and R122 ran the top's, which
 reads the lane's passed run of R116.
 
-R121 and R122 had passed 25 and 27 checks, with the gate-level runs and
-mutants still running, when the session ended; neither has a verdict.
+R121 had passed 25 checks, with its gate-level runs still going, when the
+session ended, and has no verdict. R122 ended after 2,660 s with the verdict
+below.
+
+R123 ran the lane's release run again, alone on the machine, in the same
+build folder of commit 6c03ffd (``signoff run signoff/ras_lane_tone.toml
+--release --out build/signoff/ras_lane_tone.release``). It ended after
+3,470 s, most of it in the gate-level runs, with the verdict below.
+
+.. code-block:: text
+
+   R122: SIGNOFF PASS ras_tone: 31 passed; not applicable: lock, rebuilt,
+         faults
+   R123: SIGNOFF PASS ras_lane_tone: 30 passed; not applicable: lock,
+         rebuilt, levels, faults
+
+Both runs give the figures of R116 and R118 unchanged (setup, hold, slew,
+port skew, IR drop, power and the frozen counts), and their mutant draws
+are those of R116 and R118: 90% and 100% at the lane, 93.3% and 95% at the
+top. The lane's survivors 11, 13 and 19 are the same mutants as release
+1.0's 11, 13 and 18, in logic that the patch does not touch, and the top's
+are 11, 13 and 100 as at release 1.0 (README, section 5).
 
 4 Not run
 =========
 
-``make test`` was not run again on the commit that adds these records; it
-differs from 6c03ffd only in documents and records.
+``make test`` was not run again by hand on the commits that add these
+records, which differ from 6c03ffd only in documents and records. The
+continuous integration run of commit 62b6614, which calls make test,
+passed in 2,295 s.

@@ -37,18 +37,22 @@ gave the verdicts below (R115 to R119); section 5 lists what stays open.
 | `signoff/ras_tone.toml` | 1.1 | SIGNOFF PASS, 30 checks (frozen included) | R118 |
 | own checks, both releases | 1.0, 1.1 | every one passes: scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins, lane margins | R119 |
 
-The release runs (`--release`) on the two ECO configurations were started
-and had not ended when this record was written: the lane's (R121) had
-passed 25 checks and the top's (R122) 27, with the gate-level runs and
-mutants still running. They stay open.
+The release runs (`--release`) on the two ECO configurations pass in the
+same build of commit 6c03ffd: the lane's with 30 checks (R123) and the
+top's with 31 (R122), with the figures of R116 and R118 unchanged.
+
+| Configuration | Release | Verdict | Run |
+|---|---|---|---|
+| `signoff/ras_lane_tone.toml --release` | 1.1 | SIGNOFF PASS, 30 checks | R123 |
+| `signoff/ras_tone.toml --release` | 1.1 | SIGNOFF PASS, 31 checks | R122 |
 
 Release 1.0 is built from the same tree as before. Its timing ECO stage now
 judges the lane's setup apart from the store's latches (R95 to R102), so the
 stage no longer repairs setup on every lane build; the release lane differs
 from v1.0 in one cell, sized in place instead of moved, and in the SRAMs and
 tap cells staying fixed. The release 1.0 configurations were signed off
-again on that layout (R115, R117). Release 1.0 is tagged `v1.0`. Release
-1.1 is not tagged yet, since its release runs have not ended (section 5).
+again on that layout (R115, R117). Release 1.0 is tagged `v1.0` and
+release 1.1 `v1.1`.
 
 The RTL of release 1.0 is frozen at commit 1ab9bde; release 1.1's change is
 the patch `eco/tone.patch`, which make applies to a copy of the sources.
@@ -185,6 +189,8 @@ The items below are closed.
   R118). A clean clone rebuilt all four final DEFs byte for byte (R114).
 * The review of tone reversal, with its four cases and their tests (design
   review, section 5).
+* Release 1.1: the release runs on both ECO configurations (R122, R123) and
+  the tag `v1.1`.
 * The lane's real setup margin, read through the store's latches, in the
   timing ECO stage, the stage reports and the margin table (R95 to R102).
 
@@ -226,9 +232,5 @@ The items below are open, or are weaknesses that stay listed.
   fact on straight edges, as in release 1.0; CI does not run it.
 * The sign-off's lock check is not applicable in a clean clone, which has no
   locked limits beside it; in the working tree `signoff lock` passes.
-* The release runs (`make release-tone`) on the ECO configurations have not
-  ended (R120 to R122): the first was stopped when three lane runs at once
-  ran the machine out of memory, and the second pair had passed 25 and 27
-  checks when the session ended.
 * The frozen counts are in the sign-off's reports and the run records; the
   sign-off's record file keeps only its main figures.
