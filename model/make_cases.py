@@ -850,13 +850,56 @@ def run_disable_line():
     return case
 
 
+def run_window_commit():
+    """A commit with the store full from the first beat, as in store_commit. Lines 0 to 2 continue
+    every edge with one old entry left at the last decision, and the first edge of line 3 moves by
+    2 pixels, more than the held set's window of 1 pixel and within the committed set's 3 pixels,
+    so it continues only if its first comparison already takes the committed window."""
+    case = Case("window_commit", 2525)
+    held = RESET_SET
+    following = Params((18000, 8000, 4000, 2000, 2000), 3 * PX)
+    segment = case.segment([held, following], fresh=True, aux=1)
+    for lane in range(LANES):
+        positions = [(100 + 7 * lane + 60 * i) * PX + 13 * lane for i in range(32)]
+        moved = [positions[0] + 2 * PX] + positions[1:]
+        if not held.window < moved[0] - positions[0] <= following.window:
+            raise ValueError("window_commit: lane %d first edge not between the two windows" % lane)
+        for number in range(4):
+            edges = alternating(positions if number < 3 else moved)
+            ranks, unlike = ((0,), (following,)) if number < 3 else ((1,), (held,))
+            case.line(segment, lane, edge_records(edges), ranks, unlike)
+    return case
+
+
+def run_window_bits():
+    """Windows with many bits set. Each line continues edges that moved by exactly the window, after
+    an ended decision, after a new decision and with both heads moving, so that every set bit of
+    the window changes the line."""
+    case = Case("window_bits", 2626)
+    for window in (0x2EF, 0xD10):
+        params = Params(RESET_SET.coefs, window)
+        narrower = tuple(Params(params.coefs, window & ~(1 << bit)) for bit in range(18) if window >> bit & 1)
+        segment = case.segment([params], fresh=window == 0x2EF)
+        for lane in range(LANES):
+            base = (40 + 23 * lane) * PX
+            gap = 2 * window + 40 * PX
+            start, step = base + gap, 3 * gap
+            old = [Edge(base, 1), Edge(start, 1), Edge(start + window + 4 * PX, 0),
+                   Edge(start + step, 1), Edge(start + step + window + 4 * PX, 0)]
+            new = [Edge(base, 1), Edge(start + 4 * PX, 0), Edge(start + step - 2 * PX, 0),
+                   Edge(start + step + window, 1), Edge(start + step + 2 * window + 4 * PX, 0)]
+            case.line(segment, lane, edge_records(old))
+            case.line(segment, lane, edge_records(new), unlike=narrower)
+    return case
+
+
 RUNS = {
     "workload": run_workload, "dense": run_dense, "random": run_random, "commit": run_commit,
     "enable": run_enable, "straight": run_straight, "core_reset": run_core_reset,
     "ctrl_reset": run_ctrl_reset, "resets": run_resets, "regs": run_regs, "limits": run_limits,
     "stall": run_stall, "pitch": run_pitch, "store_resets": run_store_resets, "backpressure": run_backpressure,
     "store_disable": run_store_disable, "store_commit": run_store_commit, "window_edge": run_window_edge,
-    "disable_line": run_disable_line,
+    "disable_line": run_disable_line, "window_commit": run_window_commit, "window_bits": run_window_bits,
 }
 
 

@@ -1898,6 +1898,15 @@ module ras_tb;
     expect_status("");
   endtask
 
+  // Every segment in turn, with both streams held ready
+  task automatic run_plain();
+    set_gaps(0, 0);
+    for (int segment = 0; segment < segment_count; segment++)
+      run_segment(segment);
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
   task automatic clear_stall(input int lane);
     logic [31:0] data;
     write_reg(ADDR_STATUS + 12'(4 * lane), 32'h0001_0000, 4'b0100);
@@ -2279,10 +2288,12 @@ module ras_tb;
   // first) and disabled there. It must take the rest of that line and
   // nothing more, drain and stay quiet. A set committed while the lanes are
   // disabled applies from the first line after the enable, which continues
-  // the edges of the last line before the disable.
+  // the edges of the last line before the disable. With `drawn_first` set,
+  // the disable waits until lines 0 and 1 have left, so the rest of line 2
+  // passes a lane whose renderer and pixel port are idle.
   localparam int DISABLE_AT_RECORD [LANES] = '{0, 1, 6, 11, 15};
 
-  task automatic run_disable_line();
+  task automatic run_disable_line(input bit drawn_first = 1'b0);
     longint started;
     set_gaps(0, 0);
     start_segment(0);
@@ -2298,6 +2309,10 @@ module ras_tb;
       if (src_line[lane] != 2 || src_rec[lane] != DISABLE_AT_RECORD[lane])
         fail($sformatf("lane %0d: held at line %0d record %0d, not at record %0d of line 2", lane, src_line[lane],
                        src_rec[lane], DISABLE_AT_RECORD[lane]));
+    if (drawn_first) begin
+      wait_lines(2);
+      wait_cycles(20);
+    end
 
     set_enable('0);
     wait_cycles(DISABLE_SEEN_CYCLES + 10);
@@ -2357,10 +2372,12 @@ module ras_tb;
   wire         lane_stall;
   wire  [1:0]  lane_scan_out;
 
+  logic lane_test_mode = 1'b0;
+
   ras_lane lane_dut (
     .clk            (lane_clk),
     .rst_n          (lane_rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (lane_test_mode),
     .scan_en        (1'b0),
     .scan_in        (2'b00),
     .scan_out       (lane_scan_out),
@@ -2706,6 +2723,48 @@ module ras_tb;
     lane_clock_stop();
   endtask
 
+  // In test_mode the lane's reset synchronizer is bypassed, so rst_n alone
+  // holds the lane in reset and releases it. With scan_en low the lane then
+  // works as in the functional mode and draws the reset set's lines.
+  localparam int TEST_MODE_LANE = 1;
+
+  task automatic run_lane_test_mode();
+    if ((segment_flags(0) & 1) == 0 || segment_set(0, 0) != 0)
+      fail("the case file's first segment does not take the reset set after a core reset");
+    lane_clock_start();
+    lane_test_mode = 1'b1;
+    lane_reset();
+    @(clk_pre);
+    lane_bus(6, 16'h0000, 1'b0, 1'b1);
+    lane_bus(6, 16'h0000, 1'b0, 1'b0);
+    lane_draw(0, TEST_MODE_LANE, 2, 1'b1, "test_mode with scan_en low");
+    lane_test_mode = 1'b0;
+    lane_clock_stop();
+  endtask
+
+  // A sparse line and then a crowded one, with the pixel stream always
+  // ready. The crowded line holds many beats of more than four drawn edges,
+  // and its stall is reported once, as one pulse of two cycles.
+  localparam int STALL_LANE = 0;
+
+  task automatic run_lane_stall();
+    int at = lane_lines_start(0, STALL_LANE) + 1;
+    if ((segment_flags(0) & 1) == 0 || segment_set(0, 0) != 0
+        || (line_flags(at) & (LINE_MEETS | LINE_CROWDED)) != LINE_MEETS
+        || (line_flags(next_line(at)) & LINE_CROWDED) == 0)
+      fail("the case file's first segment does not start with a sparse line and a crowded one");
+    lane_clock_start();
+    lane_reset();
+    @(clk_pre);
+    lane_bus(6, 16'h0000, 1'b0, 1'b1);
+    lane_bus(6, 16'h0000, 1'b0, 1'b0);
+    lane_draw(0, STALL_LANE, 2, 1'b1, "a sparse line and a crowded one");
+    if (lane_stall_pulses != 1)
+      fail($sformatf("standalone lane, a sparse line and a crowded one: %0d stat_stall pulses, expected one for the crowded line",
+                     lane_stall_pulses));
+    lane_clock_stop();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2786,6 +2845,9 @@ module ras_tb;
     case (test)
       "lane_bus":        return "core_reset";
       "lane_bank_reset": return "enable";
+      "lane_test_mode":  return "enable";
+      "lane_stall":      return "stall";
+      "disable_idle":    return "disable_line";
       default:           return test;
     endcase
   endfunction
@@ -2802,10 +2864,11 @@ module ras_tb;
     return 1'b1;
   endfunction
 
-  localparam string TESTS [21] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
+  localparam string TESTS [26] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
                                    "ctrl_reset", "resets", "regs", "limits", "stall", "pitch", "store_resets",
                                    "backpressure", "store_disable", "store_commit", "window_edge",
-                                   "disable_line", "lane_bus", "lane_bank_reset"};
+                                   "disable_line", "lane_bus", "lane_bank_reset", "window_commit", "window_bits",
+                                   "disable_idle", "lane_test_mode", "lane_stall"};
 
   // Number of a test in TESTS from 1, or 0 for an unknown name
   function automatic int test_number(input string name);
@@ -2840,6 +2903,11 @@ module ras_tb;
   initial forever begin wait (running == 19); run_disable_line();    running = 0; end
   initial forever begin wait (running == 20); run_lane_bus();        running = 0; end
   initial forever begin wait (running == 21); run_lane_bank_reset(); running = 0; end
+  initial forever begin wait (running == 22); run_store_commit();    running = 0; end
+  initial forever begin wait (running == 23); run_plain();           running = 0; end
+  initial forever begin wait (running == 24); run_disable_line(1);   running = 0; end
+  initial forever begin wait (running == 25); run_lane_test_mode();  running = 0; end
+  initial forever begin wait (running == 26); run_lane_stall();      running = 0; end
 
   // +test= names one test or several, separated by commas, which run one
   // after the other in the same simulation
