@@ -470,7 +470,9 @@ the control domain. Each is asserted asynchronously and released through a
 two-stage synchronizer in its own domain: one in each lane for ``rst_n`` and
 one at the top for ``ctrl_rst_n``. A third synchronizer at the top brings
 ``rst_n`` into the control domain, where it tells ``ras_regs`` that the lanes
-were reset. In ``test_mode`` the synchronizers are bypassed.
+were reset. In ``test_mode`` the synchronizers are bypassed, so ``rst_n``
+and ``ctrl_rst_n`` act directly. With ``scan_en`` low the block then works
+as in ``func``, which is the capture cycle of scan.
 
 Flops whose outputs cross between the domains (the register block, a lane's
 parameter banks and status flops) take their domain's synchronized reset
@@ -742,10 +744,11 @@ accepts exactly those. Its tests are chosen with ``+test=NAME``, and several
 names separated by commas run one after the other in one simulation.
 
 The bench also holds a standalone ``ras_lane``, driven on the lane's own
-ports with ``test_mode`` and ``scan_en`` low. Its clock runs only in the two
-tests that use it, during which the top's lanes are disabled. These tests
-offer lines from the case files of ``core_reset`` and ``enable`` and compare
-each line with the model's checksum. The tests are listed below.
+ports with ``scan_en`` low, and ``test_mode`` low except in
+``lane_test_mode``. Its clock runs only in the four tests that use it,
+during which the top's lanes are disabled. These tests offer lines from the
+case files of ``core_reset``, ``enable`` and ``stall`` and compare each line
+with the model's checksum. The tests are listed below.
 
 ===================  ==========================================================
 Test                 Behaviour checked
@@ -792,6 +795,23 @@ Test                 Behaviour checked
                      set active on the standalone lane, which before the reset
                      held a set that differs in every word and draws the same
                      lines differently
+``window_commit``    a commit while the store is full, after which the next
+                     line's first edge has moved by more than the held set's
+                     window and no more than the committed set's, so it
+                     continues only under the committed window
+``window_bits``      windows with many bits set (0x2EF and 0xD10), with edges
+                     moved by exactly the window after an ended decision,
+                     after a new one and with both heads moving, so that
+                     every set bit changes the line
+``disable_idle``     as ``disable_line``, with the disable held back until the
+                     lines ahead have left, so that the rest of the line
+                     passes an idle renderer and the lanes then drain
+``lane_test_mode``   the standalone lane with ``test_mode`` high and
+                     ``scan_en`` low leaves reset on ``rst_n`` alone and draws
+                     two lines
+``lane_stall``       the standalone lane draws a sparse line and a crowded one
+                     with the pixel stream ready, and ``stat_stall`` gives one
+                     pulse of two cycles for the crowded line
 ===================  ==========================================================
 
 Release 1.1 adds the tests below. As in the others, every line is checked
@@ -834,43 +854,42 @@ its time limit. The longest pause between beats in a passing run is 539
 cycles.
 
 The sign-off makes twelve runs of the bench, which are given below for
-release 1.0 with
-their simulated time at 100 MHz and the lines drawn by the top's five lanes
-and the standalone lane. Every line takes at least 512 cycles to render, so
-the tests with the most lines run alone. The two tests of the standalone lane
-share the third run, to which they add 35 us and six lines. The same runs are
-made on the lane's synthesized and final netlists.
+release 1.0 with their simulated time at 100 MHz and the lines drawn by the
+top's five lanes and the standalone lane. Every line takes at least 512 cycles to render, so
+the tests with the most lines run alone. The four tests of the standalone
+lane share the third run, to which they add 60 us and ten lines. The same
+runs are made on the lane's synthesized and final netlists.
 
-==========================================  ==============  =========
-Run                                         Simulated (us)  Lines
-==========================================  ==============  =========
-``workload``                                163             155
-``dense,random``                            232             140
-``resets,regs,lane_bus,lane_bank_reset``    250             130
-``enable,straight``                         189             130
-``pitch,backpressure``                      204             160
-``store_resets,store_commit``               198             140
-``store_disable,window_edge,disable_line``  223             155
-``limits``                                  292             210
-``core_reset``                              319             243
-``stall``                                   347             235
-``ctrl_reset``                              514             445
-``commit``                                  531             505
-==========================================  ==============  =========
+============================================================================  ==============  =========
+Run                                                                           Simulated (us)  Lines
+============================================================================  ==============  =========
+``workload``                                                                  163             155
+``dense,random``                                                              232             140
+``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``            275             134
+``enable,straight,window_bits``                                               213             150
+``pitch,backpressure``                                                        204             160
+``store_resets,store_commit,window_commit``                                   228             160
+``store_disable,window_edge,disable_line,disable_idle``                       274             185
+``limits``                                                                    292             210
+``core_reset``                                                                319             243
+``stall``                                                                     347             235
+``ctrl_reset``                                                                514             445
+``commit``                                                                    531             505
+============================================================================  ==============  =========
 
 The sign-off allows no more than twelve runs, so release 1.1 adds its tests
 to the runs of release 1.0, as below, and keeps them off ``workload``, from
 which the power figures come.
 
-==========================================  ===============================
-Run of release 1.0                          Tests that release 1.1 adds
-==========================================  ===============================
-``dense,random``                            ``tone_disable,tone_regs``
-``resets,regs,lane_bus,lane_bank_reset``    ``tone_lane_bank``
-``enable,straight``                         ``tone_lines``
-``pitch,backpressure``                      ``tone_commit``
-``store_resets,store_commit``               ``tone_resets``
-==========================================  ===============================
+==================================================================  ===============================
+Run of release 1.0                                                  Tests that release 1.1 adds
+==================================================================  ===============================
+``dense,random``                                                    ``tone_disable,tone_regs``
+``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``  ``tone_lane_bank``
+``enable,straight,window_bits``                                     ``tone_lines``
+``pitch,backpressure``                                              ``tone_commit``
+``store_resets,store_commit,window_commit``                         ``tone_resets``
+==================================================================  ===============================
 
 12.3 Reach
 ----------

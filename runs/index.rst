@@ -137,6 +137,13 @@ R120  ras_lane  release run   n/a       n/a       n/a        n/a       n/a  stop
 R121  ras_lane  release run   n/a       n/a       n/a        n/a       n/a  not ended         R114 to R123: sign-off of both releases
 R122  ras       release run   +0.202    0         +0.074     n/a       0    release 1.1       R114 to R123: sign-off of both releases
 R123  ras_lane  release run   +0.105    0         +0.097     n/a       0    release 1.1       R114 to R123: sign-off of both releases
+R124  ras_lane  mutants       n/a       n/a       n/a        n/a       n/a  seed 2, before    R124 to R130: second mutant draw
+R125  both      mutants       n/a       n/a       n/a        n/a       n/a  seed 2, after     R124 to R130: second mutant draw
+R126  ras_lane  sign-off      +0.178    0         +0.129     n/a       0    433,432 (cells)   R124 to R130: second mutant draw
+R127  ras_lane  sign-off      +0.105    0         +0.097     n/a       0    436,838 (cells)   R124 to R130: second mutant draw
+R128  ras       sign-off      +0.219    0         +0.074     n/a       0    22,449 (cells)    R124 to R130: second mutant draw
+R129  ras       sign-off      +0.202    0         +0.074     n/a       0    release 1.1       R124 to R130: second mutant draw
+R130  both      own checks    n/a       n/a       n/a        n/a       n/a  R126 to R129      R124 to R130: second mutant draw
 ====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -188,6 +195,11 @@ the plan alone, and R108 stopped in the edit on moved cells.
 R115 to R118 are the whole sign-off of both releases from one clean clone
 of 6c03ffd, R116 and R118 being release 1.1. Their lane WNS is the one
 apart from the latches, from R119's ``make lane-margins``.
+R122 and R123 are the release runs of release 1.1 in that clone's build.
+R124 and R125 are the sign-off's mutant check alone (``--seed 2``), before
+and after five tests joined the bench. R126 to R129 sign off commit ab59cfa
+in the build of R115 to R118, whose layouts they share, so their figures
+equal those runs'.
 
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,

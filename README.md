@@ -27,18 +27,22 @@ its 584 added cells in white, in `doc/images/ras_lane_tone_eco.png` (R113,
 Release 1.1 is made and checked as a functional ECO on the layouts of
 release 1.0 (integration notes, section 9; runs R103 to R113). The whole
 `make signoff` of commit 6c03ffd from a clean checkout, with `--record`,
-gave the verdicts below (R115 to R119); section 5 lists what stays open.
+gave the verdicts below (R115 to R119). Commit ab59cfa adds five tests to
+the bench of both releases and changes nothing else that a run reads. All
+four configurations were signed off again on it, in the same build, with
+the same layouts and every recorded figure unchanged (R126 to R130).
+Section 5 lists what stays open.
 
-| Configuration | Release | Verdict | Run |
+| Configuration | Release | Verdict at 6c03ffd | Verdict at ab59cfa |
 |---|---|---|---|
-| `signoff/ras_lane.toml` | 1.0 | SIGNOFF PASS, 28 checks | R115 |
-| `signoff/ras_lane_tone.toml` | 1.1 | SIGNOFF PASS, 29 checks (frozen included) | R116 |
-| `signoff/ras.toml` | 1.0 | SIGNOFF PASS, 29 checks | R117 |
-| `signoff/ras_tone.toml` | 1.1 | SIGNOFF PASS, 30 checks (frozen included) | R118 |
-| own checks, both releases | 1.0, 1.1 | every one passes: scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins, lane margins | R119 |
+| `signoff/ras_lane.toml` | 1.0 | SIGNOFF PASS, 28 checks (R115) | SIGNOFF PASS, 28 checks (R126) |
+| `signoff/ras_lane_tone.toml` | 1.1 | SIGNOFF PASS, 29 checks, frozen included (R116) | SIGNOFF PASS, 29 checks (R127) |
+| `signoff/ras.toml` | 1.0 | SIGNOFF PASS, 29 checks (R117) | SIGNOFF PASS, 29 checks (R128) |
+| `signoff/ras_tone.toml` | 1.1 | SIGNOFF PASS, 30 checks, frozen included (R118) | SIGNOFF PASS, 30 checks (R129) |
+| own checks, both releases | 1.0, 1.1 | every one passes: scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins, lane margins (R119) | every one passes (R130) |
 
 The release runs (`--release`) on the two ECO configurations pass in the
-same build of commit 6c03ffd: the lane's with 30 checks (R123) and the
+build of commit 6c03ffd, which `v1.1` marks (they were not run on ab59cfa): the lane's with 30 checks (R123) and the
 top's with 31 (R122), with the figures of R116 and R118 unchanged.
 
 | Configuration | Release | Verdict | Run |
@@ -80,8 +84,8 @@ The targets are given below with the measured figures and the run of each
 | Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels, WNS gap 0.000 ns in the lane and +0.068 ns at the top | own checks on R89, R90 |
 | Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.260 ns a stage, with the lane's figures through its latches (record R95 to R102, section 5) | R102 |
 | Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R89, R90 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.0% (lane) and 99.2% (top), gate level 24 of 24 items at each level | R115, R117 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95%, on the main bench alone | R115, R117 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.5% (lane) and 99.6% (top), gate level 24 of 24 items at each level | R126, R128 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95%, on the main bench alone; a second draw at the lane 100% and 85% | R126, R128, R125 |
 | Equivalence | last netlist equal to the RTL | passes at both levels | R115, R117 |
 
 The targets of release 1.1, the ECO, are given below; the rest of the table
@@ -89,7 +93,7 @@ above holds for it with the figures of its own runs (R116, R118).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tone reversal | `TONE` at 0x024, INVERT with each line's set, ID version 2 | the 12 runs with six tone tests pass at each level, lines 100%, branches 99.1% (lane) and 99.3% (top), gate level 24 of 24 items on the lane | R116, R118 |
+| Tone reversal | `TONE` at 0x024, INVERT with each line's set, ID version 2 | the 12 runs with six tone tests pass at each level, lines 100%, branches 99.5% (lane) and 99.6% (top), gate level 24 of 24 items at each level | R127, R129 |
 | Setup at ss | 10 ns | lane +0.103 ns apart from the store's latches and each latch at least 1.215 ns inside the most that it may borrow, top +0.202 ns | R113, R118 |
 | Hold at ss, tt and ff | no violation | lane +0.097 ns, top +0.074 ns (ff) | R116, R118 |
 | Clock tree | 150 ps at tt, port registers within 0.5 ns | lane 125.8 ps with port skew 0.423 ns, top 108.7 ps with 0.025 ns | R116, R118 |
@@ -97,7 +101,7 @@ above holds for it with the figures of its own runs (R116, R118).
 | New cells in their units' regions | every new cell in its unit's region | 580 of the lane's 584 in regions (band 399, store 178, matcher 3), 4 free, none outside its boxes | floorplan check on R113 |
 | Scan | every chain shifts | lane chains of 1,300 and 1,274, top's control chain of 345, all shifting | own checks R119 |
 | Equivalence | ECO'd netlist equal to the patched RTL | passes at both levels, in sign-off and in the project's own proof | R116, R118, R119 |
-| Mutants | 26 of 30 and 14 of 20 | lane 90% and 100%, top 93.3% and 95% | R116, R118 |
+| Mutants | 26 of 30 and 14 of 20 | lane 90% and 100%, top 93.3% and 95%; second draws 96.7% and 85% (lane), 90% and 85% (top) | R127, R129, R125 |
 | Power | on the workload | 50.7 mW a lane, 255.8 mW for the block | R116, R118 |
 
 ## 3 Documents
@@ -129,7 +133,7 @@ The make targets are listed below.
 | Command | Does |
 |---|---|
 | `make test` | the test command, with the sign-off lock, design, bench, coverage and mutants at both levels of both releases, both levels of release 1.0 synthesized, placed and routed at full size with the timing ECO, then the pre-routing sign-off, floorplan check, routed checks (placement, macros, grid, routing, constraints, slack), equivalence proofs, scan shift, reset simulation and the cell check, then the ECO of release 1.1 at both levels through detailed routing, its timing ECO stage and finish, with its cells' regions and its equivalence proofs |
-| `make signoff` | every level of release 1.0 from the RTL to GDS and hand-off views, the ECO of release 1.1, the whole sign-off of all four configurations, then the project's own checks on both releases (`SIGNOFF_FLAGS=--record` records, `SIGNOFF_TONE_FLAGS=--release` applies the release bars to the ECO) |
+| `make signoff` | every level of release 1.0 from the RTL to GDS and hand-off views, the ECO of release 1.1, the whole sign-off of all four configurations, then the project's own checks on both releases (`SIGNOFF_FLAGS=--record` records, `SIGNOFF_TONE_FLAGS=--release` applies the release bars to the ECO; the sign-off refuses the two in one run) |
 | `make eco` | release 1.1: the patched copy of the sources, its synthesis, and the ECO of both levels on copies of the released databases, through views and GDS |
 | `make eco-frozen` | the ECO's frozen tables, `signoff/*_tone.frozen.toml`, from its edit reports |
 | `make release-tone` | the release bars on both ECO configurations, in the build folder of a passed `make signoff` |
@@ -193,13 +197,14 @@ The items below are closed.
   the tag `v1.1`.
 * The lane's real setup margin, read through the store's latches, in the
   timing ECO stage, the stage reports and the margin table (R95 to R102).
+* Tests for the survivors of a second mutant draw, in the bench of both
+  releases (R124, R125).
 
 The items below are open, or are weaknesses that stay listed.
 
-* The bench's 12 runs take about 46 s together at RTL on a quiet machine and
-  49 s to 60 s on a loaded one (R89 to R93), over the 40 s that the sign-off
-  advises. The lines of the case files set most of it. Every gate-level run
-  ends within 5 minutes (R54, R89).
+* The bench's 12 runs take longer than the 40 s that the sign-off advises
+  (figures below). The lines of the case files set most of it. Every
+  gate-level run ends within 5 minutes (R54, R89).
 * Survivors of the mutant draws, which the bars allow: the lane's 11 and 18
   change only a clock gate's enable, 13 only rewrites an SRAM entry with its
   own value, and the top's 100 shows only to an AXI4-Lite master that drops
@@ -217,15 +222,23 @@ The items below are open, or are weaknesses that stay listed.
   margin, since a latch that borrows within it still reads 0 ns, and adding
   it lays the release lane out again from synthesis. The lane's margin is
   read by `make lane-margins` instead.
-* The bench's runs now take about 66 s to 70 s at each level of release 1.1
-  (R116, R118). The sign-off allows at most 12 runs, so the tone tests join
-  runs of release 1.0.
-* Survivors of release 1.1's mutant draws lie in release 1.0's logic. A
-  second draw of the lane (`--seed 2`) caught 25 of 30, under the bar; its
-  one survivor in the change, the filter's INVERT flag never reset, cannot
-  show at the ports, because the flag is loaded before any item reaches the
-  store. The bench never catches `s_axi_wvalid` held at 1 in the register
-  block's write acceptance (top mutant 100).
+* The bench's runs take 58 s (lane) and 70 s (top) at release 1.0, and
+  77 s and 90 s at release 1.1 (R126 to R129), over the 40 s that the
+  sign-off advises. The sign-off allows at most 12 runs, so the tone tests
+  and the tests for the second mutant draw join existing runs.
+* A second draw of the lane's mutants (`--seed 2`) left survivors that
+  the ports can show. Five tests now catch them (`window_commit`,
+  `window_bits`, `disable_idle`, `lane_test_mode`, `lane_stall`), and the
+  draw catches 30 of 30 at release 1.0 and 29 of 30 at release 1.1, with 17
+  of 20 control mutants at both (R124, R125). Four survivors of that draw
+  cannot show at the ports, and stay listed: the filter's INVERT flag never
+  reset (release 1.1), the active-edge table's idle term, the store's write
+  select and a term of the renderer's window check (record "R124 to R130",
+  section 1). The top's second draw at release 1.1 passes (27 of 30, 17
+  of 20) and leaves six survivors (5, 9, 12, 92, 97 and 101) that have not
+  been read against the ports yet; release 1.0's was not run. The bench
+  never catches `s_axi_wvalid` held at 1 in the register block's write
+  acceptance (top mutant 100).
 * `par_data[15:3]` of word 6 staying zero is not checked, since it is
   internal to the top.
 * The model's own fact check (`python3 model/ras_model.py check`) fails one
