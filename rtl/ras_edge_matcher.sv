@@ -24,6 +24,7 @@ module ras_edge_matcher
   output logic                      write_valid,
   output entry_t                    write_entry,
   output logic                      line_end,
+  output logic                      line_closed,
 
   // Parameter sets
   input  logic [POS_WIDTH-1:0]      active_window,
@@ -149,7 +150,7 @@ module ras_edge_matcher
 
   assign pending_for_new  = !begun || (new_here && new_head.eol && !old_left_1);
   assign pending_for_old  = new_done && !old_left_2;
-  assign pending_for_both = !begun || (new_here && new_head.eol && !old_left_2);
+  assign pending_for_both = !begun || (new_here && new_head.eol && !old_left_2) || (new_done && !old_left_2);
 
   assign window_for_new  = pending_for_new ? pending_window : active_window;
   assign window_for_old  = pending_for_old ? pending_window : active_window;
@@ -296,7 +297,15 @@ module ras_edge_matcher
     end
   end
 
-  assign idle = !begun && !new_next_valid && !item_valid;
+  // A line's last item can leave before its last decision, since ended
+  // decisions give none. The store hands a line over only after this.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      line_closed <= 1'b0;
+    else
+      line_closed <= line_end;
+
+  assign idle = !begun && !new_next_valid && !item_valid && !line_closed;
 
   // --------------------------------------------------------------------------
   // Checks

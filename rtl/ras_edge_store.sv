@@ -17,6 +17,7 @@ module ras_edge_store
   input  logic                 smooth_polarity,
   input  logic [POS_WIDTH-1:0] smooth_x,
   input  logic [2:0]           filter_count,
+  input  logic                 line_closed,
   output logic                 item_space,
 
   // Read slots, a head and the entry behind it in each way
@@ -72,6 +73,8 @@ module ras_edge_store
   // Write FIFO
   // --------------------------------------------------------------------------
   // An entry that finds the FIFO empty and its bank free is written at once.
+  // A line's eol entry waits until the matcher has closed the line, since
+  // its ended decisions come after its last item.
   logic                 bank_free;
   logic                 write;
   logic                 push;
@@ -81,12 +84,20 @@ module ras_edge_store
   logic [3:0]           fifo_read_pointer;
   drawn_t               fifo [FIFO_DEPTH];
   drawn_t               write_entry;
+  logic [3:0]           lines_closed;
 
   assign fifo_used   = fifo_write_pointer - fifo_read_pointer;
   assign fifo_empty  = fifo_write_pointer == fifo_read_pointer;
-  assign write       = bank_free && (smooth_valid || !fifo_empty);
-  assign push        = smooth_valid && !(write && fifo_empty);
   assign write_entry = fifo_empty ? entry_in : fifo[fifo_read_pointer[2:0]];
+  assign write       = bank_free && (smooth_valid || !fifo_empty) && (lines_closed != '0 || !write_entry.eol);
+  assign push        = smooth_valid && !(write && fifo_empty);
+
+  // Lines closed by the matcher whose eol entry is not yet written
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      lines_closed <= '0;
+    else
+      lines_closed <= lines_closed + 4'(line_closed) - 4'(write && write_entry.eol);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,7 +323,8 @@ module ras_edge_store
       !pop[k] || head_held);
   end
 
-  assign idle = fifo_empty && !smooth_valid && filter_count == '0 && unread == '0 && head_valid == '0;
+  assign idle = fifo_empty && !smooth_valid && filter_count == '0 && unread == '0 && head_valid == '0
+             && lines_closed == '0;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -322,6 +334,9 @@ module ras_edge_store
 
   fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
     fifo_used <= 4'(FIFO_DEPTH) && !(push && !write && fifo_used == 4'(FIFO_DEPTH)));
+
+  closed_count: assert property (@(posedge clk) disable iff (!rst_n)
+    !(line_closed && &lines_closed) && !(write && write_entry.eol && lines_closed == '0));
 
   empty_marker: assert property (@(posedge clk) disable iff (!rst_n)
     !(smooth_valid && smooth_no_edge && !smooth_eol));

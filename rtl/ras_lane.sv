@@ -103,6 +103,7 @@ module ras_lane
   logic                      write_valid;
   entry_t                    write_entry;
   logic                      line_end;
+  logic                      line_closed;
   logic                      line_start;
   logic                      matcher_idle;
   logic                      table_idle;
@@ -135,6 +136,7 @@ module ras_lane
     .write_valid    (write_valid),
     .write_entry    (write_entry),
     .line_end       (line_end),
+    .line_closed    (line_closed),
     .active_window  (active_window),
     .pending_window (pending_window),
     .active_coef    (active_coef),
@@ -220,6 +222,7 @@ module ras_lane
     .smooth_polarity (smooth_polarity),
     .smooth_x        (smooth_x),
     .filter_count    (filter_count),
+    .line_closed     (line_closed),
     .item_space      (item_space),
     .head_valid      (head_valid),
     .head            (head),

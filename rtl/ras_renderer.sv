@@ -264,7 +264,7 @@ module ras_renderer
   // before the last beat of the line ahead of it was sent. lines_ahead counts
   // the lines begun whose first beat is not yet decided.
 
-  logic [3:0] lines_ahead;
+  logic [4:0] lines_ahead;
   logic       last_unsent;
   logic       next_expected;
   logic       first_beat;
@@ -283,7 +283,7 @@ module ras_renderer
       starved       <= 1'b0;
       stall_seen    <= 1'b0;
     end else begin
-      lines_ahead   <= lines_ahead + 4'(line_start) - 4'(first_beat);
+      lines_ahead   <= lines_ahead + 5'(line_start) - 5'(first_beat);
       last_unsent   <= (last_unsent & ~line_sent) | (advance & line_end);
       next_expected <= first_beat ? 1'b0 : line_sent ? lines_ahead != '0 : next_expected;
       starved       <= starve;
@@ -297,5 +297,7 @@ module ras_renderer
   // --------------------------------------------------------------------------
 
   line_begun: assert property (@(posedge clk) disable iff (!rst_n) !first_beat || lines_ahead != '0 || line_start);
+
+  lines_held: assert property (@(posedge clk) disable iff (!rst_n) !(line_start && !first_beat && &lines_ahead));
 
 endmodule
