@@ -62,8 +62,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {stat_line_done stat_stall}]
 
 
 # Scan, the same in both modes, over the south channel. scan_en reaches the
-# data-path clock gate at the root of the tree, which sees the clock about
-# 3.4 ns before the registers' and latches' mean arrival, so it keeps 5.0 ns.
+# data-path clock gate at the root of the tree, which sees the clock 2.2 to
+# 2.4 ns before the registers' and latches' mean arrival at the slow
+# corner, so it keeps 5.0 ns.
 set_input_delay  {*}$outside -max 6.0 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -max 5.0 [get_ports scan_en]

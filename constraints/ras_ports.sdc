@@ -28,15 +28,17 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set control [at_mean_arrival ctrl_clk]
 
-# Every clk register sits inside a lane, which the top sees only through its
-# view, so the clk ports count from the control registers' mean arrival. The
-# top's tree delays ctrl_clk until those registers see the lanes' registers'
-# mean arrival, in shift too, where the tester drives ctrl_clk in phase with
-# clk. Before the tree both are 0. With several corners loaded, the late
-# budgets take the slow corner's mean and the early ones the fast one's.
-# A session that times each corner in a mode of its own names the mode's
-# corner in ::port_scene before reading this file, since one number for
-# both corners put the hold checks at ss 3.7 ns short of sign-off's.
+# Every clk register sits inside a lane, so the clk ports count from the
+# lanes' registers' mean arrival: each lane clock pin's arrival and the
+# lane's mean insertion at that pin's slew, from the table that the lane's
+# view writing records beside each corner's view. Sign-off's own reference
+# for these ports is the control registers' mean, the only registers that
+# it sees, so each budget also holds against that one where it is the
+# stricter. Before the tree both are 0. With several corners loaded, the
+# late budgets take the slow corner's means and the early ones the fast
+# one's. A session that times each corner in a mode of its own names the
+# mode's corner in ::port_scene before reading this file, since one number
+# for both corners put the hold checks at ss 3.7 ns short of sign-off's.
 proc control_mean {corner} {
     if {[info exists ::port_scene]} {
         return [mean_clock_arrival ctrl_clk $::port_scene]
@@ -46,21 +48,90 @@ proc control_mean {corner} {
     }
     return $mean
 }
-set late  [control_mean slow]
-set early [control_mean fast]
+
+proc lane_insertion {arrival_file slew} {
+    set file [open $arrival_file]
+    set rows [lmap line [split [string trim [read $file]] \n] { string trim $line }]
+    close $file
+    lassign [lindex $rows 0] low_slew low_mean
+    if {$slew <= $low_slew || [llength $rows] == 1} {
+        return $low_mean
+    }
+    foreach row [lrange $rows 1 end] {
+        lassign $row high_slew high_mean
+        if {$slew <= $high_slew} break
+        set low_slew $high_slew
+        set low_mean $high_mean
+    }
+    expr {$low_mean + ($high_mean - $low_mean) * ($slew - $low_slew) / ($high_slew - $low_slew)}
+}
+
+proc lane_mean {corner} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return 0.0
+    }
+    set_propagated_clock [all_clocks]
+    # Scenes come as objects in some sessions and as names in others
+    set scenes [lmap scene [sta::scenes] { expr {[llength [info commands $scene]] ? [$scene name] : $scene} }]
+    if {[info exists ::port_scene]} {
+        set scene $::port_scene
+    } elseif {[llength $scenes] == 1} {
+        set scene [lindex $scenes 0]
+    } else {
+        set scene $corner
+    }
+    set libraries [get_libs -quiet ras_lane_*]
+    if {[llength $libraries] > 1} {
+        regsub {_only$} $scene {} view_corner
+        set libraries [get_libs -quiet ras_lane_$view_corner]
+    }
+    if {[llength $libraries] != 1} {
+        error "lane_mean: no single lane view for $scene"
+    }
+    regsub {\.lib$} [get_property [lindex $libraries 0] filename] .arrival arrival_file
+
+    # One scene gives its arrivals as properties. With several, the report
+    # names the scene, since the properties span them all.
+    set times {}
+    foreach cell [get_cells -filter "ref_name == ras_lane" *] {
+        set pin [get_pins [get_full_name $cell]/clk]
+        if {[llength $scenes] == 1} {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+        } else {
+            with_output_to_variable report { report_arrival -scene $scene -digits 6 $pin }
+            regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late
+        }
+        if {![info exists late] || ![string is double -strict $early] || ![string is double -strict $late]} {
+            error "lane_mean: no rising clk arrival at [get_full_name $pin] in $scene"
+        }
+        set slew [get_property $pin slew_max_rise]
+        lappend times [expr {($early + $late) / 2 + [lane_insertion $arrival_file $slew]}]
+        unset early late
+    }
+    if {![llength $times]} {
+        error "lane_mean: no lane clock pin"
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set input_late   [expr {max([lane_mean slow], [control_mean slow])}]
+set input_early  [expr {min([lane_mean fast], [control_mean fast])}]
+set output_late  [expr {min([lane_mean slow], [control_mean slow])}]
+set output_early [expr {max([lane_mean fast], [control_mean fast])}]
 set core  [list -clock clk]
 
 # Edge streams from the spine
-set_input_delay  {*}$core -max [expr {4.0 + $late}] [get_ports {edge_data[*] edge_valid[*]}]
-set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports {edge_data[*] edge_valid[*]}]
-set_output_delay {*}$core -max [expr {4.0 - $late}] [get_ports {edge_ready[*]}]
-set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports {edge_ready[*]}]
+set_input_delay  {*}$core -max [expr {4.0 + $input_late}] [get_ports {edge_data[*] edge_valid[*]}]
+set_input_delay  {*}$core -min [expr {0.0 + $input_early}] [get_ports {edge_data[*] edge_valid[*]}]
+set_output_delay {*}$core -max [expr {4.0 - $output_late}] [get_ports {edge_ready[*]}]
+set_output_delay {*}$core -min [expr {0.0 - $output_early}] [get_ports {edge_ready[*]}]
 
 # Pixel streams to the spine
-set_input_delay  {*}$core -max [expr {4.5 + $late}] [get_ports {pix_ready[*]}]
-set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports {pix_ready[*]}]
-set_output_delay {*}$core -max [expr {4.5 - $late}] [get_ports {pix_data[*] pix_valid[*]}]
-set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports {pix_data[*] pix_valid[*]}]
+set_input_delay  {*}$core -max [expr {4.5 + $input_late}] [get_ports {pix_ready[*]}]
+set_input_delay  {*}$core -min [expr {0.0 + $input_early}] [get_ports {pix_ready[*]}]
+set_output_delay {*}$core -max [expr {4.5 - $output_late}] [get_ports {pix_data[*] pix_valid[*]}]
+set_output_delay {*}$core -min [expr {0.0 - $output_early}] [get_ports {pix_data[*] pix_valid[*]}]
 
 # AXI4-Lite register port
 set axi_inputs  [get_ports -filter "direction == input"  {s_axi_*}]
@@ -79,16 +150,16 @@ set lane_chains {}
 for {set chain 0} {$chain < $last} {incr chain} {
     lappend lane_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core -max [expr {4.0 + $late}] [get_ports -filter "direction == input" $lane_chains]
-set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports -filter "direction == input" $lane_chains]
+set_input_delay  {*}$core -max [expr {4.0 + $input_late}] [get_ports -filter "direction == input" $lane_chains]
+set_input_delay  {*}$core -min [expr {0.0 + $input_early}] [get_ports -filter "direction == input" $lane_chains]
 
 # scan_en fans out to every lane and every control register through a tree
 # of about 1.4 ns at the slow corner, and the lanes take it at 5.0 ns, so it
 # keeps 3.5 ns outside
-set_input_delay  {*}$core -max [expr {3.5 + $late}] [get_ports scan_en]
-set_input_delay  {*}$core -min [expr {0.0 + $early}] [get_ports scan_en]
-set_output_delay {*}$core -max [expr {4.0 - $late}] [get_ports -filter "direction == output" $lane_chains]
-set_output_delay {*}$core -min [expr {0.0 - $early}] [get_ports -filter "direction == output" $lane_chains]
+set_input_delay  {*}$core -max [expr {3.5 + $input_late}] [get_ports scan_en]
+set_input_delay  {*}$core -min [expr {0.0 + $input_early}] [get_ports scan_en]
+set_output_delay {*}$core -max [expr {4.0 - $output_late}] [get_ports -filter "direction == output" $lane_chains]
+set_output_delay {*}$core -min [expr {0.0 - $output_early}] [get_ports -filter "direction == output" $lane_chains]
 set_input_delay  {*}$control -max 5.0 [get_ports "scan_in\[$last\]"]
 set_input_delay  {*}$control -min 0.0 [get_ports "scan_in\[$last\]"]
 set_output_delay {*}$control -max 5.0 [get_ports "scan_out\[$last\]"]

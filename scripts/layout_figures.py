@@ -137,6 +137,17 @@ def clock_tree_paths(view, pin="clk"):
     return tables
 
 
+def insertion_table(view):
+    """The block's mean insertion against clock pin slew, beside its view."""
+    path = Path(str(view)[:-len(".lib")] + ".arrival") if str(view).endswith(".lib") else None
+    if path is None or not path.is_file():
+        raise ValueError(f"{view}: no insertion table beside it")
+    rows = [[float(word) for word in line.split()] for line in path.read_text().splitlines() if line.strip()]
+    if len(rows) < 2 or any(len(row) != 2 for row in rows):
+        raise ValueError(f"{path}: not a table of slew and mean insertion")
+    return [row[0] for row in rows], [row[1] for row in rows]
+
+
 def lookup(table, slew):
     index, values = table
     if len(index) != len(values):
@@ -257,13 +268,16 @@ def main():
               f"registers, ns\n")
         print(f"{'corner':>6} {'clock':>6} {'instance':<18} {'pin':>6} {'slew':>6} "
               f"{'view min':>8} {'view max':>8} {'SPEF':>6} {'by view':>8} {'by SPEF':>8} "
-              f"{'top own':>8} {'offset':>7}")
+              f"{'by table':>8} {'top own':>8} {'offset':>7}")
     tables = {}
+    insertions = {}
     for corner in {result["corner"] for result, *_ in blocks}:
         try:
             tables[corner] = clock_tree_paths(ROOT / views[corner])
+            insertions[corner] = insertion_table(ROOT / views[corner])
         except ValueError as problem:
             failures.append(str(problem))
+    by_tables = {}
     for result, clock, pin, latency, slew in blocks:
         if result["corner"] not in tables:
             continue
@@ -284,9 +298,17 @@ def main():
         mean = sum(count * value for count, value in own) / sum(count for count, _ in own)
         by_view = latency + (early + late) / 2
         by_spef = latency + inside[2]
+        by_table = latency + lookup(insertions[result["corner"]], slew)
+        by_tables.setdefault((result["corner"], clock), []).append(by_table)
         print(f"{result['corner']:>6} {clock:>6} {pin.split('/')[0]:<18} {latency:6.3f} "
               f"{slew:6.3f} {early:8.3f} {late:8.3f} {inside[2]:6.3f} {by_view:8.3f} "
-              f"{by_spef:8.3f} {mean:8.3f} {by_spef - mean:7.3f}")
+              f"{by_spef:8.3f} {by_table:8.3f} {mean:8.3f} {by_spef - mean:7.3f}")
+
+    # The mean over the blocks by their insertion tables is the figure from
+    # which the top's clk port budgets count
+    for (corner, clock), values in sorted(by_tables.items()):
+        print(f"{corner:>6} {clock:>6} mean arrival at the {args.block} registers by table "
+              f"{sum(values) / len(values):.3f}")
 
     print()
     for failure in failures:

@@ -232,17 +232,18 @@ foreach {tap pins} $control_taps {
 # Clock buffers, the cells of the trees, follow the lanes across corners
 # better than delay cells. The strongest serve, since a pad's routed net
 # adds load that the estimate does not see. The lanes' arrival is their
-# pins' mean arrival and the lane's own mean, as its view writing recorded
-# it, since the view gives the lane's insertion only as a range and 10,240
-# of its 12,785 registers are latches behind the store's clock gates. The
+# pins' mean arrival and the lane's own mean at the pins' slew, from the
+# table that its view writing recorded (lane_insertion, from the SDC),
+# since the view gives the lane's insertion only as a range and 10,240 of
+# its 12,785 registers are latches behind the store's clock gates. The
 # lane's mean is midway between early and late, so it takes the SDC's late
 # derate to add to late arrivals.
 set late_derate 1.05
-set file [open $::env(LANE_ARRIVAL)]
-set lane_mean [string trim [read $file]]
-close $file
 set lane_pins [concat {*}[dict values $lane_taps]]
-set target [expr {[arrival $lane_pins] + $late_derate * $lane_mean}]
+set lane_arrival [arrival $lane_pins]
+set insertions [lmap pin $lane_pins { lane_insertion $::env(LANE_ARRIVAL) [get_property $pin slew_max_rise] }]
+set lane_mean [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions]}]
+set target [expr {$lane_arrival + $late_derate * $lane_mean}]
 set control_pins [all_registers -clock ctrl_clk -clock_pins]
 unset_dont_touch [get_cells ctrl_clk_root]
 set measure {arrival $control_pins}

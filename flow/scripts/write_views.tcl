@@ -35,23 +35,28 @@ write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 
 # Mean clock arrival at the registers and latches, midway between early and
 # late, from which the level's port budgets count. The view gives only
-# their range, so the top's tree balances on this number. With no driver
-# on the clock port it holds for a pin edge of no slew.
+# their range, so the level above times its ports and balances its tree on
+# this table. Each row is the mean for one slew at the clock ports, since
+# the first stage of the tree slows with the slew that the level above
+# delivers.
 if {[info exists ::env(VIEW_ARRIVAL)]} {
-    set times {}
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {[string is double -strict $early] && [string is double -strict $late]} {
-            lappend times [expr {($early + $late) / 2}]
-        }
-    }
-    if {![llength $times]} {
-        error "no register with a clock arrival"
-    }
     set file [open $::env(VIEW_ARRIVAL) w]
-    puts $file [format %.4f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    foreach slew {0.0 0.1 0.2 0.3 0.5 0.8} {
+        set_input_transition $slew [all_inputs]
+        set times {}
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            if {[string is double -strict $early] && [string is double -strict $late]} {
+                lappend times [expr {($early + $late) / 2}]
+            }
+        }
+        if {![llength $times]} {
+            error "no register with a clock arrival"
+        }
+        puts $file [format "%.2f %.4f" $slew [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
     close $file
 }
 
