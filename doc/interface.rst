@@ -133,8 +133,8 @@ Address    Name            Access  Reset         Fields
                                                  read zero
 0x008      ``COMMIT``      RW      0 (note)      a write of 1 to bit 0 commits the pending set,
                                                  bit 0 reads 1 while a send is requested or in
-                                                 progress, and bit 1 while a send is queued
-                                                 behind the one in progress
+                                                 progress, and bit 1 is the queue flag of
+                                                 section 4, which reads 0
 0x00C      ``WINDOW``      RW      0x0_0040      bits 17:0, match window, u12.6
 0x010      ``COEF0``       RW      0x4000        bits 15:0, c0, signed Q15
 0x014      ``COEF1``       RW      0x2000        c1
@@ -145,10 +145,10 @@ Address    Name            Access  Reset         Fields
                                                  values of the lines that take the set
                                                  (specification, section 5.1), and bits 31:1
                                                  read zero and ignore writes
-0x040+4k   ``STATUS`` k    RO/W1C  0             bits 15:0 count the lines rendered by lane k
-                                                 and wrap, bit 16 is set by a stall and cleared
-                                                 by a write of 1, and the other bits read zero
-                                                 and ignore writes
+0x040+4k   ``STATUS`` k    RO/W1C  0             k < LANES. Bits 15:0 count the lines rendered
+                                                 by lane k and wrap, bit 16 is set by a stall
+                                                 and cleared by a write of 1, and the other bits
+                                                 read zero and ignore writes
 =========  ==============  ======  ============  ================================================
 
 Release 1.0 has no ``TONE`` register, so 0x024 reads zero and ignores writes,
@@ -161,10 +161,10 @@ the lanes have left reset and the send has ended.
 
 ``WINDOW``, ``COEF0`` to ``COEF4`` and ``TONE`` form the pending set, which
 software reads back as written. Unused bits of these registers read zero and
-ignore writes. Byte lanes whose ``WSTRB`` bit is low are left unchanged, so
-INVERT is written only when ``WSTRB[0]`` is set. A write of ``STATUS`` k clears
-the stall bit when ``WSTRB[2]`` and ``WDATA[16]`` are set, and never changes
-the line count.
+ignore writes. Every register leaves the byte lanes whose ``WSTRB`` bit is
+low unchanged, so ``COMMIT`` commits, and INVERT is written, only with
+``WSTRB[0]`` set. A write of ``STATUS`` k clears the stall bit when
+``WSTRB[2]`` and ``WDATA[16]`` are set, and never changes the line count.
 
 3.2 Transactions
 ----------------
@@ -191,6 +191,8 @@ Case                                            Outcome
 ==============================================  ==========================================
 A read and a write accepted in the same cycle,  The read returns the value before the
 same address                                    write.
+A read accepted in a later cycle than a write   The read returns the written value.
+to the same address
 A write to the pending set while a send is in   The write waits until the send ends, so a
 progress                                        send always carries one whole set.
 A commit while a send is in progress            The commit waits, as every write does, and
@@ -204,14 +206,20 @@ A commit against a lane's start of line         The lane uses the old set for th
                                                 starts before the commit reaches its
                                                 pending bank, and the new set for the next.
                                                 Every line uses exactly one set, INVERT
-                                                included, for all of its 512 beats.
+                                                included, for all of its 512 beats. The
+                                                intake holds a line's first edge until the
+                                                line's next edge or its eol record is
+                                                accepted, so the line starts no earlier
+                                                than that record.
 A commit while lines sit in the smoothed-edge   Lines already begun keep their set, INVERT
 store                                           included, and are drawn unchanged, also
                                                 from a bank of the store that has been
                                                 freed and written again. The new set
                                                 applies from the next start of line.
-A core reset against a send in progress         The send is abandoned and repeated once the
-                                                lanes leave reset (section 5.3).
+A core reset against a send in progress         The send is abandoned, so ``COMMIT`` reads 0
+                                                and writes are accepted during the reset,
+                                                and the release of ``rst_n`` sends the
+                                                committed set again (section 5.3).
 ==============================================  ==========================================
 
 4 Parameter bus
@@ -256,8 +264,10 @@ software writes 1 to ``COMMIT``              the pending registers, copied to th
 control-domain synchronizer                  were reset
 ===========================================  =================================================
 
-A trigger that arrives during a send is queued, and one queued send follows the
-current one.
+A trigger that arrives during a send would be queued behind it, but no trigger
+meets a send in progress: writes wait for it, a core reset abandons it, a
+control reset ends it, and a commit together with a core release gives one
+send. Bit 1 of ``COMMIT``, the queue flag, therefore reads 0.
 
 At its start of line a lane makes a pending set active and clears the pending
 mark. The specification (section 6) says how the active set follows its line.
@@ -338,8 +348,9 @@ stream. The lane then closes its clock gate. A disabled lane holds
 after it is enabled again is matched against the last line before it was
 disabled.
 
-When the bit is set again, the lane opens its clock gate and raises
-``edge_ready`` within four cycles, and takes the next record as the first of
+A set or cleared bit acts at the lane within four ``clk`` cycles of the
+``ENABLE`` write's acceptance. When the bit is set again, the lane opens its
+clock gate, raises ``edge_ready`` and takes the next record as the first of
 a line. An enable that arrives while the lane drains cancels the disable.
 Disabling a lane changes no other lane.
 
@@ -355,10 +366,11 @@ Signal                        Event
 ``stat_line_done``            the last beat of a line was transferred on the
                               pixel stream
 ``stat_stall``                ``pix_ready`` was high and the renderer had no
-                              beat to offer, inside a line or before the first
-                              beat of a line that the matcher had begun before
-                              the previous line's last beat was transferred,
-                              at most once a line
+                              beat to offer, inside a line, or, after the
+                              previous line's last beat was transferred,
+                              before the first beat of a line that the matcher
+                              had begun before that transfer, at most once a
+                              line
 ============================  =================================================
 
 ``ras_regs`` counts each ``stat_line_done`` pulse once in the lane's

@@ -62,7 +62,8 @@ Bits    Name        Meaning
 A line is the sequence of records up to and including the first record with
 ``eol`` set. Its edges are the records with ``no_edge`` clear, in stream order.
 An empty line is one record with ``eol`` and ``no_edge`` set. A record with
-``no_edge`` set and ``eol`` clear is accepted and has no effect.
+``no_edge`` set and ``eol`` clear is accepted and changes no pixel, but it
+takes an intake cycle (section 7.2).
 
 A line must hold at most 256 edges, in non-decreasing x. Edges beyond the
 256th of a line are accepted and dropped, and are neither drawn nor stored.
@@ -341,7 +342,10 @@ and the entry behind them).
 The banks are handed over by line:
 
 1. The write side fills one bank with one line. Once the line's last entry is
-   written, the bank is full and is handed to the renderer.
+   written and the matcher has taken the line's last decision, the bank is
+   handed to the renderer. The last entry waits in the write FIFO for that
+   decision, because a line's last decisions can end old entries, which
+   gives no item.
 2. The next line is written into the other bank as soon as that bank is free.
    Its entries wait in the write FIFO until then.
 3. The renderer reads a full bank in entry order and frees it as soon as it has
@@ -359,14 +363,17 @@ renderer is idle, so its pixels leave up to one line later than the matcher
 finishes it. Besides up to seven records in the intake (its port register, skid
 register, decode register and a four-entry FIFO), a lane holds two lines in the
 store and up to eight items in the filter and the write FIFO, which can be the
-start of one line or several short lines.
+start of one line or several short lines. The intake holds a line's first edge
+until the line's next edge or its eol record is accepted, so the line starts
+no earlier than that record.
 
 7.2 Rate condition
 ------------------
 
 A lane keeps one line every 512 cycles, with ``edge_valid`` and ``pix_ready``
-held high, for every line of up to 256 old and 256 new edges whose drawn edges
-lie at most four to a beat. The matcher takes one decision a cycle, and the
+held high, for every line of at most 256 records, records without edges
+included, and up to 256 old edges, whose drawn edges lie at most four to a
+beat. The matcher takes one decision a cycle, and the
 renderer emits one beat a cycle from a line that is already whole in the store.
 The matcher waits inside a line only while both banks are full, and for lines
 that meet the condition that wait ends before the renderer needs the line. So
@@ -419,9 +426,9 @@ consecutive lines on any lane, counted from the second line on, over the whole
 workload. The specification's limit is 512.
 
 The lane's status reports a stall when, with ``pix_ready`` high, the renderer
-has no beat to offer inside a line or before the first beat of a line that the
-matcher had begun before the previous line's last beat was transferred
-(interface document, section 7).
+has no beat to offer inside a line, or, after the previous line's last beat was
+transferred, before the first beat of a line that the matcher had begun before
+that transfer (interface document, section 7).
 
 8 Clocking and reset
 ====================
@@ -632,7 +639,14 @@ at the top, because the drops of the two levels add. Each SRAM is taken at
 =================
 
 The die's port budgets count from the mean clock arrival at the registers and
-are listed below.
+are listed below. The registers of the ``clk`` ports are the lanes', which
+the top sees only through the lane's view. The top's constraints therefore
+take each lane clock pin's arrival and add the lane's mean insertion at that
+pin's slew, from a table that the lane's view writing records for each
+corner. Where the control registers' mean gives the stricter check of a
+``clk`` port, the constraints take that one, so that a check that counts from
+the top's own registers also passes. The control chain of the scan ports
+(``scan_in[2 LANES]`` and ``scan_out[2 LANES]``) is on ``ctrl_clk``.
 
 ==================================  ============  ==========
 Ports                               Clock         Budget
@@ -640,7 +654,8 @@ Ports                               Clock         Budget
 ``edge_*``                          ``clk``       4.0 ns
 ``pix_*``                           ``clk``       4.5 ns
 ``s_axi_*``                         ``ctrl_clk``  10.0 ns
-``scan_in``, ``scan_out``           both          4.0 ns
+``scan_in``, ``scan_out``, lanes'   ``clk``       4.0 ns
+``scan_in``, ``scan_out``, control  ``ctrl_clk``  5.0 ns
 ``scan_en``                         ``clk``       3.5 ns
 ==================================  ============  ==========
 
