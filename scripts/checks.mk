@@ -23,6 +23,8 @@ DEF_$(1)        ?= $$(RESULTS_$(1))/final.def
 GRT_ODB_$(1)    ?= $$(RESULTS_$(1))/5_1_grt.odb
 GRT_REPORT_$(1) ?= $$(REPORTS_$(1))/5_1_grt_slow.rpt
 GRT_ABSENT_$(1) ?=
+ESTIMATE_RC_$(1) ?= $$(LAYER_RC_$(1))
+FUNC_SDC_$(1)   ?= $(CURDIR)/constraints/$(1)_func.sdc
 SIGNOFF_RUN_$(1) ?=
 endef
 $(foreach level,ras_lane ras,$(eval $(call level_inputs,$(level))))
@@ -36,8 +38,10 @@ LANE_VIEW_LIB  ?= $(RESULTS_ras_lane)/ras_lane_slow.lib
 
 MACRO_LIBS_ras_lane  = $(CHECK_SRAM_LIB)
 MACRO_LIBS_ras       = $(LANE_VIEW_LIB)
-CHECK_LEFS := $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
-	$(CHECK_SRAM_LEF) $(LANE_VIEW_LEF)
+CELL_CHECK_LEFS := $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CHECK_LEFS := $(CELL_CHECK_LEFS) $(CHECK_SRAM_LEF) $(LANE_VIEW_LEF)
+LEVEL_LEFS_ras_lane  = $(CELL_CHECK_LEFS) $(CHECK_SRAM_LEF)
+LEVEL_LEFS_ras       = $(CELL_CHECK_LEFS) $(LANE_VIEW_LEF)
 
 # ----------------------------------------------------------------------------
 # Cell lists and the final netlists
@@ -75,17 +79,31 @@ fit-rc:
 		$(foreach level,$(FIT_KEEP),--keep $(level)) \
 		--signoff-dir $(SIGNOFF_DIR) --rules $(RC_RULES) --work $(CELLS_DIR)/fit --out $(LAYER_RC_FILE)
 
+# The flow's estimate on a level's global routes, whole and one layer at a
+# time, with the level's RC script (ESTIMATE_RC_<level>)
+estimate_dir = $(CELLS_DIR)/rc/$(1)/estimate
+layer_estimate = rm -rf $(call estimate_dir,$(1)) && mkdir -p $(call estimate_dir,$(1)) && \
+	ESTIMATE_LIBS="$(CHECK_LIBERTY) $(MACRO_LIBS_$(1))" ESTIMATE_ODB=$(GRT_ODB_$(1)) \
+	ESTIMATE_RC=$(ESTIMATE_RC_$(1)) ESTIMATE_DIR=$(call estimate_dir,$(1)) ESTIMATE_LAYERS="met1 met2 met3 met4" \
+	$(call pnr_script,$(CURDIR)/scripts/layer_estimate.tcl,$(call estimate_dir,$(1))/estimate.log,$(CHECK_THREADS))
+
 # GRT_ABSENT_<level> says why a level has no global route, such as an ECO
-# level, whose check then has no slack row
+# level, whose check then has no estimate and no slack row. A level whose
+# global-route report counts latches is timed again on sign-off's
+# parasitics by scripts/lane_margins.tcl.
 check-rc:
 	mkdir -p $(CELLS_DIR)
 	status=0; \
 	$(foreach level,$(CHECK_LEVELS), \
-	{ python3 $(CURDIR)/scripts/check_rc.py --level $(level) --flow-def $(DEF_$(level)) \
+	{ $(if $(GRT_ABSENT_$(level)),,$(call layer_estimate,$(level));) \
+	python3 $(CURDIR)/scripts/check_rc.py --level $(level) --flow-def $(DEF_$(level)) \
 		$(if $(GRT_ABSENT_$(level)),--no-global-route "$(GRT_ABSENT_$(level))") \
 		--grt-report $(GRT_REPORT_$(level)) --grt-odb $(GRT_ODB_$(level)) --signoff-dir $(SIGNOFF_DIR) \
 		$(if $(SIGNOFF_RUN_$(level)),--signoff-run $(SIGNOFF_RUN_$(level))) \
 		--lefs "$(CHECK_LEFS)" --rules $(RC_RULES) --rc $(CHECK_RC_FILE) \
+		--estimate-rc $(ESTIMATE_RC_$(level)) --estimate-dir $(call estimate_dir,$(level)) \
+		--timing-lefs "$(LEVEL_LEFS_$(level))" --timing-libs "$(CHECK_LIBERTY) $(MACRO_LIBS_$(level))" \
+		--timing-sdc $(FUNC_SDC_$(level)) \
 		--work $(CELLS_DIR)/rc --threads $(CHECK_THREADS); } > $(CELLS_DIR)/check_rc_$(level).log 2>&1 || status=1; \
 	cat $(CELLS_DIR)/check_rc_$(level).log;) \
 	exit $$status

@@ -251,6 +251,55 @@ def agreement(nets, signoff):
 
 
 # ----------------------------------------------------------------------------
+# The flow's global-route estimate by layer
+# ----------------------------------------------------------------------------
+# scripts/layer_estimate.tcl writes the whole estimate and one estimate a
+# layer, with every other layer's capacitance at 0, each as a SPEF
+ESTIMATES = ['all'] + LAYERS
+
+
+def read_estimates(folder, inputs):
+    """Capacitance (pF) of each net in each estimate of FOLDER, which must be
+    newer than every file of INPUTS."""
+    log = os.path.join(folder, 'estimate.log')
+    with open(log) as file:
+        text = file.read()
+    if not re.search(r'^estimate done$', text, re.M):
+        raise RuntimeError(f'the estimate did not finish, see {log}')
+    estimates = {}
+    for part in ESTIMATES:
+        path = os.path.join(folder, f'{part}.spef')
+        if not re.search(rf'^estimate {part} ', text, re.M) or not os.path.isfile(path):
+            raise RuntimeError(f'no estimate {part} in {folder}')
+        for source in inputs:
+            if os.path.getmtime(path) < os.path.getmtime(source):
+                raise RuntimeError(f'{path} is older than {source}')
+        estimates[part] = read_spef(path)
+    for part in LAYERS:
+        if estimates[part].keys() != estimates['all'].keys():
+            raise RuntimeError(f'the estimates of {folder} differ in their nets')
+    return estimates
+
+
+def layer_estimates(nets, estimates):
+    """Per layer, the estimate and the extraction summed over the routed nets
+    of NETS that the estimate has, with the whole estimate of those nets, the
+    routed nets that it lacks and the nets that it has beyond them."""
+    routed = {name: net for name, net in nets.items() if net.routed()}
+    counted = [name for name in routed if name in estimates['all']]
+    rows = {}
+    for layer in LAYERS:
+        estimate = sum(estimates[layer][name] for name in counted)
+        extracted = sum(routed[name].capacitance[layer] for name in counted)
+        length = sum(routed[name].length[layer] for name in counted)
+        rows[layer] = (length, estimate, extracted)
+    whole = sum(estimates['all'][name] for name in counted)
+    lacking = [name for name in routed if name not in estimates['all']]
+    beyond = [name for name in estimates['all'] if name not in routed]
+    return rows, whole, counted, lacking, beyond
+
+
+# ----------------------------------------------------------------------------
 # Sign-off runs of a layout
 # ----------------------------------------------------------------------------
 def digest(path):
@@ -281,6 +330,14 @@ class SignoffRun:
             .get(f'setup_slack_func_{SIGNOFF_CORNER}_ns')
         value = figure.get('value') if isinstance(figure, dict) else figure
         return float(value) if isinstance(value, (int, float)) else None
+
+    def item_slack(self, kind):
+        """The slack of the slack check's item KIND/func/corner, in ns."""
+        for item in self.report.get('checks', {}).get('slack', {}).get('items', []):
+            if item.get('name') == f'{kind}/func/{SIGNOFF_CORNER}':
+                match = re.match(r'(-?[0-9.]+(?:e-?[0-9]+)?) ns', item.get('text', ''))
+                return float(match.group(1)) if match else None
+        return None
 
     def extracted(self):
         return os.path.isfile(self.spef) and os.path.isfile(self.layout)
