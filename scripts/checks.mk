@@ -3,7 +3,7 @@
 # Cell lists, cell check, layer RC fit and RC check
 # ============================================================================
 
-.PHONY: cell-lists check-cells fit-rc check-rc pictures
+.PHONY: cell-lists check-cells fit-rc fit-rc-estimate check-rc pictures
 
 CELLS_DIR      ?= $(CURDIR)/build/cells
 CHECK_THREADS  ?= 4
@@ -86,6 +86,19 @@ layer_estimate = rm -rf $(call estimate_dir,$(1)) && mkdir -p $(call estimate_di
 	ESTIMATE_LIBS="$(CHECK_LIBERTY) $(MACRO_LIBS_$(1))" ESTIMATE_ODB=$(GRT_ODB_$(1)) \
 	ESTIMATE_RC=$(ESTIMATE_RC_$(1)) ESTIMATE_DIR=$(call estimate_dir,$(1)) ESTIMATE_LAYERS="met1 met2 met3 met4" \
 	$(call pnr_script,$(CURDIR)/scripts/layer_estimate.tcl,$(call estimate_dir,$(1))/estimate.log,$(CHECK_THREADS))
+
+# fit-rc-estimate scales each layer's capacitance in FIT_VALUES so that the
+# flow's estimate of each of FIT_LEVELS equals extraction on its layout
+FIT_VALUES ?= $(LAYER_RC_FILE)
+FIT_OUT    ?= $(LAYER_RC_FILE)
+
+fit-rc-estimate:
+	$(foreach level,$(FIT_LEVELS),$(call layer_estimate,$(level)) &&) \
+	python3 $(CURDIR)/scripts/fit_rc.py --lefs "$(CHECK_LEFS)" --platform-rc $(CHECK_PLATFORM)/setRC.tcl \
+		$(foreach level,$(FIT_LEVELS),--level $(level) $(DEF_$(level)) --estimate $(level)=$(call estimate_dir,$(level)) \
+		$(if $(SIGNOFF_RUN_$(level)),--run $(level)=$(SIGNOFF_RUN_$(level)))) \
+		$(foreach level,$(FIT_KEEP),--keep $(level)) --values $(FIT_VALUES) \
+		--signoff-dir $(SIGNOFF_DIR) --rules $(RC_RULES) --work $(CELLS_DIR)/fit --out $(FIT_OUT)
 
 # GRT_ABSENT_<level> says why a level has no global route, such as an ECO
 # level, whose check then has no estimate and no slack row. A level whose
