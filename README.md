@@ -81,7 +81,7 @@ The targets are given below with the measured figures and the run of each
 | Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.0147% | R115, R117 |
 | Power | on the workload | 50.4 mW a lane, 253.9 mW for the block | R115, R117 |
 | Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R89, R90 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | every layer within 3.2% at both levels, WNS gap 0.000 ns in the lane and +0.068 ns at the top | own checks on R89, R90 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | capacitance not met: the flow's global-route estimate against extraction is +12.1%, +10.9%, +9.5% and -3.6% on met1 to met4 in the lane, and -10.9%, +20.8%, +36.7% and -22.4% at the top. WNS gap -0.105 ns in the lane apart from the store's latches and -0.008 ns on their least margin, +0.075 ns at the top | `make check-rc` on the build of 98ed5a7 |
 | Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.260 ns a stage, with the lane's figures through its latches (record R95 to R102, section 5) | R102 |
 | Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R89, R90 |
 | Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.5% (lane) and 99.6% (top), gate level 24 of 24 items at each level | R126, R128 |
@@ -142,6 +142,8 @@ The make targets are listed below.
 | `make handoff` | GDS, LEF, Liberty and mean clock arrival a corner, netlists, SPEF a corner and SDC of each mode of both levels in `build/handoff`, with a manifest |
 | `make own-checks` | scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins and the lane's margins |
 | `make lane-margins` | the lane's setup figures at ss on sign-off's parasitics: the worst slack apart from the store's latches, and the latches' borrowing against the most that each may borrow |
+| `make check-rc` | each level's global-route estimate, made by the flow with its own RC script and split by layer, against sign-off's extraction over the routed nets (5% a layer), and the global-route setup figures against the same figures on sign-off's parasitics (0.3 ns): in the lane the worst slack apart from the latches and the least latch margin |
+| `make fit-rc-estimate` | each layer's capacitance scaled so that the flow's global-route estimate equals extraction on the current layouts (`FIT_OUT` names the file written) |
 | `make pictures` | the committed layout pictures from the last layouts |
 | `make record` | whole sign-off runs that write `runs/signoff.csv` |
 | `make cases` | the test cases again from the reference model |
@@ -218,6 +220,13 @@ The items below are open, or are weaknesses that stay listed.
   final layout, which needs neither (integration notes, section 10).
 * A bound on the store latches' borrowing (`set_max_time_borrow`, 4.0 ns) is
   proposed and not in the constraints (record R95 to R102, section 3).
+* The flow's global-route estimate misses the capacitance target on every
+  layer of the top and on met1 to met3 of the lane. In the lane it adds
+  capacitance at the ends of short and clock wires, and at both levels the
+  global routes put wire on other layers than the detailed routes. Values
+  that `make fit-rc-estimate` scales to the estimate meet it on the current
+  layouts, and are not committed, since they would change every stage's
+  estimate and need a new layout to judge.
 * A bound on the borrowing does not make sign-off's own setup figure a
   margin, since a latch that borrows within it still reads 0 ns, and adding
   it lays the release lane out again from synthesis. The lane's margin is
