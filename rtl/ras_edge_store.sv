@@ -17,7 +17,7 @@ module ras_edge_store
   input  logic                 smooth_polarity,
   input  logic [POS_WIDTH-1:0] smooth_x,
   input  logic [2:0]           filter_count,
-  input  logic                 line_closed,
+  input  logic                 smooth_closed,
   output logic                 item_space,
 
   // Read slots, a head and the entry behind it in each way
@@ -73,8 +73,9 @@ module ras_edge_store
   // Write FIFO
   // --------------------------------------------------------------------------
   // An entry that finds the FIFO empty and its bank free is written at once.
-  // A line's eol entry waits until the matcher has closed the line, since
-  // its ended decisions come after its last item.
+  // A line's eol entry waits until the matcher's closing of the line has
+  // come through the filter, since its ended decisions come after its last
+  // item.
   logic                 bank_free;
   logic                 write;
   logic                 push;
@@ -89,7 +90,8 @@ module ras_edge_store
   assign fifo_used   = fifo_write_pointer - fifo_read_pointer;
   assign fifo_empty  = fifo_write_pointer == fifo_read_pointer;
   assign write_entry = fifo_empty ? entry_in : fifo[fifo_read_pointer[2:0]];
-  assign write       = bank_free && (smooth_valid || !fifo_empty) && (lines_closed != '0 || !write_entry.eol);
+  assign write       = bank_free && (smooth_valid || !fifo_empty)
+                    && (lines_closed != '0 || smooth_closed || !write_entry.eol);
   assign push        = smooth_valid && !(write && fifo_empty);
 
   // Lines closed by the matcher whose eol entry is not yet written
@@ -97,7 +99,7 @@ module ras_edge_store
     if (!rst_n)
       lines_closed <= '0;
     else
-      lines_closed <= lines_closed + 4'(line_closed) - 4'(write && write_entry.eol);
+      lines_closed <= lines_closed + 4'(smooth_closed) - 4'(write && write_entry.eol);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,7 +338,7 @@ module ras_edge_store
     fifo_used <= 4'(FIFO_DEPTH) && !(push && !write && fifo_used == 4'(FIFO_DEPTH)));
 
   closed_count: assert property (@(posedge clk) disable iff (!rst_n)
-    !(line_closed && &lines_closed) && !(write && write_entry.eol && lines_closed == '0));
+    !(smooth_closed && &lines_closed) && !(write && write_entry.eol && lines_closed == '0 && !smooth_closed));
 
   empty_marker: assert property (@(posedge clk) disable iff (!rst_n)
     !(smooth_valid && smooth_no_edge && !smooth_eol));

@@ -176,6 +176,7 @@ module ras_lane
   logic         smooth_eol;
   logic         smooth_polarity;
   logic [17:0]  smooth_x;
+  logic         smooth_closed;
   logic [2:0]   filter_count;
   logic [3:0]   head_valid;
   drawn_t [3:0] head;
@@ -204,11 +205,13 @@ module ras_lane
     .item_p3         (item_p3),
     .item_p4         (item_p4),
     .item_coef       (item_coef),
+    .line_closed     (line_closed),
     .smooth_valid    (smooth_valid),
     .smooth_no_edge  (smooth_no_edge),
     .smooth_eol      (smooth_eol),
     .smooth_polarity (smooth_polarity),
     .smooth_x        (smooth_x),
+    .smooth_closed   (smooth_closed),
     .filter_count    (filter_count)
   );
 
@@ -222,7 +225,7 @@ module ras_lane
     .smooth_polarity (smooth_polarity),
     .smooth_x        (smooth_x),
     .filter_count    (filter_count),
-    .line_closed     (line_closed),
+    .smooth_closed   (smooth_closed),
     .item_space      (item_space),
     .head_valid      (head_valid),
     .head            (head),

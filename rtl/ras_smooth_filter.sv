@@ -17,12 +17,14 @@ module ras_smooth_filter (
   input  logic [13:0] item_p3,
   input  logic [11:0] item_p4,
   input  logic [79:0] item_coef,
+  input  logic        line_closed,
 
   output logic        smooth_valid,
   output logic        smooth_no_edge,
   output logic        smooth_eol,
   output logic        smooth_polarity,
   output logic [17:0] smooth_x,
+  output logic        smooth_closed,
   output logic [2:0]  filter_count
 );
 
@@ -275,6 +277,9 @@ module ras_smooth_filter (
   // --------------------------------------------------------------------------
   // Item flags along the stages
   // --------------------------------------------------------------------------
+  // A line's closing travels the stages beside the items, with or without
+  // one, so that every line reaches the store as long after its last
+  // decision as an item would.
 
   localparam int STAGES = 5;
 
@@ -282,6 +287,7 @@ module ras_smooth_filter (
   logic [STAGES-1:0] no_edge;
   logic [STAGES-1:0] eol;
   logic [STAGES-1:0] polarity;
+  logic [STAGES-1:0] closed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -289,17 +295,20 @@ module ras_smooth_filter (
       no_edge  <= '0;
       eol      <= '0;
       polarity <= '0;
+      closed   <= '0;
     end else begin
       valid    <= {valid[STAGES-2:0], item_valid};
       no_edge  <= {no_edge[STAGES-2:0], item_no_edge};
       eol      <= {eol[STAGES-2:0], item_eol};
       polarity <= {polarity[STAGES-2:0], item_polarity};
+      closed   <= {closed[STAGES-2:0], line_closed};
     end
 
   assign smooth_valid    = valid[STAGES-1];
   assign smooth_no_edge  = no_edge[STAGES-1];
   assign smooth_eol      = eol[STAGES-1];
   assign smooth_polarity = polarity[STAGES-1];
+  assign smooth_closed   = closed[STAGES-1];
 
   // Items not yet at the output
   assign filter_count = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
