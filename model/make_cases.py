@@ -893,6 +893,77 @@ def run_window_bits():
     return case
 
 
+# The recorded case of a line whose first decision follows an ended last
+# decision of the line before, in the cycle that makes set B active. The
+# testbench reproduces its timing from the core reset.
+FIRST_WINDOW_LINES = [
+    "78a0166d 8e002464 00054395 46a55646 14616c94 00060de7 9da69ac7 00071cfa 18c332a2 0003f100 32a3ffae 559bc61f",
+    "18a00763 0000162d 000016ae 000424a5 000025c8 0004ddec 000543d6 00055605 6c460e27 00069664 d1469b07 eec2be80"
+    " 27e31d3a 3c431d3b 000332f2 0003f0c0 6447ff56 78391c2b",
+    "c8e00001 00040036 000003f6 000016ef 00002587 0000d989 48e4ddab ff60ddac 2be55605 8222823d 82c696be 0006a818"
+    " 0002be3f 0002bec1 00031d3a 5a031d7a 320332e2 00073333 cac783aa 00078d80 0003f0c0 9563f101 4b07ff56 ea3cabcf",
+]
+
+
+def run_first_window():
+    """Set A, a core reset, and set B committed straight after it, which reaches the pending bank
+    while line 1 is decided. Lines 0 and 1 take A, lines 2 and 3 take B. Line 1 ends with an ended
+    decision, and line 2's first edge continues the old entry at 0x00763 only under B's window.
+    Line 3 repeats line 2, so that line 2's entries reach the filter."""
+    case = Case("first_window", 2727)
+    held = Params((0, 8192, 4096, 0, 2048), 64)
+    following = Params((21565, 8192, 4096, 894, 2048), 0x1E684)
+    lines = [[int(word, 16) for word in text.split()] for text in FIRST_WINDOW_LINES]
+    lines.append(lines[2])
+    segment = case.segment([held, following], fresh=True)
+    for lane in range(LANES):
+        for number, records in enumerate(lines):
+            if number < 2:
+                case.line(segment, lane, records, (0,))
+            else:
+                variants = case.line(segment, lane, records, (1,), unlike=(held,))
+                if number == 2 and model.render(variants[0]["drawn"])[:8] != [0] * 8:
+                    raise ValueError("first_window: beat 0 of line 2 is not blank under set B")
+    return case
+
+
+def run_idle_burst():
+    """Line R (256 edges from 3075 + 23/64 pixels at a 4-pixel pitch) alone, then L (256 edges from
+    2 pixels), R, L, R after an idle lane, and the same burst again after a disable and an enable.
+    L's last 256 decisions end R's entries."""
+    case = Case("idle_burst", 2828)
+    right = edge_records(pitched(3075 * PX + 23, 4 * PX))
+    left = edge_records(pitched(2 * PX, 4 * PX))
+    segment = case.segment([RESET_SET], fresh=True)
+    for lane in range(LANES):
+        for number in range(9):
+            case.line(segment, lane, left if number % 2 else right)
+            met, crowded, decisions = case.conditions[-1]
+            if not met or crowded or decisions != (256 if number == 0 else 512):
+                raise ValueError("idle_burst: lane %d line %d not as planned" % (lane, number))
+    return case
+
+
+# One more than a lane holds with its pixel stream held back
+SHORT_HELD_LINES = 28
+
+
+def run_short_lines():
+    """aux 1: 17 lines of one edge each, offered back to back; aux 2: one-record lines, some of them
+    empty, offered with the pixel stream held back until the lane stops taking records."""
+    case = Case("short_lines", 2929)
+    segment = case.segment([RESET_SET], fresh=True, aux=1)
+    for lane in range(LANES):
+        for number in range(17):
+            case.line(segment, lane, edge_records([Edge((100 + number) * PX, 1)]))
+    segment = case.segment([RESET_SET], aux=2)
+    for lane in range(LANES):
+        for number in range(SHORT_HELD_LINES):
+            edges = [] if number % 5 == 3 else [Edge((300 + 2 * number + lane) * PX + 5, number & 1)]
+            case.line(segment, lane, edge_records(edges))
+    return case
+
+
 RUNS = {
     "workload": run_workload, "dense": run_dense, "random": run_random, "commit": run_commit,
     "enable": run_enable, "straight": run_straight, "core_reset": run_core_reset,
@@ -900,6 +971,7 @@ RUNS = {
     "stall": run_stall, "pitch": run_pitch, "store_resets": run_store_resets, "backpressure": run_backpressure,
     "store_disable": run_store_disable, "store_commit": run_store_commit, "window_edge": run_window_edge,
     "disable_line": run_disable_line, "window_commit": run_window_commit, "window_bits": run_window_bits,
+    "first_window": run_first_window, "idle_burst": run_idle_burst, "short_lines": run_short_lines,
 }
 
 
