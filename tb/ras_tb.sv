@@ -280,6 +280,10 @@ module ras_tb;
   bit     tables_empty = 1'b1;
   longint reset_cycle  = 0;
 
+  // Edges after the last core reset's release, counted from 1, at which
+  // edge_valid is driven low on every lane
+  int     valid_drops [$];
+
   logic [63:0] expected  [LANES][VARIANTS][BEATS];
   int          exp_rank  [LANES][VARIANTS];
   bit          exp_alive [LANES][VARIANTS];
@@ -508,7 +512,15 @@ module ras_tb;
   function automatic bit source_may_offer(input int lane);
     return src_on[lane] && rst_n && src_line[lane] < src_lines[lane] && src_line[lane] < src_limit[lane]
            && (src_rec[lane] > 0 || cycle >= src_start_at[lane])
-           && !(src_line[lane] == pause_line[lane] && src_rec[lane] >= pause_record[lane]);
+           && !(src_line[lane] == pause_line[lane] && src_rec[lane] >= pause_record[lane])
+           && !valid_dropped();
+  endfunction
+
+  function automatic bit valid_dropped();
+    foreach (valid_drops[i])
+      if (cycle - release_cycle + 1 == longint'(valid_drops[i]))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit lane_at_boundary(input int lane);
@@ -2259,6 +2271,109 @@ module ras_tb;
   endtask
 
   // ==========================================================================
+  // Line boundaries
+  // ==========================================================================
+
+  // The recorded case: set A active, a core reset of four cycles and set B
+  // written and committed straight after it, so that B's send follows the
+  // resend of A and reaches the pending banks while line 1 is decided. The
+  // lines are offered from the release, with edge_valid low after the
+  // recorded edges. Line 1 ends with an ended decision in the cycle in which
+  // line 2's first record enters the matcher behind an empty head, and line
+  // 2 must take B whole. One cycle more or less before that record hides the
+  // case, so the reset is asserted at a fixed phase of ctrl_clk.
+  localparam int FIRST_WINDOW_DROPS [10] = '{41, 45, 47, 50, 54, 57, 59, 60, 61, 65};
+
+  task automatic run_first_window();
+    int following = segment_set(0, 1);
+    set_gaps(0, 0);
+    commit_set(segment_set(0, 0));
+    wait_cycles(20);
+    @(ctrl_pre);
+    foreach (FIRST_WINDOW_DROPS[i])
+      valid_drops.push_back(FIRST_WINDOW_DROPS[i]);
+    core_reset_assert();
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        core_reset_release();
+        write_reg(ADDR_WINDOW, words[set_start(following) + 5]);
+        write_reg(ADDR_COEF0, words[set_start(following)]);
+        write_reg(ADDR_COEF0 + 12'(4 * 3), words[set_start(following) + 3]);
+        write_reg(ADDR_COMMIT, 32'h1);
+        committed_set = following;
+      end
+      start_segment(0, MAX_LINES, 1'b0);
+    join
+    wait_done();
+    valid_drops.delete();
+    wait_cycles(20);
+    expect_status("");
+  endtask
+
+  // Line R alone, then L, R, L, R after 100 idle cycles, and the same burst
+  // after a disable and an enable, which keep the table. L's last 256
+  // decisions are ended ones. From the second line of a burst on, every line
+  // must end within 512 cycles of the one before it, with no stall.
+  task automatic idle_burst_check(input int first, input string what);
+    int worst, worst_lane, worst_line;
+    worst = worst_interval(first + 1, first + 4, worst_lane, worst_line);
+    $display("idle_burst: %s, longest line %0d cycles (lane %0d line %0d)", what, worst, worst_lane, worst_line);
+    if (worst > BEATS)
+      fail($sformatf("%s: line %0d of lane %0d ends %0d cycles after the line before it, more than 512",
+                     what, worst_line, worst_lane, worst));
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_stall(lane, 1'b0, $sformatf("%s, on lines that meet the rate condition", what));
+      clear_stall(lane);
+    end
+  endtask
+
+  task automatic run_idle_burst();
+    set_gaps(0, 0);
+    start_segment(0, 1);
+    wait_lines(1);
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++)
+      src_limit[lane] = 5;
+    wait_lines(5);
+    idle_burst_check(1, "a burst after an idle lane");
+
+    set_enable('0);
+    wait_drained('1, QUIET_CYCLES);
+    set_enable('1);
+    for (int lane = 0; lane < LANES; lane++)
+      src_limit[lane] = MAX_LINES;
+    wait_done();
+    idle_burst_check(5, "a burst after a disable and an enable");
+    expect_status("");
+  endtask
+
+  // Lines of one record each. With the pixel stream ready, 17 of them are
+  // begun long before the first is drawn. With it held back, the lane takes
+  // records until every place that holds a line is full.
+  task automatic run_short_lines();
+    set_gaps(0, 0);
+    run_segment(0);
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_stall(lane, 1'b0, "after 17 one-record lines offered back to back");
+    expect_status("");
+
+    hold_pixels(1'b1);
+    start_segment(1);
+    wait_store_full('1, 200);
+    $display("short_lines: with the pixel stream held back, lane 0 took %0d lines and %0d records", src_line[0],
+             src_rec[0]);
+    hold_pixels(1'b0);
+    wait_done();
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_stall(lane, 1'b0, "after one-record lines held back in the lane");
+    expect_status("");
+  endtask
+
+  // ==========================================================================
   // Window edge and disable inside a line
   // ==========================================================================
 
@@ -2805,6 +2920,7 @@ module ras_tb;
       status_loose[lane] = 1'b0;
       ready_seen[lane] = 1'b0;
     end
+    valid_drops.delete();
     lane_lines_done    = 0;
     segment_now        = 0;
     tables_empty       = 1'b1;
@@ -2864,11 +2980,12 @@ module ras_tb;
     return 1'b1;
   endfunction
 
-  localparam string TESTS [26] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
+  localparam string TESTS [29] = '{"workload", "dense", "random", "commit", "enable", "straight", "core_reset",
                                    "ctrl_reset", "resets", "regs", "limits", "stall", "pitch", "store_resets",
                                    "backpressure", "store_disable", "store_commit", "window_edge",
                                    "disable_line", "lane_bus", "lane_bank_reset", "window_commit", "window_bits",
-                                   "disable_idle", "lane_test_mode", "lane_stall"};
+                                   "disable_idle", "lane_test_mode", "lane_stall", "first_window", "idle_burst",
+                                   "short_lines"};
 
   // Number of a test in TESTS from 1, or 0 for an unknown name
   function automatic int test_number(input string name);
@@ -2908,6 +3025,9 @@ module ras_tb;
   initial forever begin wait (running == 24); run_disable_line(1);   running = 0; end
   initial forever begin wait (running == 25); run_lane_test_mode();  running = 0; end
   initial forever begin wait (running == 26); run_lane_stall();      running = 0; end
+  initial forever begin wait (running == 27); run_first_window();    running = 0; end
+  initial forever begin wait (running == 28); run_idle_burst();      running = 0; end
+  initial forever begin wait (running == 29); run_short_lines();     running = 0; end
 
   // +test= names one test or several, separated by commas, which run one
   // after the other in the same simulation
