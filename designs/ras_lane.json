@@ -40,9 +40,9 @@
       "+test=workload +verilator+error+limit+1000",
       "+test=dense,random +verilator+error+limit+1000",
       "+test=resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall +verilator+error+limit+1000",
-      "+test=enable,straight,window_bits +verilator+error+limit+1000",
-      "+test=pitch,backpressure +verilator+error+limit+1000",
-      "+test=store_resets,store_commit,window_commit +verilator+error+limit+1000",
+      "+test=enable,straight,window_bits,idle_burst +verilator+error+limit+1000",
+      "+test=pitch,backpressure,short_lines +verilator+error+limit+1000",
+      "+test=store_resets,store_commit,window_commit,first_window +verilator+error+limit+1000",
       "+test=store_disable,window_edge,disable_line,disable_idle +verilator+error+limit+1000",
       "+test=limits +verilator+error+limit+1000",
       "+test=core_reset +verilator+error+limit+1000",
