@@ -42,7 +42,7 @@ The findings are listed below.
      - Five coefficients need three 32-bit writes, so a lane starting a line between them filters it with a mixed set (one summing to 0.75 draws an edge at x = 2000 at 1500). A lane-wide copy also changes coefficients under edges still in the filter, and the first comparison of a line uses the old window.
      - serious
      - The register block holds a pending set and a commit register, and each lane holds shadow, pending and active banks. The active set travels with its line into the matcher and the filter.
-     - ``commit`` (commits at every cycle offset around a start of line, with every line matching the model with exactly one set)
+     - ``commit`` (commits at every cycle offset around a start of line, with every line matching the model with exactly one set) and ``first_window`` (a line's first comparison made in the cycle of the previous line's last decision, an ended one, as the new set becomes active)
    * - R5
      - The copied enable stops the lane clock mid-line. Then ``pix_valid`` stays high on a frozen beat, ``edge_ready`` stays high and records are lost, and a later enable is never seen.
      - serious

@@ -812,6 +812,18 @@ Test                 Behaviour checked
 ``lane_stall``       the standalone lane draws a sparse line and a crowded one
                      with the pixel stream ready, and ``stat_stall`` gives one
                      pulse of two cycles for the crowded line
+``first_window``     a line whose first record enters the matcher in the cycle
+                     of the previous line's last decision, an ended one, as a
+                     set committed straight after a core reset becomes active,
+                     drawn with that set whole, as is the line after it
+``idle_burst``       lines of 256 edges at a 4-pixel pitch, dense on the right
+                     and on the left in turn, back to back after 100 idle
+                     cycles and after a disable and an enable, each from the
+                     second line of a burst on ending within 512 cycles of the
+                     one before it, with no stall
+``short_lines``      17 one-record lines back to back, and one-record lines
+                     with the pixel stream held back until the lane takes no
+                     more, with no assertion firing and no stall
 ===================  ==========================================================
 
 Release 1.1 adds the tests below. As in the others, every line is checked
