@@ -821,9 +821,9 @@ Test                 Behaviour checked
                      cycles and after a disable and an enable, each from the
                      second line of a burst on ending within 512 cycles of the
                      one before it, with no stall
-``short_lines``      17 one-record lines back to back, and one-record lines
-                     with the pixel stream held back until the lane takes no
-                     more, with no assertion firing and no stall
+``short_lines``      17 one-record lines back to back, then more with the
+                     pixel stream held back until the lane takes no more, with
+                     no assertion firing and no stall
 ===================  ==========================================================
 
 Release 1.1 adds the tests below. As in the others, every line is checked

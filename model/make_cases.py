@@ -945,24 +945,22 @@ def run_idle_burst():
 
 
 # One more than a lane holds with its pixel stream held back
-SHORT_HELD_LINES = 28
+SHORT_LINES = 29
 
 
 def run_short_lines():
-    """aux 1: 17 lines of one edge each, offered back to back; aux 2: one-record lines, some of them
-    empty, offered with the pixel stream held back until the lane stops taking records."""
+    """17 lines of one edge each, offered back to back, then one-record lines, some of them empty,
+    offered with the pixel stream held back until the lane stops taking records."""
     case = Case("short_lines", 2929)
-    segment = case.segment([RESET_SET], fresh=True, aux=1)
+    segment = case.segment([RESET_SET], fresh=True)
     for lane in range(LANES):
-        for number in range(17):
-            case.line(segment, lane, edge_records([Edge((100 + number) * PX, 1)]))
-    segment = case.segment([RESET_SET], aux=2)
-    for lane in range(LANES):
-        for number in range(SHORT_HELD_LINES):
-            edges = [] if number % 5 == 3 else [Edge((300 + 2 * number + lane) * PX + 5, number & 1)]
+        for number in range(SHORT_LINES):
+            if number < 17:
+                edges = [Edge((100 + number) * PX, 1)]
+            else:
+                edges = [] if number % 5 == 3 else [Edge((300 + 2 * number + lane) * PX + 5, number & 1)]
             case.line(segment, lane, edge_records(edges))
     return case
-
 
 RUNS = {
     "workload": run_workload, "dense": run_dense, "random": run_random, "commit": run_commit,

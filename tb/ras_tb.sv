@@ -2349,27 +2349,31 @@ module ras_tb;
     expect_status("");
   endtask
 
-  // Lines of one record each. With the pixel stream ready, 17 of them are
-  // begun long before the first is drawn. With it held back, the lane takes
-  // records until every place that holds a line is full.
+  // Lines of one record each. With the pixel stream ready, the first 17 are
+  // taken and begun long before the first is drawn. The pixel stream is then
+  // held back, and the rest are offered until the lane takes no more.
   task automatic run_short_lines();
+    longint started;
     set_gaps(0, 0);
-    run_segment(0);
-    wait_cycles(20);
+    start_segment(0, 17);
+    started = cycle;
     for (int lane = 0; lane < LANES; lane++)
-      expect_stall(lane, 1'b0, "after 17 one-record lines offered back to back");
-    expect_status("");
+      while (src_line[lane] < 17 && cycle - started < 1000)
+        @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (src_line[lane] < 17)
+        fail($sformatf("lane %0d: 17 one-record lines not taken back to back (%0d taken)", lane, src_line[lane]));
 
     hold_pixels(1'b1);
-    start_segment(1);
+    for (int lane = 0; lane < LANES; lane++)
+      src_limit[lane] = MAX_LINES;
     wait_store_full('1, 200);
-    $display("short_lines: with the pixel stream held back, lane 0 took %0d lines and %0d records", src_line[0],
-             src_rec[0]);
+    $display("short_lines: with the pixel stream held back, lane 0 holds %0d lines", src_line[0] - snk_line[0]);
     hold_pixels(1'b0);
     wait_done();
     wait_cycles(20);
     for (int lane = 0; lane < LANES; lane++)
-      expect_stall(lane, 1'b0, "after one-record lines held back in the lane");
+      expect_stall(lane, 1'b0, "after one-record lines, also held back in the lane");
     expect_status("");
   endtask
 
