@@ -878,9 +878,9 @@ Run                                                                           Si
 ``workload``                                                                  163             155
 ``dense,random``                                                              232             140
 ``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``            275             134
-``enable,straight,window_bits``                                               213             150
-``pitch,backpressure``                                                        204             160
-``store_resets,store_commit,window_commit``                                   228             160
+``enable,straight,window_bits,idle_burst``                                    278             195
+``pitch,backpressure,short_lines``                                            357             305
+``store_resets,store_commit,window_commit,first_window``                      251             180
 ``store_disable,window_edge,disable_line,disable_idle``                       274             185
 ``limits``                                                                    292             210
 ``core_reset``                                                                319             243
@@ -898,9 +898,9 @@ Run of release 1.0                                                  Tests that r
 ==================================================================  ===============================
 ``dense,random``                                                    ``tone_disable,tone_regs``
 ``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``  ``tone_lane_bank``
-``enable,straight,window_bits``                                     ``tone_lines``
-``pitch,backpressure``                                              ``tone_commit``
-``store_resets,store_commit,window_commit``                         ``tone_resets``
+``enable,straight,window_bits,idle_burst``                          ``tone_lines``
+``pitch,backpressure,short_lines``                                  ``tone_commit``
+``store_resets,store_commit,window_commit,first_window``            ``tone_resets``
 ==================================================================  ===============================
 
 12.3 Reach
