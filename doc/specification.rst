@@ -827,6 +827,18 @@ Test                 Behaviour checked
 ``lane_stall``       the standalone lane draws a sparse line and a crowded one
                      with the pixel stream ready, and ``stat_stall`` gives one
                      pulse of two cycles for the crowded line
+``first_window``     a line whose first record enters the matcher in the cycle
+                     of the previous line's last decision, an ended one, as a
+                     set committed straight after a core reset becomes active,
+                     drawn with that set whole, as is the line after it
+``idle_burst``       lines of 256 edges at a 4-pixel pitch, dense on the right
+                     and on the left in turn, back to back after 100 idle
+                     cycles and after a disable and an enable, each from the
+                     second line of a burst on ending within 512 cycles of the
+                     one before it, with no stall
+``short_lines``      17 one-record lines back to back, then more with the
+                     pixel stream held back until the lane takes no more, with
+                     no assertion firing and no stall
 ===================  ==========================================================
 
 Release 1.1 adds the tests below. As in the others, every line is checked
@@ -881,9 +893,9 @@ Run                                                                           Si
 ``workload``                                                                  163             155
 ``dense,random``                                                              232             140
 ``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``            275             134
-``enable,straight,window_bits``                                               213             150
-``pitch,backpressure``                                                        204             160
-``store_resets,store_commit,window_commit``                                   228             160
+``enable,straight,window_bits,idle_burst``                                    278             195
+``pitch,backpressure,short_lines``                                            357             305
+``store_resets,store_commit,window_commit,first_window``                      251             180
 ``store_disable,window_edge,disable_line,disable_idle``                       274             185
 ``limits``                                                                    292             210
 ``core_reset``                                                                319             243
@@ -901,9 +913,9 @@ Run of release 1.0                                                  Tests that r
 ==================================================================  ===============================
 ``dense,random``                                                    ``tone_disable,tone_regs``
 ``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``  ``tone_lane_bank``
-``enable,straight,window_bits``                                     ``tone_lines``
-``pitch,backpressure``                                              ``tone_commit``
-``store_resets,store_commit,window_commit``                         ``tone_resets``
+``enable,straight,window_bits,idle_burst``                          ``tone_lines``
+``pitch,backpressure,short_lines``                                  ``tone_commit``
+``store_resets,store_commit,window_commit,first_window``            ``tone_resets``
 ==================================================================  ===============================
 
 12.3 Reach
