@@ -708,10 +708,13 @@ dict for {name net} $touched {
 note "nets routed again $rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(ECO_DRC_REPORT) \
+# The antenna step routes again with the same arguments, which the flow's
+# route stage keeps in ::all_args
+set ::all_args [list -output_drc $::env(ECO_DRC_REPORT) \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
+    -verbose 1 {*}$::env(ECO_ROUTE_ARGS)]
+detailed_route {*}$::all_args
 source [file join [file dirname [info script]] route_antennas_final.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
