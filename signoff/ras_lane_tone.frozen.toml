@@ -36,215 +36,221 @@ except = [
     "u_store.g_way[2].next_invert_held$_DFFE_PP0P_",
     "u_store.g_way[3].head_invert_held$_DFFE_PP0P_",
     "u_store.g_way[3].next_invert_held$_DFFE_PP0P_",
-    # gates of the release's replaced cones, removed (210)
-    "_18804_",
-    "_18807_",
-    "_18808_",
-    "_18810_",
-    "_18813_",
-    "_18814_",
-    "_18816_",
+    # gates of the release's replaced cones, removed (216)
     "_18817_",
-    "_18819_",
     "_18822_",
-    "_18825_",
-    "_18828_",
+    "_18824_",
+    "_18826_",
+    "_18827_",
+    "_18829_",
+    "_18830_",
     "_18831_",
+    "_18832_",
+    "_18833_",
     "_18834_",
-    "_18837_",
+    "_18835_",
+    "_18836_",
+    "_18838_",
+    "_18839_",
     "_18840_",
+    "_18841_",
     "_18842_",
     "_18843_",
     "_18846_",
+    "_18848_",
     "_18849_",
+    "_18850_",
     "_18851_",
-    "_18852_",
     "_18853_",
+    "_18854_",
     "_18855_",
     "_18856_",
     "_18858_",
-    "_18860_",
+    "_18859_",
     "_18861_",
     "_18862_",
     "_18863_",
     "_18864_",
     "_18865_",
     "_18866_",
-    "_18867_",
     "_18868_",
     "_18869_",
     "_18870_",
+    "_18871_",
     "_18872_",
     "_18874_",
-    "_18875_",
-    "_18877_",
-    "_18878_",
-    "_18879_",
-    "_18880_",
-    "_18881_",
-    "_18884_",
-    "_18885_",
-    "_18886_",
-    "_18887_",
-    "_18888_",
-    "_18889_",
-    "_18890_",
-    "_18892_",
-    "_18893_",
-    "_18895_",
-    "_18898_",
-    "_18899_",
-    "_18901_",
-    "_18902_",
-    "_18904_",
-    "_18905_",
-    "_18907_",
-    "_18908_",
-    "_18910_",
-    "_18911_",
-    "_18913_",
-    "_18914_",
-    "_18915_",
-    "_18916_",
-    "_18917_",
-    "_18918_",
-    "_18920_",
-    "_18921_",
-    "_18924_",
-    "_18926_",
-    "_18927_",
-    "_18929_",
-    "_18930_",
-    "_18933_",
-    "_18935_",
-    "_18936_",
-    "_18938_",
-    "_18939_",
-    "_18940_",
-    "_18941_",
-    "_18942_",
-    "_18943_",
-    "_18946_",
-    "_18949_",
-    "_18950_",
-    "_18951_",
-    "_18953_",
-    "_18954_",
-    "_18957_",
-    "_18960_",
-    "_18961_",
-    "_18962_",
-    "_18963_",
-    "_18964_",
-    "_18965_",
-    "_18966_",
-    "_18967_",
-    "_18969_",
-    "_18970_",
-    "_18972_",
-    "_18974_",
-    "_18975_",
-    "_18976_",
-    "_18978_",
-    "_18979_",
-    "_18981_",
-    "_18982_",
-    "_18984_",
-    "_18989_",
-    "_18990_",
-    "_18991_",
-    "_18992_",
-    "_18993_",
-    "_18994_",
-    "_18995_",
-    "_18996_",
-    "_18997_",
-    "_18998_",
-    "_18999_",
-    "_19000_",
-    "_19001_",
-    "_19002_",
-    "_19003_",
-    "_19004_",
-    "_19005_",
-    "_19006_",
-    "_19007_",
-    "_19008_",
-    "_19009_",
-    "_19010_",
-    "_19011_",
-    "_19012_",
-    "_19013_",
-    "_19014_",
-    "_19015_",
-    "_19016_",
-    "_19017_",
-    "_19018_",
-    "_19019_",
-    "_19020_",
-    "_19021_",
-    "_19022_",
-    "_19023_",
-    "_19024_",
-    "_19025_",
-    "_19026_",
-    "_19027_",
-    "_19028_",
-    "_19029_",
-    "_19030_",
-    "_19031_",
-    "_19032_",
-    "_19033_",
-    "_19034_",
     "_19035_",
     "_19036_",
     "_19037_",
     "_19038_",
     "_19039_",
-    "_19040_",
     "_19041_",
     "_19042_",
-    "_19043_",
     "_19044_",
-    "_19045_",
-    "_19046_",
     "_19047_",
     "_19048_",
     "_19049_",
     "_19050_",
     "_19051_",
     "_19052_",
-    "hold11350",
-    "hold11355",
-    "hold11359",
-    "hold11365",
-    "hold11368",
-    "hold11369",
-    "hold11379",
-    "hold11380",
-    "hold11384",
-    "hold11389",
-    "hold11395",
-    "hold11403",
-    "hold11410",
-    "hold11412",
-    "hold11414",
-    "rebuffer1243",
-    "rebuffer1244",
-    "rebuffer1245",
-    "rebuffer1249",
-    "rebuffer2357",
-    "rebuffer2359",
-    "rebuffer397",
-    "rebuffer399",
-    "rebuffer400",
-    "rebuffer7910",
-    "rebuffer8009",
-    "rebuffer8012",
-    "rebuffer8014",
-    "rebuffer8346",
-    "rebuffer8347",
-    "rebuffer9136",
-    "remap8904",
-    "remap8905"
+    "_19053_",
+    "_19055_",
+    "_19056_",
+    "_19057_",
+    "_19058_",
+    "_19059_",
+    "_19060_",
+    "_19061_",
+    "_19062_",
+    "_19063_",
+    "_19064_",
+    "_19065_",
+    "_19067_",
+    "_19068_",
+    "_19069_",
+    "_19070_",
+    "_19071_",
+    "_19072_",
+    "_19073_",
+    "_19074_",
+    "_19075_",
+    "_19076_",
+    "_19077_",
+    "_19079_",
+    "_19080_",
+    "_19081_",
+    "_19082_",
+    "_19083_",
+    "_19084_",
+    "_19085_",
+    "_19086_",
+    "_19087_",
+    "_19089_",
+    "_19090_",
+    "_19092_",
+    "_19093_",
+    "_19095_",
+    "_19096_",
+    "_19097_",
+    "_19099_",
+    "_19101_",
+    "_19102_",
+    "_19104_",
+    "_19105_",
+    "_19107_",
+    "_19108_",
+    "_19109_",
+    "_19111_",
+    "_19113_",
+    "_19114_",
+    "_19116_",
+    "_19117_",
+    "_19119_",
+    "_19120_",
+    "_19122_",
+    "_19123_",
+    "_19125_",
+    "_19126_",
+    "_19128_",
+    "_19129_",
+    "_19131_",
+    "_19132_",
+    "_19133_",
+    "_19134_",
+    "_19137_",
+    "_19140_",
+    "_19141_",
+    "_19143_",
+    "_19144_",
+    "_19146_",
+    "_19148_",
+    "_19149_",
+    "_19150_",
+    "_19151_",
+    "_19154_",
+    "_19155_",
+    "_19156_",
+    "_19157_",
+    "_19160_",
+    "_19164_",
+    "_19165_",
+    "_19166_",
+    "_19167_",
+    "_19168_",
+    "_19169_",
+    "_19170_",
+    "_19171_",
+    "_19172_",
+    "_19173_",
+    "_19174_",
+    "_19175_",
+    "_19176_",
+    "_19177_",
+    "_19178_",
+    "_19179_",
+    "_19180_",
+    "_19181_",
+    "_19182_",
+    "_19183_",
+    "_19184_",
+    "_19185_",
+    "_19186_",
+    "_19187_",
+    "_19188_",
+    "_19189_",
+    "_19190_",
+    "_19191_",
+    "_19192_",
+    "_19193_",
+    "_19194_",
+    "_19195_",
+    "_19196_",
+    "_19197_",
+    "_19198_",
+    "_19199_",
+    "_19200_",
+    "_19201_",
+    "_19202_",
+    "_19203_",
+    "_19204_",
+    "_19205_",
+    "_19206_",
+    "_19207_",
+    "_19208_",
+    "_19209_",
+    "_19210_",
+    "_19211_",
+    "_19212_",
+    "_19213_",
+    "_19214_",
+    "_19215_",
+    "_19216_",
+    "_19217_",
+    "_19218_",
+    "_19219_",
+    "_19220_",
+    "_19221_",
+    "_19222_",
+    "_19223_",
+    "_19224_",
+    "_19225_",
+    "_19226_",
+    "_19227_",
+    "_30371_",
+    "_30372_",
+    "_31509_",
+    "rebuffer1028",
+    "rebuffer1029",
+    "rebuffer20",
+    "rebuffer2206",
+    "rebuffer272",
+    "rebuffer273",
+    "rebuffer275",
+    "rebuffer276",
+    "rebuffer371",
+    "rebuffer6472",
+    "rebuffer8325",
+    "rebuffer8326",
+    "rebuffer8596",
+    "remap9037"
 ]

@@ -8,37 +8,40 @@ except = [
     # registers added by the change (2)
     "u_regs.invert_committed$_SDFFE_PP0P_",
     "u_regs.invert_pending$_SDFFE_PP0P_",
-    # gates of the release's replaced cones, removed (32)
-    "_1150_",
-    "_1152_",
-    "_1154_",
-    "_1155_",
-    "_1156_",
-    "_1669_",
-    "_1678_",
-    "_1679_",
-    "_1684_",
+    # gates of the release's replaced cones, removed (35)
+    "_1166_",
+    "_1168_",
+    "_1170_",
+    "_1171_",
+    "_1172_",
+    "_1585_",
+    "_1676_",
+    "_1686_",
+    "_1687_",
+    "_1691_",
     "_1692_",
-    "_1693_",
-    "_1694_",
-    "_1695_",
     "_1696_",
-    "_1777_",
-    "_1778_",
-    "_1779_",
-    "_1780_",
-    "_1782_",
-    "_1783_",
-    "_1784_",
-    "_1785_",
-    "_1786_",
-    "_1787_",
+    "_1697_",
+    "_1698_",
+    "_1699_",
+    "_1701_",
+    "_1702_",
+    "_1738_",
     "_1788_",
+    "_1789_",
     "_1790_",
     "_1791_",
-    "_1792_",
     "_1793_",
     "_1794_",
     "_1795_",
-    "rebuffer1012"
+    "_1796_",
+    "_1797_",
+    "_1798_",
+    "_1799_",
+    "_1800_",
+    "_1801_",
+    "_1802_",
+    "_1804_",
+    "_1805_",
+    "_1806_"
 ]
