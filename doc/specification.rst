@@ -362,8 +362,10 @@ A line's first beat leaves at most 12 cycles after its last decision when the
 renderer is idle, so its pixels leave up to one line later than the matcher
 finishes it. Besides up to seven records in the intake (its port register, skid
 register, decode register and a four-entry FIFO), a lane holds two lines in the
-store and up to eight items in the filter and the write FIFO, which can be the
-start of one line or several short lines. The intake holds a line's first edge
+banks of the store, up to eight entries in the store's read slots and up to
+eight items in the filter and the write FIFO. Each of these entries and items
+can be a whole line of one record, so a lane held back by the pixel stream
+can hold 28 such lines (bench test ``short_lines``). The intake holds a line's first edge
 until the line's next edge or its eol record is accepted, so the line starts
 no earlier than that record.
 
