@@ -53,16 +53,18 @@ proc lane_insertion {arrival_file slew} {
     set file [open $arrival_file]
     set rows [lmap line [split [string trim [read $file]] \n] { string trim $line }]
     close $file
-    lassign [lindex $rows 0] low_slew low_mean
-    if {$slew <= $low_slew || [llength $rows] == 1} {
-        return $low_mean
+    if {[llength $rows] == 1} {
+        return [lindex $rows 0 1]
     }
-    foreach row [lrange $rows 1 end] {
-        lassign $row high_slew high_mean
-        if {$slew <= $high_slew} break
-        set low_slew $high_slew
-        set low_mean $high_mean
+
+    # The segment that holds the slew, or the first or last one beyond the
+    # table, such as before the tree
+    set segment 0
+    while {$segment < [llength $rows] - 2 && $slew > [lindex $rows $segment+1 0]} {
+        incr segment
     }
+    lassign [lindex $rows $segment] low_slew low_mean
+    lassign [lindex $rows $segment+1] high_slew high_mean
     expr {$low_mean + ($high_mean - $low_mean) * ($slew - $low_slew) / ($high_slew - $low_slew)}
 }
 
