@@ -11,9 +11,10 @@ Every register, latch, clock gate, macro and output port is an endpoint. An
 endpoint input is changed where the structure of its fan-in cone differs,
 compared down to register outputs, input ports and tie cells by name, with
 buffers skipped and drive strengths ignored. Each changed cone is copied
-from the new netlist, except for the nets whose cone the release also has
-and whose name its layout netlist still holds: those are joined as they
-are.
+from the new netlist, except for the nets whose cone the release's layout
+also has, which are joined as they are. A layout net takes a new net's
+place only where both cones agree on every combination of their leaves, at
+most 12 of them.
 """
 
 import argparse
@@ -214,6 +215,24 @@ WIDTH = SEGMENT * len(BIASES)
 MASK = (1 << WIDTH) - 1
 DEGENERATE = 24
 
+# Patterns can miss a difference in a corner of a wide cone, so a layout
+# net stands in for a new one only where its cone has at most this many
+# leaves and every combination of them gives the same value
+EXHAUSTIVE = 12
+
+
+def truth_columns(leaves):
+    """A pattern for each leaf that together run through every combination"""
+    rows = 1 << len(leaves)
+    columns = {}
+    for index, leaf in enumerate(leaves):
+        block = (1 << (1 << index)) - 1
+        column = 0
+        for start in range(1 << index, rows, 2 << index):
+            column |= block << start
+        columns[leaf] = column
+    return columns, (1 << rows) - 1
+
 
 def leaf_pattern(name):
     seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
@@ -381,6 +400,16 @@ class Plan:
     def new_port_net(netlist, port):
         return port
 
+    def same_function(self, new_net, layout_net):
+        """Whether two cones agree on every combination of their leaves"""
+        leaves = self.new_values.support[new_net]
+        if leaves != self.layout_values.support[layout_net] or len(leaves) > EXHAUSTIVE:
+            return False
+        columns, rows = truth_columns(sorted(leaves))
+        new_value = Values(self.new, dict(columns)).of(new_net)
+        layout_value = Values(self.layout, dict(columns)).of(layout_net)
+        return (new_value ^ layout_value) & rows == 0
+
     def reference(self, net, unit):
         """How the layout reaches a net of the new netlist"""
         if net in self.nets:
@@ -400,7 +429,7 @@ class Plan:
                 reference = ["new", self.new_net_name(net)]
         elif leaf.startswith("undriven:"):
             raise NetlistError(f"{net} has no driver in the new netlist")
-        elif key is not None and key in self.by_key:
+        elif key is not None and key in self.by_key and self.same_function(net, self.by_key[key]):
             reference = ["net", self.by_key[key]]
         else:
             reference = ["new", self.new_net_name(net)]
