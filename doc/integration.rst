@@ -113,19 +113,21 @@ port budgets (specification, section 11) count from the mean arrival at
 those registers. The chip's tree must therefore be balanced to the block's
 registers, not to its pins, and deliver the clock at each pin earlier than
 at the chip's registers on the block's ports by the latency given below.
-The ``clk`` figures are the mean arrival at the lanes' registers through the
-top's trunk and each lane's extracted tree (``make layout-figures`` on R70
-and R71, 5.19 to 5.24 ns over the five lanes at ss). The ``ctrl_clk``
-figures are sign-off's mean arrival at the control registers (R71). The
-layout figures are not made at the typical corner, so ``clk`` has no typical
-figure.
+The ``clk`` figures are the mean arrival at the lanes' registers: each lane
+clock pin's arrival through the top's trunk and the lane's mean insertion at
+that pin's slew, which the lane's view writing records for each corner
+(``ras_lane_CORNER.arrival``, a table of clock-pin slew against mean
+insertion). The top's constraints time the ``clk`` ports from the same
+figure. The ``ctrl_clk`` figures are the mean arrival at the control
+registers. Both come from ``make layout-figures`` on the layouts of R135,
+which are not timed at the typical corner.
 
-============  ================  ================  ================
-Clock pin     ss, 1.60 V, 100C  tt, 1.80 V, 25C   ff, 1.95 V, -40C
-============  ================  ================  ================
-``clk``       5.22 ns           n/a               1.96 ns
-``ctrl_clk``  5.03 ns           2.81 ns           1.90 ns
-============  ================  ================  ================
+============  ================  ================
+Clock pin     ss, 1.60 V, 100C  ff, 1.95 V, -40C
+============  ================  ================
+``clk``       4.98 ns           1.88 ns
+``ctrl_clk``  4.93 ns           1.87 ns
+============  ================  ================
 
 The control registers lie within 0.041 ns of their mean at the slow corner,
 and each lane's port registers within 0.421 ns of the lane's mean (R70,

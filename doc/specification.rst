@@ -884,7 +884,7 @@ cycles.
 
 The sign-off makes twelve runs of the bench, which are given below for
 release 1.0 with their simulated time at 100 MHz and the lines drawn by the
-top's five lanes and the standalone lane. Every line takes at least 512 cycles to render, so
+top's five lanes and the standalone lane (R137). Every line takes at least 512 cycles to render, so
 the tests with the most lines run alone. The four tests of the standalone
 lane share the third run, to which they add 60 us and ten lines. The same
 runs are made on the lane's synthesized and final netlists.
@@ -893,13 +893,13 @@ runs are made on the lane's synthesized and final netlists.
 Run                                                                           Simulated (us)  Lines
 ============================================================================  ==============  =========
 ``workload``                                                                  163             155
-``dense,random``                                                              232             140
-``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``            275             134
+``dense,random``                                                              230             140
+``resets,regs,lane_bus,lane_bank_reset,lane_test_mode,lane_stall``            276             134
 ``enable,straight,window_bits,idle_burst``                                    278             195
 ``pitch,backpressure,short_lines``                                            357             305
 ``store_resets,store_commit,window_commit,first_window``                      251             180
 ``store_disable,window_edge,disable_line,disable_idle``                       274             185
-``limits``                                                                    292             210
+``limits``                                                                    293             210
 ``core_reset``                                                                319             243
 ``stall``                                                                     347             235
 ``ctrl_reset``                                                                514             445
