@@ -39,12 +39,12 @@ set control [at_mean_arrival ctrl_clk]
 # one's. A session that times each corner in a mode of its own names the
 # mode's corner in ::port_scene before reading this file, since one number
 # for both corners put the hold checks at ss 3.7 ns short of sign-off's.
-proc control_mean {corner} {
+proc register_mean {clock corner} {
     if {[info exists ::port_scene]} {
-        return [mean_clock_arrival ctrl_clk $::port_scene]
+        return [mean_clock_arrival $clock $::port_scene]
     }
-    if {[catch {mean_clock_arrival ctrl_clk} mean]} {
-        set mean [mean_clock_arrival ctrl_clk $corner]
+    if {[catch {mean_clock_arrival $clock} mean]} {
+        set mean [mean_clock_arrival $clock $corner]
     }
     return $mean
 }
@@ -82,7 +82,11 @@ proc lane_mean {corner} {
     } else {
         set scene $corner
     }
+    # Read flat, the lanes' registers are the session's own
     set libraries [get_libs -quiet ras_lane_*]
+    if {![llength $libraries]} {
+        return [register_mean clk $corner]
+    }
     if {[llength $libraries] > 1} {
         regsub {_only$} $scene {} view_corner
         set libraries [get_libs -quiet ras_lane_$view_corner]
@@ -117,10 +121,10 @@ proc lane_mean {corner} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-set input_late   [expr {max([lane_mean slow], [control_mean slow])}]
-set input_early  [expr {min([lane_mean fast], [control_mean fast])}]
-set output_late  [expr {min([lane_mean slow], [control_mean slow])}]
-set output_early [expr {max([lane_mean fast], [control_mean fast])}]
+set input_late   [expr {max([lane_mean slow], [register_mean ctrl_clk slow])}]
+set input_early  [expr {min([lane_mean fast], [register_mean ctrl_clk fast])}]
+set output_late  [expr {min([lane_mean slow], [register_mean ctrl_clk slow])}]
+set output_early [expr {max([lane_mean fast], [register_mean ctrl_clk fast])}]
 set core  [list -clock clk]
 
 # Edge streams from the spine

@@ -66,16 +66,17 @@ def summary_wns(text, path, latched):
 
 
 # The setup repair after the tree prints a table whose last row, "final",
-# gives the WNS the stage leaves. The hold repair's table comes after it.
+# gives the WNS the stage leaves. The repair may run again after the hold
+# repair, and the last table's final row is the one that stands.
 def repair_wns(text, path, latched):
     lines = text.splitlines()
     header = [number for number, line in enumerate(lines)
               if re.match(r"^\s*Iter\s*\|.*\|\s*WNS\s*\|", line)]
-    if len(header) != 1:
-        raise Unparsed(f"{path}: {len(header)} setup repair tables")
-    columns = [column.strip() for column in lines[header[0]].split("|")]
+    if not header:
+        raise Unparsed(f"{path}: no setup repair table")
+    columns = [column.strip() for column in lines[header[-1]].split("|")]
     wns = columns.index("WNS")
-    for line in lines[header[0] + 1:]:
+    for line in lines[header[-1] + 1:]:
         cells = [cell.strip() for cell in line.split("|")]
         if cells[0] == "final":
             try:
