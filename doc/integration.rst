@@ -13,8 +13,10 @@ the specification (sections 2 to 8 and 10), and every port and register in
 the interface document (sections 1 and 3).
 
 Every figure measured on a layout names its run, as listed in the run
-records (section 1). The figures are those of the whole sign-off from a
-clean checkout (R70 for the lane, R71 for the top).
+records (section 1). The figures are those of the layouts of R135 and their
+sign-off runs (R137 for the lane, R139 for the top's timing), except the
+top's power and static drop, which are R71's, since the top's whole
+sign-off has not been run on R135.
 
 2 Views
 =======
@@ -92,9 +94,9 @@ corner, and the static drop are given below. Each SRAM is taken at 5 mW
 =========  =====================================  ===========  ========
 Level      Power                                  Static drop  Run
 =========  =====================================  ===========  ========
-lane       50.4 mW                                0.026%       R70
+lane       49.9 mW                                0.023%       R137
 top        2.1 mW of its own                      0.0155%      R71
-block      254.0 mW, five lanes and the top                    R70, R71
+block      251.6 mW, five lanes and the top                    R137, R71
 =========  =====================================  ===========  ========
 
 5 Clocks
@@ -129,9 +131,9 @@ Clock pin     ss, 1.60 V, 100C  ff, 1.95 V, -40C
 ``ctrl_clk``  4.93 ns           1.87 ns
 ============  ================  ================
 
-The control registers lie within 0.041 ns of their mean at the slow corner,
-and each lane's port registers within 0.421 ns of the lane's mean (R70,
-R71).
+The control registers lie within 0.031 ns of their mean at the slow corner
+(R141), and each lane's port registers within 0.286 ns of the lane's mean
+(R137).
 
 6 Resets
 ========
@@ -166,13 +168,14 @@ leave ``scan_en`` free, so they time the capture cycles at 25 MHz as well,
 and the lane's hold it at 1 (specification, section 8.1). The synchronizers' first
 stages are on no chain, and the store's latches and the SRAMs are memories
 for test, outside the chains (specification, section 8.4). The chains are
-listed below, with the lengths of R70 and R71 as the scan shift simulation
-counted them.
+listed below, with the lengths of R135 as the scan shift simulation
+counted them (R141).
 
 ==================  ============  ==========  ==========================
 Chains              Clock         Length      Ports
 ==================  ============  ==========  ==========================
-2k and 2k + 1       ``clk``       1,272 each  lane k's
+2k and 2k + 1       ``clk``       1,277 and   lane k's
+                                  1,278
 2 ``LANES``         ``ctrl_clk``  343         the control domain's
 ==================  ============  ==========  ==========================
 

@@ -144,6 +144,20 @@ R127  ras_lane  sign-off      +0.105    0         +0.097     n/a       0    436,
 R128  ras       sign-off      +0.219    0         +0.074     n/a       0    22,449 (cells)    R124 to R130: second mutant draw
 R129  ras       sign-off      +0.202    0         +0.074     n/a       0    release 1.1       R124 to R130: second mutant draw
 R130  both      own checks    n/a       n/a       n/a        n/a       n/a  R126 to R129      R124 to R130: second mutant draw
+R131  both      RC check      +0.178    0         +0.129     n/a       0    98ed5a7           R131 to R141: lane faults
+R132  both      bench         n/a       n/a       n/a        n/a       n/a  three new tests   R131 to R141: lane faults
+R133  ras_lane  routed        +0.252    0         +0.141     n/a       0    dbe1a75           R131 to R141: lane faults
+R133  ras       routed        +0.177    0         +0.065     n/a       0    dbe1a75           R131 to R141: lane faults
+R134  ras_lane  routed        -0.010    n/a       +0.135     n/a       0    ac3b682           R131 to R141: lane faults
+R135  ras_lane  routed        +0.124    0         +0.105     n/a       0    447,236 (54.2%)   R131 to R141: lane faults
+R135  ras       routed        +0.320    0         +0.072     n/a       0    31,948 (5.4%)     R131 to R141: lane faults
+R136  ras_lane  ECO, routed   +0.064    0         +0.070     n/a       0    release 1.1       R131 to R141: lane faults
+R136  ras       ECO, routed   +0.293    0         +0.084     n/a       0    release 1.1       R131 to R141: lane faults
+R137  ras_lane  sign-off      +0.126    0         +0.105     n/a       0    no verdict        R131 to R141: lane faults
+R138  ras_lane  sign-off      +0.064    0         +0.070     n/a       0    no verdict        R131 to R141: lane faults
+R139  ras       timing only   +0.319    0         +0.072     n/a       n/a  release 1.0       R131 to R141: lane faults
+R140  ras       timing only   +0.292    0         +0.084     n/a       n/a  release 1.1       R131 to R141: lane faults
+R141  both      own checks    n/a       n/a       n/a        n/a       n/a  make test passes  R131 to R141: lane faults
 ====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -200,6 +214,15 @@ R124 and R125 are the sign-off's mutant check alone (``--seed 2``), before
 and after five tests joined the bench. R126 to R129 sign off commit ab59cfa
 in the build of R115 to R118, whose layouts they share, so their figures
 equal those runs'.
+
+R131 is the build of 98ed5a7 on which the RC check was reworked, with its
+figures those of sign-off's slack check there. R133 to R136 are layouts of
+the mended RTL: R133 with the layer RC fitted to routed length, R134 and
+R135 with the values fitted to the flow's estimate, and R136 the ECO of
+release 1.1 on R135 with the stricter plan. Their lane WNS is the one apart
+from the latches, R133's and R135's after the flow's own extraction and
+R134's before the timing ECO stage. R137 to R140 sign off R135 and R136,
+and R141 is the project's own checks and ``make test`` from a clean clone.
 
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,

@@ -15,51 +15,46 @@ release 1.0, which the same tree still builds.
 
 ![Placed lane by unit, with the store (red) in the west strip, the band at the north end with the renderer (violet), intake (cyan), filter (yellow), matcher (blue) and control (grey), and the table registers (green) by the SRAMs (dark)](doc/images/ras_lane_units.png)
 
-The picture is the placed lane of runs R70 and R74 (equal to R89's), coloured by unit without the
+The picture is the placed lane of run R135, coloured by unit without the
 power grid (`make pictures`, from `scripts/unit_picture.py`). The routed lane
 and the routed top are in `doc/images/ras_lane_routed.png` and
 `doc/images/ras_routed.png`, and the ECO's routed lane of release 1.1, with
-its 584 added cells in white, in `doc/images/ras_lane_tone_eco.png` (R113,
+its added cells in white, in `doc/images/ras_lane_tone_eco.png` (R136,
 `make pictures-tone`).
 
 ## 1 Status
 
-Release 1.1 is made and checked as a functional ECO on the layouts of
-release 1.0 (integration notes, section 9; runs R103 to R113). The whole
-`make signoff` of commit 6c03ffd from a clean checkout, with `--record`,
-gave the verdicts below (R115 to R119). Commit ab59cfa adds five tests to
-the bench of both releases and changes nothing else that a run reads. All
-four configurations were signed off again on it, in the same build, with
-the same layouts and every recorded figure unchanged (R126 to R130).
-Section 5 lists what stays open.
+Both releases were laid out again after three lane faults were mended in
+the RTL of both releases (a line's first decision taken with the previous
+set's window, a line handed to the renderer before its last decision, and a
+4-bit count of begun lines), the top's `clk` port budgets were counted from
+the lanes' registers, and the layer RC was fitted to the flow's own
+estimate. Release 1.0's layouts are those of R135, and release 1.1's
+functional ECO on them, made with a stricter plan, is R136 (record R131 to
+R141). A clean clone of 84691b1 ran `make test` and rebuilt all four final
+DEFs byte for byte. The commits after it change only documents, the
+project's own checks, and the constraints' handling of a session without a
+lane view, which gives the same figures wherever a view is loaded.
 
-| Configuration | Release | Verdict at 6c03ffd | Verdict at ab59cfa |
+**The design is not signed off on these layouts.** The whole sign-off of
+the four configurations had not finished when this commit was made. The
+table gives what was run (commit 84691b1 for the lanes, 3660365 for the
+rest).
+
+| Configuration | Release | Result | Run |
 |---|---|---|---|
-| `signoff/ras_lane.toml` | 1.0 | SIGNOFF PASS, 28 checks (R115) | SIGNOFF PASS, 28 checks (R126) |
-| `signoff/ras_lane_tone.toml` | 1.1 | SIGNOFF PASS, 29 checks, frozen included (R116) | SIGNOFF PASS, 29 checks (R127) |
-| `signoff/ras.toml` | 1.0 | SIGNOFF PASS, 29 checks (R117) | SIGNOFF PASS, 29 checks (R128) |
-| `signoff/ras_tone.toml` | 1.1 | SIGNOFF PASS, 30 checks, frozen included (R118) | SIGNOFF PASS, 30 checks (R129) |
-| own checks, both releases | 1.0, 1.1 | every one passes: scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins, lane margins (R119) | every one passes (R130) |
+| `signoff/ras_lane.toml` | 1.0 | no verdict: 27 checks passed (every check but `gatesim` and the record), `gatesim` had passed 47 of its runs with none failed when the session ended | R137 |
+| `signoff/ras_lane_tone.toml` | 1.1 | no verdict: 28 checks passed, `frozen` among them, `gatesim` had passed 53 of its runs with none failed | R138 |
+| `signoff/ras.toml` | 1.0 | not run whole: `slack`, `clocks`, `sdc`, `constrained`, `exceptions`, `electrical`, `corners` and `parasitics` pass (`--only`), and `bench`, `coverage` and `mutants` pass in the test command | R139, R141 |
+| `signoff/ras_tone.toml` | 1.1 | not run whole: the same timing checks and `frozen` and `equiv` pass (`--only`), and `bench`, `coverage` and `mutants` pass in the test command | R140, R141 |
+| own checks, both releases | 1.0, 1.1 | scan shift, reset simulation, cell check, flat timing, layout figures, stage margins and lane margins pass on both releases; the RC check fails (section 2) | R141 |
 
-The release runs (`--release`) on the two ECO configurations pass in the
-build of commit 6c03ffd, which `v1.1` marks (they were not run on ab59cfa): the lane's with 30 checks (R123) and the
-top's with 31 (R122), with the figures of R116 and R118 unchanged.
+The release runs (`--release`) were not made on these layouts, and the tags
+`v1.0` and `v1.1` mark the releases before these mends.
 
-| Configuration | Release | Verdict | Run |
-|---|---|---|---|
-| `signoff/ras_lane_tone.toml --release` | 1.1 | SIGNOFF PASS, 30 checks | R123 |
-| `signoff/ras_tone.toml --release` | 1.1 | SIGNOFF PASS, 31 checks | R122 |
-
-Release 1.0 is built from the same tree as before. Its timing ECO stage now
-judges the lane's setup apart from the store's latches (R95 to R102), so the
-stage no longer repairs setup on every lane build; the release lane differs
-from v1.0 in one cell, sized in place instead of moved, and in the SRAMs and
-tap cells staying fixed. The release 1.0 configurations were signed off
-again on that layout (R115, R117). Release 1.0 is tagged `v1.0` and
-release 1.1 `v1.1`.
-
-The RTL of release 1.0 is frozen at commit 1ab9bde; release 1.1's change is
-the patch `eco/tone.patch`, which make applies to a copy of the sources.
+The RTL of release 1.0 is frozen at commit 0bd14a8, the last mend;
+release 1.1's change is the patch `eco/tone.patch`, which make applies to
+a copy of the sources.
 
 ## 2 Targets and results
 
@@ -68,41 +63,42 @@ The targets are given below with the measured figures and the run of each
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.178 ns at its other endpoints, and each store latch at least 1.213 ns inside the most that it may borrow (sign-off's own figure reads 0 ns while the latches borrow), top +0.219 ns | R96, R117 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.129 ns, top +0.074 ns (ff) | R115, R117 |
-| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 125.8 ps with port skew 0.421 ns, top 106.0 ps with 0.024 ns | R115, R117 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.126 ns at its other endpoints, and each store latch at least 0.805 ns inside the most that it may borrow (sign-off's own figure reads 0 ns while the latches borrow), top +0.319 ns | R141 (lane margins), R139 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.105 ns, top +0.072 ns (ff) | R137, R139 |
+| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 102.4 ps with port skew 0.286 ns, top 87.6 ps with 0.030 ns | R137, R139 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
-| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly), 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R115, R117 (bench) |
+| Port budgets of the die | from the mean clock arrival at the registers | the `clk` ports count from the lanes' registers' mean, 4.98 ns at ss and 1.88 ns at ff, by each lane pin's arrival and the lane's insertion table, and hold against the control registers' 4.93 and 1.87 ns as well | R141 (layout figures) |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly) and on a burst after an idle lane, 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R137 (bench) |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted, 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 150,687 synthesized cells (lane 29,851 with 10,240 store latches, top 1,432) and ten SRAMs; release 1.1 151,892 (runs index, section 2). The estimate had no room for the store (specification, section 9) | R115, R117 |
-| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R90 |
-| Floorplan | about 2:1, starting utilization 55% of each region | band 57.6%, store 63.1% and matcher 54.0% placed, whole lane 47.8% of its free core | floorplan check on R46 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass at both levels of both releases | R115 to R118 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.026%, top 0.0147% | R115, R117 |
-| Power | on the workload | 50.4 mW a lane, 253.9 mW for the block | R115, R117 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists pass `make check-cells` | own checks on R89, R90 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | capacitance not met: the flow's global-route estimate against extraction is +12.1%, +10.9%, +9.5% and -3.6% on met1 to met4 in the lane, and -10.9%, +20.8%, +36.7% and -22.4% at the top. WNS gap -0.105 ns in the lane apart from the store's latches and -0.008 ns on their least margin, +0.075 ns at the top | `make check-rc` on the build of 98ed5a7 |
-| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`, 0.100 to 0.260 ns a stage, with the lane's figures through its latches (record R95 to R102, section 5) | R102 |
-| Scan | every chain shifts | lane 2 chains of 1,272, top 10 of 1,272 and one of 343, all shifting | own checks on R89, R90 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, lines 100%, branches 99.5% (lane) and 99.6% (top), gate level 24 of 24 items at each level | R126, R128 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 90% and 100%, top 93.3% and 95%, on the main bench alone; a second draw at the lane 100% and 85% | R126, R128, R125 |
-| Equivalence | last netlist equal to the RTL | passes at both levels | R115, R117 |
+| Size | about 90,000 cells and ten SRAMs | 149,548 cells in the synthesized netlists (lane 29,623 with 10,240 store latches, top 1,433) and ten SRAMs; release 1.1 150,945. The estimate had no room for the store (specification, section 9) | R137, R139 |
+| Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R135 (floorplan check) |
+| Floorplan | about 2:1, starting utilization 55% of each region | band 57.7%, store 62.7% and matcher 54.2% placed, whole lane 47.6% of its free core | floorplan check on R135 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass in both lanes' runs; the top's DRC and LVS were not run on these layouts | R137 to R140 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.023%; the top's was not run on these layouts | R137, R139 |
+| Power | on the workload | 49.9 mW a lane; the top's was not run on these layouts | R137, R139 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists of each release pass `make check-cells` | R141 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | capacitance not met: at the top met1 +2.8%, met2 +1.4%, met3 -7.0% and met4 -6.2% of extraction; in the lane not judged, since the check's own extraction of one net differs from sign-off's by 0.29 fF. WNS gap +0.044 ns in the lane apart from the latches and +0.210 ns on their least margin, +0.145 ns at the top | R141 (`make check-rc`) |
+| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`: 0.391 ns after placement, 0.192 after the tree, 0.405 after global route and 0.261 after routing, with the lane's figures through its latches | R141 |
+| Scan | every chain shifts | lane chains of 1,277 and 1,278, top 10 of them and one of 343, all shifting | R141 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, with `first_window`, `idle_burst` and `short_lines`; coverage passes at each level; gate level not finished (no run failed) | R137, R139 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 3 survivors of 30 (90%), as before; the top's draw passes in the test command | R137, R139 |
+| Equivalence | last netlist equal to the RTL | passes at both levels, in sign-off and in the project's own proof | R137, R139, R141 |
 
 The targets of release 1.1, the ECO, are given below; the rest of the table
-above holds for it with the figures of its own runs (R116, R118).
+above holds for it with the figures of its own runs (R138, R140).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tone reversal | `TONE` at 0x024, INVERT with each line's set, ID version 2 | the 12 runs with six tone tests pass at each level, lines 100%, branches 99.5% (lane) and 99.6% (top), gate level 24 of 24 items at each level | R127, R129 |
-| Setup at ss | 10 ns | lane +0.103 ns apart from the store's latches and each latch at least 1.215 ns inside the most that it may borrow, top +0.202 ns | R113, R118 |
-| Hold at ss, tt and ff | no violation | lane +0.097 ns, top +0.074 ns (ff) | R116, R118 |
-| Clock tree | 150 ps at tt, port registers within 0.5 ns | lane 125.8 ps with port skew 0.423 ns, top 108.7 ps with 0.025 ns | R116, R118 |
-| ECO on the released layouts | no released cell moved; counts recorded | no cell moved at either level; lane 584 cells added, 210 removed, 2 resized and 1,799 nets routed again; top 111, 32, 0 and 342 | R116, R118 |
-| New cells in their units' regions | every new cell in its unit's region | 580 of the lane's 584 in regions (band 399, store 178, matcher 3), 4 free, none outside its boxes | floorplan check on R113 |
-| Scan | every chain shifts | lane chains of 1,300 and 1,274, top's control chain of 345, all shifting | own checks R119 |
-| Equivalence | ECO'd netlist equal to the patched RTL | passes at both levels, in sign-off and in the project's own proof | R116, R118, R119 |
-| Mutants | 26 of 30 and 14 of 20 | lane 90% and 100%, top 93.3% and 95%; second draws 96.7% and 85% (lane), 90% and 85% (top) | R127, R129, R125 |
-| Power | on the workload | 50.7 mW a lane, 255.8 mW for the block | R116, R118 |
+| Tone reversal | `TONE` at 0x024, INVERT with each line's set, ID version 2 | the 12 runs with six tone tests and the three new tests pass at each level, coverage passes; gate level not finished (no run failed) | R138, R140 |
+| Setup at ss | 10 ns | lane +0.064 ns apart from the store's latches (the flow's extraction) and each latch at least 0.804 ns inside the most that it may borrow, top +0.292 ns | R141 (lane margins), R140 |
+| Hold at ss, tt and ff | no violation | lane +0.070 ns, top +0.084 ns (ff) | R138, R140 |
+| Clock tree | 150 ps at tt, port registers within 0.5 ns | lane 102.6 ps with port skew 0.288 ns, top 91.5 ps with 0.034 ns | R138, R140 |
+| ECO on the released layouts | no released cell moved; counts recorded | no cell moved at either level (sign-off's frozen check); the lane's edit adds 759 cells and removes 216, the top's adds 115 and removes 35 | R136, R138, R140 |
+| New cells in their units' regions | every new cell in its unit's region | 712 of the lane's 759 in regions (band 388, store 291, matcher 33), 47 free, none outside its boxes | floorplan check on R136 |
+| Scan | every chain shifts | every chain shifts in the scan shift simulation of the ECO's netlists | R141 |
+| Equivalence | ECO'd netlist equal to the patched RTL | passes at both levels, in sign-off and in the project's own proof | R136, R138, R140 |
+| Mutants | 26 of 30 and 14 of 20 | lane 3 survivors of 30 (90%), as before | R138, R140 |
+| Power | on the workload | 50.3 mW a lane; the top's was not run on these layouts | R138, R140 |
 
 ## 3 Documents
 
@@ -180,13 +176,11 @@ The items below are closed.
   mutants 12, 105 and 107 (R79).
 * The bench's gate-level runs, each within 5 minutes, and the lane's cases in
   the main bench.
-* Fitted wire RC at both levels, within the correlation targets on layouts
-  that the values were not fitted on.
 * The recorded figures, the hand-off views with the constraints written out
   for each level, mode and corner, the integration notes and the flow notes.
 * Release 1.0: the release runs at both levels (R92, R93) and the tag `v1.0`.
-* The test command: `make test` from a clean clone of a963105 with an empty
-  build folder passed in 32 min 32 s (R94).
+* The test command: `make test` from a clean clone of 84691b1 with an empty
+  build folder passed, with every final DEF equal to the sign-off's (R141).
 * Release 1.1, tone reversal, as a functional ECO on the released layouts,
   lane first (`make eco`, R103 to R113): the patch, the patched bench with
   six tone tests, the plan from the two netlists, the edit with its regions,
@@ -201,6 +195,16 @@ The items below are closed.
   timing ECO stage, the stage reports and the margin table (R95 to R102).
 * Tests for the survivors of a second mutant draw, in the bench of both
   releases (R124, R125).
+* Three lane faults, mended in the RTL of both releases, each with a test
+  that failed before the mend (`first_window`, `idle_burst`, `short_lines`;
+  record R131 to R141, section 1).
+* The top's `clk` port budgets, counted from the lanes' registers' mean by
+  the lane's insertion table (specification, section 11).
+* The RC check on the flow's own global-route estimate by layer and, in the
+  lane, on the slack apart from the latches and the latches' margins, with
+  the layer RC fitted to that estimate.
+* The ECO's plan, which joins a layout net only where both cones agree on
+  every combination of their leaves (record R131 to R141, section 4).
 
 The items below are open, or are weaknesses that stay listed.
 
@@ -220,21 +224,28 @@ The items below are open, or are weaknesses that stay listed.
   final layout, which needs neither (integration notes, section 10).
 * A bound on the store latches' borrowing (`set_max_time_borrow`, 4.0 ns) is
   proposed and not in the constraints (record R95 to R102, section 3).
-* The flow's global-route estimate misses the capacitance target on every
-  layer of the top and on met1 to met3 of the lane. In the lane it adds
-  capacitance at the ends of short and clock wires, and at both levels the
-  global routes put wire on other layers than the detailed routes. Values
-  that `make fit-rc-estimate` scales to the estimate meet it on the current
-  layouts, and are not committed, since they would change every stage's
-  estimate and need a new layout to judge.
+* The capacitance target of the RC check is missed. At the top met3 and met4
+  give -7.0% and -6.2% of extraction on R135, with values fitted to the
+  flow's estimate on the layouts of 98ed5a7, where they gave 0.0%; the
+  global routes put the top's wires on other layers from one layout to the
+  next. In the lane the check stops before its table, because its own
+  extraction of one net (`net7931`) differs from sign-off's SPEF by
+  0.29 fF, beyond its guard, as in record R27 to R34.
+* The whole sign-off of R135 and R136 did not finish (section 1): both
+  lanes' gate-level runs, and every check of the tops apart from those
+  listed, are still to run.
 * A bound on the borrowing does not make sign-off's own setup figure a
   margin, since a latch that borrows within it still reads 0 ns, and adding
   it lays the release lane out again from synthesis. The lane's margin is
   read by `make lane-margins` instead.
-* The bench's runs take 58 s (lane) and 70 s (top) at release 1.0, and
-  77 s and 90 s at release 1.1 (R126 to R129), over the 40 s that the
-  sign-off advises. The sign-off allows at most 12 runs, so the tone tests
-  and the tests for the second mutant draw join existing runs.
+* The release runs (`--release`) were not made on the layouts of R135 and
+  R136, so the tags `v1.0` and `v1.1` still mark the releases before the
+  lane faults were mended. A second draw of the mutants (`--seed 2`) was
+  not made on the mended RTL.
+* The bench's runs take 89 s (lane) and 85 s (top) at release 1.0, and 109 s and 101 s at release 1.1 (R137, R138, R141), over the 40 s that the sign-off
+  advises. The sign-off allows at most 12 runs, so the tone tests, the
+  tests for the second mutant draw and the three tests of the lane faults
+  join existing runs.
 * A second draw of the lane's mutants (`--seed 2`) left survivors that
   the ports can show. Five tests now catch them (`window_commit`,
   `window_bits`, `disable_idle`, `lane_test_mode`, `lane_stall`), and the
