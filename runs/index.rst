@@ -154,7 +154,7 @@ R135  ras       routed        +0.320    0         +0.072     n/a       0    31,9
 R136  ras_lane  ECO, routed   +0.064    0         +0.070     n/a       0    release 1.1       R131 to R141: lane faults
 R136  ras       ECO, routed   +0.293    0         +0.084     n/a       0    release 1.1       R131 to R141: lane faults
 R137  ras_lane  sign-off      +0.126    0         +0.105     n/a       0    no verdict        R131 to R141: lane faults
-R138  ras_lane  sign-off      +0.064    0         +0.070     n/a       0    no verdict        R131 to R141: lane faults
+R138  ras_lane  sign-off      +0.064    0         +0.070     n/a       0    FAIL (gatesim)    R131 to R141: lane faults
 R139  ras       timing only   +0.319    0         +0.072     n/a       n/a  release 1.0       R131 to R141: lane faults
 R140  ras       timing only   +0.292    0         +0.084     n/a       n/a  release 1.1       R131 to R141: lane faults
 R141  both      own checks    n/a       n/a       n/a        n/a       n/a  make test passes  R131 to R141: lane faults

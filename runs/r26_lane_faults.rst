@@ -161,8 +161,14 @@ proofs passed (R136). The lane's timing ECO stage took it from -0.335 ns to
 
 Release 1.0's lane was run with ``signoff run signoff/ras_lane.toml -j 5
 --record`` in the build of R135 (R137), and release 1.1's lane in a copy of
-it that holds R136's ECO (R138). Both runs had passed every check but the
-gate-level one when the session ended, and neither gave a verdict. The tops
+it that holds R136's ECO (R138). Both runs passed every check but the
+gate-level one. Release 1.1's lane failed that check on a time-out: its run
+``dense,random,tone_disable,tone_regs`` on the synthesized netlist took
+935 s with one set of cases, with four sign-off runs on the machine, and
+with another gave no verdict within the sign-off's 20 minutes, after which
+the rest of that netlist's runs were not made. Every run on the final
+netlist passed. Release 1.0's lane had passed 75 gate-level runs with none
+failed when this record was written. The tops
 were run only with ``--only`` for their timing checks (R139, R140), and the
 lanes' timing figures come from the same kind of run. A clean clone of
 84691b1 ran ``make test``, the test command, in 78 minutes beside the
@@ -171,13 +177,19 @@ of R135 and R136, with every function check passing (R141).
 
 .. code-block:: text
 
-   R137: ras_lane, 27 passed (design to ir), gatesim 47 runs passed,
+   R137: ras_lane, 27 passed (design to ir), gatesim 75 runs passed,
          0 failed, unfinished
-   R138: ras_lane_tone, 28 passed (frozen among them), gatesim 53 runs
-         passed, 0 failed, unfinished
+   R138: SIGNOFF FAIL ras_lane_tone (not signed off): 28 passed; failed:
+         gatesim; not applicable: lock, rebuilt, levels, faults, record
+         fail synth/test=dense,random,tone_disable,tone_regs,...: fails
+         from seed3, ones: no verdict after 20 minutes
    R139: SIGNOFF PARTIAL ras: 8 passed (--only parasitics, corners, slack,
-         clocks, sdc, constrained, exceptions, electrical)
-   R140: SIGNOFF PARTIAL ras_tone: 10 passed (the same, frozen and equiv)
+         clocks, sdc, constrained, exceptions, electrical); a whole run
+         without --record had passed 25 checks, gatesim, drc, ir and power
+         among them, unfinished
+   R140: SIGNOFF PARTIAL ras_tone: 10 passed (the same, frozen and equiv);
+         a whole run had passed 23 checks, gatesim among them, and drc,
+         lvs, ir and power stopped on the lane's missing report
    R141: make test: layout: exit 0, function: exit 0, function of the ECO:
          exit 0
 

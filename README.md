@@ -43,10 +43,10 @@ rest).
 
 | Configuration | Release | Result | Run |
 |---|---|---|---|
-| `signoff/ras_lane.toml` | 1.0 | no verdict: 27 checks passed (every check but `gatesim` and the record), `gatesim` had passed 47 of its runs with none failed when the session ended | R137 |
-| `signoff/ras_lane_tone.toml` | 1.1 | no verdict: 28 checks passed, `frozen` among them, `gatesim` had passed 53 of its runs with none failed | R138 |
-| `signoff/ras.toml` | 1.0 | not run whole: `slack`, `clocks`, `sdc`, `constrained`, `exceptions`, `electrical`, `corners` and `parasitics` pass (`--only`), and `bench`, `coverage` and `mutants` pass in the test command | R139, R141 |
-| `signoff/ras_tone.toml` | 1.1 | not run whole: the same timing checks and `frozen` and `equiv` pass (`--only`), and `bench`, `coverage` and `mutants` pass in the test command | R140, R141 |
+| `signoff/ras_lane.toml` | 1.0 | no verdict: 27 checks passed (every check but `gatesim` and the record), and `gatesim` had passed 75 of its runs with none failed when this commit was made | R137 |
+| `signoff/ras_lane_tone.toml` | 1.1 | SIGNOFF FAIL: 28 checks passed, `frozen` among them; `gatesim` failed, 14 of 24 items, because one run on the synthesized netlist gave no verdict within 20 minutes with four sign-off runs on the machine, and the rest of that netlist's runs were then not made | R138 |
+| `signoff/ras.toml` | 1.0 | no verdict: a whole run without `--record` had passed 25 checks, `gatesim`, `drc`, `ir` and `power` among them, when this commit was made; `bench`, `coverage` and `mutants` pass in the test command | R139, R141 |
+| `signoff/ras_tone.toml` | 1.1 | no verdict: a whole run had passed 23 checks, `frozen`, `equiv` and `gatesim` among them, and `drc`, `lvs`, `ir` and `power` stopped for want of the lane's finished run | R140, R141 |
 | own checks, both releases | 1.0, 1.1 | scan shift, reset simulation, cell check, flat timing, layout figures, stage margins and lane margins pass on both releases; the RC check fails (section 2) | R141 |
 
 The release runs (`--release`) were not made on these layouts, and the tags
@@ -174,8 +174,7 @@ The items below are closed.
 * The lane's parameter-bus and bank-reset sequences, in the main bench on a
   standalone lane (`lane_bus` and `lane_bank_reset`), which catch the lane's
   mutants 12, 105 and 107 (R79).
-* The bench's gate-level runs, each within 5 minutes, and the lane's cases in
-  the main bench.
+* The lane's cases in the main bench.
 * The recorded figures, the hand-off views with the constraints written out
   for each level, mode and corner, the integration notes and the flow notes.
 * Release 1.0: the release runs at both levels (R92, R93) and the tag `v1.0`.
@@ -209,8 +208,7 @@ The items below are closed.
 The items below are open, or are weaknesses that stay listed.
 
 * The bench's 12 runs take longer than the 40 s that the sign-off advises
-  (figures below). The lines of the case files set most of it. Every
-  gate-level run ends within 5 minutes (R54, R89).
+  (figures below). The lines of the case files set most of it.
 * Survivors of the mutant draws, which the bars allow: the lane's 11 and 18
   change only a clock gate's enable, 13 only rewrites an SRAM entry with its
   own value, and the top's 100 shows only to an AXI4-Lite master that drops
@@ -231,9 +229,13 @@ The items below are open, or are weaknesses that stay listed.
   next. In the lane the check stops before its table, because its own
   extraction of one net (`net7931`) differs from sign-off's SPEF by
   0.29 fF, beyond its guard, as in record R27 to R34.
-* The whole sign-off of R135 and R136 did not finish (section 1): both
-  lanes' gate-level runs, and every check of the tops apart from those
-  listed, are still to run.
+* The whole sign-off of R135 and R136 did not finish (section 1). Release
+  1.1's lane failed its gate-level check on a time-out: the run
+  `dense,random,tone_disable,tone_regs` on the synthesized netlist took
+  935 s with one set of cases and gave no verdict within the sign-off's
+  20 minutes with another, on a machine loaded by four sign-off runs. The
+  gate-level runs no longer all end within 5 minutes, and this run needs a
+  whole sign-off on a quieter machine, or a shorter run, to pass.
 * A bound on the borrowing does not make sign-off's own setup figure a
   margin, since a latch that borrows within it still reads 0 ns, and adding
   it lays the release lane out again from synthesis. The lane's margin is
