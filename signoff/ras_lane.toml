@@ -1,6 +1,11 @@
 include = "signoff/ras_lane.limits.toml"
 design  = "designs/ras_lane.json"
 
+# Each gate-level run of the lane's synthesized netlist, with its 10,240
+# store latch cells, took 380 to 1,151 s in R138, against a
+# tool time-out of 20 minutes a run; the runs themselves are unchanged.
+patience = 2
+
 [files]
 synth = "build/flow/ras_lane/results/1_synth.v"
 def   = "build/flow/ras_lane/results/final.def"

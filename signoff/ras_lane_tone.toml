@@ -3,6 +3,11 @@
 include = ["signoff/ras_lane.limits.toml", "signoff/ras_lane_tone.frozen.toml"]
 design  = "build/eco/tone/designs/ras_lane.json"
 
+# Each gate-level run of the lane's synthesized netlist, with its 10,240
+# store latch cells, took 380 to 1,151 s in R138, against a
+# tool time-out of 20 minutes a run; the runs themselves are unchanged.
+patience = 2
+
 [files]
 synth = "build/flow/ras_lane_tone/synth/ras_lane.v"
 def   = "build/flow/ras_lane_tone/results/final.def"
