@@ -29,7 +29,7 @@ def check_capacitance(args, run, values):
     for fault in faults[:args.examples]:
         print(f'FAIL      extraction: {fault}')
     if faults:
-        print(f'FAIL      extraction: {len(faults)} nets differ from {run.spef}')
+        print(f'FAIL      extraction: the split extraction differs from {run.spef}')
         return len(faults)
 
     # The flow's estimate on the global routes, one layer at a time. The
