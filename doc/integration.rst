@@ -13,10 +13,9 @@ the specification (sections 2 to 8 and 10), and every port and register in
 the interface document (sections 1 and 3).
 
 Every figure measured on a layout names its run, as listed in the run
-records (section 1). The figures are those of the layouts of R135 and their
-sign-off runs (R137 for the lane, R139 for the top's timing), except the
-top's power and static drop, which are R71's, since the top's whole
-sign-off has not been run on R135.
+records (section 1). The figures are those of the signed-off layouts, the
+lanes of R135 and the top of R143, and of their sign-off runs (R145 for the
+lane, R147 for the top).
 
 2 Views
 =======
@@ -94,9 +93,9 @@ corner, and the static drop are given below. Each SRAM is taken at 5 mW
 =========  =====================================  ===========  ========
 Level      Power                                  Static drop  Run
 =========  =====================================  ===========  ========
-lane       49.9 mW                                0.023%       R137
-top        2.1 mW of its own                      0.0155%      R71
-block      251.6 mW, five lanes and the top                    R137, R71
+lane       49.9 mW                                0.023%       R145
+top        2.1 mW of its own                      0.015%       R147
+block      251.5 mW, five lanes and the top                    R147
 =========  =====================================  ===========  ========
 
 5 Clocks
@@ -121,19 +120,19 @@ that pin's slew, which the lane's view writing records for each corner
 (``ras_lane_CORNER.arrival``, a table of clock-pin slew against mean
 insertion). The top's constraints time the ``clk`` ports from the same
 figure. The ``ctrl_clk`` figures are the mean arrival at the control
-registers. Both come from ``make layout-figures`` on the layouts of R135,
-which are not timed at the typical corner.
+registers. Both come from ``make layout-figures`` on the signed-off
+layouts (R149), which are not timed at the typical corner.
 
 ============  ================  ================
 Clock pin     ss, 1.60 V, 100C  ff, 1.95 V, -40C
 ============  ================  ================
-``clk``       4.98 ns           1.88 ns
-``ctrl_clk``  4.93 ns           1.87 ns
+``clk``       4.96 ns           1.86 ns
+``ctrl_clk``  4.91 ns           1.87 ns
 ============  ================  ================
 
-The control registers lie within 0.031 ns of their mean at the slow corner
-(R141), and each lane's port registers within 0.286 ns of the lane's mean
-(R137).
+The control registers lie within 0.026 ns of their mean at the slow corner
+(R149), and each lane's port registers within 0.286 ns of the lane's mean
+(R145).
 
 6 Resets
 ========
@@ -168,8 +167,8 @@ leave ``scan_en`` free, so they time the capture cycles at 25 MHz as well,
 and the lane's hold it at 1 (specification, section 8.1). The synchronizers' first
 stages are on no chain, and the store's latches and the SRAMs are memories
 for test, outside the chains (specification, section 8.4). The chains are
-listed below, with the lengths of R135 as the scan shift simulation
-counted them (R141).
+listed below, with the lengths of the signed-off layouts as the scan shift
+simulation counted them (R149).
 
 ==================  ============  ==========  ==========================
 Chains              Clock         Length      Ports

@@ -18,36 +18,34 @@ release 1.0, which the same tree still builds.
 The picture is the placed lane of run R135, coloured by unit without the
 power grid (`make pictures`, from `scripts/unit_picture.py`). The routed lane
 and the routed top are in `doc/images/ras_lane_routed.png` and
-`doc/images/ras_routed.png`, and the ECO's routed lane of release 1.1, with
+`doc/images/ras_routed.png` (R143), and the ECO's routed lane of release 1.1, with
 its added cells in white, in `doc/images/ras_lane_tone_eco.png` (R136,
 `make pictures-tone`).
 
 ## 1 Status
 
-Both releases were laid out again after three lane faults were mended in
-the RTL of both releases (a line's first decision taken with the previous
-set's window, a line handed to the renderer before its last decision, and a
-4-bit count of begun lines), the top's `clk` port budgets were counted from
-the lanes' registers, and the layer RC was fitted to the flow's own
-estimate. Release 1.0's layouts are those of R135, and release 1.1's
-functional ECO on them, made with a stricter plan, is R136 (record R131 to
-R141). A clean clone of 84691b1 ran `make test` and rebuilt all four final
-DEFs byte for byte. The commits after it change only documents, the
-project's own checks, and the constraints' handling of a session without a
-lane view, which gives the same figures wherever a view is loaded.
-
-**The design is not signed off on these layouts.** The whole sign-off of
-the four configurations had not finished when this commit was made. The
-table gives what was run (commit 84691b1 for the lanes, 3660365 for the
-rest).
+**The design is signed off at commit 0c2b6d3.** A clean clone of it ran
+`make signoff` with an empty build folder (R144 to R149): every level of
+release 1.0 from the RTL to GDS, the ECO of release 1.1, the whole sign-off
+of all four configurations with `--record`, and the project's own checks
+on both releases.
 
 | Configuration | Release | Result | Run |
 |---|---|---|---|
-| `signoff/ras_lane.toml` | 1.0 | no verdict: 27 checks passed (every check but `gatesim` and the record), and `gatesim` had passed 75 of its runs with none failed when this commit was made | R137 |
-| `signoff/ras_lane_tone.toml` | 1.1 | SIGNOFF FAIL: 28 checks passed, `frozen` among them; `gatesim` failed, 14 of 24 items, because one run on the synthesized netlist gave no verdict within 20 minutes with four sign-off runs on the machine, and the rest of that netlist's runs were then not made | R138 |
-| `signoff/ras.toml` | 1.0 | no verdict: a whole run without `--record` had passed 25 checks, `gatesim`, `drc`, `ir` and `power` among them, when this commit was made; `bench`, `coverage` and `mutants` pass in the test command | R139, R141 |
-| `signoff/ras_tone.toml` | 1.1 | no verdict: a whole run had passed 23 checks, `frozen`, `equiv` and `gatesim` among them, and `drc`, `lvs`, `ir` and `power` stopped for want of the lane's finished run | R140, R141 |
-| own checks, both releases | 1.0, 1.1 | scan shift, reset simulation, cell check, flat timing, layout figures, stage margins and lane margins pass on both releases; the RC check fails (section 2) | R141 |
+| `signoff/ras_lane.toml` | 1.0 | SIGNOFF PASS, 28 checks passed | R145 |
+| `signoff/ras_lane_tone.toml` | 1.1 | SIGNOFF PASS, 29 checks passed, `frozen` among them | R146 |
+| `signoff/ras.toml` | 1.0 | SIGNOFF PASS, 29 checks passed, `levels` among them | R147 |
+| `signoff/ras_tone.toml` | 1.1 | SIGNOFF PASS, 30 checks passed, `frozen` and `levels` among them | R148 |
+| own checks, both releases | 1.0, 1.1 | scan shift, reset simulation, cell check, RC check, flat timing, layout figures, stage margins and lane margins all pass | R149 |
+
+The layouts are those of the mended RTL (a line's first decision taken with
+the previous set's window, a line handed to the renderer before its last
+decision, and a 4-bit count of begun lines), with the top's `clk` port
+budgets counted from the lanes' registers and each level's layer RC fitted
+to the flow's own estimate. The lanes are byte for byte those of R135
+(release 1.0) and R136 (release 1.1's ECO), and the top was laid out again
+with its refitted layer RC (R143). The commits after 0c2b6d3 change only
+documents, records and pictures.
 
 The release runs (`--release`) were not made on these layouts, and the tags
 `v1.0` and `v1.1` mark the releases before these mends.
@@ -63,42 +61,42 @@ The targets are given below with the measured figures and the run of each
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.126 ns at its other endpoints, and each store latch at least 0.805 ns inside the most that it may borrow (sign-off's own figure reads 0 ns while the latches borrow), top +0.319 ns | R141 (lane margins), R139 |
-| Hold at ss, tt and ff, 50 ps | no violation | lane +0.105 ns, top +0.072 ns (ff) | R137, R139 |
-| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 102.4 ps with port skew 0.286 ns, top 87.6 ps with 0.030 ns | R137, R139 |
+| Core clock, setup at ss 1.60 V 100 C | 10 ns, 300 ps uncertainty, 5% OCV | lane +0.126 ns at its other endpoints, and each store latch at least 0.805 ns inside the most that it may borrow (sign-off's own figure reads 0 ns while the latches borrow), top +0.304 ns | R149 (lane margins), R147 |
+| Hold at ss, tt and ff, 50 ps | no violation | lane +0.105 ns, top +0.099 ns (ff) | R145, R147 |
+| Clock tree | clock-pin slew at most 150 ps at tt, port registers within 0.5 ns of the mean | lane 102.4 ps with port skew 0.286 ns, top 87.1 ps with 0.026 ns | R145, R147 |
 | Clock-port offset | 0.25 ns either way between clk and ctrl_clk | in the uncertainty of every transfer between the domains, both modes | constraints |
-| Port budgets of the die | from the mean clock arrival at the registers | the `clk` ports count from the lanes' registers' mean, 4.98 ns at ss and 1.88 ns at ff, by each lane pin's arrival and the lane's insertion table, and hold against the control registers' 4.93 and 1.87 ns as well | R141 (layout figures) |
-| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly) and on a burst after an idle lane, 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R137 (bench) |
+| Port budgets of the die | from the mean clock arrival at the registers | the `clk` ports count from the lanes' registers' mean, 4.96 ns at ss and 1.86 ns at ff, by each lane pin's arrival and the lane's insertion table, and hold against the control registers' 4.91 and 1.87 ns as well | R149 (layout figures) |
+| Line rate | one line per 512 cycles a lane | 512 on the sustained workload (lines dense on the left, on the right, alternating and spread evenly) and on a burst after an idle lane, 544 on the review's line at a 2-pixel pitch, beyond the input condition, and 575 on the densest lines | R145 (bench) |
 | Lanes and pixel rate | 5 planned, 3 to 6 accepted, 40 pixels a cycle | 5 lanes, 40 pixels a cycle | R01 |
-| Size | about 90,000 cells and ten SRAMs | 149,548 cells in the synthesized netlists (lane 29,623 with 10,240 store latches, top 1,433) and ten SRAMs; release 1.1 150,945. The estimate had no room for the store (specification, section 9) | R137, R139 |
+| Size | about 90,000 cells and ten SRAMs | 149,548 cells in the synthesized netlists (lane 29,623 with 10,240 store latches, top 1,433) and ten SRAMs; release 1.1 150,945. The estimate had no room for the store (specification, section 9) | R145, R147 |
 | Total area | outline goal at most 7,900,000 um2 | die 4,158.4 x 1,898.56 um, 7,894,972 um2, 2.19 to 1 | R135 (floorplan check) |
 | Floorplan | about 2:1, starting utilization 55% of each region | band 57.7%, store 62.7% and matcher 54.2% placed, whole lane 47.6% of its free core | floorplan check on R135 |
-| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass in both lanes' runs; the top's DRC and LVS were not run on these layouts | R137 to R140 |
-| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.023%; the top's was not run on these layouts | R137, R139 |
-| Power | on the workload | 49.9 mW a lane; the top's was not run on these layouts | R137, R139 |
-| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists of each release pass `make check-cells` | R141 |
-| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | capacitance not met: at the top met1 +2.8%, met2 +1.4%, met3 -7.0% and met4 -6.2% of extraction; in the lane not judged, since the check's own extraction of one net differs from sign-off's by 0.29 fF. WNS gap +0.044 ns in the lane apart from the latches and +0.210 ns on their least margin, +0.145 ns at the top | R141 (`make check-rc`) |
-| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`: 0.391 ns after placement, 0.192 after the tree, 0.405 after global route and 0.261 after routing, with the lane's figures through its latches | R141 |
-| Scan | every chain shifts | lane chains of 1,277 and 1,278, top 10 of them and one of 343, all shifting | R141 |
-| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, with `first_window`, `idle_burst` and `short_lines`; coverage passes at each level; gate level not finished (no run failed) | R137, R139 |
-| Mutants | 26 of 30 and 14 of 20 caught | lane 3 survivors of 30 (90%), as before; the top's draw passes in the test command | R137, R139 |
-| Equivalence | last netlist equal to the RTL | passes at both levels, in sign-off and in the project's own proof | R137, R139, R141 |
+| Routing, DRC, LVS | met1 to met4, no DRC | both levels route clean, and DRC and LVS pass at both levels of both releases | R145 to R148 |
+| Static IR drop | 3% a rail (2.0% lane, 1.0% top) | lane 0.023%, top 0.015% | R145, R147 |
+| Power | on the workload | 49.9 mW a lane, 251.5 mW the whole block | R145, R147 |
+| Don't-use, clock and hold-fix cell lists | from the installed Liberty | both final netlists of each release pass `make check-cells` | R149 |
+| Layer RC fitted to extraction | 5% capacitance, 0.3 ns WNS | the flow's estimate against extraction, lane met1 -0.6%, met2 +1.5%, met3 -0.2%, met4 +0.2%, top -1.0%, +0.6%, +3.2% and -0.7%; WNS gap +0.044 ns in the lane apart from the latches and +0.210 ns on their least margin, +0.075 ns at the top | R149 (`make check-rc`) |
+| Setup margin per stage | set from this block's runs | margin table from `make stage-margins`: 0.368 ns after placement, 0.192 after the tree, 0.297 after global route and 0.223 after routing, with the lane's figures through its latches | R149 |
+| Scan | every chain shifts | lane chains of 1,277 and 1,278, top 10 of them and one of 343, all shifting | R149 |
+| Bench, coverage, gate level | every run passes, 90% lines and branches | 12 runs pass at each level, with `first_window`, `idle_burst` and `short_lines`, on the RTL and, from three random starts and all ones, on the synthesized and final netlists; coverage passes at each level | R145, R147 |
+| Mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 20 of 20, top 28 of 30 and 19 of 20 | R145, R147 |
+| Equivalence | last netlist equal to the RTL | passes at both levels, in sign-off and in the project's own proof | R145, R147, R149 |
 
 The targets of release 1.1, the ECO, are given below; the rest of the table
-above holds for it with the figures of its own runs (R138, R140).
+above holds for it with the figures of its own runs (R146, R148).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tone reversal | `TONE` at 0x024, INVERT with each line's set, ID version 2 | the 12 runs with six tone tests and the three new tests pass at each level, coverage passes; gate level not finished (no run failed) | R138, R140 |
-| Setup at ss | 10 ns | lane +0.064 ns apart from the store's latches (the flow's extraction) and each latch at least 0.804 ns inside the most that it may borrow, top +0.292 ns | R141 (lane margins), R140 |
-| Hold at ss, tt and ff | no violation | lane +0.070 ns, top +0.084 ns (ff) | R138, R140 |
-| Clock tree | 150 ps at tt, port registers within 0.5 ns | lane 102.6 ps with port skew 0.288 ns, top 91.5 ps with 0.034 ns | R138, R140 |
-| ECO on the released layouts | no released cell moved; counts recorded | no cell moved at either level (sign-off's frozen check); the lane's edit adds 759 cells and removes 216, the top's adds 115 and removes 35 | R136, R138, R140 |
+| Tone reversal | `TONE` at 0x024, INVERT with each line's set, ID version 2 | the 12 runs with six tone tests and the three new tests pass at each level, on the RTL and both netlists, and coverage passes | R146, R148 |
+| Setup at ss | 10 ns | lane +0.066 ns apart from the store's latches and each latch at least 0.805 ns inside the most that it may borrow, top +0.278 ns | R149 (lane margins), R148 |
+| Hold at ss, tt and ff | no violation | lane +0.070 ns, top +0.102 ns (ff) | R146, R148 |
+| Clock tree | 150 ps at tt, port registers within 0.5 ns | lane 102.6 ps with port skew 0.288 ns, top 90.4 ps with 0.030 ns | R146, R148 |
+| ECO on the released layouts | no released cell moved; counts recorded | no cell moved at either level (sign-off's frozen check); the lane's edit adds 759 cells and removes 216, the top's adds 113 and removes 35 | R136, R144, R146, R148 |
 | New cells in their units' regions | every new cell in its unit's region | 712 of the lane's 759 in regions (band 388, store 291, matcher 33), 47 free, none outside its boxes | floorplan check on R136 |
-| Scan | every chain shifts | every chain shifts in the scan shift simulation of the ECO's netlists | R141 |
-| Equivalence | ECO'd netlist equal to the patched RTL | passes at both levels, in sign-off and in the project's own proof | R136, R138, R140 |
-| Mutants | 26 of 30 and 14 of 20 | lane 3 survivors of 30 (90%), as before | R138, R140 |
-| Power | on the workload | 50.3 mW a lane; the top's was not run on these layouts | R138, R140 |
+| Scan | every chain shifts | every chain shifts in the scan shift simulation of the ECO's netlists | R149 |
+| Equivalence | ECO'd netlist equal to the patched RTL | passes at both levels, in sign-off and in the project's own proof | R146, R148, R149 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 20 of 20, top 28 of 30 and 19 of 20 | R146, R148 |
+| Power | on the workload | 50.3 mW a lane, 253.6 mW the whole block | R146, R148 |
 
 ## 3 Documents
 
@@ -201,7 +199,9 @@ The items below are closed.
   the lane's insertion table (specification, section 11).
 * The RC check on the flow's own global-route estimate by layer and, in the
   lane, on the slack apart from the latches and the latches' margins, with
-  the layer RC fitted to that estimate.
+  the layer RC fitted to that estimate, met at both levels (R142, R143).
+  Its guard holds the split extraction to sign-off's in sum over the nets.
+* The whole sign-off of both releases on the mended RTL (R144 to R149).
 * The ECO's plan, which joins a layout net only where both cones agree on
   every combination of their leaves (record R131 to R141, section 4).
 
@@ -210,10 +210,12 @@ The items below are open, or are weaknesses that stay listed.
 * The bench's 12 runs take longer than the 40 s that the sign-off advises
   (figures below). The lines of the case files set most of it.
 * Survivors of the mutant draws, which the bars allow: the lane's 11 and 18
-  change only a clock gate's enable, 13 only rewrites an SRAM entry with its
-  own value, and the top's 100 shows only to an AXI4-Lite master that drops
-  `WVALID` before `WREADY` (record "Bench: the lane's cases at the top, and
-  the survivors", section 1). The bench may not reach inside the design, so
+  (19 at release 1.1) change only a clock gate's enable, 13 only rewrites an
+  SRAM entry with its own value, the top's 11 and 13 change only a clock
+  gate's enable and test enable, and the top's control mutant 101 shows only
+  to an AXI4-Lite master that drops `WVALID` before `WREADY` (record "Bench:
+  the lane's cases at the top, and the survivors", section 1; numbers of
+  R145 to R148). The bench may not reach inside the design, so
   no test of its own shows them.
 * The bench check's reset figure is read on the standalone lane, the first
   instance of `ras_lane` that the check finds, since 70f38da.
@@ -222,30 +224,19 @@ The items below are open, or are weaknesses that stay listed.
   final layout, which needs neither (integration notes, section 10).
 * A bound on the store latches' borrowing (`set_max_time_borrow`, 4.0 ns) is
   proposed and not in the constraints (record R95 to R102, section 3).
-* The capacitance target of the RC check is missed. At the top met3 and met4
-  give -7.0% and -6.2% of extraction on R135, with values fitted to the
-  flow's estimate on the layouts of 98ed5a7, where they gave 0.0%; the
-  global routes put the top's wires on other layers from one layout to the
-  next. In the lane the check stops before its table, because its own
-  extraction of one net (`net7931`) differs from sign-off's SPEF by
-  0.29 fF, beyond its guard, as in record R27 to R34.
-* The whole sign-off of R135 and R136 did not finish (section 1). Release
-  1.1's lane failed its gate-level check on a time-out: the run
-  `dense,random,tone_disable,tone_regs` on the synthesized netlist took
-  935 s with one set of cases and gave no verdict within the sign-off's
-  20 minutes with another, on a machine loaded by four sign-off runs. The
-  gate-level runs no longer all end within 5 minutes, and this run needs a
-  whole sign-off on a quieter machine, or a shorter run, to pass.
 * A bound on the borrowing does not make sign-off's own setup figure a
   margin, since a latch that borrows within it still reads 0 ns, and adding
   it lays the release lane out again from synthesis. The lane's margin is
   read by `make lane-margins` instead.
-* The release runs (`--release`) were not made on the layouts of R135 and
-  R136, so the tags `v1.0` and `v1.1` still mark the releases before the
-  lane faults were mended. A second draw of the mutants (`--seed 2`) was
-  not made on the mended RTL.
-* The bench's runs take 89 s (lane) and 85 s (top) at release 1.0, and 109 s and 101 s at release 1.1 (R137, R138, R141), over the 40 s that the sign-off
-  advises. The sign-off allows at most 12 runs, so the tone tests, the
+* The release runs (`--release`) were not made on the signed-off layouts,
+  so the tags `v1.0` and `v1.1` still mark the releases before the lane
+  faults were mended.
+* The lanes' gate-level runs take up to 871 s each on the latch netlist
+  (R145, R146), near the sign-off's 20 minutes a run, so the lanes'
+  configurations double its time-outs (`patience = 2`).
+* The bench's runs take 84 s (lane) and 81 s (top) at release 1.0, and
+  92 s and 87 s at release 1.1 (R145 to R148), over the 40 s that the
+  sign-off advises. The sign-off allows at most 12 runs, so the tone tests, the
   tests for the second mutant draw and the three tests of the lane faults
   join existing runs.
 * A second draw of the lane's mutants (`--seed 2`) left survivors that
@@ -256,11 +247,16 @@ The items below are open, or are weaknesses that stay listed.
   cannot show at the ports, and stay listed: the filter's INVERT flag never
   reset (release 1.1), the active-edge table's idle term, the store's write
   select and a term of the renderer's window check (record "R124 to R130",
-  section 1). The top's second draw at release 1.1 passes (27 of 30, 17
-  of 20) and leaves six survivors (5, 9, 12, 92, 97 and 101) that have not
-  been read against the ports yet; release 1.0's was not run. The bench
+  section 1). On the mended RTL the lane's second draw at release 1.0
+  catches 30 of 30 and 17 of 20 and leaves the same three of these (93,
+  102 and 104, R150). The top's second draw passes at both releases (27 of
+  30 and 17 of 20 at release 1.1 before the mends, 28 of 30 and 18 of 20 at
+  release 1.0 after them, R150) and leaves survivors (5, 9, 12, 92, 97 and
+  101 at release 1.1, and 9, 12, 92 and 100 at release 1.0) that have not
+  been read against the ports yet. The second draw of release 1.1's lane
+  was not run on the mended RTL. The bench
   never catches `s_axi_wvalid` held at 1 in the register block's write
-  acceptance (top mutant 100).
+  acceptance (top mutant 101).
 * `par_data[15:3]` of word 6 staying zero is not checked, since it is
   internal to the top.
 * The model's own fact check (`python3 model/ras_model.py check`) fails one
