@@ -158,16 +158,17 @@ R138  ras_lane  sign-off      +0.064    0         +0.070     n/a       0    FAIL
 R139  ras       timing only   +0.319    0         +0.072     n/a       n/a  release 1.0       R131 to R141: lane faults
 R140  ras       timing only   +0.292    0         +0.084     n/a       n/a  release 1.1       R131 to R141: lane faults
 R141  both      own checks    n/a       n/a       n/a        n/a       n/a  make test passes  R131 to R141: lane faults
-R142  ras_lane  RC check      +0.126    0         +0.105     n/a       0    R135's lane       R142 to R150: sign-off
-R143  ras       routed        +0.305    0         +0.099     n/a       0    32,096 (5.45%)    R142 to R150: sign-off
-R143  ras       ECO, routed   +0.279    0         +0.102     n/a       0    release 1.1       R142 to R150: sign-off
-R144  both      make signoff  n/a       n/a       n/a        n/a       n/a  clean clone       R142 to R150: sign-off
-R145  ras_lane  sign-off      +0.126    0         +0.105     n/a       0    433,576 (cells)   R142 to R150: sign-off
-R146  ras_lane  sign-off      +0.066    0         +0.070     n/a       0    438,021 (cells)   R142 to R150: sign-off
-R147  ras       sign-off      +0.304    0         +0.099     n/a       0    23,112 (cells)    R142 to R150: sign-off
-R148  ras       sign-off      +0.278    0         +0.102     n/a       0    release 1.1       R142 to R150: sign-off
-R149  both      own checks    n/a       n/a       n/a        n/a       n/a  R145 to R148      R142 to R150: sign-off
-R150  both      mutants       n/a       n/a       n/a        n/a       n/a  seed 2, 1.0       R142 to R150: sign-off
+R142  ras_lane  RC check      +0.126    0         +0.105     n/a       0    R135's lane       R142 to R151: sign-off
+R143  ras       routed        +0.305    0         +0.099     n/a       0    32,096 (5.45%)    R142 to R151: sign-off
+R143  ras       ECO, routed   +0.279    0         +0.102     n/a       0    release 1.1       R142 to R151: sign-off
+R144  both      make signoff  n/a       n/a       n/a        n/a       n/a  clean clone       R142 to R151: sign-off
+R145  ras_lane  sign-off      +0.126    0         +0.105     n/a       0    433,576 (cells)   R142 to R151: sign-off
+R146  ras_lane  sign-off      +0.066    0         +0.070     n/a       0    438,021 (cells)   R142 to R151: sign-off
+R147  ras       sign-off      +0.304    0         +0.099     n/a       0    23,112 (cells)    R142 to R151: sign-off
+R148  ras       sign-off      +0.278    0         +0.102     n/a       0    release 1.1       R142 to R151: sign-off
+R149  both      own checks    n/a       n/a       n/a        n/a       n/a  R145 to R148      R142 to R151: sign-off
+R150  both      mutants       n/a       n/a       n/a        n/a       n/a  seed 2, 1.0       R142 to R151: sign-off
+R151  both      make test     n/a       n/a       n/a        n/a       n/a  clean clone       R142 to R151: sign-off
 ====  ========  ============  ========  ========  =========  ========  ===  ================  ===================================
 
 Hold is the worst at the fast corner. R06 to R10 are the flow's own figures,
@@ -243,7 +244,8 @@ again (the lanes equal to R135 and R136, the tops to R143), and R145 to R149
 are its sign-off runs and own checks, R146 and R148 being release 1.1. Their
 lane WNS is the one apart from the latches, from R149's ``make
 lane-margins``. R150 is the sign-off's mutant check alone with ``--seed 2``
-on release 1.0's lane and top.
+on release 1.0's lane and top. R151 is ``make test`` from a clean clone of
+9ab715e.
 
 R55 to R57 time both netlists flat (``make flat-timing``) on the routed
 levels of R49 and R50, in both modes. R56 ran on scratch copies of the SDCs,

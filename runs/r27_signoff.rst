@@ -1,5 +1,5 @@
 =====================================================================
-R142 to R150: layer RC at both levels, and the whole sign-off
+R142 to R151: layer RC at both levels, and the whole sign-off
 =====================================================================
 
 1 The RC check's guard (R142)
@@ -178,5 +178,17 @@ RTL.
 
 The release runs (``--release``) were not made on these layouts, so the
 tags ``v1.0`` and ``v1.1`` still mark the releases before the lane faults
-were mended. ``make test`` was not run from a clean clone of 0c2b6d3 in
-this record; R144 builds the same layouts through ``make signoff``.
+were mended. The second draw of release 1.1's mutants was not run on the
+mended RTL.
+
+7 The test command (R151)
+=========================
+
+A clean clone of 9ab715e, the commit with these records, ran ``make test
+NUM_CORES=8 SIGNOFF_JOBS=8`` with an empty build folder in under 30
+minutes. It ended with the lines below, and its four final DEFs are byte
+for byte those of R144.
+
+.. code-block:: text
+
+   layout: exit 0, function: exit 0, function of the ECO: exit 0

@@ -176,8 +176,8 @@ The items below are closed.
 * The recorded figures, the hand-off views with the constraints written out
   for each level, mode and corner, the integration notes and the flow notes.
 * Release 1.0: the release runs at both levels (R92, R93) and the tag `v1.0`.
-* The test command: `make test` from a clean clone of 84691b1 with an empty
-  build folder passed, with every final DEF equal to the sign-off's (R141).
+* The test command: `make test` from a clean clone of 9ab715e with an empty
+  build folder passed, with every final DEF equal to the sign-off's (R151).
 * Release 1.1, tone reversal, as a functional ECO on the released layouts,
   lane first (`make eco`, R103 to R113): the patch, the patched bench with
   six tone tests, the plan from the two netlists, the edit with its regions,
